@@ -214,15 +214,21 @@ A packet continues the open transaction when the table allows it. Every other
 packet opens a new transaction and so ends the open one. A SPLIT and the token
 after it count as one opening.
 
-======================= =====================================================
-open transaction is at  continued by
-======================= =====================================================
-SPLIT token             IN, OUT or SETUP token
-OUT or SETUP token      a data packet
-IN token                a data packet, or NAK, STALL, ERR (which end it)
-PING token              a handshake (which ends it)
-a data packet           a handshake (which ends it)
-======================= =====================================================
+=============================== ==============================================
+open transaction is at          continued by
+=============================== ==============================================
+SPLIT token                     IN, OUT or SETUP token
+OUT or SETUP token              a data packet
+IN token                        a data packet, or NAK, STALL, ERR
+start-split IN token            also ACK (a hub's answer to a bulk or control
+                                start-split)
+complete-split IN token         also NYET
+complete-split OUT or SETUP     a handshake (a complete-split carries no data)
+PING token                      a handshake
+a data packet                   a handshake
+=============================== ==============================================
+
+A handshake always ends the transaction that it continues.
 
 A transaction ends at:
 
@@ -261,15 +267,17 @@ bits   field
 
 Each channel keeps a SOF run flag and a pending SOF count in registers.
 
-A transaction is folded when it carries no trigger mark, no record of the
-channel was lost since the last commit, and one of these holds:
+A transaction is folded when it carries no trigger mark, none of its records
+carries the loss flag, no record of the channel was lost since the last
+commit, none of its packets has an error, and one of these holds:
 
 * it is a SOF and the channel is in a SOF run; the SOF count grows by one,
 * its handshake is NAK and its endpoint is in a NAK run; the NAK count grows
-  by one,
-* it is a start-split IN and its endpoint is in a NAK run; the start-split
-  folded flag is set. Start-splits of OUT and SETUP carry data and are never
-  folded.
+  by one (a start-split answered NAK by the hub counts the same way, and a
+  start-split IN so folded also sets the start-split folded flag),
+* it is a start-split IN with no NAK and its endpoint is in a NAK run; the
+  start-split folded flag is set. Start-splits of OUT and SETUP carry data,
+  so the start-split rule never folds them.
 
 A folded transaction's records are removed: the write pointer returns to the
 transaction's first record and never further.
@@ -283,16 +291,26 @@ committed one of that endpoint ends it. A committed SOF starts a SOF run and
 any other committed transaction ends it. Folded transactions leave both runs
 as they are.
 
-A count that reaches 65,535 writes a count record and restarts from 0. If
-that record cannot be stored the count stays at 65,535 and the record is tried
-again at the next fold.
+A count that reaches 65,535 writes a count record, with the start-split
+folded flag, and restarts from 0 with the flag clear. The record is written
+before any staged record is released. A fold has just freed the folded
+transaction's records, so the count record always fits, and an assertion
+checks it.
+
+A transaction without a token (a stray data packet or handshake, or a packet
+with a PID error) reads and writes no endpoint state. Endpoint index 0 is a
+real endpoint (address 0, endpoint 0, OUT). A line event is a committed
+transaction of its own without an endpoint, so it is followed by a
+transaction record with token 0 like any other stray transaction.
 
 For a committed transaction with a DATA0 or DATA1 packet and an ACK, the
 retry bit is set when the toggle is known and equal to the packet's, and the
 packet's toggle is then stored. An acknowledged SETUP stores DATA0 and sets no
 retry bit. Complete-split flags: bit 18 of the state is set by a start-split
-(committed or folded) and cleared by a complete-split whose handshake is not
-NYET. A complete-split that finds it clear has bit 13 set in its record.
+(committed or folded). It is cleared by a complete-split that ends with ACK,
+NAK, STALL or ERR, or with a DATA0 or DATA1 packet without error. A NYET, an
+MDATA, a damaged answer or a timeout leaves it set. A complete-split that
+finds it clear has bit 13 set in its record.
 
 Clear, enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,8 +326,9 @@ if the line is idle.
 Disabling a channel ends a packet in progress as truncated, decides the open
 transaction as committed, and then sweeps the channel's four banks, one row
 of each per step. For each state with a pending NAK count a count record is
-written with the sweep bit set, and one more for a pending SOF count. Every
-state is cleared. A sweep takes at least 512 cycles plus two for each count
+written with the sweep bit set, also for a state whose count is zero but
+whose start-split folded flag is set, and one more for a pending SOF count.
+Every state is cleared, and so is the SOF run flag. A sweep takes at least 512 cycles plus two for each count
 record, and waits while the capture buffer has no room for a record. The
 status register shows the sweep, and the channel cannot be enabled during it.
 
@@ -456,7 +475,9 @@ Front end to decoder
 ~~~~~~~~~~~~~~~~~~~~
 
 ``fe_fifo`` core side: ``word_valid`` (a word is popped in this cycle) and
-``word[10:0]`` = ``{valid, line_state[1:0], data[7:0]}``.
+``word[10:0]`` = ``{valid, line_state[1:0], data[7:0]}``. The decoder's
+pipeline is fixed: ``dec_end`` comes exactly 3 cycles after the pop of the
+word that ended the packet.
 The decoder also gets ``capture_enable`` (the channel is enabled and its
 clear and sweep are over), ``line_state_now[1:0]`` from the free-clock line
 state register, and ``fe_reset`` (the front end's reset as seen on the core
@@ -472,7 +493,7 @@ signal             width   meaning
 ``dec_byte_valid`` 1       a decoded byte
 ``dec_byte``       8       the byte
 ``dec_byte_first`` 1       the byte is the packet's first (the PID)
-``dec_end``        1       the packet ended; never in the same cycle as a byte
+``dec_end``        1       the packet ended; a byte in the same cycle is its last
 ``dec_status``     4       with ``dec_end``: truncated, stuff error, CRC error, PID error (3:0)
 ``dec_event``      1       line event
 ``dec_line_state`` 2       with ``dec_event``: the new line state

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each row below is a fault that was shown with a concrete failing case, the
+change made to the plan, and the bench run or flow run that covers it. Rows
+DR-09 to DR-14 come from a second reading of the plan and were entered while
+the first RTL was written, so each was built into the specification before
+the unit that it concerns.
+
+Bench runs are named by their plusargs (``+test=NAME``) and are described in
+the verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - A 1,024-byte isochronous IN has no handshake and stays uncommitted. A
+       folded NAK to another endpoint that follows moves the write pointer
+       back in front of it, so the packet is erased with no loss counted.
+       Three such packets fill the buffer with nothing committed.
+     - high
+     - A transaction ends at its handshake, at the next opening token or at
+       the turnaround timeout, and is decided then. Pointers move only to
+       record starts, a fold reaches back only to its own transaction, and
+       the assembler stages the next opening record until the decision.
+     - bench run ``mixed``; the message model
+   * - DR-02
+     - The sequencer fires on an IN inside a NAK run, the NAK then folds the
+       transaction and the marked record is overwritten. A loss flag on a
+       folded record vanishes the same way.
+     - medium
+     - The tracker decides only after the sequencer's result for the last
+       packet. A marked transaction, or one after lost records, is never
+       folded and carries the run's count.
+     - bench runs ``trigger`` and ``overflow``
+   * - DR-03
+     - A disable inside a run of 4,000 NAKs writes no count, and the next
+       NAK after re-enable adds to the old run. Stale FIFO words are decoded
+       ahead of live traffic. The enable gate stops the post-reset clear.
+     - medium
+     - Disable sweeps the banks and writes a count record for each pending
+       count, then clears the state. The FIFO read side is never gated and
+       pops while the channel is disabled. The channel gate opens for
+       enable, clear and sweep.
+     - bench run ``enable``
+   * - DR-04
+     - A full-speed device behind a hub answers each complete-split with
+       NAK, and every start-split is committed, so every NAK starts a new
+       run or the trace fills with unpaired start-splits.
+     - medium
+     - A NAK run of an endpoint behind a hub spans whole split transactions.
+       A start-split IN to an endpoint in a run is folded with it, and the
+       complete-split that ends the run carries the count and a flag.
+     - bench run ``split``; the message model
+   * - DR-05
+     - ``reg_rst_n`` clears the bridge's address while the core still sees
+       the request, so the core writes address 0. A ``core_rst_n`` just
+       after a read's acknowledge returns data 0 without an error.
+     - medium
+     - The bridge's hold registers have no reset. A write caught by
+       ``reg_rst_n`` takes effect or not, only at its own address.
+       ``csr_err`` is returned from ``core_rst_n`` assertion until 4
+       ``reg_clk`` cycles after release.
+     - bench run ``resets``
+   * - DR-06
+     - ``fe_rst_n`` alone in the middle of a 512-byte OUT loses FIFO words,
+       and the decoder continues with stale NRZI and stuffing state, so the
+       rest decodes shifted and shows a CRC error the bus never had.
+     - medium
+     - The core side ends the packet as truncated and commits the open
+       transaction. The decoder waits for an idle line state before it
+       looks for SYNC.
+     - bench run ``resets``
+   * - DR-07
+     - At 8 comparators a channel's value and mask registers alone fill the
+       560 um west column to 90 to 100%, while the tracker strip sits at
+       about a third.
+     - high
+     - A soft region per channel covers its whole band, west column and
+       tracker strip, budgeted at about 65% from the first synthesis.
+     - placement run and the floorplan check
+   * - DR-08
+     - With an SRAM clock advance of 0.8 ns a flop driving an SRAM data input
+       misses hold by about 0.11 ns with 5% OCV, and the ECO cannot mend
+       1,152 such pins with the tree frozen. The enable setup was stated as
+       negative.
+     - medium
+     - The advance is derived from the Liberty with 5% OCV and 60 ps hold
+       uncertainty, about 1.1 ns at the slow corner and 0.5 ns at the fast
+       one, and built in the base revision. The enable setup is stated.
+     - clock tree run (first full pass)
+   * - DR-09
+     - Channel 0 is disabled with 400 committed words and ``cap_ready`` low.
+       The sweep ends, the channel clock stops, and the capture buffer can
+       no longer be read, so the merger hangs inside a channel 0 record and
+       all four channels stop.
+     - high
+     - The capture buffer runs on the free clock, outside the channel gate.
+     - bench run ``enable``
+   * - DR-10
+     - A start-split SETUP or OUT to an endpoint in a NAK run carries a new
+       request and is folded, so data that the device accepted is missing
+       from the trace.
+     - high
+     - Only start-splits IN, which carry no data, are folded. Start-splits
+       with data are always committed.
+     - bench run ``split``
+   * - DR-11
+     - A Test_Packet stream repeats a data packet with no token at 88-bit
+       gaps. No transaction ever ends, all 512 words stay uncommitted and
+       every later packet is lost.
+     - high
+     - A packet that cannot continue the open transaction ends it. A data
+       packet without a token, a second data packet, a packet with an error
+       or a reserved PID forms a transaction of its own.
+     - bench run ``transactions``
+   * - DR-12
+     - An endpoint with 300 folded NAKs ends its run while the buffer is
+       full. The record that should carry the count is dropped and the count
+       is cleared, so the NAKs appear nowhere. A saturation record is lost
+       the same way.
+     - medium
+     - A count is cleared only when the record carrying it has been stored.
+       A saturation record that cannot be stored is tried again.
+     - bench run ``overflow``
+   * - DR-13
+     - The channel is enabled on an idle line. No FIFO word arrives until
+       the next packet, so the decoder never learns that the line is idle
+       and discards the first packet.
+     - medium
+     - The core side keeps the line state of the last word in a register on
+       the free clock, the FIFO pops while the channel is disabled, and the
+       front end writes one word after each reset. The decoder starts from
+       that register.
+     - bench run ``enable``
+   * - DR-14
+     - A FIFO word has no valid bit. A line-state change in a cycle without
+       valid writes a word that the decoder takes for 8 line bits, which
+       turns a good packet into a CRC or stuffing error.
+     - medium
+     - Each FIFO word stores valid. The decoder takes line bits only from
+       words with valid set and line-state changes from every word.
+     - bench run ``errors``

@@ -1,0 +1,227 @@
+Tarazona-USBA integration notes
+===============================
+
+``tarazona_usba`` is delivered as one hard block for IHP SG13G2. It is a
+rectangle of about 2.18 x 3.05 mm with its 20 SRAM macros inside, one supply
+pair (VDD and VSS) and signal pins on all four edges. The front ends enter
+from the west, the capture stream and the pass-through bus from the south,
+and the register port, the trigger and the pass-through exit leave to the
+north. The scan ports are on the east edge. The ports and registers are
+described in the interface description, and the floorplan, power grid and
+scan chains in the specification (Floorplan, Power grid, Scan chains).
+
+Clocks
+------
+
+============ ========== ============ ===========================================
+clock        period     pin edge     drives
+============ ========== ============ ===========================================
+``core_clk`` 8.0 ns     south        the core, the FIFO read sides, the SRAMs
+``fe_clk``   16.667 ns  west         the write sides of the four front-end FIFOs
+``reg_clk``  40 ns      north        the register-port side of the bridge
+============ ========== ============ ===========================================
+
+The three clocks are asynchronous to each other, and you need not relate
+their phases or frequencies. Every crossing inside the block goes through a
+synchronizer, and the timing of the block assumes no relation. The periods are
+the fastest you may apply. The block is timed with 0.25 ns of setup and
+0.04 ns of hold uncertainty on every clock, and the jitter of your clock
+sources must fit inside them.
+
+In scan shift every clock runs at 40 ns (25 MHz), see Scan.
+
+The ``core_clk`` tree inside the block has an early branch for the SRAM clock
+pins. It reaches the SRAMs about 1.1 ns before the registers at the slow
+corner and about 0.5 ns before them at the fast corner, which covers the
+SRAMs' input hold times. The advance is part of the block and has no effect
+at the ports. Do not rebalance or retime the block's tree from outside.
+
+Port delays count from the clock edge as it reaches the block's port
+registers (their mean arrival). The insertion delay from the clock pin to
+those registers is carried by the Liberty views, so your chip-level timing
+picks it up from there.
+
+Resets
+------
+
+Each reset pin is active low and asynchronous. You may assert it at any time,
+in any order with the others. Inside, each domain that must see a reset
+releases it through a two-stage synchronizer on its own clock, so the release
+needs no timing relation to any clock.
+
+============== ======== ================================================================
+reset          minimum  what it does alone
+============== ======== ================================================================
+``core_rst_n`` 240 ns   Clears everything on ``core_clk``, the FIFO write sides and the
+                        register port's side of the bridge. Requests on the register
+                        port complete with ``csr_err`` set from assertion until 4
+                        ``reg_clk`` cycles after release. After release the endpoint
+                        banks are cleared in 512 ``core_clk`` cycles, during which no
+                        channel can be enabled.
+``fe_rst_n``   100 ns   Empties the four front-end FIFOs on both sides. Each channel
+                        ends a packet in progress as truncated, commits its open
+                        transaction and waits for an idle line before it decodes again.
+``reg_rst_n``  240 ns   Resets the register bridge on both sides. A write that it
+                        interrupts takes effect at its own address or not at all. The
+                        first request after release is served normally.
+============== ======== ================================================================
+
+Each minimum is six cycles of the slowest clock that must see the reset
+(two synchronizer stages and four cycles to clear the logic behind them), so
+those clocks must run while the reset is held. If a clock is stopped during a
+reset, hold the reset until that clock has run for six cycles. No port
+accepts a transfer while the logic behind it is in reset. ``cap_valid`` and
+``trig_out`` stay low while ``core_rst_n`` is asserted.
+
+While ``test_mode`` is high the synchronizers are bypassed and each reset pin
+acts directly on its flops. This is how the resets are controlled in scan
+test.
+
+Pins and port budgets
+---------------------
+
+Every port has a buffer inside the block. The timing of the block assumes
+that each input is driven by an ``sg13g2_buf_2`` and that each output drives
+20 fF. If your driver is weaker or your load is larger, put a buffer next to
+the pin. The pin counts and positions along each edge are in the
+specification (Floorplan, Pins).
+
+================== ======================================= ====== ========== ======== ========
+interface          ports                                   edge   clock      input    output
+================== ======================================= ====== ========== ======== ========
+front end          ``fe_ch<c>_data``, ``_valid``,          west   fe_clk     7.5 ns
+                   ``_line_state`` (c = 0 southmost)
+capture stream     ``cap_data``, ``cap_valid``,            south  core_clk   3.8 ns   3.8 ns
+                   ``cap_ready``
+pass-through entry ``pt_in``                               south  core_clk   4.2 ns
+pass-through exit  ``pt_out``                              north  core_clk            4.2 ns
+register port      ``csr_*``                               north  reg_clk    16.0 ns  16.0 ns
+trigger            ``trig_out``                            north  core_clk            3.1 ns
+scan               ``scan_in``, ``scan_out``, ``scan_en``, east   see Scan   40%      40%
+                   ``test_mode``
+================== ======================================= ====== ========== ======== ========
+
+An input delay is the latest time after the clock edge at which your side
+may change the input at the pin. An output delay is the time your side needs
+before its own capturing edge, so the block drives each output to its final
+value within the period less that delay and less the setup uncertainty (for
+``cap_data``, 8.0 - 3.8 - 0.25 = 3.95 ns). The scan ports are budgeted at 40%
+of the period of their chain's clock, which is 16 ns in shift. Every minimum
+delay is 0 ns. The block holds its own input registers for an input that
+changes at the clock edge itself, and its outputs do not change before that
+edge.
+
+The clock and reset pins sit with their interfaces: ``core_clk`` and
+``core_rst_n`` at the middle of the south edge, ``fe_clk`` and ``fe_rst_n``
+on the west edge between channels 1 and 2, ``reg_clk`` and ``reg_rst_n`` on
+the north edge beside the register port.
+
+Pass-through bus
+----------------
+
+``pt_in[135:0]`` enters at the south edge and leaves as ``pt_out[135:0]`` at
+the north edge exactly two ``core_clk`` cycles later. The bus passes through
+two register stages and no logic, so each bit comes out as it went in. The
+first stage sits beside the south pins, the second beside the north pins, and
+the wires between them run on TopMetal1 over the east half of the block.
+
+The stages have no reset. After power-up ``pt_out`` is unknown until two
+``core_clk`` edges have passed, and ``core_rst_n`` does not affect it. If the
+receiving side needs a defined value out of reset, it must qualify the bus
+with its own valid signal. In scan shift the two stages are part of the scan
+chains, so ``pt_out`` toggles with the shifted data.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and no other power domain. Its
+supply pins are the TopMetal1 straps that run north to south over the whole
+block, VDD and VSS alternating every 100 um (200 um between two straps of one
+net). The block has no ring.
+
+You feed the block from the chip's TopMetal2 grid. Run TopMetal2 lines east to
+west across the whole width of the block, VDD and VSS alternating, with at
+most 200 um between two lines of one net and with the outermost line of each
+net no more than 200 um from the north and south edges. Join every line to
+each TopMetal1 strap of its net that it crosses with TopVia2. The block's own
+IR-drop analysis feeds the straps at exactly these crossings, with VDD lines
+at 50 + 200k um and VSS lines at 150 + 200k um from the south edge
+(k = 0, 1, ...). A grid with the pitch and edge distances above gives no more
+drop than that.
+
+The static IR drop budget is 3% of the supply per rail, which is 36 mV at
+the typical corner (1.2 V) where the analysis is run. The block's analysis
+measures the drop from the TopMetal2 crossings down to the cell pins and
+holds it within that budget. In a hierarchy the drops of the levels add, so
+the budget is shared between them. The drop of your grid from the supply pads
+to the crossings and the block's own drop must together stay within the
+chip's budget. The block's grid is designed for at most half of the 3%
+(18 mV) and is estimated at about 0.2% at its expected power, so most of a 3%
+chip budget remains for your grid. Allot it from the figure in the block's
+sign-off report, not from the estimate.
+
+Routing layers
+--------------
+
+The block uses Metal1 to TopMetal1 everywhere inside its outline, and its LEF
+obstructs those layers over the whole area. TopMetal2 belongs to the chip
+grid. The block places no shape on TopMetal2 or TopVia2, and you should route
+no chip signal over the block.
+
+Your TopMetal2 lines over the block must keep the kit's spacing rule for wide
+lines (TM2.bR): where a line wider than 5 um runs beside another for more than
+50 um, the two must be at least 5 um apart. This holds for supply lines and
+rings as well as signals. The grid described under Power meets it with room
+to spare, but doubled lines or a ring near the block must be checked.
+
+Scan
+----
+
+The block has full scan with 18 chains, and chains never cross clock
+domains.
+
+============= ============== =====================
+chains        clock          ports
+============= ============== =====================
+0 to 15       ``core_clk``   ``scan_in[15:0]``, ``scan_out[15:0]``
+16            ``fe_clk``     ``scan_in[16]``, ``scan_out[16]``
+17            ``reg_clk``    ``scan_in[17]``, ``scan_out[17]``
+============= ============== =====================
+
+To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at
+40 ns (25 MHz). While ``scan_en`` is high every clock gate is open and the
+SRAMs are disabled. Hold the three resets high during shift and capture.
+Capture cycles run at the same 40 ns, slower than functional timing. The
+chain lengths are in the specification (Scan chains). The order of the flops
+in each chain can be read from the delivered netlist.
+
+In functional operation tie ``scan_en`` and ``test_mode`` low and
+``scan_in`` to any fixed value. ``scan_out`` then carries no meaning.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the signed-off layout into
+``build/views/``.
+
+============= ====================================== ========================================
+view          content                                 per
+============= ====================================== ========================================
+GDS           the block, merged with the cells and   one
+              SRAM layouts
+LEF           outline, pins, TopMetal1 supply pins,  one
+              obstructions on Metal1 to TopMetal1
+Liberty       timing model of the ports              corner: slow (1.08 V, 125 C), typical
+                                                     (1.2 V, 25 C), fast (1.32 V, -40 C)
+netlist       final Verilog netlist, scan chains     one
+              stitched, SRAMs as macros
+SPEF          parasitics of the final layout         corner: maximum RC at slow, nominal at
+                                                     typical, minimum RC at fast
+SDC           the block's constraints                mode: functional (``func``) and scan
+                                                     shift (``shift``)
+============= ====================================== ========================================
+
+Each Liberty view contains the clock insertion delay to the port registers
+and no driving cell at the inputs, so your own drivers apply. The kit's SRAM
+views at the fast corner are characterized at -55 C, and the block's fast
+views combine them with the cells at -40 C.

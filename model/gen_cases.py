@@ -1,0 +1,834 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import random
+import sys
+
+import usb
+import tarazona_model as tm
+from scenario import CAP_HIGH, CAP_LOW, CAP_RANDOM, Case, word, write_case
+
+# Packet bytes
+
+def token(name, address, endpoint):
+    return usb.token_bytes(name, address, endpoint)
+
+
+def data(pid, payload):
+    return usb.data_bytes(pid, payload)
+
+
+def handshake(name):
+    return usb.handshake_bytes(name)
+
+
+def sof(frame):
+    return usb.sof_bytes(frame & 0x7FF)
+
+
+def split(hub, port, complete, endpoint_type):
+    return usb.split_bytes(hub, complete, port, 0, 0, endpoint_type)
+
+
+def payload(length, seed):
+    generator = random.Random(seed)
+    return [generator.randint(0, 255) for _ in range(length)]
+
+
+# Common transactions on one lane
+
+def nak_in(lane, address, endpoint, times=1):
+    for _ in range(times):
+        lane.packet(token("IN", address, endpoint)).packet(handshake("NAK"))
+    return lane
+
+
+def bulk_in(lane, address, endpoint, pid, length, seed=0):
+    lane.packet(token("IN", address, endpoint)).packet(data(pid, payload(length, seed)))
+    return lane.packet(handshake("ACK"))
+
+
+def bulk_out(lane, address, endpoint, pid, length, answer="ACK", seed=0):
+    lane.packet(token("OUT", address, endpoint)).packet(data(pid, payload(length, seed)))
+    return lane.packet(handshake(answer))
+
+
+def set_comparator(case, channel, comparator, values, masks):
+    values = (list(values) + [0] * 16)[:16]
+    masks = (list(masks) + [0] * 16)[:16]
+    for word_index in range(4):
+        value = sum(values[4 * word_index + i] << (8 * i) for i in range(4))
+        mask = sum(masks[4 * word_index + i] << (8 * i) for i in range(4))
+        case.write(tm.comparator_address(channel, comparator, word_index), value)
+        case.write(tm.comparator_address(channel, comparator, word_index, mask=True), mask)
+
+
+def set_state(case, state, condition, count=0, next_state=0, fire=False, timer=0, timeout_state=0):
+    case.write(tm.state_address(state, "cond_lo"), condition & 0xFFFFFFFF)
+    case.write(tm.state_address(state, "count"), count)
+    case.write(tm.state_address(state, "next"), next_state | (timeout_state << 4) | (fire << 8))
+    if timer:
+        case.write(tm.state_address(state, "timer"), timer)
+
+
+def match_bit(channel, comparator):
+    return 1 << (channel * tm.COMPARATORS + comparator)
+
+
+def read_lost(case):
+    for channel in range(tm.CHANNELS):
+        case.read(tm.REG_LOST + channel)
+
+
+# Runs
+
+def workload():
+    case = Case("workload", "four links of back-to-back minimum-size packets")
+    case.phase("set-up")
+    case.start()
+    case.phase("traffic")
+    lanes = case.lanes()
+    for channel, lane in enumerate(lanes):
+        generator = random.Random(100 + channel)
+        lane.hold(3 * channel)
+        address = 10 + channel
+        frame = 40 * channel
+        packets = 0
+        while packets < 520:
+            choice = generator.random()
+            if packets % 60 == 0:
+                lane.packet(sof(frame))
+                frame += 1
+                packets += 1
+            elif choice < 0.35:
+                nak_in(lane, address, 1)
+                packets += 2
+            elif choice < 0.55:
+                lane.packet(token("OUT", address, 2)).packet(data("DATA0" if packets % 4 else "DATA1", []))
+                lane.packet(handshake("ACK" if choice < 0.5 else "NYET"))
+                packets += 3
+            elif choice < 0.75:
+                lane.packet(token("IN", address, 3)).packet(data("DATA1" if packets % 4 else "DATA0", []))
+                lane.packet(handshake("ACK"))
+                packets += 3
+            elif choice < 0.9:
+                lane.packet(token("PING", address, 2)).packet(handshake("ACK" if choice < 0.85 else "NAK"))
+                packets += 2
+            else:
+                nak_in(lane, address, 4)
+                packets += 2
+    case.play(lanes)
+    case.phase("drain")
+    case.drain()
+    case.figures()
+    case.end()
+    return case
+
+
+def errors():
+    case = Case("errors", "decoder errors, line events and valid gaps")
+    case.phase("set-up")
+    case.start()
+    case.phase("packet errors")
+    lanes = case.lanes()
+    lane = lanes[0]
+    bad_token = token("IN", 20, 1)
+    bad_token[2] ^= 0x08
+    lane.packet(bad_token, gap=2400)
+    bad_data = data("DATA0", payload(24, 1))
+    bad_data[5] ^= 0x10
+    lane.packet(token("OUT", 20, 2)).packet(bad_data).packet(handshake("ACK"), gap=2400)
+    lane.packet([0x69 ^ 0x10, 0x14, 0x20], gap=2400)
+    lane.packet(data("DATA1", payload(30, 2)), stuff_error_after=45, gap=2400)
+    lane.packet(token("OUT", 20, 3))
+    lane.packet(data("DATA0", payload(60, 3)), cut_words=30, gap=2400)
+    lane.packet(handshake("ACK") + [0x55], gap=2400)
+    lane.packet([0xF0, 0x12, 0x34], gap=2400)
+    lane.packet([], gap=2400)
+    lane.packet(token("IN", 20, 5)).packet(data("DATA1", payload(1026, 4))).packet(handshake("ACK"))
+    lane.packet(token("IN", 20, 5)).packet(data("DATA0", payload(1025, 5))).packet(handshake("ACK"))
+    lane.packet(token("SETUP", 20, 0)).packet(data("DATA0", payload(8, 6)), gap=88)
+    lane.packet(handshake("ACK"))
+
+    lane = lanes[1]
+    lane.hold(50)
+    lane.state(tm.RESET, 150).state(tm.IDLE, 20)
+    lane.state(tm.RESET, 200).state(tm.CHIRP, 60).state(tm.RESET, 4).state(tm.CHIRP, 60).state(tm.IDLE, 40)
+    lane.packet(token("OUT", 21, 1)).packet(data("DATA0", payload(40, 7)), cut_words=12, cut_state=tm.RESET)
+    lane.state(tm.RESET, 100).state(tm.IDLE, 40)
+    nak_in(lane, 21, 2)
+    lane.state(tm.CHIRP, 30).state(tm.IDLE, 200)
+    nak_in(lane, 21, 2)
+
+    lane = lanes[2]
+    lane.hold(20)
+    gap_words = {4: [word(0, tm.ACTIVE)] * 3, 9: [word(0, tm.ACTIVE)]}
+    lane.packet(token("OUT", 22, 1)).packet(data("DATA0", payload(20, 8)), insert=gap_words)
+    lane.packet(handshake("ACK"), insert={1: [word(0, tm.ACTIVE)] * 2})
+    lane.packet(token("OUT", 22, 1)).packet(data("DATA1", payload(20, 9)),
+                                             insert={10: [word(0, tm.IDLE)]}, gap=2400)
+    lane.packet(token("OUT", 22, 1)).packet(data("DATA1", payload(20, 10)),
+                                             insert={8: [word(0, tm.RESET)], 9: [word(0, tm.IDLE)] * 5}, gap=2400)
+    nak_in(lane, 22, 2)
+
+    lane = lanes[3]
+    lane.hold(10)
+    lane.packet(token("IN", 23, 1), sync=12).packet(handshake("NAK"), sync=12)
+    lane.packet(token("IN", 23, 2), sync=20).packet(data("DATA0", payload(12, 11)), sync=12)
+    lane.packet(handshake("ACK"), sync=16)
+    lane.packet(token("IN", 23, 1), sync=12).packet(handshake("NAK"), sync=12)
+    case.play(lanes)
+    case.phase("drain")
+    case.drain()
+    read_lost(case)
+    case.end()
+    return case
+
+
+def transactions():
+    case = Case("transactions", "pairing, folding and data toggles")
+    case.phase("set-up")
+    case.start()
+    case.phase("transactions")
+    lanes = case.lanes()
+
+    # Control transfer, bulk toggles with a retry, PING, STALL and NYET
+    lane = lanes[0]
+    lane.packet(token("SETUP", 9, 0)).packet(data("DATA0", [0x80, 6, 0, 1, 0, 0, 18, 0])).packet(handshake("ACK"))
+    bulk_in(lane, 9, 0, "DATA1", 18, seed=20)
+    bulk_out(lane, 9, 0, "DATA1", 0)
+    bulk_out(lane, 9, 2, "DATA0", 64, seed=21)
+    bulk_out(lane, 9, 2, "DATA1", 64, seed=22)
+    bulk_out(lane, 9, 2, "DATA1", 64, seed=22)
+    bulk_out(lane, 9, 2, "DATA0", 64, answer="NAK", seed=23)
+    lane.packet(token("PING", 9, 2)).packet(handshake("NAK"))
+    lane.packet(token("PING", 9, 2)).packet(handshake("NAK"))
+    lane.packet(token("PING", 9, 2)).packet(handshake("ACK"))
+    bulk_out(lane, 9, 2, "DATA0", 64, answer="NYET", seed=23)
+    lane.packet(token("IN", 9, 3)).packet(handshake("STALL"))
+    lane.packet(token("IN", 9, 3)).packet(handshake("ERR"))
+    bulk_in(lane, 9, 1, "DATA0", 5, seed=24)
+    bulk_in(lane, 9, 1, "DATA0", 5, seed=24)
+
+    # NAK runs of two endpoints, interleaved
+    lane = lanes[1]
+    nak_in(lane, 5, 1, 6)
+    for _ in range(4):
+        nak_in(lane, 5, 1)
+        nak_in(lane, 5, 2)
+    bulk_in(lane, 5, 1, "DATA0", 16, seed=25)
+    nak_in(lane, 5, 2, 3)
+    bulk_in(lane, 5, 2, "DATA1", 3, seed=26)
+    nak_in(lane, 5, 1, 2)
+
+    # SOF run, isochronous transfers without handshake, one ended by the turnaround timeout
+    lane = lanes[2]
+    for frame in range(100, 108):
+        lane.packet(sof(frame), gap=600)
+    lane.packet(token("IN", 6, 1)).packet(data("DATA0", payload(200, 27)))
+    lane.packet(token("OUT", 6, 2)).packet(data("DATA0", payload(188, 28)))
+    lane.packet(token("IN", 6, 3)).packet(data("DATA2", payload(100, 29)))
+    lane.packet(token("IN", 6, 3)).packet(data("DATA1", payload(100, 30)))
+    lane.packet(token("IN", 6, 3)).packet(data("DATA0", payload(100, 31)), gap=2400)
+    for frame in range(108, 112):
+        lane.packet(sof(frame), gap=600)
+    lane.packet(token("OUT", 6, 4)).packet(data("MDATA", payload(50, 32)))
+    lane.packet(token("OUT", 6, 4)).packet(data("DATA1", payload(50, 33)), gap=2400)
+
+    # Test_Packet-like stream of DATA0 packets, each its own transaction
+    lane = lanes[3]
+    test_packet = payload(53, 34)
+    for _ in range(12):
+        lane.packet(data("DATA0", test_packet))
+    lane.hold(200)
+    nak_in(lane, 7, 1, 3)
+    case.play(lanes)
+    case.phase("drain")
+    case.drain()
+    case.end()
+    return case
+
+
+def split_transactions():
+    case = Case("split", "start and complete splits through hubs")
+    case.phase("set-up")
+    case.start()
+    case.phase("splits")
+    lanes = case.lanes()
+
+    # Bulk OUT through a hub, NYET then ACK on the complete-split
+    lane = lanes[0]
+    lane.packet(split(3, 2, 0, 2)).packet(token("OUT", 20, 1)).packet(data("DATA0", payload(32, 40)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(3, 2, 1, 2)).packet(token("OUT", 20, 1)).packet(handshake("NYET"))
+    lane.packet(split(3, 2, 1, 2)).packet(token("OUT", 20, 1)).packet(handshake("ACK"))
+
+    # Interrupt IN through a hub in a NAK run: folded start-splits, flag on the ending complete-split
+    lane.packet(split(3, 4, 0, 3)).packet(token("IN", 21, 1), gap=400)
+    lane.packet(split(3, 4, 1, 3)).packet(token("IN", 21, 1)).packet(handshake("NAK"), gap=400)
+    for _ in range(5):
+        lane.packet(split(3, 4, 0, 3)).packet(token("IN", 21, 1), gap=400)
+        lane.packet(split(3, 4, 1, 3)).packet(token("IN", 21, 1)).packet(handshake("NAK"), gap=400)
+    lane.packet(split(3, 4, 0, 3)).packet(token("IN", 21, 1), gap=400)
+    lane.packet(split(3, 4, 1, 3)).packet(token("IN", 21, 1)).packet(data("DATA0", payload(8, 41)), gap=400)
+
+    # Bulk IN through a hub, start-splits acknowledged by the hub
+    lane = lanes[1]
+    lane.packet(split(5, 1, 0, 2)).packet(token("IN", 22, 1)).packet(handshake("ACK"))
+    lane.packet(split(5, 1, 1, 2)).packet(token("IN", 22, 1)).packet(handshake("NAK"))
+    for _ in range(3):
+        lane.packet(split(5, 1, 0, 2)).packet(token("IN", 22, 1)).packet(handshake("ACK"))
+        lane.packet(split(5, 1, 1, 2)).packet(token("IN", 22, 1)).packet(handshake("NAK"))
+    lane.packet(split(5, 1, 0, 2)).packet(token("IN", 22, 1)).packet(handshake("ACK"))
+    lane.packet(split(5, 1, 1, 2)).packet(token("IN", 22, 1)).packet(handshake("NYET"))
+    lane.packet(split(5, 1, 1, 2)).packet(token("IN", 22, 1)).packet(data("DATA1", payload(16, 42)), gap=400)
+
+    # Control SETUP and OUT start-splits in a NAK run carry data and are committed
+    lane = lanes[2]
+    lane.packet(split(6, 3, 0, 0)).packet(token("SETUP", 23, 0)).packet(data("DATA0", payload(8, 43)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(6, 3, 1, 0)).packet(token("SETUP", 23, 0)).packet(handshake("NAK"))
+    lane.packet(split(6, 3, 1, 0)).packet(token("SETUP", 23, 0)).packet(handshake("NAK"))
+    lane.packet(split(6, 3, 0, 0)).packet(token("SETUP", 23, 0)).packet(data("DATA0", payload(8, 43)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(6, 3, 1, 0)).packet(token("SETUP", 23, 0)).packet(handshake("ACK"))
+    lane.packet(split(6, 3, 0, 2)).packet(token("OUT", 23, 2)).packet(data("DATA0", payload(64, 44)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(6, 3, 1, 2)).packet(token("OUT", 23, 2)).packet(handshake("NAK"))
+    lane.packet(split(6, 3, 1, 2)).packet(token("OUT", 23, 2)).packet(handshake("NAK"))
+    lane.packet(split(6, 3, 0, 2)).packet(token("OUT", 23, 2)).packet(data("DATA0", payload(64, 44)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(6, 3, 1, 2)).packet(token("OUT", 23, 2)).packet(handshake("ACK"))
+
+    # Complete-split with no start-split, and periodic isochronous start-splits
+    lane = lanes[3]
+    lane.packet(split(7, 2, 1, 3)).packet(token("IN", 24, 1)).packet(data("DATA0", payload(4, 45)), gap=400)
+    lane.packet(split(7, 5, 0, 1)).packet(token("OUT", 24, 2)).packet(data("DATA0", payload(188, 46)))
+    lane.packet(split(7, 5, 0, 1)).packet(token("OUT", 24, 2)).packet(data("DATA0", payload(188, 47)))
+    lane.packet(sof(300), gap=400)
+    lane.packet(split(7, 5, 0, 1)).packet(token("IN", 24, 3), gap=400)
+    lane.packet(split(7, 5, 1, 1)).packet(token("IN", 24, 3)).packet(data("DATA0", payload(100, 48)), gap=2400)
+    case.play(lanes)
+    case.phase("drain")
+    case.drain()
+    case.end()
+    return case
+
+
+def trigger():
+    case = Case("trigger", "comparators, sequencer, timer and marks")
+    case.phase("set-up")
+    case.start()
+
+    # Comparators: channel 0 IN to 30.1 (PID and address bits), NAK; channel 1 SOF; channel 2 a data pattern
+    in_token = token("IN", 30, 1)
+    set_comparator(case, 0, 0, in_token[:2] + [in_token[2] & 0x07], [0xFF, 0xFF, 0x07])
+    set_comparator(case, 0, 1, [0x5A], [0xFF])
+    set_comparator(case, 1, 2, [0xA5], [0xFF])
+    set_comparator(case, 2, 3, [0x4B, 0xDE, 0xAD], [0xFF, 0xFF, 0xFF])
+    set_comparator(case, 3, 7, [0x69, 0, 0, 0, 0, 0x12], [0xFF, 0, 0, 0, 0, 0xFF])
+    set_comparator(case, 3, 6, [0xE1, 0, 0, 0, 0, 0], [0xFF, 0, 0, 0, 0, 0xFF])
+    set_comparator(case, 3, 5, [0x78], [0xFF])
+    set_comparator(case, 2, 4, [0xA5], [0xFF])
+
+    # Sequence: the third IN to 30.1 fires, then one SOF, then two data patterns fire, then a
+    # timer state that times out into a state waiting for a token on channel 3
+    set_state(case, 0, match_bit(0, 0), count=3, next_state=1, fire=True)
+    set_state(case, 1, match_bit(1, 2), count=0, next_state=2)
+    set_state(case, 2, match_bit(2, 3), count=2, next_state=3, fire=True)
+    set_state(case, 3, match_bit(3, 7), count=1, next_state=5, timer=500, timeout_state=4)
+    set_state(case, 4, match_bit(3, 6) | match_bit(3, 7), count=1, next_state=5, fire=True)
+    set_state(case, 5, match_bit(0, 1) | match_bit(3, 5), count=4, next_state=6, fire=True)
+    set_state(case, 6, match_bit(1, 2) | match_bit(2, 4), count=1, next_state=7, fire=True)
+    set_state(case, 7, 0)
+    case.read(tm.REG_SEQ_STAT)
+    case.write(tm.REG_SEQ_CTL, 1)
+    case.read(tm.REG_SEQ_STAT)
+
+    case.phase("nak run mark")
+    lanes = case.lanes()
+    nak_in(lanes[0], 30, 1, 5)
+    bulk_in(lanes[0], 30, 1, "DATA0", 8, seed=50)
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+
+    case.phase("sof and data")
+    lanes = case.lanes()
+    for frame in range(10, 14):
+        lanes[1].packet(sof(frame), gap=800)
+    lanes[2].hold(500)
+    for _ in range(3):
+        lanes[2].packet(token("OUT", 31, 1)).packet(data("DATA1", [0xDE, 0xAD, 0xBE, 0xEF])).packet(handshake("ACK"))
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+
+    case.phase("timer")
+    lanes = case.lanes()
+    lanes[3].hold(300)
+    lanes[3].packet(token("OUT", 32, 1)).packet(data("DATA0", [1, 2, 3, 4, 0x12])).packet(handshake("ACK"))
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+
+    case.phase("two channels")
+    lanes = case.lanes()
+    for _ in range(2):
+        nak_in(lanes[0], 33, 1)
+        lanes[3].packet(split(2, 1, 0, 2)).packet(token("IN", 34, 1)).packet(handshake("ACK"))
+    case.play(lanes)
+
+    # Equal packets in equal cycles end in one core cycle: one occurrence, one pulse, both marked
+    case.phase("same cycle")
+    lanes = case.lanes()
+    for lane in (lanes[1], lanes[2]):
+        lane.hold(20)
+        lane.packet(sof(55), gap=400)
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+
+    case.phase("re-arm")
+    case.write(tm.REG_SEQ_CTL, 0)
+    case.write(tm.REG_SEQ_CTL, 1)
+    case.read(tm.REG_SEQ_STAT)
+    lanes = case.lanes()
+    for frame in range(60, 66):
+        lanes[1].packet(sof(frame), gap=500)
+    nak_in(lanes[0], 30, 1, 3)
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+    case.phase("drain")
+    case.drain()
+    case.end()
+    return case
+
+
+def overflow():
+    case = Case("overflow", "back-pressure, full buffer and lost records")
+    case.phase("set-up")
+    case.start()
+
+    case.phase("stalled")
+    case.cap_ready(CAP_LOW)
+    lanes = case.lanes()
+    lane = lanes[0]
+    lane.packet(data("DATA0", payload(1021, 60)))
+    nak_in(lane, 12, 2)
+    nak_in(lane, 12, 1)
+    nak_in(lane, 12, 1, 3)
+    nak_in(lane, 12, 2, 2)
+    lane.packet(data("DATA0", payload(887, 61)))
+    nak_in(lane, 12, 2)
+    bulk_in(lane, 12, 1, "DATA1", 64, seed=62)
+    nak_in(lane, 12, 1)
+    case.play(lanes)
+    case.wait(3000)
+    read_lost(case)
+    case.phase("release")
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    lanes = case.lanes()
+    nak_in(lanes[0], 12, 1, 2)
+    bulk_in(lanes[0], 12, 1, "DATA0", 8, seed=63)
+    nak_in(lanes[0], 12, 2, 2)
+    case.play(lanes)
+    case.drain()
+    read_lost(case)
+
+    case.phase("random ready")
+    case.cap_ready(CAP_RANDOM)
+    lanes = case.lanes()
+    for channel, lane in enumerate(lanes):
+        for step in range(12):
+            address = 40 + channel
+            bulk_out(lane, address, 1, "DATA0" if step % 2 else "DATA1", 40 + 8 * channel, seed=step)
+            nak_in(lane, address, 2)
+            lane.hold(60)
+    case.play(lanes)
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    read_lost(case)
+    case.end()
+    return case
+
+
+def enable():
+    case = Case("enable", "enable, disable and the sweep")
+    case.phase("clear")
+    case.read(tm.REG_STATUS, 1, 1)
+    case.enable(0xF)
+    case.read(tm.REG_CONTROL)
+    case.wait_clear()
+    case.read(tm.REG_CONTROL)
+    case.phase("quiet enable")
+    case.enable(0x1)
+    lanes = case.lanes()
+    lanes[0].packet(token("IN", 50, 1)).packet(handshake("NAK"))
+    case.play(lanes)
+    case.enable(0xF)
+
+    case.phase("runs and split")
+    lanes = case.lanes()
+    nak_in(lanes[0], 50, 1, 4)
+    for frame in range(200, 205):
+        lanes[1].packet(sof(frame), gap=500)
+    lanes[2].packet(split(4, 1, 0, 3)).packet(token("IN", 51, 1), gap=2400)
+    lanes[3].packet(token("OUT", 52, 1))
+    lanes[3].packet(data("DATA0", payload(300, 70)), cut_words=120, cut_state=tm.ACTIVE)
+    case.play(lanes)
+
+    case.phase("disable")
+    case.enable(0x0)
+    case.read(tm.REG_STATUS, 0xF0, 0xF0)
+    case.enable(0x2)
+    case.read(tm.REG_CONTROL)
+    lanes = case.lanes()
+    lanes[3].words.extend(case_words_after(data("DATA0", payload(300, 70)), 120))
+    lanes[3].state(tm.IDLE, 12)
+    case.play(lanes)
+    case.wait_sweep()
+    case.read(tm.REG_STATUS, 0, 0xF1)
+    case.enable(0xF)
+    case.read(tm.REG_CONTROL)
+
+    case.phase("after re-enable")
+    lanes = case.lanes()
+    nak_in(lanes[0], 50, 1, 3)
+    lanes[1].packet(sof(205), gap=500).packet(sof(206), gap=500)
+    lanes[2].packet(split(4, 1, 1, 3)).packet(token("IN", 51, 1)).packet(data("DATA0", payload(6, 71)), gap=400)
+    lanes[3].packet(token("OUT", 52, 1)).packet(data("DATA1", payload(30, 72))).packet(handshake("ACK"))
+    case.play(lanes)
+    case.drain()
+
+    case.phase("disable stalled")
+    case.cap_ready(CAP_LOW)
+    lanes = case.lanes()
+    lane = lanes[1]
+    lane.packet(data("DATA0", payload(1021, 73)))
+    nak_in(lane, 53, 1, 4)
+    lane.packet(data("DATA1", payload(470, 74)))
+    lanes[2].packet(data("DATA0", payload(500, 75)))
+    nak_in(lanes[2], 54, 1, 3)
+    case.play(lanes)
+    case.enable(0xD)
+    case.wait(6000)
+    lanes = case.lanes()
+    nak_in(lanes[2], 54, 2, 2)
+    case.play(lanes)
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    case.wait_sweep(0x2)
+    case.read(tm.REG_STATUS, 0, 0xF1)
+
+    case.phase("sweep waits")
+    case.cap_ready(CAP_LOW)
+    lanes = case.lanes()
+    lane = lanes[2]
+    lane.packet(data("DATA0", payload(1021, 76)))
+    nak_in(lane, 55, 1, 3)
+    lane.packet(data("DATA1", payload(934, 77)))
+    case.play(lanes)
+    case.enable(0x9)
+    case.wait(8000)
+    case.read(tm.REG_STATUS, 0x40, 0x40)
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    case.wait_sweep()
+    case.enable(0xF)
+    case.read(tm.REG_CONTROL)
+    lanes = case.lanes()
+    for lane in lanes:
+        nak_in(lane, 56, 1, 2)
+    case.play(lanes)
+    case.drain()
+    read_lost(case)
+    case.end()
+    return case
+
+
+def registers():
+    case = Case("registers", "register kinds and the handshake")
+    case.phase("identity")
+    case.read(tm.REG_ID)
+    case.read(tm.REG_PARAMS)
+    case.wait_clear()
+
+    # All ones show the width of every field, random words that no bit is tied to another
+    case.phase("read-write")
+    addresses = [tm.REG_SEQ_CTL]
+    for state in range(tm.SEQUENCER_STATES):
+        for field in ("cond_lo", "count", "next", "timer"):
+            addresses.append(tm.state_address(state, field))
+    for channel in range(tm.CHANNELS):
+        for comparator in (0, tm.COMPARATORS - 1):
+            for word_index in range(4):
+                addresses.append(tm.comparator_address(channel, comparator, word_index))
+                addresses.append(tm.comparator_address(channel, comparator, word_index, mask=True))
+    generator = random.Random(80)
+    for step in range(2):
+        for address in addresses:
+            case.write(address, 0xFFFFFFFF if step == 0 else generator.getrandbits(32))
+        for address in addresses:
+            case.read(address)
+    case.write(tm.REG_SEQ_CTL, 0)
+
+    case.phase("read-only")
+    for address in (tm.REG_ID, tm.REG_PARAMS, tm.REG_STATUS, tm.REG_TIME_LO, tm.REG_TIME_HI,
+                    tm.REG_SEQ_STAT, tm.REG_LOST, tm.REG_LOST + 3):
+        case.write(address, 0xFFFFFFFF)
+    case.read(tm.REG_ID)
+    case.read(tm.REG_PARAMS)
+    case.read(tm.REG_SEQ_STAT)
+    read_lost(case)
+    case.read(tm.REG_TIME_LO, check=False)
+    case.read(tm.REG_TIME_HI, check=False)
+
+    case.phase("unmapped")
+    unmapped = [0x0006, 0x0007, 0x000C, 0x000F, 0x0012, 0x001F, 0x0025, 0x0026, 0x0027, 0x005D,
+                0x0060, 0x0100, 0x0FFF, 0x1000 + 8 * tm.COMPARATORS, 0x10FF, 0x1400, 0x2000, 0x8000, 0xFFFF]
+    if tm.CHANNELS * tm.COMPARATORS <= 32:
+        unmapped += [tm.state_address(0, "cond_hi"), tm.state_address(7, "cond_hi")]
+    for address in unmapped:
+        case.read(address)
+        case.write(address, 0xA5A5A5A5)
+    for address in addresses[:6] + addresses[-4:]:
+        case.read(address)
+
+    # Comparator words rewritten while matching packets stream: old and new words both match every
+    # IN token, so the third state fires on exactly the twelfth one
+    case.phase("writes against traffic")
+    set_comparator(case, 0, 2, [0x69], [0xFF])
+    set_state(case, 0, match_bit(0, 2), count=12, next_state=1, fire=True)
+    set_state(case, 1, 0)
+    case.write(tm.REG_SEQ_CTL, 1)
+    case.enable(0x1)
+    lanes = case.lanes()
+    nak_in(lanes[0], 71, 1, 4)
+    case.play(lanes)
+    case.write(tm.comparator_address(0, 2, 0), 0x5A5A0069, against_traffic=True)
+    lanes = case.lanes()
+    nak_in(lanes[0], 71, 2, 4)
+    case.play(lanes)
+    case.write(tm.comparator_address(0, 2, 1, mask=True), 0xFF00FF00, against_traffic=True)
+    lanes = case.lanes()
+    nak_in(lanes[0], 71, 3, 4)
+    lanes[0].hold(120)
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
+    case.write(tm.REG_SEQ_CTL, 0)
+    case.enable(0x0)
+    case.wait_sweep()
+    case.drain()
+
+    case.phase("control")
+    case.write(tm.REG_CONTROL, 0xFFFFFFF5)
+    case.read(tm.REG_CONTROL)
+    case.write(tm.REG_CONTROL, 0x5)
+    case.read(tm.REG_CONTROL)
+    case.wait_sweep()
+    case.write(tm.REG_CONTROL, 0xA)
+    case.read(tm.REG_CONTROL)
+    case.read(tm.REG_STATUS, 0x50, 0xF1)
+    case.wait_sweep()
+    case.write(tm.REG_CONTROL, 0x0)
+    case.wait_sweep()
+    case.read(tm.REG_STATUS, 0, 0xFF)
+    case.end()
+    return case
+
+
+def resets():
+    case = Case("resets", "every reset alone, together and within transfers")
+    case.phase("set-up")
+    case.start()
+
+    # fe_rst_n alone at byte 200 of a 512-byte OUT on every channel, while the words stream
+    case.phase("fe_rst_n at byte 200 of 512-byte OUTs")
+    lanes = case.lanes()
+    packets = [data("DATA0", payload(509, 90 + channel)) for channel in range(tm.CHANNELS)]
+    for channel, lane in enumerate(lanes):
+        lane.packet(token("OUT", 60 + channel, 1))
+        lane.packet(packets[channel], cut_words=207, cut_state=tm.ACTIVE)
+    case.play(lanes)
+    case.fe_reset(100.0, asynchronous=True)
+    lanes = case.lanes()
+    for channel, lane in enumerate(lanes):
+        lane.words.extend(case_words_after(packets[channel], 207))
+        lane.state(tm.IDLE, 12)
+        nak_in(lane, 60 + channel, 2, 2)
+        bulk_out(lane, 60 + channel, 1, "DATA1", 20, seed=channel)
+    case.play(lanes)
+    case.drain()
+
+    # fe_rst_n asserted k fe_clk cycles after a token's last word, while it crosses the FIFO
+    case.phase("fe_rst_n across a FIFO word")
+    for k in range(6):
+        lanes = case.lanes()
+        lanes[0].packet(token("IN", 68, 1), gap=8)
+        lanes[0].words = lanes[0].words[:lanes[0].spans[-1][1] + 1 + k]
+        case.play(lanes)
+        case.fe_reset(100.0, asynchronous=True)
+        lanes = case.lanes()
+        lanes[0].state(tm.IDLE, 40)
+        nak_in(lanes[0], 68, 2)
+        case.play(lanes)
+    case.drain()
+
+    # fe_rst_n while the words of a packet are held, so the cut is known to the byte
+    case.phase("fe_rst_n with the line held")
+    lanes = case.lanes()
+    held = data("DATA1", payload(100, 91))
+    lanes[2].packet(token("IN", 62, 1)).packet(held, cut_words=40, cut_state=tm.ACTIVE)
+    nak_in(lanes[3], 63, 1, 2)
+    case.play(lanes)
+    case.fe_reset(100.0)
+    lanes = case.lanes()
+    lanes[2].words.extend(case_words_after(held, 40))
+    lanes[2].state(tm.IDLE, 12)
+    bulk_in(lanes[2], 62, 1, "DATA1", 10, seed=92)
+    nak_in(lanes[3], 63, 1, 2)
+    case.play(lanes)
+    case.drain()
+
+    case.phase("reg_rst_n in an open transaction")
+    lanes = case.lanes()
+    nak_in(lanes[0], 64, 1, 3)
+    lanes[0].packet(token("IN", 64, 2))
+    case.play(lanes)
+    case.reg_reset()
+    lanes = case.lanes()
+    lanes[0].packet(data("DATA0", payload(20, 93))).packet(handshake("ACK"))
+    case.play(lanes)
+    case.drain()
+    case.task(1)
+    read_lost(case)
+
+    case.phase("core_rst_n in mid-traffic")
+    set_comparator(case, 1, 0, [0x69], [0xFF])
+    set_state(case, 2, match_bit(1, 0), count=7, next_state=5, fire=True, timer=0x1234)
+    lanes = case.lanes()
+    nak_in(lanes[1], 65, 1, 4)
+    held = data("DATA0", payload(80, 94))
+    lanes[1].packet(token("OUT", 65, 2)).packet(held, cut_words=30, cut_state=tm.ACTIVE)
+    case.play(lanes)
+    case.core_reset()
+    case.read(tm.REG_STATUS, 1, 1)
+    lanes = case.lanes()
+    lanes[1].words.extend(case_words_after(held, 30))
+    lanes[1].state(tm.IDLE, 12)
+    case.play(lanes)
+    for address in (tm.REG_CONTROL, tm.REG_SEQ_CTL, tm.REG_SEQ_STAT):
+        case.read(address)
+    for state in range(tm.SEQUENCER_STATES):
+        for field in ("cond_lo", "count", "next", "timer"):
+            case.read(tm.state_address(state, field))
+    for channel in range(tm.CHANNELS):
+        for comparator in (0, tm.COMPARATORS - 1):
+            case.read(tm.comparator_address(channel, comparator, 0))
+            case.read(tm.comparator_address(channel, comparator, 3, mask=True))
+    read_lost(case)
+    case.start()
+    lanes = case.lanes()
+    nak_in(lanes[1], 65, 1, 3)
+    bulk_out(lanes[2], 66, 1, "DATA0", 12, seed=95)
+    case.play(lanes)
+    case.drain()
+
+    case.phase("core_rst_n in every cycle of a read")
+    case.task(2, core_reset=True)
+    case.phase("access right after each reset")
+    case.task(3, core_reset=True)
+    case.start()
+    lanes = case.lanes()
+    for lane in lanes:
+        nak_in(lane, 67, 1, 2)
+        bulk_in(lane, 67, 1, "DATA0", 4, seed=96)
+    case.play(lanes)
+    case.drain()
+    read_lost(case)
+    case.end()
+    return case
+
+
+def case_words_after(packet_data, cut_words):
+    # Line words of a packet from word cut_words on, as Lane.packet would drive them
+    from scenario import Lane
+    lane = Lane(0, tm.IDLE)
+    lane.packet(packet_data)
+    return [w for w in lane.words[cut_words:] if w >= 0 and (w >> 8) & 3 == tm.ACTIVE]
+
+
+def mixed():
+    case = Case("mixed", "isochronous, interrupt, SOF and split traffic on every channel")
+    case.phase("set-up")
+    case.start()
+    case.phase("microframes")
+    lanes = case.lanes()
+    for channel, lane in enumerate(lanes):
+        lane.hold(7 * channel)
+        address = 70 + channel
+        frame = 500 + 16 * channel
+        nak_in(lane, address, 2)
+        for microframe in range(3):
+            lane.packet(sof(frame + microframe))
+            if channel in (0, 2):
+                lane.packet(token("IN", address, 1)).packet(data("DATA0", payload(1024, channel + 10 * microframe)))
+                nak_in(lane, address, 2)
+            if channel in (1, 2, 3):
+                lane.packet(split(9, 1, 0, 3)).packet(token("IN", address, 3))
+                lane.packet(split(9, 1, 1, 3)).packet(token("IN", address, 3)).packet(handshake("NAK"))
+            if channel == 3:
+                lane.packet(token("OUT", address, 4)).packet(data("DATA0", payload(600, 200 + microframe)))
+                nak_in(lane, address, 2)
+            if channel == 1:
+                bulk_out(lane, address, 5, "DATA0" if microframe % 2 == 0 else "DATA1", 512, seed=300 + microframe)
+            nak_in(lane, address, 2)
+            lane.hold(120)
+        bulk_in(lane, address, 2, "DATA1", 8, seed=400 + channel)
+        lane.packet(split(9, 1, 1, 3)).packet(token("IN", address, 3)).packet(data("DATA0", payload(8, 500)), gap=400)
+    case.play(lanes)
+    case.phase("drain")
+    case.drain()
+    read_lost(case)
+    case.end()
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "errors": errors,
+    "transactions": transactions,
+    "split": split_transactions,
+    "trigger": trigger,
+    "overflow": overflow,
+    "enable": enable,
+    "registers": registers,
+    "resets": resets,
+    "mixed": mixed,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases and their expected records.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    os.makedirs(arguments.out, exist_ok=True)
+    command = "python3 model/gen_cases.py"
+    failed = 0
+    for name in names:
+        try:
+            case = CASES[name]()
+            records, triggers, cycles = write_case(case, arguments.out, command)
+        except tm.ModelError as problem:
+            print("%-13s model error: %s" % (name, problem))
+            failed += 1
+            continue
+        print("%-13s %5d fe cycles, %5d packets, %4d records, %2d triggers  (%s)"
+              % (name, cycles, case.offered, records, triggers, case.title))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1195 @@
+// Tarazona-USBA top-level testbench
+
+`timescale 1ns/1ps
+
+module tarazona_usba_tb;
+
+  localparam int CHANNELS = 4;
+  localparam int ENTRIES = 1 << 17;
+  localparam int OPERATIONS = 1 << 12;
+  localparam int EXPECTED = 1 << 19;
+  localparam int FE_CYCLES = 1 << 18;
+  localparam int RECORD_WORDS = 264;
+  localparam int LOOKAHEAD = 8;
+  localparam int ERRORS_SHOWN = 40;
+
+  // Record flags and operation codes, as model/scenario.py writes them
+  localparam logic [7:0] FLAG_PREFIX = 8'h01;
+  localparam logic [7:0] FLAG_GROUP = 8'h02;
+  localparam logic [7:0] FLAG_OPTIONAL = 8'h04;
+  localparam logic [7:0] FLAG_PREFIX_OR_FULL = 8'h08;
+
+  localparam logic [7:0] OP_PLAY = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+  localparam logic [7:0] OP_READ = 8'h03;
+  localparam logic [7:0] OP_POLL = 8'h04;
+  localparam logic [7:0] OP_CAP_READY = 8'h05;
+  localparam logic [7:0] OP_WAIT = 8'h06;
+  localparam logic [7:0] OP_DRAIN = 8'h07;
+  localparam logic [7:0] OP_FE_RESET = 8'h08;
+  localparam logic [7:0] OP_CORE_RESET = 8'h09;
+  localparam logic [7:0] OP_REG_RESET = 8'h0A;
+  localparam logic [7:0] OP_TASK = 8'h0B;
+  localparam logic [7:0] OP_FIGURES = 8'h0C;
+  localparam logic [7:0] OP_PHASE = 8'h0D;
+  localparam logic [7:0] OP_END = 8'h0E;
+
+  // Reset minimums of the specification
+  localparam real CORE_RESET_NS = 240.0;
+  localparam real FE_RESET_NS = 100.0;
+  localparam real REG_RESET_NS = 240.0;
+
+  // From the fe_clk edge that samples a packet's last word to the core_clk edge that raises
+  // trig_out: the 8-cycle budget after the pop, plus two fe_clk and three core_clk cycles for
+  // the FIFO crossing, 8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns.
+  localparam real TRIGGER_BOUND_NS = 121.0;
+
+  // Plausible timestamps, in core cycles around the edge that samples the word ending SYNC
+  localparam int STAMP_EARLY = 16;
+  localparam int STAMP_LATE = 32;
+
+  // Register accesses, in reg_clk cycles: csr_ack within ACK_LIMIT of the request and low again
+  // within RELEASE_LIMIT of its fall. The model times its cases with these limits.
+  localparam int ACK_LIMIT = 24;
+  localparam int RELEASE_LIMIT = 8;
+  localparam int ACCESS_LIMIT = 64;
+  localparam int ERR_WINDOW_CYCLES = 8;
+
+  localparam logic [31:0] ID_VALUE = 32'h5553_4241;
+
+  // Clocks
+
+  real core_period = 8.0;
+  real fe_period = 16.667;
+  real reg_period = 40.0;
+  int unsigned seed = 1;
+  logic core_clk = 1'b0;
+  logic fe_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(1.3 + (seed % 7));
+    forever #(fe_period / 2.0) fe_clk = ~fe_clk;
+  end
+
+  initial begin
+    #(2.9 + (seed % 11) * 1.7);
+    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Design under test
+
+  logic [7:0] fe_data [CHANNELS];
+  logic fe_valid [CHANNELS];
+  logic [1:0] fe_state [CHANNELS];
+  logic fe_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [127:0] cap_data;
+  logic cap_valid;
+  logic cap_ready = 1'b0;
+  logic [135:0] pt_in = '0;
+  logic [135:0] pt_out;
+  logic csr_req = 1'b0;
+  logic csr_write = 1'b0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic csr_err;
+  logic [31:0] csr_rdata;
+  logic trig_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [17:0] scan_in = '0;
+  logic [17:0] scan_out;
+
+  tarazona_usba dut (
+    .fe_ch0_data(fe_data[0]),
+    .fe_ch0_valid(fe_valid[0]),
+    .fe_ch0_line_state(fe_state[0]),
+    .fe_ch1_data(fe_data[1]),
+    .fe_ch1_valid(fe_valid[1]),
+    .fe_ch1_line_state(fe_state[1]),
+    .fe_ch2_data(fe_data[2]),
+    .fe_ch2_valid(fe_valid[2]),
+    .fe_ch2_line_state(fe_state[2]),
+    .fe_ch3_data(fe_data[3]),
+    .fe_ch3_valid(fe_valid[3]),
+    .fe_ch3_line_state(fe_state[3]),
+    .fe_clk(fe_clk),
+    .fe_rst_n(fe_rst_n),
+    .cap_data(cap_data),
+    .cap_valid(cap_valid),
+    .cap_ready(cap_ready),
+    .pt_in(pt_in),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pt_out(pt_out),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_err(csr_err),
+    .csr_rdata(csr_rdata),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .trig_out(trig_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Error accounting
+
+  string test_name = "workload";
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= ERRORS_SHOWN)
+      $display("[%0.1f ns] error: %s", $realtime, text);
+    else if (errors == ERRORS_SHOWN + 1)
+      $display("[%0.1f ns] error: further errors are counted but not shown", $realtime);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // Case files
+
+  logic [47:0] fe_mem [ENTRIES];
+  logic [127:0] op_mem [OPERATIONS];
+  logic [31:0] exp_mem [EXPECTED];
+
+  int expected [CHANNELS][$];
+  int trigger_cycles [$];
+  bit used [EXPECTED];
+  int next_item [CHANNELS];
+
+  function automatic bit is_barrier(int d);
+    return exp_mem[d][31:24] == 8'hE2;
+  endfunction
+
+  function automatic bit has_flag(int d, logic [7:0] mask);
+    return (exp_mem[d][23:16] & mask) != 0;
+  endfunction
+
+  task automatic load_case();
+    int position;
+    int channel;
+    // Fill with words that fail, so that a missing or short file cannot pass
+    for (int i = 0; i < EXPECTED; i++)
+      exp_mem[i] = 32'h0;
+    for (int i = 0; i < OPERATIONS; i++)
+      op_mem[i] = {8'hFF, 120'h0};
+    $readmemh({"tests/cases/", test_name, ".fe.hex"}, fe_mem);
+    $readmemh({"tests/cases/", test_name, ".ops.hex"}, op_mem);
+    $readmemh({"tests/cases/", test_name, ".exp.hex"}, exp_mem);
+    position = 0;
+    while (exp_mem[position][31:24] != 8'hE4) begin
+      case (exp_mem[position][31:24])
+        8'hE1: begin
+          channel = int'(exp_mem[position + 2][27:26]);
+          expected[channel].push_back(position);
+          position += 2 + int'(exp_mem[position][15:0]);
+        end
+        8'hE2: begin
+          for (int c = 0; c < CHANNELS; c++)
+            expected[c].push_back(position);
+          position += 1;
+        end
+        8'hE3: begin
+          trigger_cycles.push_back(int'(exp_mem[position + 1]));
+          position += 2;
+        end
+        default: begin
+          fail($sformatf("expected-record file is unreadable at word %0d (%h)", position, exp_mem[position]));
+          return;
+        end
+      endcase
+    end
+    note($sformatf("case loaded: %0d, %0d, %0d and %0d expected records, %0d triggers",
+                   expected[0].size(), expected[1].size(), expected[2].size(), expected[3].size(),
+                   trigger_cycles.size()));
+  endtask
+
+  // Core cycles since the release of core_rst_n, the timestamp as the bench sees it
+
+  int core_since_release = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_since_release = 0;
+    else
+      core_since_release++;
+  end
+
+  // Pass-through, two core_clk stages
+
+  logic [135:0] pt_history [2];
+  int pt_cycles = 0;
+
+  always @(negedge core_clk) begin
+    if (pt_cycles >= 3 && pt_out !== pt_history[1])
+      fail($sformatf("pt_out %h, entered two cycles before as %h", pt_out, pt_history[1]));
+    pt_history[1] = pt_history[0];
+    pt_history[0] = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    pt_in = pt_history[0];
+    pt_cycles++;
+  end
+
+  // Front-end driver
+
+  int fe_position = 0;
+  int fe_cycle = 0;
+  int fe_pins = 0;
+  bit fe_fresh = 1'b0;
+  int fe_stamp [FE_CYCLES];
+  int trigger_next = 0;
+  realtime trigger_pending [$];
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      fe_data[c] = 8'h00;
+      fe_valid[c] = 1'b0;
+      fe_state[c] = 2'd0;
+    end
+  end
+
+  always @(posedge fe_clk) begin
+    if (fe_fresh) begin
+      fe_fresh = 1'b0;
+      if (fe_pins < FE_CYCLES)
+        fe_stamp[fe_pins] = core_since_release;
+      while (trigger_next < trigger_cycles.size() && trigger_cycles[trigger_next] == fe_pins) begin
+        trigger_pending.push_back($realtime);
+        trigger_next++;
+      end
+    end
+  end
+
+  task automatic drive_words(logic [43:0] words);
+    for (int c = 0; c < CHANNELS; c++) begin
+      fe_data[c] = words[11 * c +: 8];
+      fe_state[c] = words[11 * c + 8 +: 2];
+      fe_valid[c] = words[11 * c + 10];
+    end
+  endtask
+
+  task automatic drive_hold();
+    for (int c = 0; c < CHANNELS; c++) begin
+      fe_valid[c] = 1'b0;
+      fe_data[c] = 8'h00;
+    end
+  endtask
+
+  // Play front-end entries: a word of every channel, or a run of cycles with the line held
+  task automatic play(int count);
+    logic [47:0] entry;
+    for (int i = 0; i < count; i++) begin
+      entry = fe_mem[fe_position];
+      fe_position++;
+      if (entry[47:44] == 4'h1) begin
+        repeat (int'(entry[31:0])) begin
+          @(negedge fe_clk);
+          drive_hold();
+          fe_cycle++;
+        end
+      end else begin
+        @(negedge fe_clk);
+        drive_words(entry[43:0]);
+        fe_pins = fe_cycle;
+        fe_cycle++;
+        fe_fresh = 1'b1;
+      end
+    end
+    @(negedge fe_clk);
+    drive_hold();
+  endtask
+
+  // Capture stream: beats into records
+
+  logic [31:0] record [RECORD_WORDS];
+  int record_length = 0;
+  int record_fill = 0;
+  int records_seen = 0;
+  int beats_seen = 0;
+  bit monitor_on = 1'b0;
+  int cap_mode = 1;
+  bit waiting_beat = 1'b0;
+  logic [127:0] waiting_data;
+  longint last_stamp [CHANNELS];
+  int missing_packets = 0;
+
+  function automatic int length_of(logic [31:0] head);
+    case (head[31:28])
+      4'd1: return 3 + (int'(head[10:0]) + 3) / 4;
+      4'd2, 4'd3: return 2;
+      4'd4: return 3;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] byte_of(logic [31:0] words [RECORD_WORDS], int index);
+    return words[3 + index / 4][8 * (index % 4) +: 8];
+  endfunction
+
+  function automatic logic [7:0] expected_byte(int base, int index);
+    return exp_mem[base + 3 + index / 4][8 * (index % 4) +: 8];
+  endfunction
+
+  function automatic bit crc5_ok(int count);
+    logic [4:0] crc = 5'h1F;
+    logic feedback;
+    for (int i = 1; i < count; i++)
+      for (int b = 0; b < 8; b++) begin
+        feedback = crc[4] ^ record[3 + i / 4][8 * (i % 4) + b];
+        crc = {crc[3:0], 1'b0} ^ (feedback ? 5'h05 : 5'h00);
+      end
+    return crc == 5'b01100;
+  endfunction
+
+  function automatic bit crc16_ok(int count);
+    logic [15:0] crc = 16'hFFFF;
+    logic feedback;
+    for (int i = 1; i < count; i++)
+      for (int b = 0; b < 8; b++) begin
+        feedback = crc[15] ^ record[3 + i / 4][8 * (i % 4) + b];
+        crc = {crc[14:0], 1'b0} ^ (feedback ? 16'h8005 : 16'h0000);
+      end
+    return crc == 16'h800D;
+  endfunction
+
+  // Status that the decoder gives a packet cut after its first count bytes
+  function automatic logic [4:0] prefix_status(int count);
+    logic [7:0] pid;
+    bit pid_error;
+    bit crc_error;
+    pid = count > 0 ? record[3][7:0] : 8'h00;
+    pid_error = count == 0 || pid[7:4] != ~pid[3:0];
+    crc_error = 1'b0;
+    if (!pid_error)
+      case (pid[3:0])
+        4'h1, 4'h9, 4'h5, 4'hD, 4'h4: crc_error = count != 3 || !crc5_ok(count);
+        4'h8: crc_error = count != 4 || !crc5_ok(count);
+        4'h3, 4'hB, 4'h7, 4'hF: crc_error = count < 3 || !crc16_ok(count);
+        4'h2, 4'hA, 4'hE, 4'h6, 4'hC: crc_error = count != 1;
+        default: crc_error = 1'b0;
+      endcase
+    return {1'b1, 1'b0, crc_error, pid_error, 1'b0};
+  endfunction
+
+  function automatic bit stamped(logic [31:0] head);
+    return head[31:28] == 4'd1 || head[31:28] == 4'd4;
+  endfunction
+
+  function automatic bit exact_match(int d);
+    int base = d + 2;
+    int length = int'(exp_mem[d][15:0]);
+    if (record_length != length)
+      return 1'b0;
+    for (int i = 0; i < length; i++) begin
+      if (stamped(record[0]) && (i == 1 || i == 2))
+        continue;
+      if (record[i] !== exp_mem[base + i])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit prefix_match(int d);
+    int base = d + 2;
+    logic [31:0] head = exp_mem[base];
+    int count = int'(record[0][10:0]);
+    if (count > int'(head[10:0]))
+      return 1'b0;
+    if ({record[0][31:24], record[0][18:11]} !== {head[31:24], head[18:11]})
+      return 1'b0;
+    for (int i = 0; i < count; i++)
+      if (byte_of(record, i) !== expected_byte(base, i))
+        return 1'b0;
+    for (int i = count; i < 4 * ((count + 3) / 4); i++)
+      if (byte_of(record, i) !== 8'h00)
+        return 1'b0;
+    return record[0][23:19] == prefix_status(count);
+  endfunction
+
+  function automatic bit record_matches(int d);
+    if (record[0][31:28] != exp_mem[d + 2][31:28])
+      return 1'b0;
+    if (exp_mem[d + 2][31:28] == 4'd1 && has_flag(d, FLAG_PREFIX | FLAG_PREFIX_OR_FULL)) begin
+      if (has_flag(d, FLAG_PREFIX_OR_FULL) && exact_match(d))
+        return 1'b1;
+      return prefix_match(d);
+    end
+    return exact_match(d);
+  endfunction
+
+  function automatic string show(logic [31:0] words [RECORD_WORDS], int length);
+    string text = "";
+    for (int i = 0; i < length && i < 6; i++)
+      text = {text, $sformatf(" %h", words[i])};
+    if (length > 6)
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  function automatic string show_expected(int d);
+    logic [31:0] words [RECORD_WORDS];
+    int length = int'(exp_mem[d][15:0]);
+    for (int i = 0; i < length && i < RECORD_WORDS; i++)
+      words[i] = exp_mem[d + 2 + i];
+    return show(words, length);
+  endfunction
+
+  function automatic void check_stamp(int channel, int d);
+    longint stamp;
+    int reference;
+    longint edge_cycles;
+    if (!stamped(record[0]))
+      return;
+    stamp = {record[2], record[1]};
+    if (stamp <= last_stamp[channel])
+      fail($sformatf("channel %0d: timestamp %0d does not follow %0d", channel, stamp, last_stamp[channel]));
+    last_stamp[channel] = stamp;
+    reference = int'(exp_mem[d + 1]);
+    if (reference < 0 || reference >= FE_CYCLES)
+      return;
+    edge_cycles = fe_stamp[reference];
+    if (stamp < edge_cycles - STAMP_EARLY || stamp > edge_cycles + STAMP_LATE)
+      fail($sformatf("channel %0d: timestamp %0d, the packet's word was sampled at core cycle %0d",
+                     channel, stamp, edge_cycles));
+  endfunction
+
+  // Barriers stay in place until a drain passes them
+  function automatic void skip_used(int channel);
+    while (next_item[channel] < expected[channel].size()) begin
+      int d = expected[channel][next_item[channel]];
+      if (!used[d])
+        break;
+      next_item[channel]++;
+    end
+  endfunction
+
+  function automatic void count_missing(int d);
+    if (exp_mem[d + 2][31:28] == 4'd1)
+      missing_packets++;
+  endfunction
+
+  // Find the expected record that a received one stands for, passing optional records and,
+  // to stay in step after a miss, at most LOOKAHEAD mandatory ones
+  bit verbose = 1'b0;
+
+  function automatic void match_record();
+    int channel = int'(record[0][27:26]);
+    int size = expected[channel].size();
+    int start = next_item[channel];
+    int hit = -1;
+    int skipped = 0;
+    int first = -1;
+    if (verbose)
+      $display("[%0.1f ns] channel %0d record%s", $realtime, channel, show(record, record_length));
+    for (int q = start; q < size; q++) begin
+      int d = expected[channel][q];
+      if (is_barrier(d)) begin
+        if (skipped > 0)
+          break;
+        continue;
+      end
+      if (used[d])
+        continue;
+      if (first < 0)
+        first = d;
+      if (record_matches(d)) begin
+        hit = q;
+        break;
+      end
+      if (has_flag(d, FLAG_GROUP) || has_flag(d, FLAG_OPTIONAL))
+        continue;
+      skipped++;
+      if (skipped > LOOKAHEAD)
+        break;
+    end
+    if (hit >= 0) begin
+      for (int q = start; q < hit; q++) begin
+        int d = expected[channel][q];
+        if (is_barrier(d) || used[d] || has_flag(d, FLAG_GROUP))
+          continue;
+        used[d] = 1'b1;
+        if (!has_flag(d, FLAG_OPTIONAL)) begin
+          fail($sformatf("channel %0d: record missing:%s", channel, show_expected(d)));
+          count_missing(d);
+        end
+      end
+      used[expected[channel][hit]] = 1'b1;
+      check_stamp(channel, expected[channel][hit]);
+    end else if (first >= 0 && exp_mem[first + 2][31:28] == record[0][31:28]) begin
+      fail($sformatf("channel %0d: record%s, expected%s", channel, show(record, record_length),
+                     show_expected(first)));
+      used[first] = 1'b1;
+      count_missing(first);
+    end else begin
+      fail($sformatf("channel %0d: unexpected record%s", channel, show(record, record_length)));
+    end
+    skip_used(channel);
+  endfunction
+
+  function automatic void take_beat(logic [127:0] beat);
+    beats_seen++;
+    if (record_length == 0) begin
+      record_length = length_of(beat[31:0]);
+      record_fill = 0;
+      if (record_length == 0) begin
+        fail($sformatf("beat %h does not start a record", beat));
+        return;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (record_fill < record_length) begin
+        record[record_fill] = beat[32 * i +: 32];
+        record_fill++;
+      end else if (beat[32 * i +: 32] !== 32'h0) begin
+        fail($sformatf("word %0d of a record's last beat is %h, not zero", i, beat[32 * i +: 32]));
+      end
+    end
+    if (record_fill == record_length) begin
+      records_seen++;
+      match_record();
+      record_length = 0;
+    end
+  endfunction
+
+  // Drive cap_ready and take beats on the falling edge, so both are what the next rising edge sees
+  always @(negedge core_clk) begin
+    case (cap_mode)
+      0: cap_ready = 1'b0;
+      1: cap_ready = 1'b1;
+      default: cap_ready = ($urandom % 4) != 0;
+    endcase
+    if (monitor_on && core_rst_n) begin
+      if (waiting_beat && !cap_valid)
+        fail("cap_valid fell before the beat was taken");
+      else if (waiting_beat && cap_data !== waiting_data)
+        fail("cap_data changed while cap_valid waited for cap_ready");
+      if ($isunknown(cap_valid))
+        fail("cap_valid is unknown");
+      waiting_beat = cap_valid && !cap_ready;
+      waiting_data = cap_data;
+      if (cap_valid && cap_ready)
+        take_beat(cap_data);
+    end else begin
+      waiting_beat = 1'b0;
+      record_length = 0;
+    end
+  end
+
+  // Trigger pulses against the packets that should cause them
+
+  bit trigger_was = 1'b0;
+  int trigger_seen = 0;
+  real trigger_worst = 0.0;
+  realtime trigger_rise;
+  real trigger_latency;
+
+  always @(negedge core_clk) begin
+    trigger_rise = $realtime - core_period / 2.0;
+    if (monitor_on && core_rst_n) begin
+      if ($isunknown(trig_out))
+        fail("trig_out is unknown");
+      if (trig_out && trigger_was)
+        fail("trig_out is high for more than one cycle");
+      if (trig_out && !trigger_was) begin
+        trigger_seen++;
+        if (trigger_pending.size() == 0) begin
+          fail("trig_out pulses with no trigger expected");
+        end else begin
+          trigger_latency = trigger_rise - trigger_pending[0];
+          void'(trigger_pending.pop_front());
+          if (trigger_latency > trigger_worst)
+            trigger_worst = trigger_latency;
+          if (trigger_latency <= 0.0)
+            fail($sformatf("trig_out rose %0.1f ns before the packet's last word was sampled", -trigger_latency));
+        end
+      end
+      while (trigger_pending.size() > 0 && trigger_rise - trigger_pending[0] > TRIGGER_BOUND_NS) begin
+        fail($sformatf("no trig_out within %0.0f ns of a packet's last word", TRIGGER_BOUND_NS));
+        void'(trigger_pending.pop_front());
+      end
+    end
+    trigger_was = trig_out === 1'b1;
+  end
+
+  // Register port
+
+  // Compare with csr_req as the last rising edge saw it, since the driver may change it at this edge
+  bit handshake_on = 1'b0;
+  logic ack_was = 1'b0;
+  logic req_was = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (handshake_on && reg_rst_n) begin
+      if (csr_ack === 1'b1 && !ack_was && !req_was)
+        fail("csr_ack rose with no request");
+      if (ack_was && csr_ack === 1'b0 && req_was)
+        fail("csr_ack fell while csr_req was held");
+    end
+    ack_was = csr_ack === 1'b1;
+    req_was = csr_req;
+  end
+
+  // One four-phase transfer; ok is 0 when csr_ack never came. A write against traffic runs
+  // beside the case, so every transfer first waits for the port.
+  bit access_busy = 1'b0;
+
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] rdata, output bit err, output bit ok);
+    wait (!access_busy);
+    access_busy = 1'b1;
+    transfer(write, address, data, rdata, err, ok);
+    access_busy = 1'b0;
+  endtask
+
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                          output logic [31:0] rdata, output bit err, output bit ok);
+    int cycles = 0;
+    @(negedge reg_clk);
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
+    csr_req = 1'b1;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (csr_ack !== 1'b1 && cycles < ACK_LIMIT);
+    ok = csr_ack === 1'b1;
+    rdata = csr_rdata;
+    err = csr_err === 1'b1;
+    csr_req = 1'b0;
+    if (!ok) begin
+      fail($sformatf("no csr_ack within %0d reg_clk cycles (address %h)", ACK_LIMIT, address));
+      return;
+    end
+    if ($isunknown(csr_err) || (!write && !err && $isunknown(csr_rdata)))
+      fail($sformatf("csr_err or csr_rdata unknown at address %h", address));
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (csr_ack !== 1'b0 && cycles < RELEASE_LIMIT);
+    if (csr_ack !== 1'b0) begin
+      fail($sformatf("csr_ack stays high after the request fell (address %h)", address));
+      ok = 1'b0;
+    end
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data, bit expect_err);
+    logic [31:0] rdata;
+    bit err;
+    bit ok;
+    access(1'b1, address, data, rdata, err, ok);
+    if (ok && err != expect_err)
+      fail($sformatf("write of %h to %h: csr_err %0d, expected %0d", data, address, err, expect_err));
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value, output bit err);
+    bit ok;
+    access(1'b0, address, 32'h0, value, err, ok);
+  endtask
+
+  task automatic check_read(logic [15:0] address, logic [31:0] value, logic [31:0] mask,
+                            bit expect_err, bit check_value);
+    logic [31:0] rdata;
+    bit err;
+    bit ok;
+    access(1'b0, address, 32'h0, rdata, err, ok);
+    if (!ok)
+      return;
+    if (err != expect_err)
+      fail($sformatf("read of %h: csr_err %0d, expected %0d", address, err, expect_err));
+    else if (check_value && !err && (rdata & mask) !== (value & mask))
+      fail($sformatf("read of %h gives %h, expected %h under mask %h", address, rdata, value, mask));
+  endtask
+
+  task automatic poll_register(logic [15:0] address, logic [31:0] value, logic [31:0] mask, int timeout_us);
+    logic [31:0] rdata;
+    bit err;
+    realtime limit = $realtime + timeout_us * 1000.0;
+    forever begin
+      read_register(address, rdata, err);
+      if (!err && (rdata & mask) == value)
+        return;
+      if ($realtime > limit) begin
+        fail($sformatf("register %h still reads %h after %0d us (waiting for %h under %h)",
+                       address, rdata, timeout_us, value, mask));
+        return;
+      end
+      #200;
+    end
+  endtask
+
+  // Resets
+
+  task automatic reset_together();
+    monitor_on = 1'b0;
+    handshake_on = 1'b0;
+    fe_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    #(FE_RESET_NS) fe_rst_n = 1'b1;
+    #(CORE_RESET_NS - FE_RESET_NS);
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    after_core_reset();
+    repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
+    monitor_on = 1'b1;
+    handshake_on = 1'b1;
+  endtask
+
+  function automatic void after_core_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      last_stamp[c] = -1;
+    trigger_pending.delete();
+  endfunction
+
+  task automatic pulse_fe_reset(real length);
+    fe_rst_n = 1'b0;
+    #(length) fe_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    core_rst_n = 1'b0;
+    #(length) core_rst_n = 1'b1;
+    after_core_reset();
+  endtask
+
+  task automatic pulse_reg_reset(real length);
+    handshake_on = 1'b0;
+    reg_rst_n = 1'b0;
+    csr_req = 1'b0;
+    #(length) reg_rst_n = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    handshake_on = 1'b1;
+  endtask
+
+  // Waiting for records
+
+  function automatic bit reached(int barrier);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int q = next_item[c]; q < expected[c].size(); q++) begin
+        int d = expected[c][q];
+        if (is_barrier(d)) begin
+          if (int'(exp_mem[d][15:0]) == barrier)
+            break;
+          continue;
+        end
+        if (!used[d] && !has_flag(d, FLAG_OPTIONAL))
+          return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void pass_barrier(int barrier);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int q = next_item[c]; q < expected[c].size(); q++) begin
+        int d = expected[c][q];
+        if (is_barrier(d)) begin
+          if (int'(exp_mem[d][15:0]) == barrier) begin
+            next_item[c] = q + 1;
+            break;
+          end
+          continue;
+        end
+        used[d] = 1'b1;
+      end
+      skip_used(c);
+    end
+  endfunction
+
+  function automatic void report_missing(int barrier);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int q = next_item[c]; q < expected[c].size(); q++) begin
+        int d = expected[c][q];
+        if (is_barrier(d)) begin
+          if (int'(exp_mem[d][15:0]) == barrier)
+            break;
+          continue;
+        end
+        if (!used[d] && !has_flag(d, FLAG_OPTIONAL)) begin
+          fail($sformatf("channel %0d: record never came:%s", c, show_expected(d)));
+          count_missing(d);
+        end
+      end
+  endfunction
+
+  task automatic drain(int barrier, int timeout_us);
+    realtime limit;
+    #2500;
+    limit = $realtime + timeout_us * 1000.0;
+    while (!reached(barrier) && $realtime < limit)
+      #100;
+    if (!reached(barrier))
+      report_missing(barrier);
+    pass_barrier(barrier);
+  endtask
+
+  // Bench tasks that the model cannot describe
+
+  localparam logic [15:0] TARGET = 16'h1219;
+  localparam logic [15:0] CANARIES [4] = '{16'h1218, 16'h121A, 16'h1319, 16'h0020};
+
+  logic [31:0] target_value;
+  logic [31:0] canary_value [4];
+
+  task automatic check_canaries();
+    for (int i = 0; i < 4; i++)
+      check_read(CANARIES[i], canary_value[i], 32'hFFFF_FFFF, 1'b0, 1'b1);
+  endtask
+
+  // Start a transfer and assert reg_rst_n in its cycle k, or let it finish when k is past its end
+  task automatic transfer_with_reg_reset(bit write, logic [31:0] data, int k, output bit completed);
+    int cycle = 0;
+    completed = 1'b0;
+    @(negedge reg_clk);
+    csr_write = write;
+    csr_addr = TARGET;
+    csr_wdata = data;
+    csr_req = 1'b1;
+    forever begin
+      if (cycle == k) begin
+        pulse_reg_reset(REG_RESET_NS);
+        return;
+      end
+      @(negedge reg_clk);
+      cycle++;
+      if (csr_req && csr_ack === 1'b1)
+        csr_req = 1'b0;
+      else if (!csr_req && csr_ack === 1'b0) begin
+        completed = 1'b1;
+        return;
+      end
+      if (cycle > ACCESS_LIMIT) begin
+        fail("transfer never completed");
+        csr_req = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_reset_sweep();
+    logic [31:0] value;
+    bit err;
+    bit completed;
+    note("reg_rst_n in every cycle of a write and of a read");
+    target_value = 32'h0BAD_F00D;
+    write_register(TARGET, target_value, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      canary_value[i] = 32'hC0DE_0000 | (i << 8) | i;
+      write_register(CANARIES[i], canary_value[i], 1'b0);
+    end
+    for (int k = 0; k < 24; k++) begin
+      logic [31:0] data = 32'hA500_0000 | (k << 8) | (k + 1);
+      transfer_with_reg_reset(1'b1, data, k, completed);
+      read_register(TARGET, value, err);
+      if (err)
+        fail($sformatf("reset in cycle %0d of a write: the next read ends with csr_err", k));
+      else if (value !== target_value && value !== data)
+        fail($sformatf("reset in cycle %0d of a write of %h: target holds %h, before %h", k, data, value, target_value));
+      else
+        target_value = value;
+      if (k % 4 == 3)
+        check_canaries();
+      if (completed)
+        break;
+    end
+    check_canaries();
+    for (int k = 0; k < 24; k++) begin
+      transfer_with_reg_reset(1'b0, 32'h0, k, completed);
+      check_read(TARGET, target_value, 32'hFFFF_FFFF, 1'b0, 1'b1);
+      if (completed)
+        break;
+    end
+    check_canaries();
+  endtask
+
+  // Read ID and assert core_rst_n in reg_clk cycle k of the transfer. Once the reset has been
+  // asserted a full reg_clk cycle before csr_ack rises, the read must end with csr_err. An answer
+  // already registered in that last cycle may instead carry the true value, but never another.
+  task automatic core_reset_sweep();
+    note("core_rst_n in every cycle of a read");
+    for (int k = 0; k < 24; k++) begin
+      int cycle = 0;
+      bit reset_seen = 1'b0;
+      bit done = 1'b0;
+      realtime reset_at = 0.0;
+      realtime ack_at;
+      @(negedge reg_clk);
+      csr_write = 1'b0;
+      csr_addr = 16'h0000;
+      csr_req = 1'b1;
+      fork
+        begin
+          repeat (k) @(negedge reg_clk);
+          if (!done) begin
+            reset_seen = 1'b1;
+            reset_at = $realtime;
+            pulse_core_reset(CORE_RESET_NS);
+          end
+        end
+        begin
+          do begin
+            @(negedge reg_clk);
+            cycle++;
+          end while (csr_ack !== 1'b1 && cycle < ACK_LIMIT);
+          done = 1'b1;
+          ack_at = $realtime - reg_period / 2.0;
+          if (csr_ack !== 1'b1)
+            fail($sformatf("core_rst_n in cycle %0d of a read: no csr_ack", k));
+          else if (csr_err !== 1'b1 && csr_rdata !== ID_VALUE)
+            fail($sformatf("core_rst_n in cycle %0d of a read: csr_err low with data %h", k, csr_rdata));
+          else if (reset_seen && ack_at - reset_at >= reg_period && csr_err !== 1'b1)
+            fail($sformatf("core_rst_n in cycle %0d of a read: csr_err low %0.1f ns after the reset",
+                           k, ack_at - reset_at));
+          csr_req = 1'b0;
+          while (csr_ack === 1'b1 && cycle < 2 * ACCESS_LIMIT) begin
+            @(negedge reg_clk);
+            cycle++;
+          end
+        end
+      join
+      wait (core_rst_n === 1'b1);
+      repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
+      check_read(16'h0000, ID_VALUE, 32'hFFFF_FFFF, 1'b0, 1'b1);
+      if (!reset_seen)
+        break;
+    end
+  endtask
+
+  // Release a reset just after a reg_clk rising edge and request so that the request is first
+  // sampled at rising edge number edge_number after the release
+  task automatic access_after_reset(int which, int edge_number, output bit err, output logic [31:0] value);
+    bit ok;
+    @(posedge reg_clk);
+    #1;
+    case (which)
+      0: begin
+        core_rst_n = 1'b0;
+        #(CORE_RESET_NS);
+        @(posedge reg_clk);
+        #1 core_rst_n = 1'b1;
+        after_core_reset();
+      end
+      1: begin
+        handshake_on = 1'b0;
+        reg_rst_n = 1'b0;
+        #(REG_RESET_NS);
+        @(posedge reg_clk);
+        #1 reg_rst_n = 1'b1;
+      end
+      2: begin
+        fe_rst_n = 1'b0;
+        #(FE_RESET_NS);
+        @(posedge reg_clk);
+        #1 fe_rst_n = 1'b1;
+      end
+      default: begin
+        handshake_on = 1'b0;
+        fe_rst_n = 1'b0;
+        core_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        #(FE_RESET_NS) fe_rst_n = 1'b1;
+        #(CORE_RESET_NS - FE_RESET_NS);
+        @(posedge reg_clk);
+        #1;
+        core_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+        after_core_reset();
+      end
+    endcase
+    repeat (edge_number - 1) @(posedge reg_clk);
+    access(1'b0, 16'h0000, 32'h0, value, err, ok);
+    handshake_on = 1'b1;
+    if (!ok)
+      err = 1'b1;
+  endtask
+
+  // After core_rst_n a request in the first reg_clk cycle ends with csr_err, and one that arrives
+  // after the 4-cycle window (first sampled at edge 5) is served
+  task automatic first_access_after(int which);
+    string names [4] = '{"core_rst_n", "reg_rst_n", "fe_rst_n", "all three resets"};
+    logic [31:0] value;
+    bit err;
+    access_after_reset(which, 1, err, value);
+    if (which == 0 || which == 3) begin
+      if (!err)
+        fail($sformatf("request in the first reg_clk cycle after %s: no csr_err (data %h)", names[which], value));
+      access_after_reset(which, 5, err, value);
+      if (err || value !== ID_VALUE)
+        fail($sformatf("request 5 reg_clk cycles after %s: csr_err %0d, data %h", names[which], err, value));
+    end else if (err || value !== ID_VALUE) begin
+      fail($sformatf("request in the first reg_clk cycle after %s: csr_err %0d, data %h", names[which], err, value));
+    end
+    note($sformatf("first access after %s checked", names[which]));
+  endtask
+
+  task automatic run_task(int number);
+    case (number)
+      1: reg_reset_sweep();
+      2: core_reset_sweep();
+      3: for (int which = 0; which < 4; which++) first_access_after(which);
+      default: fail($sformatf("no bench task %0d", number));
+    endcase
+  endtask
+
+  // Figures of the workload
+
+  task automatic figures(int offered);
+    logic [31:0] value;
+    bit err;
+    int lost_registers = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_register(16'h0008 + c, value, err);
+      if (err)
+        fail($sformatf("LOST of channel %0d ends with csr_err", c));
+      else
+        lost_registers += int'(value[15:0]);
+    end
+    note($sformatf("%0d packets offered, %0d packet records missing, LOST registers add up to %0d",
+                   offered, missing_packets, lost_registers));
+    $display("FIGURE offered_packets %0d", offered);
+    $display("FIGURE lost_packets %0d", missing_packets > lost_registers ? missing_packets : lost_registers);
+  endtask
+
+  // End of the run
+
+  task automatic finish_run();
+    realtime limit = $realtime + 100_000.0;
+    while (!reached(0) && $realtime < limit)
+      #100;
+    #2000;
+    report_missing(0);
+    if (trigger_pending.size() > 0 || trigger_next < trigger_cycles.size())
+      fail($sformatf("%0d expected trigger pulses did not come",
+                     trigger_pending.size() + trigger_cycles.size() - trigger_next));
+    note($sformatf("%0d records in %0d beats, %0d trigger pulses (latency at most %0.1f ns)",
+                   records_seen, beats_seen, trigger_seen, trigger_worst));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // Operations of the case
+
+  function automatic string phase_text(logic [95:0] packed_text);
+    string text = "";
+    for (int i = 11; i >= 0; i--)
+      if (packed_text[8 * i +: 8] != 8'h00)
+        text = {text, string'(packed_text[8 * i +: 8])};
+    return text;
+  endfunction
+
+  real watchdog_us = 1000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
+    $display("BENCH FAIL: watchdog in test %s", test_name);
+    $finish;
+  end
+
+  initial begin
+    logic [127:0] op;
+    logic [7:0] code;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    string phase;
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    note($sformatf("core_clk %0.3f ns, fe_clk %0.3f ns, reg_clk %0.3f ns, seed %0d",
+                   core_period, fe_period, reg_period, seed));
+    load_case();
+    reset_together();
+    for (int index = 0; index < OPERATIONS; index++) begin
+      op = op_mem[index];
+      code = op[127:120];
+      a = op[95:64];
+      b = op[63:32];
+      c = op[31:0];
+      case (code)
+        OP_PLAY: play(int'(a));
+        OP_WRITE: begin
+          if (op[113]) begin
+            automatic logic [15:0] address = a[15:0];
+            automatic logic [31:0] value = b;
+            automatic bit expect_err = op[112];
+            fork
+              write_register(address, value, expect_err);
+            join_none
+          end else begin
+            write_register(a[15:0], b, op[112]);
+          end
+        end
+        OP_READ: check_read(a[15:0], b, c, op[112], !op[113]);
+        OP_POLL: poll_register(a[15:0], b, c, int'(op[111:96]));
+        OP_CAP_READY: cap_mode = int'(a);
+        OP_WAIT: #(a);
+        OP_DRAIN: drain(int'(a), 100);
+        OP_FE_RESET: begin
+          if (op[112]) begin
+            automatic real length = real'(a);
+            fork
+              pulse_fe_reset(length);
+            join_none
+          end else begin
+            repeat (4) @(negedge fe_clk);
+            pulse_fe_reset(real'(a));
+            repeat (8) @(negedge fe_clk);
+          end
+        end
+        OP_CORE_RESET: begin
+          repeat (4) @(negedge fe_clk);
+          monitor_on = 1'b0;
+          pulse_core_reset(real'(a));
+          monitor_on = 1'b1;
+          repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
+        end
+        OP_REG_RESET: begin
+          pulse_reg_reset(real'(a));
+          repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
+        end
+        OP_TASK: run_task(int'(op[111:96]));
+        OP_FIGURES: figures(int'(a));
+        OP_PHASE: begin
+          phase = {phase, phase_text({a, b, c})};
+          if (!op[112]) begin
+            note(phase);
+            phase = "";
+          end
+        end
+        OP_END: break;
+        default: begin
+          fail($sformatf("operation %0d has the unknown code %h", index, code));
+          break;
+        end
+      endcase
+    end
+    finish_run();
+  end
+
+endmodule

@@ -325,7 +325,8 @@ if the line is idle.
 
 Disabling a channel ends a packet in progress as truncated, decides the open
 transaction as committed, and then sweeps the channel's four banks, one row
-of each per step. For each state with a pending NAK count a count record is
+of each per step, in row order and within a row from bank 0 to bank 3, lower
+half first. For each state with a pending NAK count a count record is
 written with the sweep bit set, also for a state whose count is zero but
 whose start-split folded flag is set, and one more for a pending SOF count.
 Every state is cleared, and so is the SOF run flag. A sweep takes at least 512 cycles plus two for each count
@@ -340,7 +341,10 @@ Capture buffer and stream
 
 Each channel's ``capture_buffer`` holds 512 words in a two-port SRAM with
 write, commit and read pointers that move only to record starts. The merger
-sees committed words only. A record that does not fit is dropped whole, the
+sees committed words only. A word leaves the buffer's free space when it is
+written and returns to it only when the beat that carries it is accepted on
+the capture stream, so words that the merger has read ahead still occupy the
+buffer. A record that does not fit is dropped whole, the
 channel's lost-record counter grows by one, and the loss flag is set on the
 next stored record. The buffer runs on the free clock, so a disabled channel
 still drains.
@@ -433,9 +437,11 @@ RM_IHPSG13_2P_512x32_... 4      capture buffers, one per channel
 
 State index bits 11:10 select the bank, 9:1 the row and bit 0 the half of the
 64-bit row, written with the bit mask. The tracker's read-modify-write runs a
-fixed 4-cycle slot: read, SRAM access, read register, modify and write. A read
-that meets a pending write to the same state takes the modified value from
-the pipeline.
+fixed 4-cycle slot: read, SRAM access, read register, modify and write.
+Slots follow each other without overlap, so the write of one slot reaches the
+bank one cycle before the next slot's read, and no read can meet a pending
+write. The message-rate model of the pipeline confirms that this needs no
+forwarding path at one packet every 4 cycles.
 
 The SRAM read access is 6.4 to 6.6 ns at the slow corner, so each output is
 captured by a register placed at the macro's pins, and each input is driven by

@@ -237,6 +237,14 @@ def transactions():
     lane.packet(token("OUT", 6, 4)).packet(data("MDATA", payload(50, 32)))
     lane.packet(token("OUT", 6, 4)).packet(data("DATA1", payload(50, 33)), gap=2400)
 
+    # A SOF with a CRC error inside a SOF run is committed with the count
+    damaged = sof(114)
+    damaged[2] ^= 0x08
+    for frame in range(112, 114):
+        lane.packet(sof(frame), gap=600)
+    lane.packet(damaged, gap=600)
+    nak_in(lane, 6, 5)
+
     # Test_Packet-like stream of DATA0 packets, each its own transaction
     lane = lanes[3]
     test_packet = payload(53, 34)
@@ -244,6 +252,15 @@ def transactions():
         lane.packet(data("DATA0", test_packet))
     lane.hold(200)
     nak_in(lane, 7, 1, 3)
+
+    # Stray packets have no endpoint, so the NAK run of endpoint index 0 goes on across them
+    lane.packet(token("PING", 0, 0)).packet(handshake("NAK"))
+    lane.packet(handshake("NAK"))
+    lane.packet(token("PING", 0, 0)).packet(handshake("NAK"))
+    lane.packet(token("PING", 0, 0)).packet(handshake("NAK"))
+    lane.packet(data("DATA0", payload(4, 35)))
+    lane.packet(token("PING", 0, 0)).packet(handshake("NAK"))
+    lane.packet(token("PING", 0, 0)).packet(handshake("ACK"))
     case.play(lanes)
     case.phase("drain")
     case.drain()
@@ -311,6 +328,56 @@ def split_transactions():
     lane.packet(split(7, 5, 0, 1)).packet(token("IN", 24, 3), gap=400)
     lane.packet(split(7, 5, 1, 1)).packet(token("IN", 24, 3)).packet(data("DATA0", payload(100, 48)), gap=2400)
     case.play(lanes)
+
+    case.phase("split answers")
+    lanes = case.lanes()
+
+    # Interrupt IN: NYET, no answer, a damaged answer and MDATA keep the start-split flag
+    lane = lanes[0]
+    lane.packet(split(3, 6, 0, 3)).packet(token("IN", 25, 1), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(handshake("NYET"), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(data("DATA0", payload(6, 49)), gap=400)
+    lane.packet(split(3, 6, 0, 3)).packet(token("IN", 25, 1), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1), gap=2400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(data("DATA0", payload(6, 50)), gap=2400)
+    damaged = data("DATA1", payload(6, 54))
+    damaged[3] ^= 0x04
+    lane.packet(split(3, 6, 0, 3)).packet(token("IN", 25, 1), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(damaged, gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(data("MDATA", payload(6, 55)), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(data("DATA1", payload(6, 54)), gap=400)
+    lane.packet(split(3, 6, 1, 3)).packet(token("IN", 25, 1)).packet(data("DATA0", payload(6, 56)), gap=400)
+
+    # Bulk IN: start-splits answered NAK by the hub fold under the NAK rule and set the folded flag
+    lane = lanes[1]
+    lane.packet(split(5, 2, 0, 2)).packet(token("IN", 26, 1)).packet(handshake("ACK"))
+    lane.packet(split(5, 2, 1, 2)).packet(token("IN", 26, 1)).packet(handshake("NAK"))
+    lane.packet(split(5, 2, 0, 2)).packet(token("IN", 26, 1)).packet(handshake("NAK"))
+    lane.packet(split(5, 2, 0, 2)).packet(token("IN", 26, 1)).packet(handshake("NAK"))
+    lane.packet(split(5, 2, 0, 2)).packet(token("IN", 26, 1)).packet(handshake("ACK"))
+    lane.packet(split(5, 2, 1, 2)).packet(token("IN", 26, 1)).packet(data("DATA1", payload(12, 51)), gap=2400)
+
+    # Bulk OUT: a start-split answered NAK in a NAK run folds without the folded flag
+    lane = lanes[2]
+    lane.packet(split(6, 5, 0, 2)).packet(token("OUT", 27, 1)).packet(data("DATA1", payload(16, 52)))
+    lane.packet(handshake("NAK"))
+    lane.packet(split(6, 5, 0, 2)).packet(token("OUT", 27, 1)).packet(data("DATA1", payload(16, 52)))
+    lane.packet(handshake("NAK"))
+    lane.packet(split(6, 5, 0, 2)).packet(token("OUT", 27, 1)).packet(data("DATA1", payload(16, 52)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(6, 5, 1, 2)).packet(token("OUT", 27, 1)).packet(handshake("ACK"))
+
+    # Bulk OUT: complete-splits answered NAK form a run that folds
+    lane = lanes[3]
+    lane.packet(split(7, 6, 0, 2)).packet(token("OUT", 28, 1)).packet(data("DATA0", payload(24, 53)))
+    lane.packet(handshake("ACK"))
+    for _ in range(3):
+        lane.packet(split(7, 6, 1, 2)).packet(token("OUT", 28, 1)).packet(handshake("NAK"))
+    lane.packet(split(7, 6, 0, 2)).packet(token("OUT", 28, 1)).packet(data("DATA0", payload(24, 53)))
+    lane.packet(handshake("ACK"))
+    lane.packet(split(7, 6, 1, 2)).packet(token("OUT", 28, 1)).packet(handshake("ACK"))
+    case.play(lanes)
+
     case.phase("drain")
     case.drain()
     case.end()
@@ -448,6 +515,31 @@ def overflow():
     case.cap_ready(CAP_HIGH)
     case.drain()
     read_lost(case)
+
+    # Fill channel 0 to 505 words so that the first SOF just fits and the next one and its
+    # transaction record are lost. The short records in front are read ahead by the merger and
+    # must still count as occupied. The SOF after the release carries the loss flag in a SOF run.
+    case.phase("loss in a SOF run")
+    case.cap_ready(CAP_LOW)
+    lanes = case.lanes()
+    lane = lanes[0]
+    nak_in(lane, 13, 2)
+    lane.packet(data("DATA0", payload(1021, 64)))
+    lane.packet(data("DATA1", payload(910, 65)))
+    for frame in range(700, 702):
+        lane.packet(sof(frame), gap=600)
+    case.play(lanes)
+    case.wait(3000)
+    read_lost(case)
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    lanes = case.lanes()
+    for frame in range(702, 705):
+        lanes[0].packet(sof(frame), gap=600)
+    nak_in(lanes[0], 13, 1)
+    case.play(lanes)
+    case.drain()
+    read_lost(case)
     case.end()
     return case
 
@@ -467,11 +559,24 @@ def enable():
     case.play(lanes)
     case.enable(0xF)
 
+    # Pending NAK counts in rows 17, 33 and 289 of banks 0, 1 and 3, which the sweep visits in
+    # another order than that of the endpoint indices
     case.phase("runs and split")
     lanes = case.lanes()
+    nak_in(lanes[0], 97, 1, 3)
+    for address in (97, 33):
+        for _ in range(3):
+            lanes[0].packet(token("PING", address, 1)).packet(handshake("NAK"))
+    nak_in(lanes[0], 2, 1, 4)
     nak_in(lanes[0], 50, 1, 4)
     for frame in range(200, 205):
         lanes[1].packet(sof(frame), gap=500)
+
+    # A complete-split answered NAK starts a run, and the folded start-split leaves its flag with a
+    # zero count for the sweep
+    lanes[2].packet(split(4, 2, 0, 3)).packet(token("IN", 57, 1), gap=400)
+    lanes[2].packet(split(4, 2, 1, 3)).packet(token("IN", 57, 1)).packet(handshake("NAK"), gap=400)
+    lanes[2].packet(split(4, 2, 0, 3)).packet(token("IN", 57, 1), gap=2400)
     lanes[2].packet(split(4, 1, 0, 3)).packet(token("IN", 51, 1), gap=2400)
     lanes[3].packet(token("OUT", 52, 1))
     lanes[3].packet(data("DATA0", payload(300, 70)), cut_words=120, cut_state=tm.ACTIVE)

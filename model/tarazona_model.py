@@ -23,9 +23,6 @@ COUNT_LIMIT = 0xFFFF
 # fe_clk cycles before it
 RESET_REACH_CYCLES = 6
 
-# Smallest first record of a stalled phase: the merger cannot take it whole, so the read pointer stays put.
-STALL_FIRST_RECORD_WORDS = 64
-
 IDLE, ACTIVE, RESET, CHIRP = 0, 1, 2, 3
 
 TOKEN_CODE = {"OUT": 1, "IN": 2, "SETUP": 3, "PING": 4, "SOF": 5}
@@ -373,8 +370,25 @@ class Transaction:
         self.marked = False
         self.data_pid = None
         self.event = False
+        self.error = False
         self.ended = False
         self.last_end = None
+
+
+def sweep_position(index):
+    # Row order, then bank 0 to 3, then the lower half of the row
+    return ((index >> 1) & 0x1FF, index >> 10, index & 1)
+
+
+def split_finished(txn):
+    # Only a final answer to a complete-split clears the start-split flag: the host repeats one that
+    # got NYET, MDATA, a damaged packet or no answer
+    if txn.error:
+        return False
+    if txn.handshake in (HANDSHAKE_CODE["ACK"], HANDSHAKE_CODE["NAK"], HANDSHAKE_CODE["STALL"],
+                         HANDSHAKE_CODE["ERR"]):
+        return True
+    return txn.handshake == 0 and txn.data_pid in ("DATA0", "DATA1")
 
 
 # Trigger
@@ -488,11 +502,10 @@ class Channel:
         block = self.block
         if block.backlog and not block.stalled and not sweep:
             raise ModelError("channel %d stores a record before the backlog was drained" % self.number)
+        # Words that the merger has read ahead stay in the free-space count until their beat is
+        # accepted, so with cap_ready low the occupancy only grows
         fits = True
         if block.stalled:
-            if self.occupancy == 0 and record.size < STALL_FIRST_RECORD_WORDS:
-                raise ModelError("channel %d: the first record of a stalled phase has %d words"
-                                 % (self.number, record.size))
             fits = self.occupancy + record.size <= block.capacity
         if not fits:
             self.lost = min(self.lost + 1, 0xFFFF)
@@ -539,8 +552,14 @@ class Channel:
         if txn.phase == "split":
             return name in ("IN", "OUT", "SETUP")
         if txn.phase == "out":
+            if txn.split == 2:
+                return name in usb.HANDSHAKES
             return name in usb.DATA
         if txn.phase == "in":
+            if txn.split == 1 and name == "ACK":
+                return True
+            if txn.split == 2 and name == "NYET":
+                return True
             return name in usb.DATA or name in ("NAK", "STALL", "ERR")
         if txn.phase == "ping":
             return name in usb.HANDSHAKES
@@ -581,6 +600,7 @@ class Channel:
         record = packet_record(packet)
         txn.records.append(record)
         txn.marked |= packet.marked
+        txn.error |= packet.error
         self.store(record)
         self.last_packet = (packet.end_cycle, record)
         txn.last_end = now.copy()
@@ -604,27 +624,34 @@ class Channel:
         txn.ended = True
         endpoint = txn.token in (1, 2, 3, 4)
         state = self.states[txn.index] if endpoint else EndpointState()
-        folded = False
-        if not forced and not txn.marked and not self.loss_since_commit and not txn.event:
-            if txn.token == TOKEN_CODE["SOF"] and txn.split == 0 and self.sof_run:
-                folded = True
-                self.sof_count = self.add_count(self.sof_count, txn.index, True, state)
-            if endpoint and txn.handshake == HANDSHAKE_CODE["NAK"] and state.nak_run:
-                folded = True
-                state.nak_count = self.add_count(state.nak_count, txn.index, False, state)
-            if endpoint and txn.split == 1 and txn.token == TOKEN_CODE["IN"] and state.nak_run:
-                folded = True
-                state.split_folded = True
+        flagged = any(record.words[0] >> 24 & 1 for record in txn.records if record.stored)
+        sof_fold = nak_fold = split_fold = False
+        if not (forced or txn.marked or txn.error or txn.event or flagged or self.loss_since_commit):
+            sof_fold = txn.token == TOKEN_CODE["SOF"] and self.sof_run
+            nak_fold = endpoint and txn.handshake == HANDSHAKE_CODE["NAK"] and state.nak_run
+            split_fold = endpoint and txn.split == 1 and txn.token == TOKEN_CODE["IN"] and state.nak_run
+
         without_start = False
-        if txn.split == 1:
+        if endpoint and txn.split == 1:
             state.split_seen = True
-        elif txn.split == 2:
-            without_start = endpoint and not state.split_seen
-            if txn.handshake != HANDSHAKE_CODE["NYET"]:
+        elif endpoint and txn.split == 2:
+            without_start = not state.split_seen
+            if split_finished(txn):
                 state.split_seen = False
-        if folded:
+
+        # Fold: free the records first, so a saturated count always finds room
+        if sof_fold or nak_fold or split_fold:
             self.remove(txn.records)
+            if sof_fold:
+                self.sof_count = self.add_count(self.sof_count, 0, True, False)
+            if split_fold:
+                state.split_folded = True
+            if nak_fold:
+                state.nak_count = self.add_count(state.nak_count, txn.index, False, state.split_folded)
+                if state.nak_count == 0:
+                    state.split_folded = False
             return
+
         self.loss_since_commit = False
         retry = False
         if txn.data_pid in ("DATA0", "DATA1") and txn.handshake == HANDSHAKE_CODE["ACK"]:
@@ -645,25 +672,21 @@ class Channel:
                 state.nak_count = 0
                 state.split_folded = False
                 self.sof_count = 0
-        if txn.handshake == HANDSHAKE_CODE["NAK"]:
-            state.nak_run = True
-        else:
-            state.nak_run = False
-        self.sof_run = txn.token == TOKEN_CODE["SOF"] and txn.split == 0
+        state.nak_run = txn.handshake == HANDSHAKE_CODE["NAK"]
+        self.sof_run = txn.token == TOKEN_CODE["SOF"]
         self.release(txn.records)
 
-    def add_count(self, count, index, is_sof, state):
+    def add_count(self, count, index, is_sof, split_folded):
         count += 1
         if count < COUNT_LIMIT:
             return count
-        header = ((3 << 28) | (self.number << 26) | (is_sof << 22) | (state.split_folded << 15)
-                  | (0 if is_sof else index))
+        header = ((3 << 28) | (self.number << 26) | (is_sof << 22) | (split_folded << 15) | index)
         word = count << 16 if is_sof else count
         record = Record(self.number, [header, word], kind="count")
-        if self.store(record):
-            self.release([record])
-            return 0
-        return count
+        if not self.store(record):
+            raise ModelError("channel %d: no room for the count record at saturation" % self.number)
+        self.release([record])
+        return 0
 
     # Enable and disable
 
@@ -675,15 +698,17 @@ class Channel:
         self.open = None
         self.decoder.capture = False
         self.decoder.wait_idle = False
+        # The SOF count record may come at any point of the sweep, so it leads the others as a
+        # group record
         records = []
-        for index in sorted(self.states):
-            state = self.states[index]
-            if state.nak_count:
-                header = ((3 << 28) | (self.number << 26) | (1 << 23) | (state.split_folded << 15) | index)
-                records.append(Record(self.number, [header, state.nak_count], FLAG_GROUP, kind="count"))
         if self.sof_count:
             header = (3 << 28) | (self.number << 26) | (1 << 23) | (1 << 22)
             records.append(Record(self.number, [header, self.sof_count << 16], FLAG_GROUP, kind="count"))
+        for index in sorted(self.states, key=sweep_position):
+            state = self.states[index]
+            if state.nak_count or state.split_folded:
+                header = ((3 << 28) | (self.number << 26) | (1 << 23) | (state.split_folded << 15) | index)
+                records.append(Record(self.number, [header, state.nak_count], kind="count"))
         self.states = defaultdict(EndpointState)
         self.sof_run = False
         self.sof_count = 0

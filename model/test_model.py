@@ -108,6 +108,78 @@ class TrackerTest(unittest.TestCase):
         block = self.run_case(build)
         self.assertEqual(kinds(block), [1, 1, 2, 1, 1, 2])
 
+    def test_start_split_ack_is_one_transaction(self):
+        def build(lane):
+            lane.packet(usb.split_bytes(3, 0, 1, 0, 0, 2)).packet(usb.token_bytes("IN", 4, 1))
+            lane.packet(usb.handshake_bytes("ACK"))
+        block = self.run_case(build)
+        self.assertEqual(kinds(block), [1, 1, 1, 2])
+        self.assertEqual(records(block)[-1].words[0] >> 16 & 0x1F, (1 << 3) | 1)
+
+    def test_complete_split_flag(self):
+        # NYET and a complete-split with no answer keep the flag, a DATA0 clears it
+        def build(lane):
+            start = usb.split_bytes(3, 0, 1, 0, 0, 3)
+            complete = usb.split_bytes(3, 1, 1, 0, 0, 3)
+            lane.packet(start).packet(usb.token_bytes("IN", 4, 1), gap=400)
+            lane.packet(complete).packet(usb.token_bytes("IN", 4, 1)).packet(usb.handshake_bytes("NYET"))
+            lane.packet(complete).packet(usb.token_bytes("IN", 4, 1), gap=2400)
+            lane.packet(complete).packet(usb.token_bytes("IN", 4, 1)).packet(usb.data_bytes("DATA0", [1]), gap=400)
+            lane.packet(complete).packet(usb.token_bytes("IN", 4, 1)).packet(usb.data_bytes("DATA0", [2]), gap=400)
+        block = self.run_case(build)
+        flags = [r.words[0] >> 13 & 1 for r in records(block) if r.kind == "transaction"]
+        self.assertEqual(flags, [0, 0, 0, 0, 1])
+
+    def test_damaged_sof_is_committed(self):
+        def build(lane):
+            damaged = usb.sof_bytes(3)
+            damaged[2] ^= 0x08
+            for frame in range(3):
+                lane.packet(usb.sof_bytes(frame), gap=400)
+            lane.packet(damaged, gap=400)
+        block = self.run_case(build)
+        self.assertEqual(kinds(block), [1, 2, 1, 2])
+        self.assertEqual(records(block)[-1].words[1] >> 16, 2)
+
+    def test_sweep_order_and_folded_start_split(self):
+        case = Case("unit", "")
+        case.start(1)
+        lanes = case.lanes()
+        lane = lanes[0]
+        for address in (2, 97, 33):
+            for _ in range(2):
+                lane.packet(usb.token_bytes("IN", address, 1)).packet(usb.handshake_bytes("NAK"))
+        lane.packet(usb.split_bytes(3, 0, 1, 0, 0, 3)).packet(usb.token_bytes("IN", 5, 1), gap=400)
+        lane.packet(usb.split_bytes(3, 1, 1, 0, 0, 3)).packet(usb.token_bytes("IN", 5, 1))
+        lane.packet(usb.handshake_bytes("NAK"), gap=400)
+        lane.packet(usb.split_bytes(3, 0, 1, 0, 0, 3)).packet(usb.token_bytes("IN", 5, 1), gap=2400)
+        case.play(lanes)
+        case.enable(0)
+        case.wait_sweep(1)
+        case.drain()
+        case.end()
+        block = run_model(case)[1]
+        sweep = [(r.words[0] & 0xFFF, r.words[0] >> 15 & 1, r.words[1]) for r in records(block) if r.kind == "count"]
+        index = {address: (address << 5) | (1 << 1) | 1 for address in (2, 5, 33, 97)}
+        self.assertEqual(sweep, [(index[33], 0, 1), (index[97], 0, 1), (index[2], 0, 1), (index[5], 1, 0)])
+
+    def test_saturation_clears_folded_flag(self):
+        block = tm.Block()
+        channel = block.channels[0]
+        index = (6 << 5) | (1 << 1) | 1
+        state = channel.states[index]
+        state.nak_run = True
+        state.split_folded = True
+        state.nak_count = tm.COUNT_LIMIT - 1
+        txn = tm.Transaction()
+        txn.token = tm.TOKEN_CODE["IN"]
+        txn.handshake = tm.HANDSHAKE_CODE["NAK"]
+        txn.index = index
+        channel.decide(txn)
+        count = records(block)[-1]
+        self.assertEqual(count.words, [(3 << 28) | (1 << 15) | index, tm.COUNT_LIMIT])
+        self.assertEqual((state.nak_count, state.split_folded), (0, False))
+
 
 if __name__ == "__main__":
     unittest.main()

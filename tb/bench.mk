@@ -22,7 +22,7 @@ BENCH_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -j $(THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
 
-.PHONY: bench bench-run bench-cases model-check
+.PHONY: bench bench-random bench-run bench-cases model-check
 
 $(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)/verilator
@@ -43,8 +43,43 @@ bench: $(BENCH_BIN) $(BENCH_CASES)
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 			passed=$$((passed + 1)); printf "bench: %-13s pass  %5.1f s\n" $$run $$seconds; \
 		else \
-			failed=$$((failed + 1)); printf "bench: %-13s FAIL  %5.1f s  %s\n" $$run $$seconds "$$last"; \
+			failed=$$((failed + 1)); \
+			printf "bench: %-13s FAIL  %5.1f s  %s\n" $$run $$seconds "$${last:-$$(grep -m1 '%Error' $$log)}"; \
 		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every run from random values in every flop, memory and uninitialised bench variable (three seeds)
+# and from all ones, the starts of the sign-off command's gate-level runs
+BENCH_RANDOM_BIN := $(BENCH_DIR)/random/bench
+BENCH_STARTS := seed1 seed2 seed3 ones
+
+$(BENCH_RANDOM_BIN): $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)/random
+	@echo "bench: building $(BENCH_TOP) in Verilator for random starts"
+	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+		--Mdir $(BENCH_DIR)/random/obj -o ../bench $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+		> $(BENCH_DIR)/random/build.log 2>&1 || { tail -20 $(BENCH_DIR)/random/build.log; exit 1; }
+
+bench-random: $(BENCH_RANDOM_BIN) $(BENCH_CASES)
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		for start in $(BENCH_STARTS); do \
+			case $$start in \
+				ones) options="+verilator+rand+reset+1";; \
+				*) options="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; \
+			esac; \
+			log=$(BENCH_DIR)/random/$$run.$$start.log; \
+			$(BENCH_RANDOM_BIN) $$options +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+			last=$$(grep '^BENCH' $$log | tail -1 || true); \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+				passed=$$((passed + 1)); printf "bench-random: %-13s %-6s pass\n" $$run $$start; \
+			else \
+				failed=$$((failed + 1)); \
+				printf "bench-random: %-13s %-6s FAIL  %s\n" $$run $$start "$${last:-$$(grep -m1 '%Error' $$log)}"; \
+			fi; \
+		done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

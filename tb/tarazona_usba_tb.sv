@@ -88,9 +88,9 @@ module tarazona_usba_tb;
   logic [7:0] fe_data [CHANNELS];
   logic fe_valid [CHANNELS];
   logic [1:0] fe_state [CHANNELS];
-  logic fe_rst_n = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic fe_rst_n = 1'b1;
+  logic core_rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic [127:0] cap_data;
   logic cap_valid;
   logic cap_ready = 1'b0;
@@ -191,6 +191,10 @@ module tarazona_usba_tb;
       exp_mem[i] = 32'h0;
     for (int i = 0; i < OPERATIONS; i++)
       op_mem[i] = {8'hFF, 120'h0};
+    for (int i = 0; i < EXPECTED; i++)
+      used[i] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      next_item[c] = 0;
     $readmemh({"tests/cases/", test_name, ".fe.hex"}, fe_mem);
     $readmemh({"tests/cases/", test_name, ".ops.hex"}, op_mem);
     $readmemh({"tests/cases/", test_name, ".exp.hex"}, exp_mem);
@@ -237,9 +241,10 @@ module tarazona_usba_tb;
 
   logic [135:0] pt_history [2];
   int pt_cycles = 0;
+  bit reset_acted = 1'b0;
 
   always @(negedge core_clk) begin
-    if (pt_cycles >= 3 && pt_out !== pt_history[1])
+    if (reset_acted && pt_cycles >= 3 && pt_out !== pt_history[1])
       fail($sformatf("pt_out %h, entered two cycles before as %h", pt_out, pt_history[1]));
     pt_history[1] = pt_history[0];
     pt_history[0] = {$urandom, $urandom, $urandom, $urandom, $urandom};
@@ -738,18 +743,22 @@ module tarazona_usba_tb;
 
   // Resets
 
+  // Called at time 0: each reset falls from 1 before any clock edge, so that flops that start from
+  // random values see a reset edge. Nonblocking updates let every process reach its event control
+  // first.
   task automatic reset_together();
     monitor_on = 1'b0;
     handshake_on = 1'b0;
-    fe_rst_n = 1'b0;
-    core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
+    fe_rst_n <= 1'b0;
+    core_rst_n <= 1'b0;
+    reg_rst_n <= 1'b0;
     csr_req = 1'b0;
     #(FE_RESET_NS) fe_rst_n = 1'b1;
     #(CORE_RESET_NS - FE_RESET_NS);
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     after_core_reset();
+    reset_acted = 1'b1;
     repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
     monitor_on = 1'b1;
     handshake_on = 1'b1;

@@ -1,0 +1,91 @@
+# Layout flow settings
+
+# Inputs
+NETLIST ?= build/synth/tarazona_usba.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_BUILD ?= build/flow
+LIMITS_FILE = signoff/tarazona_usba.limits.toml
+
+# Kit
+PLATFORM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SITE = CoreSite
+BANK_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+CAPTURE_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+THREADS ?= 4
+
+# Floorplan: outline
+# The outline is sized so that the routed cell area is 62% of the core outside the SRAMs.
+# Repair at placement added 10% to the scan netlist's cell area, and the clock tree and hold buffers
+# are taken to add 3% more.
+UTIL_ROUTED = 0.62
+AREA_GROWTH = 0.13
+ASPECT = 1.40
+# Set to freeze the outline; left empty, the width follows from the netlist.
+DIE_WIDTH ?=
+CORE_MARGIN_X = 5.28
+CORE_MARGIN_Y = 3.78
+WEST_COLUMN_MIN = 300
+
+# Floorplan: strips and bands
+# A channel band is sized so that its own cells fill 65% of its soft region.
+REGION_BUDGET = 0.65
+TRACKER_STRIP_MIN = 60
+SOUTH_LOGIC_STRIP = 41.58
+MERGER_CHANNEL_MIN = 40
+NORTH_STRIP_MIN = 100
+NORTH_SHARE = 0.74
+MACRO_HALO = 5
+
+# Floorplan: instance names
+CHANNEL_PATTERN = ^g_channel\[([0-3])\]\.
+BANK_PATTERN = g_bank\[([0-3])\]
+# The capture buffers sit in the south strip beside their SRAMs, outside the channel bands.
+CHANNEL_EXCLUDE = \.u_capture_buffer\.
+
+# Pins
+PIN_LAYER_VERTICAL = Metal2
+PIN_LAYER_HORIZONTAL = Metal3
+PIN_EDGE_CLEARANCE = 20
+
+# Power grid
+RAIL_WIDTH = 0.44
+STRAP_LAYER = TopMetal1
+STRAP_WIDTH = 4.0
+STRAP_SPACING = 2.0
+# Pairs at most 150 um apart hold the estimated drop on the busiest rails near 1% of the supply.
+STRAP_PITCH = 150.0
+SRAM_STRAP_LAYER = Metal5
+SRAM_STRAP_WIDTH = 3.0
+# Each bank's VDD! pins cover only 39 um at its pin edge, so the straps of each net repeat every 20 um.
+SRAM_STRAP_PITCH = 20.0
+SRAM_STRAP_OFFSET = 5.0
+
+# Scan
+SCAN_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+SCAN_DOMAINS = core_clk:0-15 fe_clk:16 reg_clk:17
+SCAN_BALANCE = 0.10
+SCAN_FIRST_STAGE = first_stage
+SCAN_STRIPE = 40
+SCAN_OUT_BUFFER = sg13g2_buf_1
+
+# Scan: reset and scan enable trees
+TREE_BUFFER = sg13g2_buf_8
+TREE_LEAF_BUFFER = sg13g2_buf_2
+TREE_FANOUT = 8
+TREE_REACH = 400
+TREE_MIN_SINKS = 256
+
+# Placement
+ROUTING_LAYERS = Metal2-TopMetal1
+PLACE_DENSITY = 0.62
+SETUP_MARGIN = 0.05
+POWER_ACTIVITY = 0.2
+PICTURE_SIZE = 640
+
+# Floorplan check
+# The clock tree and hold buffers still to come add 3% to the placed cell area, and the projected
+# routed utilization must land within a point of its target.
+AFTER_PLACE_GROWTH = 0.03
+UTIL_TOLERANCE = 0.01
+REGION_UTIL_MAX = 0.75
+REGION_MEMBERS_MIN = 0.90

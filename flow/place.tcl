@@ -1,0 +1,74 @@
+# Placement stage
+
+source $::env(FLOW_DIR)/load.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+load_design $build/3_scan.def
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+
+# Report slack at both corners under a heading
+proc report_slack {stage} {
+    puts "place: $stage"
+    report_tns
+    report_wns
+    foreach corner {slow fast} {
+        puts "place: $stage, setup and hold at the $corner corner"
+        report_checks -path_delay max -scenes $corner -format slack_only
+        report_checks -path_delay min -scenes $corner -format slack_only
+    }
+}
+
+# Keep the reset and scan enable trees as built, apart from legalization
+set_dont_touch [get_cells tree_*]
+set_dont_touch [get_nets tree_*]
+
+# Timing-driven placement from the stitched first placement
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+report_slack "global placement"
+
+# Release the channel regions, which only guide global placement. Legalization keeps every other cell out
+# of a region, and the repair buffers and pass-through repeaters need the tracker strips.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Slew, load and fanout
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_slack "repair_design"
+
+# Setup at both corners
+# Hold is left to the clock tree stage, since ideal clocks give no useful hold figure.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+
+# Mend the limits that legalization broke
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+report_slack "detailed placement"
+
+# Reports
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+report_design_area > $reports/place_area.rpt
+report_cell_usage > $reports/place_cells.rpt
+
+# Static drop on both supplies, fed over the whole length of the top straps
+# The activity is one flat figure for every input until the workload gives one, so the drop is an estimate.
+set_power_activity -input -activity $::env(POWER_ACTIVITY)
+report_power -scene slow > $reports/place_power.rpt
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -source_type FULL -voltage_file $reports/place_ir_$net.csv
+}
+
+write_def $build/4_place.def
+puts "place: wrote $build/4_place.def"
+exit

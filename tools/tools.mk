@@ -1,0 +1,63 @@
+# Team tool commands
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Place and route, for the flow's rules
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Synthesis
+GATESYN := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SDC := constraints/func.sdc
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(TOP) with COMPARATORS=$(COMPARATORS) on $(THREADS) threads"
+	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT) \
+		out $(SYNTH_DIR) threads $(THREADS) comparators $(COMPARATORS) \
+		sdc $(SYNTH_SDC) files "$(RTL_FILES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Equivalence of the netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs in in/.
+# The pulse rule is off because the three clocks are asynchronous. scan_en is held low because scan is stitched only in the layout.
+EQCHECK := eqcheck
+EQCHECK_DIR := $(SYNTH_DIR)/eqcheck
+EQCHECK_PASS := $(EQCHECK_DIR)/pass
+EQCHECK_WALL := 3600
+
+$(EQCHECK_PASS): $(SYNTH_NETLIST) tools/tools.mk
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	@echo "eqcheck: writing the RTL reference"
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G COMPARATORS=$(COMPARATORS) \
+		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	@echo "eqcheck: writing the job"
+	@{ \
+		echo "input_paths:"; \
+		echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+		echo "  - ['in/$(TOP).v', 'in/ref.v.boxes']"; \
+		echo "verilog_design1_top: '$(TOP)'"; \
+		echo "verilog_design2_top: '$(TOP)'"; \
+		echo "liberty_files:"; \
+		$(foreach lib,$(SLOW_LIBS),echo "  - '$(lib)'";) \
+		echo "mode: replace"; \
+		echo "golden_x: free"; \
+		echo "coarse_cells: true"; \
+		echo "clock: ['core_clk', 'fe_clk', 'reg_clk']"; \
+		echo "control_rule: off"; \
+		echo "constants: {scan_en: 0}"; \
+		echo "hints: ['in/stages']"; \
+		echo "threads: $(THREADS)"; \
+		echo "budget_wall_s: $(EQCHECK_WALL)"; \
+		echo "report_json: report.json"; \
+		echo "log_file: eqcheck.log"; \
+	} > $(EQCHECK_DIR)/job.yaml
+	@echo "eqcheck: proving $(SYNTH_NETLIST) against the RTL"
+	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml
+	touch $@

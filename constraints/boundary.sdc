@@ -1,0 +1,19 @@
+# Boundary conditions
+
+# Clock uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+
+# Port drive and load
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl

@@ -30,6 +30,8 @@ module capture_buffer (
   input  logic        read_request,
   output logic        read_valid,
   output logic [31:0] read_data,
+  input  logic        release_valid,
+  input  logic [2:0]  release_words,
   output logic [15:0] lost_count
 );
 
@@ -48,11 +50,14 @@ module capture_buffer (
 
   localparam logic [9:0] CAPACITY = 10'd512;
 
-  // Pointers carry one wrap bit above the 9-bit address
+  // Pointers carry one wrap bit above the 9-bit address. The read pointer
+  // fetches words for the merger, and the release pointer follows the words
+  // accepted on the capture stream, so free space ends at the release pointer.
   logic [9:0]  write_pointer;
   logic [9:0]  record_start;
   logic [9:0]  commit_pointer;
   logic [9:0]  read_pointer;
+  logic [9:0]  release_pointer;
   logic [9:0]  used_words;
   logic        buffer_full;
   logic        buffer_nearly_full;
@@ -101,11 +106,11 @@ module capture_buffer (
 
   logic [31:0] event_header;
 
-  assign used_words = write_pointer - read_pointer;
+  assign used_words = write_pointer - release_pointer;
   assign buffer_full = (used_words == CAPACITY);
   assign buffer_nearly_full = (used_words >= CAPACITY - 10'd1);
   assign room_for_record = (used_words < CAPACITY - 10'd1);
-  assign room_after_fold = ((commit_pointer - read_pointer) < CAPACITY - 10'd1);
+  assign room_after_fold = ((commit_pointer - release_pointer) < CAPACITY - 10'd1);
 
   assign event_header = {TYPE_EVENT, channel, 1'b0, loss_pending, 6'd0, stage_line_state, 16'd0};
 
@@ -296,7 +301,7 @@ module capture_buffer (
       done_next = 1'b1;
     end
 
-    // Drop a record that meets the read pointer
+    // Drop a record that meets the release pointer
     if (!record_fits) begin
       write_pointer_next = record_start;
       record_dropped_next = 1'b1;
@@ -392,11 +397,15 @@ module capture_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 10'd0;
+      release_pointer <= 10'd0;
       words_ready <= 10'd0;
       read_stage <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       read_pointer <= read_pointer_next;
+      if (release_valid) begin
+        release_pointer <= release_pointer + 10'(release_words);
+      end
       words_ready <= commit_pointer - read_pointer_next;
       read_stage <= read_request;
       read_valid <= read_stage;
@@ -411,26 +420,46 @@ module capture_buffer (
   // ---------------------------------------------------------------------
   // Checks
 
+  // Check only out of reset and on known values, for four-state simulation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert ((commit_pointer - read_pointer) <= used_words)
-        else $error("capture_buffer: commit pointer passed the write pointer");
-      assert (used_words <= CAPACITY)
-        else $error("capture_buffer: write pointer passed the read pointer");
-      assert (!(read_request && (commit_pointer == read_pointer)))
-        else $error("capture_buffer: read of an uncommitted word");
-      assert (!(stage_pop && head_first && stage_opens && transaction_pending))
-        else $error("capture_buffer: second uncommitted transaction");
-      assert (!(stage_pop && head_continues && !transaction_pending))
-        else $error("capture_buffer: continuation without an open transaction");
-      assert (!(decision_valid && ((step != STEP_IDLE) || record_open)))
-        else $error("capture_buffer: tracker record inside an assembler record");
-      assert (!(stage_pop && !head_first && !record_open))
-        else $error("capture_buffer: record word outside a record");
-      assert (!(decision_valid && decision_record && decision_store
-                && (decision_fold ? !room_after_fold : !room_for_record)))
-        else $error("capture_buffer: tracker record stored without room");
+      if (!$isunknown({rst_n, write_pointer, commit_pointer, read_pointer, release_pointer})) begin
+        assert ((commit_pointer - release_pointer) <= used_words)
+          else $error("capture_buffer: commit pointer passed the write pointer");
+        assert ((read_pointer - release_pointer) <= (commit_pointer - release_pointer))
+          else $error("capture_buffer: read pointer passed the commit pointer");
+        assert (used_words <= CAPACITY)
+          else $error("capture_buffer: write pointer passed the release pointer");
+      end
+      if (!$isunknown({rst_n, read_request, commit_pointer, read_pointer})) begin
+        assert (!(read_request && (commit_pointer == read_pointer)))
+          else $error("capture_buffer: read of an uncommitted word");
+      end
+      if (!$isunknown({rst_n, release_valid, release_words, read_pointer, release_pointer})) begin
+        assert (!release_valid || ((release_words != 3'd0) && (release_words <= 3'd4)
+                                   && (10'(release_words) <= (read_pointer - release_pointer))))
+          else $error("capture_buffer: release of %0d words not read", release_words);
+      end
+      if (!$isunknown({rst_n, stage_pop, stage_valid, stage_kind, stage_opens, stage_classified,
+                        transaction_pending, record_open})) begin
+        assert (!(stage_pop && head_first && stage_opens && transaction_pending))
+          else $error("capture_buffer: second uncommitted transaction");
+        assert (!(stage_pop && head_continues && !transaction_pending))
+          else $error("capture_buffer: continuation without an open transaction");
+        assert (!(stage_pop && !head_first && !record_open))
+          else $error("capture_buffer: record word outside a record");
+      end
+      if (!$isunknown({rst_n, decision_valid, step, record_open})) begin
+        assert (!(decision_valid && ((step != STEP_IDLE) || record_open)))
+          else $error("capture_buffer: tracker record inside an assembler record");
+      end
+      if (!$isunknown({rst_n, decision_valid, decision_record, decision_store, decision_fold,
+                        room_after_fold, room_for_record})) begin
+        assert (!(decision_valid && decision_record && decision_store
+                  && (decision_fold ? !room_after_fold : !room_for_record)))
+          else $error("capture_buffer: tracker record stored without room");
+      end
     end
   end
 

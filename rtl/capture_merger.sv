@@ -10,7 +10,9 @@ module capture_merger (
   input  logic [3:0][31:0] read_data,
   output logic [127:0]     cap_data,
   output logic             cap_valid,
-  input  logic             cap_ready
+  input  logic             cap_ready,
+  output logic [3:0]       release_valid,
+  output logic [2:0]       release_words
 );
 
   localparam int ENTRIES = 4;
@@ -34,8 +36,13 @@ module capture_merger (
   logic              upstream_ready;
   logic              push;
   logic [127:0]      beat;
+  logic [2:0]        beat_words;
   logic [127:0]      skid_data;
   logic              skid_valid;
+  logic [1:0]        skid_lane;
+  logic [2:0]        skid_words;
+  logic [1:0]        cap_lane;
+  logic [2:0]        cap_words;
 
   // Read each buffer into its own small queue of beats
 
@@ -154,12 +161,6 @@ module capture_merger (
         head <= 2'd0;
         full_count <= 3'd0;
       end else begin
-        if (read_valid[c]) begin
-          assert (!entry_full[tail])
-            else $error("capture_merger: lane %0d queue overflow", c);
-          assert (!header || (record_length != 10'd1))
-            else $error("capture_merger: lane %0d unknown record type %0d", c, record_type);
-        end
         if (read_valid[c] && beat_done) begin
           entry_full[tail] <= 1'b1;
           entry_last[tail] <= record_end;
@@ -170,6 +171,21 @@ module capture_merger (
           head <= head + 2'd1;
         end
         full_count <= full_count + 3'(read_valid[c] && beat_done) - 3'(lane_pop[c]);
+      end
+    end
+
+    // Check only out of reset and on known values, for four-state simulation
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+      end else begin
+        if (!$isunknown({rst_n, read_valid[c], entry_full, tail})) begin
+          assert (!(read_valid[c] && entry_full[tail]))
+            else $error("capture_merger: lane %0d queue overflow", c);
+        end
+        if (!$isunknown({rst_n, read_valid[c], words_left, record_type})) begin
+          assert (!(read_valid[c] && header && (record_length == 10'd1)))
+            else $error("capture_merger: lane %0d unknown record type %0d", c, record_type);
+        end
       end
     end
 
@@ -211,6 +227,8 @@ module capture_merger (
     assign beat[32*i +: 32] = (lane_top[chosen] >= 2'(i)) ? lane_data[chosen][32*i +: 32] : 32'd0;
   end
 
+  assign beat_words = 3'(lane_top[chosen]) + 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_record <= 1'b0;
@@ -238,6 +256,40 @@ module capture_merger (
       skid_valid <= 1'b0;
     end else if (push) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  // Follow each beat's lane and word count alongside its data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cap_lane <= 2'd0;
+      cap_words <= 3'd0;
+      skid_lane <= 2'd0;
+      skid_words <= 3'd0;
+    end else if (cap_ready || !cap_valid) begin
+      if (skid_valid) begin
+        cap_lane <= skid_lane;
+        cap_words <= skid_words;
+      end else if (push) begin
+        cap_lane <= chosen;
+        cap_words <= beat_words;
+      end
+    end else if (push) begin
+      skid_lane <= chosen;
+      skid_words <= beat_words;
+    end
+  end
+
+  // Return the words of each accepted beat to its buffer's free space
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 4'd0;
+      release_words <= 3'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        release_valid[c] <= cap_valid && cap_ready && (cap_lane == 2'(c));
+      end
+      release_words <= cap_words;
     end
   end
 

@@ -66,9 +66,14 @@ module fe_fifo (
     end
   end
 
-  // Check that no write finds the FIFO full
-  assert property (@(posedge fe_clk) !(write_request && fifo_full))
-    else $error("fe_fifo: write found the FIFO full");
+  // Check that no write finds the FIFO full, out of reset and on known values
+  always_ff @(posedge fe_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+    end else if (!$isunknown({write_rst_n, write_request, fifo_full})) begin
+      assert (!(write_request && fifo_full))
+        else $error("fe_fifo: write found the FIFO full");
+    end
+  end
 
   sync_2ff #(
     .WIDTH(4)

@@ -16,7 +16,10 @@ module tarazona_usba #(
   input  logic         fe_ch3_valid,
   input  logic [1:0]   fe_ch3_line_state,
   input  logic         fe_clk,
+  // The front-end reset is also sampled as data by u_fe_seen, see below
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         fe_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   output logic [127:0] cap_data,
   output logic         cap_valid,
   input  logic         cap_ready,
@@ -46,11 +49,15 @@ module tarazona_usba #(
   localparam int MATCH_BITS = 4 * COMPARATORS;
 
   logic core_reset_n;
+  logic fifo_write_core_reset_n;
+  logic fifo_write_fe_reset_n;
   logic fifo_write_reset_n;
+  logic fifo_read_fe_reset_n;
   logic fifo_read_reset_n;
   logic fe_seen_n;
   logic fe_reset;
   logic bridge_reg_reset_n;
+  logic bridge_core_reg_reset_n;
   logic bridge_core_reset_n;
 
   logic [3:0][7:0] fe_data;
@@ -96,6 +103,8 @@ module tarazona_usba #(
   logic [3:0]       read_request;
   logic [3:0]       read_valid;
   logic [3:0][31:0] read_data;
+  logic [3:0]       release_valid;
+  logic [2:0]       release_words;
 
   // Synchronize the resets
 
@@ -106,19 +115,33 @@ module tarazona_usba #(
     .rst_out_n(core_reset_n)
   );
 
-  reset_sync u_fifo_write_reset (
+  // Join two resets of one domain after their synchronizers. A gate ahead of
+  // a synchronizer hides the falling edge at time 0 from Verilator, which then
+  // starts from random flop values.
+  reset_sync u_fifo_write_core_reset (
     .clk      (fe_clk),
-    .rst_in_n (core_rst_n & fe_rst_n),
+    .rst_in_n (core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(fifo_write_reset_n)
+    .rst_out_n(fifo_write_core_reset_n)
   );
 
-  reset_sync u_fifo_read_reset (
-    .clk      (core_clk),
-    .rst_in_n (core_rst_n & fe_rst_n),
+  reset_sync u_fifo_write_fe_reset (
+    .clk      (fe_clk),
+    .rst_in_n (fe_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(fifo_read_reset_n)
+    .rst_out_n(fifo_write_fe_reset_n)
   );
+
+  assign fifo_write_reset_n = fifo_write_core_reset_n & fifo_write_fe_reset_n;
+
+  reset_sync u_fifo_read_fe_reset (
+    .clk      (core_clk),
+    .rst_in_n (fe_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(fifo_read_fe_reset_n)
+  );
+
+  assign fifo_read_reset_n = core_reset_n & fifo_read_fe_reset_n;
 
   // The channels use the front-end reset as data, so it is synchronized
   // on both edges rather than through a reset synchronizer.
@@ -138,12 +161,14 @@ module tarazona_usba #(
     .rst_out_n(bridge_reg_reset_n)
   );
 
-  reset_sync u_bridge_core_reset (
+  reset_sync u_bridge_core_reg_reset (
     .clk      (core_clk),
-    .rst_in_n (core_rst_n & reg_rst_n),
+    .rst_in_n (reg_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(bridge_core_reset_n)
+    .rst_out_n(bridge_core_reg_reset_n)
   );
+
+  assign bridge_core_reset_n = core_reset_n & bridge_core_reg_reset_n;
 
   // Register port and register bus
 
@@ -446,6 +471,8 @@ module tarazona_usba #(
       .read_request        (read_request[c]),
       .read_valid          (read_valid[c]),
       .read_data           (read_data[c]),
+      .release_valid       (release_valid[c]),
+      .release_words       (release_words),
       .lost_count          (lost_count[c])
     );
 
@@ -488,16 +515,18 @@ module tarazona_usba #(
   // Capture stream
 
   capture_merger u_capture_merger (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .words_ready (words_ready),
-    .read_request(read_request),
-    .read_valid  (read_valid),
-    .read_data   (read_data),
-    .cap_data    (cap_data),
-    .cap_valid   (cap_valid),
-    .cap_ready   (cap_ready)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .words_ready  (words_ready),
+    .read_request (read_request),
+    .read_valid   (read_valid),
+    .read_data    (read_data),
+    .cap_data     (cap_data),
+    .cap_valid    (cap_valid),
+    .cap_ready    (cap_ready),
+    .release_valid(release_valid),
+    .release_words(release_words)
   );
 
   // Readback pass-through
@@ -523,7 +552,14 @@ module tarazona_usba #(
       for (int c = 0; c < 4; c++) begin
         end_history[c] <= {end_history[c][3:0], dec_end[c]};
       end
-      if (trig_out) begin
+    end
+  end
+
+  // Check only out of reset and on known values, for four-state simulation
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+    end else begin
+      if (!$isunknown({core_reset_n, trig_out, mark_south, end_history}) && trig_out) begin
         assert (mark_south != 4'd0)
           else $error("tarazona_usba: trigger without a marked channel");
         for (int c = 0; c < 4; c++) begin

@@ -79,6 +79,9 @@ module transaction_tracker (
   localparam logic [2:0] PHASE_IN = 3'd2;
   localparam logic [2:0] PHASE_PING = 3'd3;
   localparam logic [2:0] PHASE_DATA = 3'd4;
+  localparam logic [2:0] PHASE_START_IN = 3'd5;
+  localparam logic [2:0] PHASE_COMPLETE_IN = 3'd6;
+  localparam logic [2:0] PHASE_COMPLETE_OUT = 3'd7;
 
   localparam logic [1:0] MODE_CLEAR = 2'd0;
   localparam logic [1:0] MODE_RUN = 2'd1;
@@ -112,6 +115,7 @@ module transaction_tracker (
     logic        mark;
     logic        toggle_valid;
     logic        toggle;
+    logic        damaged;
     logic        forced;
   } transaction_t;
 
@@ -139,6 +143,8 @@ module transaction_tracker (
   logic         is_token;
   logic         is_data;
   logic         is_handshake;
+  logic         in_answer;
+  logic [1:0]   token_split;
   logic         timeout_fire;
   logic         forced_close;
   logic         push_first;
@@ -223,6 +229,7 @@ module transaction_tracker (
   logic         foldable;
   logic         sof_fold;
   logic         nak_fold;
+  logic         split_in;
   logic         split_fold;
   logic         fold;
   logic [15:0]  nak_grown;
@@ -231,6 +238,7 @@ module transaction_tracker (
   logic         record_stored;
   logic         retry;
   logic         lonely_complete;
+  logic         complete_answered;
   logic [15:0]  nak_count_new;
   logic         in_nak_run_new;
   logic         split_folded_new;
@@ -244,7 +252,7 @@ module transaction_tracker (
   logic         sof_run_decided;
 
   // Sweep selection
-  logic [7:0]   sweep_nonzero;
+  logic [7:0]   sweep_due;
   logic [7:0]   sweep_pending;
   logic [2:0]   sweep_pick;
   logic [15:0]  sweep_count;
@@ -264,19 +272,27 @@ module transaction_tracker (
   // A packet with no byte is seen only at its end, as a PID error
   assign classify = aligned_byte_first || (aligned_end && (aligned_sync || !pid_seen));
 
+  assign in_answer = is_data || (code == PID_NAK) || (code == PID_STALL) || (code == PID_ERR);
+
   always_comb begin
     continues = 1'b0;
     if (open_valid && pid_valid) begin
       case (open_phase)
         PHASE_SPLIT: continues = (code == PID_IN) || (code == PID_OUT) || (code == PID_SETUP);
         PHASE_OUT: continues = is_data;
-        PHASE_IN: continues = is_data || (code == PID_NAK) || (code == PID_STALL) || (code == PID_ERR);
+        PHASE_IN: continues = in_answer;
+        PHASE_START_IN: continues = in_answer || (code == PID_ACK);
+        PHASE_COMPLETE_IN: continues = in_answer || (code == PID_NYET);
+        PHASE_COMPLETE_OUT: continues = is_handshake;
         PHASE_PING: continues = is_handshake;
         PHASE_DATA: continues = is_handshake;
         default: continues = 1'b0;
       endcase
     end
   end
+
+  // A token right after a SPLIT takes the split kind for its phase
+  assign token_split = continues ? open_transaction.split : 2'd0;
 
   // End lone packets at their own end
   assign ends_new = continues
@@ -361,9 +377,11 @@ module transaction_tracker (
       if (code == PID_SPLIT) begin
         phase_next = PHASE_SPLIT;
       end else if ((code == PID_OUT) || (code == PID_SETUP)) begin
-        phase_next = PHASE_OUT;
+        phase_next = (token_split == SPLIT_COMPLETE) ? PHASE_COMPLETE_OUT : PHASE_OUT;
       end else if (code == PID_IN) begin
-        phase_next = PHASE_IN;
+        phase_next = (token_split == SPLIT_START) ? PHASE_START_IN
+                   : (token_split == SPLIT_COMPLETE) ? PHASE_COMPLETE_IN
+                   : PHASE_IN;
       end else if (code == PID_PING) begin
         phase_next = PHASE_PING;
       end else begin
@@ -388,6 +406,7 @@ module transaction_tracker (
     // Close at the end of a handshake, a lone packet or any error
     if (aligned_end) begin
       transaction_next.mark = transaction_next.mark || aligned_mark;
+      transaction_next.damaged = transaction_next.damaged || (aligned_status != 4'd0);
       if (ends_effective || (aligned_status != 4'd0)) begin
         push_second = 1'b1;
         second_entry = transaction_next;
@@ -571,19 +590,19 @@ module transaction_tracker (
   assign toggle_known = state_word[19];
   assign toggle_last = state_word[20];
 
-  assign foldable = !current.mark && !lost_since_commit && !current.forced;
+  // A record with the loss flag is stored only while lost_since_commit is
+  // set, and that stays set until this transaction's own commit, so the one
+  // input covers both loss rules.
+  assign foldable = !current.mark && !lost_since_commit && !current.forced && !current.damaged;
   assign sof_fold = foldable && (current.token == TOKEN_SOF) && sof_run;
   assign nak_fold = foldable && current.has_endpoint && (current.handshake == HANDSHAKE_NAK) && in_nak_run;
-  assign split_fold = foldable
-                   && current.has_endpoint
-                   && (current.split == SPLIT_START)
-                   && (current.token == TOKEN_IN)
-                   && in_nak_run;
+  assign split_in = current.has_endpoint && (current.split == SPLIT_START) && (current.token == TOKEN_IN);
+  assign split_fold = foldable && split_in && (current.handshake != HANDSHAKE_NAK) && in_nak_run;
   assign fold = sof_fold || nak_fold || split_fold;
 
-  // Hold a count at its limit while its count record waits for room
-  assign nak_grown = (nak_count == COUNT_FULL) ? COUNT_FULL : nak_count + 16'd1;
-  assign sof_grown = (sof_count == COUNT_FULL) ? COUNT_FULL : sof_count + 16'd1;
+  // Write a count record at 65,535 and restart from zero
+  assign nak_grown = nak_count + 16'd1;
+  assign sof_grown = sof_count + 16'd1;
   assign count_full = (nak_fold && (nak_grown == COUNT_FULL)) || (sof_fold && (sof_grown == COUNT_FULL));
   assign record_stored = fold ? (count_full && room_after_fold) : room_for_record;
 
@@ -594,6 +613,14 @@ module transaction_tracker (
               && toggle_known
               && (toggle_last == current.toggle);
   assign lonely_complete = current.has_endpoint && (current.split == SPLIT_COMPLETE) && !split_seen;
+
+  // A complete-split is answered by ACK, NAK, STALL, ERR or an intact DATA0 or DATA1
+  assign complete_answered = !current.damaged
+                          && ((current.handshake == HANDSHAKE_ACK)
+                              || (current.handshake == HANDSHAKE_NAK)
+                              || (current.handshake == HANDSHAKE_STALL)
+                              || (current.handshake == HANDSHAKE_ERR)
+                              || ((current.handshake == HANDSHAKE_NONE) && current.toggle_valid));
 
   always_comb begin
     nak_count_new = nak_count;
@@ -608,19 +635,27 @@ module transaction_tracker (
     // Complete-split flags follow every split, folded or not
     if (current.split == SPLIT_START) begin
       split_seen_new = 1'b1;
-    end else if ((current.split == SPLIT_COMPLETE) && (current.handshake != HANDSHAKE_NYET)) begin
+    end else if ((current.split == SPLIT_COMPLETE) && complete_answered) begin
       split_seen_new = 1'b0;
     end
 
+    // A start-split IN folds under either rule and sets the flag
     if (fold) begin
-      if (nak_fold) begin
-        nak_count_new = (count_full && record_stored) ? 16'd0 : nak_grown;
-      end
-      if (split_fold) begin
+      if (split_in) begin
         split_folded_new = 1'b1;
       end
+      if (nak_fold) begin
+        nak_count_new = nak_grown;
+      end
       if (sof_fold) begin
-        sof_count_decided = (count_full && record_stored) ? 16'd0 : sof_grown;
+        sof_count_decided = sof_grown;
+      end
+      if (nak_fold && count_full) begin
+        nak_count_new = 16'd0;
+        split_folded_new = 1'b0;
+      end
+      if (sof_fold && count_full) begin
+        sof_count_decided = 16'd0;
       end
     end else begin
       if (record_stored) begin
@@ -630,14 +665,10 @@ module transaction_tracker (
       end
       in_nak_run_new = (current.handshake == HANDSHAKE_NAK);
       sof_run_decided = (current.token == TOKEN_SOF);
-      if (current.handshake == HANDSHAKE_ACK) begin
-        if (current.token == TOKEN_SETUP) begin
-          toggle_known_new = 1'b1;
-          toggle_last_new = 1'b0;
-        end else if (current.toggle_valid) begin
-          toggle_known_new = 1'b1;
-          toggle_last_new = current.toggle;
-        end
+      // A complete-split SETUP is acknowledged without data and stores nothing
+      if ((current.handshake == HANDSHAKE_ACK) && current.toggle_valid) begin
+        toggle_known_new = 1'b1;
+        toggle_last_new = (current.token == TOKEN_SETUP) ? 1'b0 : current.toggle;
       end
     end
   end
@@ -648,7 +679,7 @@ module transaction_tracker (
   always_comb begin
     if (fold) begin
       decide_word0 = {TYPE_COUNT, channel, 2'b00, 1'b0, sof_fold, 6'd0,
-                      nak_fold && (split_folded || split_fold), 3'd0,
+                      nak_fold && (split_folded || split_in), 3'd0,
                       nak_fold ? current.index : 12'd0};
       decide_word1 = sof_fold ? {COUNT_FULL, 16'd0} : {16'd0, COUNT_FULL};
     end else begin
@@ -668,11 +699,13 @@ module transaction_tracker (
                       || (read_state[2] != 64'd0)
                       || (read_state[3] != 64'd0);
 
+  // A state needs a count record for a NAK count or a start-split folded flag
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      sweep_nonzero[k] = (k[0] ? read_state[k / 2][47:32] : read_state[k / 2][15:0]) != 16'd0;
+      sweep_due[k] = k[0] ? ((read_state[k / 2][47:32] != 16'd0) || read_state[k / 2][49])
+                              : ((read_state[k / 2][15:0] != 16'd0) || read_state[k / 2][17]);
     end
-    sweep_pending = sweep_nonzero & ~sweep_handled;
+    sweep_pending = sweep_due & ~sweep_handled;
     sweep_pick = 3'd0;
     for (int k = 7; k >= 0; k--) begin
       if (sweep_pending[k]) begin
@@ -936,15 +969,26 @@ module transaction_tracker (
   // ---------------------------------------------------------------------
   // Checks
 
+  // Check only out of reset and on known values, for four-state simulation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (queue_count + queue_pushes - 3'(queue_pop) <= 3'd4)
-        else $error("transaction_tracker: close queue overflow");
-      assert (!(event_pushed && (classify || aligned_end)))
-        else $error("transaction_tracker: line event inside a packet");
-      assert (!(aligned_sync && packet_active))
-        else $error("transaction_tracker: sync inside a packet");
+      if (!$isunknown({rst_n, queue_count, queue_pushes, queue_pop})) begin
+        assert (queue_count + queue_pushes - 3'(queue_pop) <= 3'd4)
+          else $error("transaction_tracker: close queue overflow");
+      end
+      if (!$isunknown({rst_n, event_pushed, classify, aligned_end})) begin
+        assert (!(event_pushed && (classify || aligned_end)))
+          else $error("transaction_tracker: line event inside a packet");
+      end
+      if (!$isunknown({rst_n, aligned_sync, packet_active})) begin
+        assert (!(aligned_sync && packet_active))
+          else $error("transaction_tracker: sync inside a packet");
+      end
+      if (!$isunknown({rst_n, issue, issue_fold, issue_record, room_after_fold})) begin
+        assert (!(issue && issue_fold && issue_record) || room_after_fold)
+          else $error("transaction_tracker: saturation count record without room");
+      end
     end
   end
 

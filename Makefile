@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := tarazona_usba
-COMPARATORS ?= 8
+COMPARATORS ?= 10
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT

@@ -5,7 +5,7 @@ from collections import defaultdict
 import usb
 
 CHANNELS = 4
-COMPARATORS = 8
+COMPARATORS = 10
 SEQUENCER_STATES = 8
 
 CORE_NS = 8.0

@@ -1,7 +1,7 @@
 // Tarazona-USBA top level
 
 module tarazona_usba #(
-  parameter int COMPARATORS = 8
+  parameter int COMPARATORS = 10
 ) (
   input  logic [7:0]   fe_ch0_data,
   input  logic         fe_ch0_valid,

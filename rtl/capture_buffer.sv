@@ -424,42 +424,32 @@ module capture_buffer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (!$isunknown({rst_n, write_pointer, commit_pointer, read_pointer, release_pointer})) begin
-        assert ((commit_pointer - release_pointer) <= used_words)
-          else $error("capture_buffer: commit pointer passed the write pointer");
-        assert ((read_pointer - release_pointer) <= (commit_pointer - release_pointer))
-          else $error("capture_buffer: read pointer passed the commit pointer");
-        assert (used_words <= CAPACITY)
-          else $error("capture_buffer: write pointer passed the release pointer");
-      end
-      if (!$isunknown({rst_n, read_request, commit_pointer, read_pointer})) begin
-        assert (!(read_request && (commit_pointer == read_pointer)))
-          else $error("capture_buffer: read of an uncommitted word");
-      end
-      if (!$isunknown({rst_n, release_valid, release_words, read_pointer, release_pointer})) begin
-        assert (!release_valid || ((release_words != 3'd0) && (release_words <= 3'd4)
-                                   && (10'(release_words) <= (read_pointer - release_pointer))))
-          else $error("capture_buffer: release of %0d words not read", release_words);
-      end
-      if (!$isunknown({rst_n, stage_pop, stage_valid, stage_kind, stage_opens, stage_classified,
-                        transaction_pending, record_open})) begin
-        assert (!(stage_pop && head_first && stage_opens && transaction_pending))
-          else $error("capture_buffer: second uncommitted transaction");
-        assert (!(stage_pop && head_continues && !transaction_pending))
-          else $error("capture_buffer: continuation without an open transaction");
-        assert (!(stage_pop && !head_first && !record_open))
-          else $error("capture_buffer: record word outside a record");
-      end
-      if (!$isunknown({rst_n, decision_valid, step, record_open})) begin
-        assert (!(decision_valid && ((step != STEP_IDLE) || record_open)))
-          else $error("capture_buffer: tracker record inside an assembler record");
-      end
-      if (!$isunknown({rst_n, decision_valid, decision_record, decision_store, decision_fold,
-                        room_after_fold, room_for_record})) begin
-        assert (!(decision_valid && decision_record && decision_store
-                  && (decision_fold ? !room_after_fold : !room_for_record)))
-          else $error("capture_buffer: tracker record stored without room");
-      end
+      assert ($isunknown({rst_n, write_pointer, commit_pointer, read_pointer, release_pointer}) || ((commit_pointer - release_pointer) <= used_words))
+        else $error("capture_buffer: commit pointer passed the write pointer");
+      assert ($isunknown({rst_n, write_pointer, commit_pointer, read_pointer, release_pointer}) || ((read_pointer - release_pointer) <= (commit_pointer - release_pointer)))
+        else $error("capture_buffer: read pointer passed the commit pointer");
+      assert ($isunknown({rst_n, write_pointer, commit_pointer, read_pointer, release_pointer}) || (used_words <= CAPACITY))
+        else $error("capture_buffer: write pointer passed the release pointer");
+      assert ($isunknown({rst_n, read_request, commit_pointer, read_pointer}) || (!(read_request && (commit_pointer == read_pointer))))
+        else $error("capture_buffer: read of an uncommitted word");
+      assert ($isunknown({rst_n, release_valid, release_words, read_pointer, release_pointer}) || (!release_valid || ((release_words != 3'd0) && (release_words <= 3'd4)
+                                 && (10'(release_words) <= (read_pointer - release_pointer)))))
+        else $error("capture_buffer: release of %0d words not read", release_words);
+      assert ($isunknown({rst_n, stage_pop, stage_valid, stage_kind, stage_opens, stage_classified,
+                      transaction_pending, record_open}) || (!(stage_pop && head_first && stage_opens && transaction_pending)))
+        else $error("capture_buffer: second uncommitted transaction");
+      assert ($isunknown({rst_n, stage_pop, stage_valid, stage_kind, stage_opens, stage_classified,
+                      transaction_pending, record_open}) || (!(stage_pop && head_continues && !transaction_pending)))
+        else $error("capture_buffer: continuation without an open transaction");
+      assert ($isunknown({rst_n, stage_pop, stage_valid, stage_kind, stage_opens, stage_classified,
+                      transaction_pending, record_open}) || (!(stage_pop && !head_first && !record_open)))
+        else $error("capture_buffer: record word outside a record");
+      assert ($isunknown({rst_n, decision_valid, step, record_open}) || (!(decision_valid && ((step != STEP_IDLE) || record_open))))
+        else $error("capture_buffer: tracker record inside an assembler record");
+      assert ($isunknown({rst_n, decision_valid, decision_record, decision_store, decision_fold,
+                      room_after_fold, room_for_record}) || (!(decision_valid && decision_record && decision_store
+                && (decision_fold ? !room_after_fold : !room_for_record))))
+        else $error("capture_buffer: tracker record stored without room");
     end
   end
 

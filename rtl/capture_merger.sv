@@ -178,14 +178,10 @@ module capture_merger (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
       end else begin
-        if (!$isunknown({rst_n, read_valid[c], entry_full, tail})) begin
-          assert (!(read_valid[c] && entry_full[tail]))
-            else $error("capture_merger: lane %0d queue overflow", c);
-        end
-        if (!$isunknown({rst_n, read_valid[c], words_left, record_type})) begin
-          assert (!(read_valid[c] && header && (record_length == 10'd1)))
-            else $error("capture_merger: lane %0d unknown record type %0d", c, record_type);
-        end
+        assert ($isunknown({rst_n, read_valid[c], entry_full, tail}) || (!(read_valid[c] && entry_full[tail])))
+          else $error("capture_merger: lane %0d queue overflow", c);
+        assert ($isunknown({rst_n, read_valid[c], words_left, record_type}) || (!(read_valid[c] && header && (record_length == 10'd1))))
+          else $error("capture_merger: lane %0d unknown record type %0d", c, record_type);
       end
     end
 

@@ -69,8 +69,8 @@ module fe_fifo (
   // Check that no write finds the FIFO full, out of reset and on known values
   always_ff @(posedge fe_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-    end else if (!$isunknown({write_rst_n, write_request, fifo_full})) begin
-      assert (!(write_request && fifo_full))
+    end else begin
+      assert ($isunknown({write_rst_n, write_request, fifo_full}) || (!(write_request && fifo_full)))
         else $error("fe_fifo: write found the FIFO full");
     end
   end

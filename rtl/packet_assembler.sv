@@ -373,26 +373,18 @@ module packet_assembler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (!$isunknown({rst_n, fifo_count, push_count, stage_pop})) begin
-        assert ({1'b0, fifo_count} + 5'(push_count) - 5'(stage_pop) <= 5'(DEPTH))
-          else $error("packet_assembler: staging FIFO overflow");
-        assert (!(stage_pop && !stage_valid))
-          else $error("packet_assembler: pop of an empty staging FIFO");
-      end
-      if (!$isunknown({rst_n, hold_new, event_held, release_held, push_event})) begin
-        assert (!(hold_new && event_held && !release_held))
-          else $error("packet_assembler: second line event during a packet");
-        assert (!(release_held && push_event))
-          else $error("packet_assembler: two line events in one cycle");
-      end
-      if (!$isunknown({rst_n, aligned_sync, packet_open})) begin
-        assert (!(aligned_sync && packet_open))
-          else $error("packet_assembler: sync inside a packet");
-      end
-      if (!$isunknown({rst_n, push_requests})) begin
-        assert (push_requests <= 3'd2)
-          else $error("packet_assembler: more than two staging entries in one cycle");
-      end
+      assert ($isunknown({rst_n, fifo_count, push_count, stage_pop}) || ({1'b0, fifo_count} + 5'(push_count) - 5'(stage_pop) <= 5'(DEPTH)))
+        else $error("packet_assembler: staging FIFO overflow");
+      assert ($isunknown({rst_n, fifo_count, push_count, stage_pop}) || (!(stage_pop && !stage_valid)))
+        else $error("packet_assembler: pop of an empty staging FIFO");
+      assert ($isunknown({rst_n, hold_new, event_held, release_held, push_event}) || (!(hold_new && event_held && !release_held)))
+        else $error("packet_assembler: second line event during a packet");
+      assert ($isunknown({rst_n, hold_new, event_held, release_held, push_event}) || (!(release_held && push_event)))
+        else $error("packet_assembler: two line events in one cycle");
+      assert ($isunknown({rst_n, aligned_sync, packet_open}) || (!(aligned_sync && packet_open)))
+        else $error("packet_assembler: sync inside a packet");
+      assert ($isunknown({rst_n, push_requests}) || (push_requests <= 3'd2))
+        else $error("packet_assembler: more than two staging entries in one cycle");
     end
   end
 

@@ -559,13 +559,11 @@ module tarazona_usba #(
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
     end else begin
-      if (!$isunknown({core_reset_n, trig_out, mark_south, end_history}) && trig_out) begin
-        assert (mark_south != 4'd0)
-          else $error("tarazona_usba: trigger without a marked channel");
-        for (int c = 0; c < 4; c++) begin
-          assert (!mark_south[c] || (end_history[c] != 5'd0))
-            else $error("tarazona_usba: trigger on channel %0d more than 8 cycles after the pop", c);
-        end
+      assert ($isunknown({core_reset_n, trig_out, mark_south}) || !trig_out || (mark_south != 4'd0))
+        else $error("tarazona_usba: trigger without a marked channel");
+      for (int c = 0; c < 4; c++) begin
+        assert ($isunknown({core_reset_n, trig_out, mark_south, end_history}) || !trig_out || !mark_south[c] || (end_history[c] != 5'd0))
+          else $error("tarazona_usba: trigger on channel %0d more than 8 cycles after the pop", c);
       end
     end
   end

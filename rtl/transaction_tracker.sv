@@ -973,22 +973,14 @@ module transaction_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (!$isunknown({rst_n, queue_count, queue_pushes, queue_pop})) begin
-        assert (queue_count + queue_pushes - 3'(queue_pop) <= 3'd4)
-          else $error("transaction_tracker: close queue overflow");
-      end
-      if (!$isunknown({rst_n, event_pushed, classify, aligned_end})) begin
-        assert (!(event_pushed && (classify || aligned_end)))
-          else $error("transaction_tracker: line event inside a packet");
-      end
-      if (!$isunknown({rst_n, aligned_sync, packet_active})) begin
-        assert (!(aligned_sync && packet_active))
-          else $error("transaction_tracker: sync inside a packet");
-      end
-      if (!$isunknown({rst_n, issue, issue_fold, issue_record, room_after_fold})) begin
-        assert (!(issue && issue_fold && issue_record) || room_after_fold)
-          else $error("transaction_tracker: saturation count record without room");
-      end
+      assert ($isunknown({rst_n, queue_count, queue_pushes, queue_pop}) || (queue_count + queue_pushes - 3'(queue_pop) <= 3'd4))
+        else $error("transaction_tracker: close queue overflow");
+      assert ($isunknown({rst_n, event_pushed, classify, aligned_end}) || (!(event_pushed && (classify || aligned_end))))
+        else $error("transaction_tracker: line event inside a packet");
+      assert ($isunknown({rst_n, aligned_sync, packet_active}) || (!(aligned_sync && packet_active)))
+        else $error("transaction_tracker: sync inside a packet");
+      assert ($isunknown({rst_n, issue, issue_fold, issue_record, room_after_fold}) || (!(issue && issue_fold && issue_record) || room_after_fold))
+        else $error("transaction_tracker: saturation count record without room");
     end
   end
 

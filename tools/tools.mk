@@ -21,22 +21,22 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 		out $(SYNTH_DIR) threads $(THREADS) comparators $(COMPARATORS) \
 		sdc $(SYNTH_SDC) files "$(RTL_FILES)" 2>&1 | tee $(SYNTH_DIR)/synth.log
 
-# Equivalence of the netlist with the RTL
+# Equivalence of a netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with the inputs in in/.
-# The pulse rule is off because the three clocks are asynchronous. scan_en is held low because scan is stitched only in the layout.
+# The pulse rule is off because the three clocks are asynchronous. scan_en is held low, and the scan outputs, which the
+# layout rewires, are taken off both sides.
 EQCHECK := eqcheck
-EQCHECK_DIR := $(SYNTH_DIR)/eqcheck
-EQCHECK_PASS := $(EQCHECK_DIR)/pass
 EQCHECK_WALL := 3600
 
-$(EQCHECK_PASS): $(SYNTH_NETLIST) tools/tools.mk
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+# $(1) netlist, $(2) folder, $(3) ports to take off
+define eqcheck_run
+	rm -rf $(2)
+	mkdir -p $(2)/in
 	@echo "eqcheck: writing the RTL reference"
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G COMPARATORS=$(COMPARATORS) \
-		--findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
-	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+		$(addprefix --remove-port ,$(3)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES)
+	python3 -B flow/strip_ports.py $(1) $(addprefix --port ,$(3)) > $(2)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
 	@echo "eqcheck: writing the job"
 	@{ \
 		echo "input_paths:"; \
@@ -57,7 +57,20 @@ $(EQCHECK_PASS): $(SYNTH_NETLIST) tools/tools.mk
 		echo "budget_wall_s: $(EQCHECK_WALL)"; \
 		echo "report_json: report.json"; \
 		echo "log_file: eqcheck.log"; \
-	} > $(EQCHECK_DIR)/job.yaml
-	@echo "eqcheck: proving $(SYNTH_NETLIST) against the RTL"
-	cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK) --config job.yaml
-	touch $@
+	} > $(2)/job.yaml
+	@echo "eqcheck: proving $(1) against the RTL"
+	cd "$$(realpath $(2))" && $(EQCHECK) --config job.yaml
+	touch $(2)/pass
+endef
+
+EQCHECK_DIR := $(SYNTH_DIR)/eqcheck
+EQCHECK_PASS := $(EQCHECK_DIR)/pass
+
+$(EQCHECK_PASS): $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
+	$(call eqcheck_run,$(SYNTH_NETLIST),$(EQCHECK_DIR),scan_out)
+
+EQCHECK_PLACE_DIR := build/eqcheck_place
+EQCHECK_PLACE_PASS := $(EQCHECK_PLACE_DIR)/pass
+
+$(EQCHECK_PLACE_PASS): $(FLOW_BUILD)/4_place.v $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
+	$(call eqcheck_run,$(FLOW_BUILD)/4_place.v,$(EQCHECK_PLACE_DIR),scan_out)

@@ -19,6 +19,7 @@ endif
 SDC_FILES := $(wildcard constraints/*.sdc)
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_BUILD ?= build/flow
 
 include tools/tools.mk
 
@@ -35,12 +36,33 @@ ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
 endif
 
-.PHONY: synth eqcheck sdc-check
+.PHONY: synth eqcheck eqcheck-place sdc-check ci
 
 synth: $(SYNTH_NETLIST)
 
 eqcheck: $(EQCHECK_PASS)
 
+eqcheck-place: $(EQCHECK_PLACE_PASS)
+
 # Constraint checks of both modes on the synthesized netlist
 sdc-check: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
+
+# Continuous integration: function checks, the flow at full size as far as it goes, constraints on the
+# placed design, equivalence of the placed netlist and the floorplan check
+CI_DIR := build/ci
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@echo "ci: function checks"
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+	@echo "ci: flow through placement"
+	$(MAKE) place place-picture
+	@echo "ci: constraints on the placed design"
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_place.def --out $(CI_DIR)/early
+	@echo "ci: equivalence of the placed netlist"
+	$(MAKE) eqcheck-place
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) floorplan-check
+	@echo "ci: placed timing against the pending list"
+	python3 -B flow/check_slack.py --reports $(FLOW_BUILD)/reports --pending signoff/pending

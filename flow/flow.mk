@@ -81,6 +81,9 @@ $(B)/place.key: $(PLACE_INPUTS) FORCE
 $(B)/4_place.def: $(B)/place.key
 	$(call run_stage,place)
 
+$(B)/4_place.v: $(B)/4_place.def
+	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
+
 # Picture of the placed block, drawn by the open tool since the router draws none
 $(B)/place.png: $(B)/4_place.def $(FLOW_DIR)/picture.tcl
 	@rm -f $@

@@ -70,5 +70,6 @@ foreach net {VDD VSS} {
 }
 
 write_def $build/4_place.def
-puts "place: wrote $build/4_place.def"
+write_verilog $build/4_place.v
+puts "place: wrote $build/4_place.def and $build/4_place.v"
 exit

@@ -17,3 +17,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan flops are swapped in after the floorplan and stitched after the first placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is inserted by the layout flow; functional mode holds scan_en low"
+
+# Trigger latency assertion against a design one cycle over the budget
+[[fault]]
+name = "trigger_latency"
+patch = "tests/faults/trigger_latency.patch"
+command = "make bench-run TEST=trigger"
+says = "more than 8 cycles after the pop"

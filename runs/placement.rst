@@ -137,6 +137,39 @@ moved to the east edge. It failed as it should::
     check: pin sides: FAIL 575 ports, 1 on the wrong edge, 0 unassigned; fe_ch0_data[0] on east, not west
     49 passed, 1 failed
 
+Runs at ten comparators
+-----------------------
+
+The netlists of runs 1 to 10 came from RTL that was still being edited. With
+the RTL at rest, synthesis gives 82,846 cells at eight comparators and 89,852
+at ten, and ``COMPARATORS`` was set to 10, the value in range nearest the
+planned size (runs/synthesis.rst). Runs 11 and 12 place that netlist at commit
+896a746.
+
+=== ============================================ ============== ========= ========= =========
+run change from the run before                   setup WNS      recovery  hold WNS  placed
+                                                 slow (ns)      slow (ns) fast (ns) util
+=== ============================================ ============== ========= ========= =========
+11  netlist at ten comparators, 24,239 flops     -0.07          -0.82     -0.29     60.4%
+12  reset trees from 64 sinks instead of 256     +0.15          +1.37     -0.29     60.5%
+=== ============================================ ============== ========= ========= =========
+
+In run 11 the reset synchronizers had been split per reset, so the FIFO read
+side's reset became the AND of two synchronized resets. That net has 130
+sinks in four channels, below the tree threshold of 256, and repair strung it
+as a chain of 40 buffers across the west column::
+
+    Startpoint: u_core_reset.second_stage$_DFF_PN0_
+    Endpoint: g_channel[1].u_fe_fifo.u_write_gray_sync.q[0]$_DFF_PN0_
+              (recovery check against rising-edge clock core_clk)
+               8.31   data arrival time
+              -0.82   slack (VIOLATED)
+
+Trees are now built from 64 sinks. Run 12 meets setup and recovery at the slow
+corner, projects 62.3% after the clock tree, and passes all 50 items of the
+floorplan check, including every channel's membership (91.4 to 92.8%). Its
+picture is placement.png in this folder.
+
 Not checked
 -----------
 

@@ -44,7 +44,16 @@ The specification plans about 105,000 cells at ``COMPARATORS`` = 8. This RTL
 gives 82,966, which is 21% fewer. Each comparator adds about 3,200 cells over
 the four channels, and no value from 2 to 10 reaches the plan. The nearest is
 10, at 89,915 cells (14% fewer). At this rate about 15 comparators would be
-needed, which is outside the allowed range. The parameter was not changed.
+needed, which is outside the allowed range.
+
+``COMPARATORS`` was then set to 10, the value in range nearest the plan. With
+the RTL of commit 5a57a3f it gives 89,852 cells, 24,239 of them registers,
+and 4.829 mm2 of cell area with the SRAMs. At ten comparators the outline sits
+at the 7 mm2 limit and the placement projects 62.3% utilization after the
+clock tree (runs/placement.rst, run 12), so a larger value would not fit the
+outline even if the range allowed it. The design is 14% under the planned
+105,000 cells with the parameter at its top, and no logic was added to reach
+a size.
 
 =========== ======== =========== ========= =========== ========== ============
 COMPARATORS cells    logic cells registers clock gates area (mm2) slack (ns)

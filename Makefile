@@ -35,6 +35,12 @@ endif
 ifneq ($(wildcard model/murphi/model.mk),)
 include model/murphi/model.mk
 endif
+ifneq ($(wildcard checks/checks.mk),)
+include checks/checks.mk
+endif
+ifneq ($(wildcard tools/checks.mk),)
+include tools/checks.mk
+endif
 
 .PHONY: synth eqcheck eqcheck-place sdc-check ci
 

@@ -13,7 +13,20 @@ GATESYN := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_SDC := constraints/func.sdc
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+# The key holds the content hashes of the inputs and the settings, and is rewritten only when they change, so
+# synthesis is redone for new content and never for a new date.
+SYNTH_KEY := $(SYNTH_DIR)/synth.key
+
+$(SYNTH_KEY): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) synth-key-check
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) | cut -c1-64; \
+		echo "COMPARATORS=$(COMPARATORS) SLOW_LIBS=$(SLOW_LIBS) GATESYN=$(GATESYN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+.PHONY: synth-key-check
+synth-key-check:
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synth: $(TOP) with COMPARATORS=$(COMPARATORS) on $(THREADS) threads"

@@ -148,3 +148,37 @@ the verification plan.
      - Each FIFO word stores valid. The decoder takes line bits only from
        words with valid set and line-state changes from every word.
      - bench run ``errors``
+   * - DR-15
+     - The message model found split answers missing from the continuation
+       table. A hub's ACK to a bulk start-split IN, a NYET to a
+       complete-split IN and the handshake of a complete-split OUT each
+       became a transaction of their own, so complete-split OUT NAK runs
+       never folded.
+     - medium
+     - The table gained rows for start-split IN, complete-split IN and
+       complete-split OUT or SETUP. A handshake always ends the transaction
+       that it continues.
+     - bench run ``split``; the message model
+   * - DR-16
+     - A complete-split IN that timed out cleared the complete-split flag,
+       so the next complete-split was reported as having no start-split.
+     - low
+     - The flag is cleared only by ACK, NAK, STALL, ERR or an error-free
+       DATA0 or DATA1.
+     - bench run ``split``
+   * - DR-17
+     - A SOF record carrying the loss flag was folded in a SOF run, and a
+       damaged SOF was folded the same way, so the loss and the error
+       vanished from the trace.
+     - medium
+     - A transaction whose records carry the loss flag, or that contains a
+       packet with an error, is never folded.
+     - bench runs ``overflow`` and ``transactions``
+   * - DR-18
+     - A disable after a folded start-split IN with a NAK count of zero
+       wrote no sweep record, so the folded start-split was never
+       reported.
+     - low
+     - The sweep also writes a count record for a zero count whose
+       start-split folded flag is set.
+     - bench run ``enable``

@@ -1,6 +1,13 @@
 include = "signoff/tarazona_usba.limits.toml"
 design = "design.json"
 
+# The layout is made with the kit's own technology LEF. The flow platform's copy names its TopVia1 rule
+# viagen56, lacks the TopMetal2 wide-line spacing, and gives TopMetal1 another pitch. The cell LEFs differ
+# only in their bus bit characters.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [files]
 synth = "build/synth/tarazona_usba.v"
 

@@ -1,6 +1,10 @@
 include = "signoff/tarazona_usba.limits.toml"
 design = "design.json"
 
+# The layout that the layout checks read; CI gives the placed one
+[vars]
+layout = "build/flow/4_place.def"
+
 # The layout is made with the kit's own technology LEF. The flow platform's copy names its TopVia1 rule
 # viagen56, lacks the TopMetal2 wide-line spacing, and gives TopMetal1 another pitch. The cell LEFs differ
 # only in their bus bit characters.
@@ -10,6 +14,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 
 [files]
 synth = "build/synth/tarazona_usba.v"
+def = "$layout"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,13 +2,13 @@ Tarazona-USBA integration notes
 ===============================
 
 ``tarazona_usba`` is delivered as one hard block for IHP SG13G2. It is a
-rectangle of about 2.18 x 3.05 mm with its 20 SRAM macros inside, one supply
+rectangle of 2.236 x 3.130 mm with its 20 SRAM macros inside, one supply
 pair (VDD and VSS) and signal pins on all four edges. The front ends enter
 from the west, the capture stream and the pass-through bus from the south,
 and the register port, the trigger and the pass-through exit leave to the
 north. The scan ports are on the east edge. The ports and registers are
 described in the interface description, and the floorplan, power grid and
-scan chains in the specification (Floorplan, Power grid, Scan chains).
+scan chains in the specification (Floorplan, Power grid, Scan).
 
 Clocks
 ------
@@ -31,10 +31,8 @@ sources must fit inside them.
 In scan shift every clock runs at 40 ns (25 MHz), see Scan.
 
 The ``core_clk`` tree inside the block has an early branch for the SRAM clock
-pins. It reaches the SRAMs about 1.1 ns before the registers at the slow
-corner and about 0.5 ns before them at the fast corner, which covers the
-SRAMs' input hold times. The advance is part of the block and has no effect
-at the ports. Do not rebalance or retime the block's tree from outside.
+pins, which covers the SRAMs' input hold times (specification, SRAM clock
+advance). The advance is part of the block and has no effect at the ports. Do not rebalance or retime the block's tree from outside.
 
 Port delays count from the clock edge as it reaches the block's port
 registers (their mean arrival). The insertion delay from the clock pin to
@@ -123,7 +121,7 @@ Pass-through bus
 the north edge exactly two ``core_clk`` cycles later. The bus passes through
 two register stages and no logic, so each bit comes out as it went in. The
 first stage sits beside the south pins, the second beside the north pins, and
-the wires between them run on TopMetal1 over the east half of the block.
+the wires between them run over the SRAMs on the east side of the block.
 
 The stages have no reset. After power-up ``pt_out`` is unknown until two
 ``core_clk`` edges have passed, and ``core_rst_n`` does not affect it. If the
@@ -136,29 +134,30 @@ Power
 
 The block has one supply pair, VDD and VSS, and no other power domain. Its
 supply pins are the TopMetal1 straps that run north to south over the whole
-block, VDD and VSS alternating every 100 um (200 um between two straps of one
-net). The block has no ring.
+core, in 18 pairs of a VDD and a VSS strap, each 4 um wide and 2 um apart.
+The pairs are 99 to 138 um apart (specification, Power grid). The block has
+no ring.
 
 You feed the block from the chip's TopMetal2 grid. Run TopMetal2 lines east to
 west across the whole width of the block, VDD and VSS alternating, with at
 most 200 um between two lines of one net and with the outermost line of each
 net no more than 200 um from the north and south edges. Join every line to
-each TopMetal1 strap of its net that it crosses with TopVia2. The block's own
-IR-drop analysis feeds the straps at exactly these crossings, with VDD lines
-at 50 + 200k um and VSS lines at 150 + 200k um from the south edge
-(k = 0, 1, ...). A grid with the pitch and edge distances above gives no more
-drop than that.
+each TopMetal1 strap of its net that it crosses with TopVia2. The block's grid
+is derived for this feed pitch of 200 um per net. The drop analyses of the
+flow and of the sign-off run feed the straps along their whole length, so
+they leave out the drop along a strap between two of your lines, which the
+derivation puts at about 1 mV.
 
 The static IR drop budget is 3% of the supply per rail, which is 36 mV at
-the typical corner (1.2 V) where the analysis is run. The block's analysis
-measures the drop from the TopMetal2 crossings down to the cell pins and
-holds it within that budget. In a hierarchy the drops of the levels add, so
-the budget is shared between them. The drop of your grid from the supply pads
-to the crossings and the block's own drop must together stay within the
-chip's budget. The block's grid is designed for at most half of the 3%
-(18 mV) and is estimated at about 0.2% at its expected power, so most of a 3%
-chip budget remains for your grid. Allot it from the figure in the block's
-sign-off report, not from the estimate.
+the typical corner (1.2 V) where the sign-off analysis is run. In a
+hierarchy the drops of the levels add, so the budget is shared between them.
+The drop of your grid from the supply pads to the crossings and the block's
+own drop must together stay within the chip's budget. The block's grid is
+derived for at most half of the 3% (18 mV). The placement estimate, at the
+slow corner with a flat activity, is below 1 mV for half of the cells and
+28 mV (2.6%) at the worst point, a channel clock gate that still drives its
+whole channel before the clock tree is built. Allot your share from the
+figure in the block's sign-off report, not from these estimates.
 
 Routing layers
 --------------
@@ -192,8 +191,9 @@ To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at
 40 ns (25 MHz). While ``scan_en`` is high every clock gate is open and the
 SRAMs are disabled. Hold the three resets high during shift and capture.
 Capture cycles run at the same 40 ns, slower than functional timing. The
-chain lengths are in the specification (Scan chains). The order of the flops
-in each chain can be read from the delivered netlist.
+chains are 16 of 1,482 flops on ``core_clk``, 432 on ``fe_clk`` and 95 on
+``reg_clk`` (specification, Scan). The order of the flops in each chain can
+be read from the delivered netlist.
 
 In functional operation tie ``scan_en`` and ``test_mode`` low and
 ``scan_in`` to any fixed value. ``scan_out`` then carries no meaning.
@@ -201,8 +201,8 @@ In functional operation tie ``scan_en`` and ``test_mode`` low and
 Hand-off views
 --------------
 
-``make views`` builds every view from the signed-off layout into
-``build/views/``.
+The views below are delivered with the signed-off layout. None of them has
+been built yet, because the layout has not been routed.
 
 ============= ====================================== ========================================
 view          content                                 per

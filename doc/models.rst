@@ -28,9 +28,12 @@ in CI.
 ================== ============ ========== =========== =========================
 model              start states states     rules fired time on 4 threads
 ================== ============ ========== =========== =========================
-transactions       2            5,215,360  30,544,662  80 to 90 s
-tracker_pipeline   2            70,152     199,584     about 1 s
+transactions       2            4,360,576  25,598,110  74 s
+tracker_pipeline   2            52,776     149,040     1 s
 ================== ============ ========== =========== =========================
+
+Both models pass with every cover hit. ``make model`` takes about 90 s in
+all, compilation included.
 
 Every cover listed in a model must be hit. A cover that is never hit fails
 the run, so a change that cuts off a path (saturation, a sweep record, a
@@ -72,7 +75,11 @@ the channel, which starts the sweep, and enable it again after the sweep.
 The tracker follows the continuation table, the end conditions, the fold
 rules, the count saturation, the run flags, the start-split flags and the
 disable sweep. It decides a transaction in the same step as the event that
-ends it.
+ends it. A complete-split OUT is continued only by a handshake. A start-split
+OUT answered NAK in a NAK run folds under the NAK rule and counts as a NAK,
+but only a folded start-split IN sets the start-split folded flag. The
+covers ``start-split folded`` and ``start-split OUT folded as a NAK`` show
+both paths.
 
 ====================== ============================= ==========================
 item                   model                         design
@@ -140,7 +147,8 @@ queue of four entries and runs each through the fixed 4-cycle slot. The
 slots follow one another on a fixed grid, and a slot stays empty when the
 head of the queue still waits for its trigger mark. Bank inputs are
 registered at the pins, so a bank performs a request in the cycle after the
-tracker issues it.
+tracker issues it. There is no forwarding path: every close takes its state
+from the bank.
 
 ===== ======================== ================================================
 cycle step                     what happens
@@ -150,9 +158,8 @@ cycle step                     what happens
                                mark is known, and its read is issued.
 1     SRAM access              the bank performs the read
 2     read register            the row is in the read register
-3     modify and write slot    the state is modified, from the forwarded write
-                               when the read met a pending write to the same
-                               state, and the masked write is issued
+3     modify and write slot    the state is modified and the masked write is
+                               issued
 ===== ======================== ================================================
 
 The source starts a packet at most every 4 cycles and ends it at least one
@@ -171,15 +178,16 @@ The model checks that every close reads the value left by the previous close
 of its state (``close misses the previous update``), that a bank never gets a
 read and a write for one cycle (``read and write in one cycle of a bank``),
 that the queue never overflows (``close-event queue overflows``) and that
-the queue can always drain (``close queue drains``). It covers a read that
-meets a pending write and a queue holding three closes.
+the queue can always drain (``close queue drains``). It covers a read of a
+state that the slot before wrote (``read follows a write to the same
+state``) and a queue holding three closes.
 
 At one packet every 4 cycles the queue holds at most three closes. Three
 are reached when short packets close their transactions at their ends and
 each close becomes ready just after a read slot, so it waits for the next
-one. Note that the pending write reaches the bank one cycle before the next
-read, so in this schedule the forwarded value always equals the value read
-from the bank. With the forwarding removed the model passes as well.
+one. The write of a slot reaches the bank in the first cycle of the next
+slot, one cycle before that slot's read, so a close of the same state reads
+the updated value without forwarding.
 
 The pipeline model leaves out the decision itself (the message model's),
 the record writes, the disable sweep and the bank clear, and the other

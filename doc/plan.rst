@@ -10,8 +10,10 @@ valid/ready stream. A 136-bit readback bus of the trace controller crosses
 the block from south to north through two register stages.
 
 The block is one flat level, ``tarazona_usba``, in IHP SG13G2, clocked at
-125 MHz at the slow corner (1.08 V, 125 C). It holds 20 SRAM macros and about
-105,000 cells at ``COMPARATORS`` = 8.
+125 MHz at the slow corner (1.08 V, 125 C). It holds 20 SRAM macros. It was
+planned at about 105,000 cells. ``COMPARATORS`` is set to 10, the top of its
+range, at which synthesis gives 89,852 cells, 24,239 of them registers
+(synthesis run record).
 
 USB facts are cited from the Universal Serial Bus Specification, Revision 2.0
 (chapter 7, Electrical, and chapter 8, Protocol Layer). The bit-exact
@@ -350,8 +352,8 @@ next stored record. The buffer runs on the free clock, so a disabled channel
 still drains.
 
 At most one transaction is uncommitted in a buffer. The assembler holds the
-first words of a record that opens a transaction in a 16-word staging buffer
-until the tracker has decided the transaction before it.
+first words of a record that opens a transaction in a staging FIFO of 8
+entries of 64 bits until the tracker has decided the transaction before it.
 
 ``capture_merger`` sends records in beats of 128 bits on ``cap_data``, with
 word i of a beat in bits 32i+31 to 32i. A record takes ceil(words / 4) beats
@@ -428,12 +430,12 @@ synchronizer stages and four cycles to clear the logic behind them.
 SRAMs
 -----
 
-======================== ====== ============================================
-macro                    count  use
-======================== ====== ============================================
-RM_IHPSG13_1P_512x64_... 16     endpoint states, four banks per channel
-RM_IHPSG13_2P_512x32_... 4      capture buffers, one per channel
-======================== ====== ============================================
+=================================== ====== ==============================================
+macro                               count  use
+=================================== ====== ==============================================
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` 16     endpoint states, four banks per channel
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` 4      capture buffers, one per channel
+=================================== ====== ==============================================
 
 State index bits 11:10 select the bank, 9:1 the row and bit 0 the half of the
 64-bit row, written with the bit mask. The tracker's read-modify-write runs a
@@ -443,39 +445,68 @@ bank one cycle before the next slot's read, and no read can meet a pending
 write. The message-rate model of the pipeline confirms that this needs no
 forwarding path at one packet every 4 cycles.
 
-The SRAM read access is 6.4 to 6.6 ns at the slow corner, so each output is
-captured by a register placed at the macro's pins, and each input is driven by
-a register near them. The SRAM clock pins are driven from an early branch of
-the ``core_clk`` tree, ahead of the registers by about 1.1 ns at the slow
-corner and 0.5 ns at the fast corner, to cover the input hold times (0.85 to
-1.06 ns slow, 0.34 to 0.41 ns fast) with 5% OCV and 60 ps of hold
-uncertainty.
+Each SRAM output is captured by a register placed at the macro's pins, and
+each input is driven by a register near them, because the read access takes
+most of the cycle. The SRAM clock pins are driven from an early branch of the
+``core_clk`` tree to cover the input hold times (SRAM clock advance).
 
 Clock gating
 ------------
 
 Configuration registers are clock-gated per 32-bit word by their write
 strobe. Each channel's decoder, assembler, tracker and comparators run on a
-clock gated by the channel's enable, a clear or sweep in progress, or a
-packet close-out. The FIFO read side and the capture buffer run on the free
-clock. Every gate is a ``clock_gate`` with its test enable on ``scan_en``.
+clock gated by the channel's enable, held one cycle after the enable falls,
+and by the tracker's ``channel_busy``, which is high during a clear, a sweep,
+a close-out and while any packet, staged record or decision of the channel
+is still in progress. The gate is also open while ``core_rst_n`` is asserted,
+so that the gated logic is cleared from any start state. The FIFO read side,
+the capture buffer and the merger run on the free clock. Every gate is a
+``clock_gate`` with its test enable on ``scan_en``.
+
 
 Unit interfaces
 ---------------
 
 Signals between units are named as below. All are on ``core_clk`` unless
-stated, active high, and registered at their source.
+stated, active high, and registered at their source unless stated.
 
-Register bus
-~~~~~~~~~~~~
+Register port and register bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_bridge`` carries a request from the ``reg_clk`` side to ``reg_block``
+on ``request_valid`` (a one-cycle pulse), ``request_write``,
+``request_addr[15:0]`` and ``request_wdata[31:0]``. Address and write data
+come from hold registers on the ``reg_clk`` side, which stay still until the
+acknowledge returns. ``reg_block`` answers on ``response_valid`` (a
+one-cycle pulse), ``response_error`` and ``response_rdata[31:0]``.
 
 ``reg_block`` issues one request per cycle at most on ``bus_valid``,
 ``bus_write``, ``bus_addr[15:0]`` and ``bus_wdata[31:0]``. Every unit that
 holds registers answers exactly one cycle later on its own ``resp_hit`` and
 ``resp_rdata[31:0]`` (both zero when the address is not its own), and
-performs a write in that same cycle. ``reg_block`` ORs the answers through
-registered stages and returns error when no unit hit. A write to a read-only
-register answers with ``resp_hit`` low.
+performs a write in that same cycle. The top level names these answers
+``match_hit[c]`` and ``match_rdata[c]`` for the comparators of channel c and
+``sequencer_hit`` and ``sequencer_rdata`` for the sequencer. ``reg_block``
+ORs the answers through two registered stages and returns error when no unit
+hit. A write to a read-only register answers with ``resp_hit`` low.
+
+Channel control
+~~~~~~~~~~~~~~~
+
+=================== ======= ================= ==========================================================
+signal              width   source            meaning
+=================== ======= ================= ==========================================================
+``channel_enable``  4       reg_block         CONTROL bits 3:0 as stored
+``clear_busy``      4       trackers          the bank clear after ``core_rst_n`` is running (STATUS bit 0
+                                              is their OR)
+``sweep_busy``      4       trackers          the close-out or the sweep is running (STATUS bits 7:4)
+``capture_allowed`` 4       trackers          clear and sweep are over; ANDed with the enable it gives
+                                              ``capture_enable``
+``channel_busy``    4       trackers          keeps the channel clock running (Clock gating); not
+                                              registered
+``lost_count``      4 x 16  capture buffers   LOST of each channel
+``time_now``        64      timestamp_counter the timestamp for TIME_LO and TIME_HI
+=================== ======= ================= ==========================================================
 
 Front end to decoder
 ~~~~~~~~~~~~~~~~~~~~
@@ -505,18 +536,487 @@ signal             width   meaning
 ``dec_line_state`` 2       with ``dec_event``: the new line state
 ================== ======= ========================================================
 
+Assembler to tracker
+~~~~~~~~~~~~~~~~~~~~
+
+The assembler delays the decoder outputs by 4 cycles, so that each packet's
+end reaches the tracker together with its trigger mark. The delayed copies
+keep the decoder's names with the prefix ``aligned_`` (``aligned_sync``,
+``aligned_byte_valid``, ``aligned_byte``, ``aligned_byte_first``,
+``aligned_end``, ``aligned_status``). They are taps of a shift register.
+
+====================== ===== ======= ====================================================================
+signal                 width dir     meaning
+====================== ===== ======= ====================================================================
+``aligned_mark``       1     to      ``mark_south[c]``, valid with ``aligned_end``
+``event_pushed``       1     to      a line event entered the staging FIFO (it ends the open transaction)
+``stream_active``      1     to      a packet or line event is still inside the delay line or the
+                                     assembler; not registered
+``staging_busy``       1     to      the staging FIFO holds an entry or a line event waits; not registered
+``packet_classified``  1     from    the tracker has classified the packet whose PID it saw in the cycle
+                                     before
+``packet_opens``       1     from    with ``packet_classified``: the packet opens a new transaction
+====================== ===== ======= ====================================================================
+
+Assembler to capture buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The staging FIFO presents its oldest entry. The signals are read straight
+from the FIFO and are not registered.
+
+==================== ===== ==========================================================================
+signal               width meaning
+==================== ===== ==========================================================================
+``stage_valid``      1     an entry waits
+``stage_kind``       2     0 packet head (timestamp in the payload), 1 a full data word, 2 the packet's
+                           end (header, and its last word when ``stage_has_word``), 3 line event
+                           (timestamp and new line state)
+``stage_classified`` 1     a packet head has been classified by the tracker
+``stage_opens``      1     the head or line event opens a transaction
+``stage_has_word``   1     an end entry also carries the last, partly filled word
+``stage_line_state`` 2     the new line state of a line event
+``stage_payload``    64    timestamp, data word, or last word (63:32) and header (31:0)
+``stage_pop``        1     from the capture buffer: the entry is taken in this cycle; not registered
+==================== ===== ==========================================================================
+
+A head that opens a transaction stays in the FIFO while the capture buffer
+still holds an undecided transaction, and an unclassified head stays until
+the tracker has classified it.
+
+Tracker to capture buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker issues one decision at a time and waits for ``decision_done``
+before the next.
+
+======================== ===== ===== ===============================================================
+signal                   width dir   meaning
+======================== ===== ===== ===============================================================
+``decision_valid``       1     to    a decision, for one cycle
+``decision_transaction`` 1     to    it decides the open transaction (clear for sweep records)
+``decision_fold``        1     to    fold: return the write pointer to the transaction's first record
+``decision_record``      1     to    write the two-word record in ``decision_word0`` and ``decision_word1``
+``decision_store``       1     to    the record fits and is stored; clear, it is counted as lost
+``decision_word0``       32    to    first record word (the buffer adds the loss flag)
+``decision_word1``       32    to    second record word
+``decision_done``        1     from  the record is written and the commit pointer has moved
+``buffer_settled``       1     from  no record of the assembler is half written or ready to drain;
+                                     not registered
+``transaction_pending``  1     from  the buffer holds the records of an undecided transaction
+``lost_since_commit``    1     from  a record was lost since the last commit, so nothing may fold
+``room_for_record``      1     from  two more words fit at the write pointer; not registered
+``room_after_fold``      1     from  two more words fit at the commit pointer; not registered
+======================== ===== ===== ===============================================================
+
+The tracker decides only while ``buffer_settled`` and
+``transaction_pending`` are high, so the records of the transaction are all
+in the buffer when it is folded or committed.
+
+Capture buffer to merger
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== =====================================================================
+signal             width dir   meaning
+================== ===== ===== =====================================================================
+``words_ready``    10    to    committed words not yet requested
+``read_request``   1     from  read the next committed word
+``read_valid``     1     to    ``read_data`` holds the requested word, 2 cycles after the request
+``read_data``      32    to    the word
+``release_valid``  1     from  a beat of this channel was accepted on the capture stream
+``release_words``  3     from  with ``release_valid``: its number of words, 1 to 4
+================== ===== ===== =====================================================================
+
+``release_words`` is one bus shared by the four buffers and is read only by
+the buffer whose ``release_valid`` is high. The buffer moves its release
+pointer by ``release_words``, and its free space ends at that pointer. Words
+that the merger has read but not yet sent therefore still occupy the buffer.
+The merger takes each request of the last three cycles as not yet shown in
+``words_ready``.
+
 Trigger path
 ~~~~~~~~~~~~
 
 ``trigger_match`` of channel c registers ``match_valid`` and
 ``match[COMPARATORS-1:0]`` in the cycle after ``dec_end``. The top level
-carries them north through one register stage to ``trigger_sequencer``,
-which returns ``mark[3:0]`` through one register stage to the assemblers.
-The assembler of channel c sees ``mark[c]`` exactly 4 cycles after
-``dec_end``.
+carries them north through one register stage (``match_valid_north`` and
+``match_north``) to ``trigger_sequencer``, which returns ``mark[3:0]``
+through one register stage (``mark_south``) to the assemblers. The assembler
+of channel c sees ``mark_south[c]`` exactly 4 cycles after ``dec_end``.
 
 Timestamp
 ~~~~~~~~~
 
-``timestamp_counter`` drives ``time_ch<c>[63:0]`` to each channel through an
-equal number of registers, and ``time_now`` to ``reg_block``.
+``timestamp_counter`` drives ``time_ch0`` to ``time_ch3`` (64 bits) to the
+channels, one register behind ``time_now``, and ``time_now`` to
+``reg_block``. The assembler takes the stamp of a packet from ``time_ch<c>``
+and corrects it for its own delay line.
+
+Floorplan
+---------
+
+The block follows its data flow. The front ends enter on the west edge, each
+channel in a band of its own with channel 0 southmost, and the decoded
+packets move east to the channel's tracker and its four endpoint banks. The
+records flow south to the capture buffers and the merger, which drive the
+capture stream at the south edge. Match bits flow north to the sequencer,
+which drives ``trig_out`` at the north edge beside the register port. The
+pass-through bus crosses from south to north over the SRAMs on the east side.
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area (fill and decap excluded) over the core
+area less the SRAM footprints. The target is 62% on the routed layout, with
+the height 1.4 times the width (1.393 to 1.407) and a die area of at most
+7 mm2. The core is inset from the die edge by 5.28 um (11 sites) on the east
+and west and by 3.78 um (one row) on the north and south.
+
+The SRAMs take
+
+  A_SRAM = 16 x 784.48 x 191.34 + 4 x 685.49 x 219.77
+  = 2,401,638 + 602,601 = 3,004,239 um2.
+
+The synthesized netlist has 1,825,143 um2 of cells. The swap to scan flops
+adds 14.5 um2 for each of the 24,239 flops (``sg13g2_sdfrbpq_1`` at
+63.50 um2 against ``sg13g2_dfrbpq_1`` at 48.99 um2), which gives
+2,177,013 um2. Repair at placement adds about 10% and the clock tree and hold
+buffers about 3%, so the routed cell area is taken as
+
+  A_c = 1.13 x 2,177,013 = 2,460,025 um2.
+
+At 62% this needs 3,967,782 um2 outside the SRAMs, a core of 6,972,021 um2
+and, with the margins, a die width W from
+(W - 10.56) (1.4 W - 7.56) = A_core of 2,239.6 um. That die is 7.02 mm2, over
+the limit. The outline is therefore held at the largest die within 7 mm2
+that keeps to the site and row grid:
+
+========================= ========================================
+figure                    value
+========================= ========================================
+die                       2,236.32 x 3,129.84 um, 6.999 mm2
+aspect                    1.3995
+core                      2,225.76 x 3,122.28 um
+core outside the SRAMs    3,945,207 um2
+utilization, scan netlist 55.2%
+utilization, projected    62.35% (2,460,025 um2 routed)
+========================= ========================================
+
+The placed layout of the placement run record (run 12) has 2,387,856 um2 of
+cells, 60.5% of the free core. With 3% added for the clock tree and hold
+buffers it projects 62.3%. The floorplan check accepts 62% +/- 1%. The
+outline cannot grow, so any later growth of the netlist must be absorbed by
+the 0.65 point of margin that remains.
+
+Strips and bands
+~~~~~~~~~~~~~~~~
+
+From south to north the core holds a south strip, four channel bands and a
+north strip, each of the full core width. Heights are given in die
+coordinates.
+
+=========== ==================== =========== ============================================
+region      y (um)               height (um) content
+=========== ==================== =========== ============================================
+south strip 3.78 to 575.62       571.84      pin row, two rows of two capture buffers,
+                                             merger channel
+band 0      575.62 to 1,147.30   571.68      channel 0: west column, two shelves of two
+                                             endpoint banks, tracker strip between them
+band 1      1,147.30 to 1,718.98 571.68      channel 1, as band 0
+band 2      1,718.98 to 2,290.66 571.68      channel 2, as band 0
+band 3      2,290.66 to 2,862.34 571.68      channel 3, as band 0
+north strip 2,862.34 to 3,126.06 263.72      register bridge and block, sequencer, match
+                                             transport, ``trig_out`` register,
+                                             pass-through stage 2
+=========== ==================== =========== ============================================
+
+Each band holds a lower shelf (191.34 um), a tracker strip and an upper shelf
+(191.34 um). A shelf is two endpoint banks side by side, abutting,
+2 x 784.48 = 1,568.96 um wide at the east edge of the core, from
+x = 661.92 um. The west column of each band, 656.64 um wide, holds the
+channel's FIFO, decoder and assembler behind its front-end pins.
+
+The tracker strip is sized so that the largest channel, at 435,337 um2 with
+scan flops, fills 65% of its region (Region budgets). The region must then
+hold 669,749 um2. The west column gives 656.64 x 382.68 = 251,283 um2 beside
+the shelves, and the rest over the full core width needs
+418,466 / 2,225.60 = 188.0 um, rounded to 50 rows (189.00 um). Each band is
+then 2 x 191.34 + 189.00 = 571.68 um high.
+
+The south strip holds a pin row of 41.58 um (11 rows) for the capture-stream
+output registers and pass-through stage 1, the lower row of capture buffers
+(219.77 um), a merger channel for the read and write registers at the pins of
+both rows, and the upper row (219.77 um). What is left of the core height
+after the bands, the pin row and the capture buffers (354.44 um) is split
+74% to the north strip and the rest to the merger channel, rounded to
+24 rows (90.72 um). The north strip takes the remaining 263.72 um. The
+capture buffers sit at the east end of their rows from x = 859.68 um, so a
+free part 854.40 um wide is left west of them for the merger, the
+capture-buffer pointers and the timestamp counter.
+
+Macros
+~~~~~~
+
+Every SRAM has all its signal pins on one long edge (the south edge in R0).
+Each macro is turned so that its pins face the logic that uses them, and
+keeps a halo of 5 um free of cells.
+
+===================================== ================= ================================ ====== ===========
+macros                                x (um)            y (um)                           orient pins face
+===================================== ================= ================================ ====== ===========
+capture buffers of channels 0 and 1   859.68, 1,545.17  45.36                            MX     north
+capture buffers of channels 2 and 3   859.68, 1,545.17  355.85                           R0     south
+endpoint banks 0 and 1 of channel c   661.92, 1,446.40  575.62 + 571.68 c                MX     north
+endpoint banks 2 and 3 of channel c   661.92, 1,446.40  955.96 + 571.68 c                R0     south
+===================================== ================= ================================ ====== ===========
+
+MX appears as FS in DEF. Each pair of facing rows thus opens onto one channel
+of logic, the merger channel in the south strip or the tracker strip of a
+band. The upper shelf of one band abuts the lower shelf of the next, back to
+back, and the upper capture-buffer row abuts the lower shelf of band 0.
+
+Region budgets
+~~~~~~~~~~~~~~
+
+Each channel's logic is placed by a soft region over its whole band, west
+column and tracker strip together, less the 5 um halos. The comparators take
+one byte a cycle and need not sit beside the decoder, so they can use the
+tracker strip. Flattening leaves most gates without a hierarchical name, so a
+gate joins the channel of most of its neighbours. The capture buffers' own
+registers stay out of the bands, since their SRAMs sit in the south strip.
+Each region is 653,402 um2. The regions only guide global placement and are
+released before repair.
+
+======= ================ ============= ============== ==============
+channel cells with scan  share of the  placed density channel cells
+        flops (um2)      region        (run 12)       inside (run 12)
+======= ================ ============= ============== ==============
+0       434,829          66.5%         70.6%          91.4%
+1       433,889          66.4%         70.6%          92.8%
+2       435,337          66.6%         71.1%          92.5%
+3       434,464          66.5%         69.7%          91.8%
+======= ================ ============= ============== ==============
+
+The floorplan check allows a placed density of at most 75% in each region and
+requires at least 90% of each channel's cells inside its band.
+
+Pins
+~~~~
+
+================ ================================================= ====== =======================================
+edge             ports                                             count  placement along the edge (x or y, um)
+================ ================================================= ====== =======================================
+west             ``fe_ch<c>_data[7:0]``, ``fe_ch<c>_valid``,       46     each channel's 11 pins over 120 um at
+                 ``fe_ch<c>_line_state[1:0]`` for c = 0 to 3,             the middle of its band, ``fe_clk`` and
+                 ``fe_clk``, ``fe_rst_n``                                 ``fe_rst_n`` within 10 um of the
+                                                                          boundary of bands 1 and 2 (1,718.98)
+south            ``cap_data[127:0]``, ``cap_valid``,               268    ``cap_*`` from 25.28 to 839.68, west of
+                 ``cap_ready``, ``pt_in[135:0]``, ``core_clk``,           the capture buffers, ``pt_in`` from
+                 ``core_rst_n``                                           879.68 to 2,211.04 below them,
+                                                                          ``core_clk`` and ``core_rst_n`` within
+                                                                          10 um of the middle (1,118.16)
+north            ``pt_out[135:0]``, ``csr_*`` (84 bits),           223    ``pt_out`` over the same span as
+                 ``reg_clk``, ``reg_rst_n``, ``trig_out``                 ``pt_in``, the register port,
+                                                                          ``reg_clk``, ``reg_rst_n`` and
+                                                                          ``trig_out`` from 25.28 to 839.68
+east             ``scan_en``, ``test_mode``, ``scan_in[17:0]``,    38     ``scan_in`` and ``scan_out`` of chains
+                 ``scan_out[17:0]``                                       4b to 4b + 3 in the tracker strip of
+                                                                          band b, chains 16 and 17 in the north
+                                                                          strip, ``scan_en`` and ``test_mode``
+                                                                          beside the merger channel
+================ ================================================= ====== =======================================
+
+Pins are spread evenly within their span, buses in bit order, and keep
+20 um from the core corners. The register port has 1 + 1 + 16 + 32 inputs and
+1 + 1 + 32 outputs, 84 in all, and the block has 575 signal pins. The
+tightest pitch is 6.3 um, for the 130 capture-stream pins. The pins of the
+north and south edges are on Metal2, those of the east and west edges on
+Metal3. The east pins sit where no SRAM blocks the lower layers.
+
+Pass-through corridor
+~~~~~~~~~~~~~~~~~~~~~
+
+Stage 1 of the pass-through sits in the south pin row and stage 2 in the
+north strip, so its 136 wires run about 2.8 mm north over the capture
+buffers and the shelves. The SRAMs block Metal1 to Metal4 and carry their
+supply straps on Metal5, so the wires over them use the free TopMetal1
+tracks between the supply straps (Power grid). Over the east column, between
+x = 844.68 um and the core edge, the straps leave ten gaps of at least
+127 um, about 38 TopMetal1 tracks at the 3.28 um pitch in each, which is
+close to three times the 136 wires needed. Repair at placement buffers the
+wires where they are long, and the repeaters go into the merger channel and
+the tracker strips, which is why the regions are released before repair. The
+crossing is timed with the rest of ``core_clk``.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. Current from the chip's
+TopMetal2 grid enters the TopMetal1 straps, which are the block's supply
+pins, and reaches the cell rails and the SRAMs through via stacks.
+
+========== =============================== ======= ================== ====================================
+layer      shapes                          width   pitch              joins
+========== =============================== ======= ================== ====================================
+Metal1     follow-pins on every row edge   0.44 um 7.56 um per net    cell rails, via stacks to TopMetal1
+Metal5     straps east to west over every  3 um    20 um per net,     the SRAM pins VDD!, VDDARRAY! (to
+           SRAM                                    offset 5 um        VDD) and VSS! on Metal4, and
+                                                                      TopMetal1 above
+TopMetal1  pairs of straps north to south  4 um    98.9 to 137.6 um,  Metal1 and Metal5 below, the chip's
+           over the whole core, VDD and            at most 150 um     TopMetal2 above
+           VSS 2 um apart
+TopMetal2  none                                                       belongs to the chip grid
+========== =============================== ======= ================== ====================================
+
+A strap pair stands at each end of every row piece: at both core edges, west
+of the shelves and west of the capture buffers. The gaps between these are
+filled with pairs no more than 150 um apart. This gives 18 pairs, at
+x = 9.28, 136.81, 264.34, 391.86, 519.39, 646.92, 745.80, 844.68 um and then
+every 137.64 um up to 2,221.04 um (the VDD strap of each pair, VSS is 6 um
+further east). The pairs at the row ends exist because a Metal1 rail that
+runs past its last strap drops four times as much as one fed from both
+ends. The TopMetal1 tracks between the pairs over the shelves are left to the
+pass-through.
+
+Strap pitch
+~~~~~~~~~~~
+
+The static drop budget is 3% per rail, 36 mV at 1.2 V. The block takes at
+most half of it (18 mV) so that the chip grid keeps the other half, since the
+drops of the two levels add. The grid is sized for the power that the
+placement run reports at the slow corner with an activity of 0.2 on every
+input, 138 mW (128 mA at 1.08 V), which is above what the workload is
+expected to draw. The current density J is taken as twice the average,
+2 x 128 mA / 3.945 mm2 = 6.48e-8 A/um2, to cover dense regions. The straps
+are fed at the crossings of a TopMetal2 grid with a pitch P = 200 um per net
+(integration notes, Power). Resistances are the kit's: Metal1 0.135 ohm a
+square, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4 and
+4 ohm for TopVia1.
+
+For a strap pitch S per net the drop is the sum of three parts:
+
+* Metal1 rail, fed from straps at both ends, carrying a row pair of 7.56 um:
+  dV1 = J x 7.56 x (0.135 / 0.44) x S^2 / 8.
+* Via stack at each rail and strap crossing, 10 ohm with cut arrays:
+  dV2 = J x 7.56 x S x 10.
+* TopMetal1 strap of 4 um, collecting a width S, fed every P and allowed a
+  full pitch of overhang at the block's edges:
+  dV3 = J x S x (0.021 / 4) x P^2 / 2.
+
+========== ========== ========== ========== ============ ======
+S (um)     dV1 (mV)   dV2 (mV)   dV3 (mV)   total (mV)   share
+========== ========== ========== ========== ============ ======
+100        0.19       0.49       0.68       1.36         0.13%
+150        0.42       0.73       1.02       2.18         0.20%
+200        0.75       0.98       1.36       3.09         0.29%
+400        3.01       1.96       2.72       7.68         0.71%
+900        15.21      4.41       6.12       25.74        2.38%
+========== ========== ========== ========== ============ ======
+
+The budget alone would allow a pitch of about 700 um. The pitch is held at
+150 um because the drop is not spread evenly. The placement estimate of
+run 12 (slow corner, activity 0.2, straps fed along their whole length)
+gives:
+
+======= ========== =============== =============== ==================
+net     median     99th percentile 99.9 percentile worst
+======= ========== =============== =============== ==================
+VDD     0.70 mV    7.05 mV         16.42 mV        27.29 mV (2.53%)
+VSS     0.71 mV    8.05 mV         20.94 mV        27.95 mV (2.59%)
+======= ========== =============== =============== ==================
+
+The worst points are the clock gates of channels 1 and 2 and the cells around
+them in the tracker strips, whose gated clocks still drive their whole
+channel through one cell until the clock tree spreads them. The worst figures
+are above the 18 mV share and below the 3% limit, and the sign-off figure,
+taken at the typical corner on the workload's activity, decides.
+
+SRAM clock advance
+------------------
+
+Each SRAM is clocked from an early branch of the ``core_clk`` tree, so that
+its clock pin sees the edge before the registers that drive its inputs. The
+figures below are read from the kit's Liberty for the two SRAMs, at the
+slow corner (1.08 V, 125 C) and at the fast corner of the SRAM views (1.32 V,
+-55 C). The first entry of each table is for 8 ps of clock and pin slew at
+the slow corner (4 ps at the fast corner) and 0.8 fF of load.
+
+=========================================== ============= ============= ============= =============
+quantity (ns)                               512x64 slow   512x32 slow   512x64 fast   512x32 fast
+=========================================== ============= ============= ============= =============
+hold, address, first entry                  0.849         0.849         0.341         0.341
+hold, data and mask, first entry            1.051         1.034         0.410         0.396
+hold, enables, first entry                  0.37..0.42    0.37..0.42    0.16..0.19    0.16..0.19
+hold, data and mask, clock slew 0.192 ns    1.106         1.089
+hold, data and mask, clock slew 0.112 ns                                0.434         0.419
+setup, address and data, first entry        -0.94..-0.59  -0.92..-0.59
+setup, enables, first entry                 up to 0.458   up to 0.458
+read access, first entry                    6.417         6.555         2.350         2.387
+read access, clock slew 0.192 ns, 5 fF      6.482         6.621
+=========================================== ============= ============= ============= =============
+
+Hold rises with the clock slew at the SRAM pin. The tree must keep that slew
+at or below 0.19 ns at the slow corner, so the data and mask holds of
+1.106 ns (slow) and 0.434 ns (fast) of the 512x64 bank are the ones to cover.
+
+A register on the main branch launches the input, and the SRAM branch reaches
+the SRAM an advance A earlier. Let D be the delay of the register branch
+after the two branches split and t_cq the shortest clock-to-output of the
+launching flop. With 5% OCV (early paths at 0.95, late at 1.05) and a hold
+uncertainty u, hold is met when
+
+  0.95 (D + t_cq) >= 1.05 (D - A) + t_hold + u
+
+  A >= (t_hold + u + 0.10 D - 0.95 t_cq) / 1.05
+
+The hold uncertainty u is taken as 60 ps rather than the 40 ps of the
+constraints, so that the advance still holds if the hold uncertainty is
+raised later without a change to the tree. D is taken as 1.5 ns at the slow
+corner. A buffer's delay at the fast corner is 0.47 times its delay at the
+slow corner (``sg13g2_buf_8`` and ``sg13g2_buf_16`` at moderate slew and
+load), so D is 0.70 ns there. t_cq of ``sg13g2_sdfrbpq_1`` is 0.272 ns at the
+slow corner and 0.118 ns at the fast corner (its first table entry).
+
+* Slow: A >= (1.106 + 0.060 + 0.150 - 0.258) / 1.05 = 1.01 ns.
+* Fast: A >= (0.434 + 0.060 + 0.070 - 0.112) / 1.05 = 0.43 ns.
+
+The advance is built as 1.1 ns at the slow corner. Since it is made of the
+same buffers, it is 0.47 x 1.1 = 0.52 ns, about 0.5 ns, at the fast corner.
+That leaves about 0.1 ns of hold margin at both corners.
+
+The advance costs setup at the SRAM inputs and helps the read path. A
+register next to the pins has 8.0 - 1.1 - 0.458 - 0.25 = 6.19 ns to reach the
+enable, the worst input, before derates. The read register is clocked 1.1 ns
+after the SRAM, which gives 8.0 + 1.1 - 6.621 - 0.25 = 2.23 ns before derates
+and the register's setup, against 1.13 ns without the advance.
+
+The D used here must be checked against the built tree. Every extra
+nanosecond of D costs 0.1 ns of hold margin, so the 0.1 ns of margin covers D
+up to about 2.5 ns at the slow corner. With ideal clocks the placed layout
+misses hold at the fast corner by 0.29 ns on SRAM data and address inputs,
+which is the gap that the advance closes.
+
+Scan
+----
+
+Every flop is a scan flop, swapped in after the floorplan. The chains are
+stitched by location after a first placement, and each stays inside one clock
+domain. The two flops of a synchronizer are kept next to each other in a
+chain, and no chain ends on the first stage of a synchronizer.
+
+================ ======= =============== ======== =====================
+domain           flops   chains          length   one load at 25 MHz
+================ ======= =============== ======== =====================
+``core_clk``     23,712  16 (0 to 15)    1,482    59.3 us
+``fe_clk``       432     1 (16)          432      17.3 us
+``reg_clk``      95      1 (17)          95       3.8 us
+================ ======= =============== ======== =====================
+
+The 16 core chains are kept within 10% of each other (the longest at most
+1.1 times the shortest), and the stitched netlist has them equal. A pattern
+load takes as long as the longest chain, 1,482 shift cycles.
+
+``scan_en`` reaches the 24,239 scan flops and the clock gates through a
+balanced buffer tree of fanout 8 or less (3,669 buffers in run 12). Every
+reset net of 64 pins or more gets a tree of the same kind, with repeaters at
+most 400 um apart, because repair otherwise strings such nets into long
+chains that fail recovery. Placement leaves these trees as built.

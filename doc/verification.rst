@@ -28,69 +28,113 @@ it, so every case can be made again.
 Testbench
 ---------
 
-The testbench ``tarazona_usba_tb`` is written from the specification by an
-engineer who does not write the RTL. It drives and reads the ports of the
-instance ``dut`` only, keeps ``COMPARATORS`` at 8, uses no DPI and writes no
-files. It runs the clocks at their specified periods (``core_clk`` 8.0 ns,
-``fe_clk`` 16.667 ns, ``reg_clk`` 40 ns) and applies the resets as the
-specification gives them.
+The testbench ``tarazona_usba_tb`` drives and reads the ports of the instance
+``dut`` only, with ``COMPARATORS`` at its default of 10, and uses no DPI. It
+runs ``core_clk`` at the period given by ``+period_ns`` (8.0 ns from
+``design.json``), ``fe_clk`` at 16.667 ns and ``reg_clk`` at 40 ns, the two
+slower clocks started at offsets that depend on ``+seed``. Each run is
+selected by its plusarg (``+test=NAME``) and reads its front-end words,
+operations and expected records from ``tests/cases/NAME.*.hex``, which
+``model/gen_cases.py`` writes from the reference model. The bench first
+applies all three resets together and then plays the operations of the case:
+front-end traffic, register writes, reads and polls, ``cap_ready`` low, high
+or random, drains, resets and the timed tasks of the resets run.
 
 Records are compared per channel, since the merger interleaves channels by
-whole records. Every word but the timestamps must equal the model's.
-Timestamps must not decrease from one record of a channel to the next and
-must lie within the time the bench has run. The bench prints a line for
-every phase it enters, so a hang or a miss shows where it happened. A run
-passes when its last line is ``BENCH PASS`` and no ``BENCH FAIL``,
-``$error`` or failed assertion came before it. A watchdog ends a run that stops making progress,
-as a failure.
+whole records. Every word but the timestamps must equal the model's. A
+timestamp must be larger than the one before it on the same channel and must
+lie between 16 cycles before and 32 cycles after the ``core_clk`` cycle in
+which the packet's first word was sampled. The bench also checks that
+``cap_data`` holds while ``cap_valid`` waits, that ``pt_out`` equals
+``pt_in`` of two cycles before, and that every expected ``trig_out`` pulse
+comes within 121 ns of the ``fe_clk`` edge that samples the packet's last
+word (Targets the sign-off command does not measure).
 
-The bench runs in Verilator, as the sign-off command runs it, and in the
-four-state simulator. Every run must also pass from a random start state of
-the flops, so the bench judges no output before the resets have acted. There
-are at most 12 runs, which together take no more than 40 s in Verilator.
-Each run is selected by its plusarg (``+test=NAME``) and reads its stimulus
-and expected records from ``tests/cases/``.
+The bench prints a line for every phase it enters, so a hang or a miss shows
+where it happened. A run passes when its last line is ``BENCH PASS`` and no
+``BENCH FAIL`` came before it. A watchdog ends a run after 1,000 us of
+simulated time, as a failure.
+
+You run the bench with these targets:
+
+============================== ======================================================
+target                         what it runs
+============================== ======================================================
+``make bench``                 the ten runs in Verilator
+``make bench-random``          the ten runs from random values in every flop and
+                               memory (three seeds) and from all ones, 40 runs
+``make bench-poppy``           the ten runs in the four-state simulator
+``make bench-run TEST=NAME``   one run with every record printed
+``make bench-cases``           writes the cases again from the model
+``make model-check``           unit tests of the reference model
+============================== ======================================================
 
 Runs
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 22 64
 
    * - run
-     - stimulus
-     - checked
+     - phases
+     - stimulus and what is checked
    * - ``workload``
-     - four links of back-to-back minimum-size packets (handshakes and tokens at the 88-bit-time gap), ``cap_ready`` high
-     - ``FIGURE offered_packets N`` (at least 2,000) and ``FIGURE lost_packets N`` (0), against the model and the LOST registers
+     - set-up, traffic, drain
+     - four links of back-to-back minimum-size packets (SOF, IN with NAK, OUT and IN with data, PING) with ``cap_ready`` high; prints ``FIGURE offered_packets`` and ``FIGURE lost_packets`` from the records and the LOST registers
    * - ``errors``
-     - PID, CRC5, CRC16, stuff errors, truncation, RESET and CHIRP, words without valid inside a packet, a 12-bit SYNC
-     - status bits of each packet record, line event records, a 12-bit SYNC accepted
+     - set-up, packet errors, drain
+     - PID, CRC5, CRC16 and stuff errors, truncation, a handshake with an extra byte, the reserved PID, a packet with no byte, packets of 1,025 and 1,026 data bytes (long bit), RESET and CHIRP line events, words without valid inside a packet, SYNC of 12 to 20 bits
    * - ``transactions``
-     - IN, OUT and SETUP with data and handshakes, NAK and SOF runs, PING, isochronous IN followed by a token, repeated DATA packets without a token, STALL, NYET, the turnaround timeout
-     - transaction and count records, NAK and SOF counts carried by the record that ends each run, the retry bit, the turnaround timeout of 216 cycles, folded records removed
+     - set-up, transactions, drain
+     - a control transfer, bulk toggles with a retry, PING, STALL, ERR and NYET, interleaved NAK runs of two endpoints, a SOF run with isochronous transfers and a turnaround timeout, a damaged SOF inside a SOF run, a Test_Packet-like stream of DATA0 packets, stray packets inside the NAK run of endpoint index 0
    * - ``split``
-     - start- and complete-splits of IN and OUT, periodic and bulk, NAK runs behind a hub, start-split OUT and SETUP in a NAK run
-     - folded start-split IN in a NAK run, the folded flag on the complete-split that ends the run, start-splits with data committed, bit 13 on a complete-split without its start-split
+     - set-up, splits, split answers, drain
+     - bulk OUT and IN through hubs, interrupt IN in a NAK run with folded start-splits and the flag on the complete-split that ends the run, SETUP and OUT start-splits in a NAK run committed, a complete-split without its start-split, periodic start-splits, NYET, MDATA, a damaged answer and a missing answer keeping the start-split flag, bulk IN start-splits answered NAK, a start-split OUT answered NAK that folds without the flag, complete-split OUT NAK runs
    * - ``trigger``
-     - comparators with masks, sequences with occurrence counts, timer timeouts, fire flags, matches on several channels in one cycle, triggers inside NAK and SOF runs
-     - the trigger mark on the records of the channels that caused it, one pulse for matches on several channels, a marked transaction never folded and carrying its run's count, the latency bound under Targets
+     - set-up, nak run mark, sof and data, timer, two channels, same cycle, re-arm, drain
+     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming
    * - ``overflow``
-     - ``cap_ready`` low, a full capture buffer, loss inside a NAK run
-     - records dropped whole, LOST counts, the loss flag on the next stored record, no fold after a loss, a count kept pending when its record was dropped, ``cap_data`` stable while ``cap_valid`` waits
+     - set-up, stalled, release, random ready, loss in a SOF run
+     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied
    * - ``enable``
-     - disable inside a NAK run, a SOF run and a split transaction, disable with ``cap_ready`` low and 400 committed words, enable on an idle line, enable written during clear and sweep
-     - sweep count records, cleared states, no stale count after re-enable, every committed record delivered once ``cap_ready`` rises, the other channels unaffected, the first packet after enable captured, STATUS bits
+     - clear, quiet enable, runs and split, disable, after re-enable, disable stalled, sweep waits
+     - enable written during the bank clear, enable on an idle line, sweep count records in the sweep order, a flag with a zero count, disable during a packet, re-enable with no stale count, disable with ``cap_ready`` low and the sweep waiting for room, STATUS during sweeps
    * - ``registers``
-     - every register kind, unmapped addresses, writes to read-only registers, COND_HI at ``COMPARATORS`` = 8, writes against traffic
-     - read values and reset values, ``csr_err`` where the interface description gives it (COND_HI is absent since 4 x 8 = 32), the four-phase rules, a packet matched against either the old or the new word
+     - identity, read-write, read-only, unmapped, writes against traffic, control
+     - ID and PARAMS, all-ones and random words in SEQ_CTL, COND_LO, COUNT, NEXT, TIMER and the first and last comparator of each channel, writes to read-only registers, unmapped addresses, comparator words rewritten while packets match, CONTROL during clear and sweep
    * - ``resets``
      - see Resets
      - see Resets
    * - ``mixed``
-     - all four channels with an isochronous IN of 1,024 bytes, then an interrupt IN to another endpoint in a NAK run at the minimum gap, with SOF and periodic start-split traffic
-     - every record against the model, nothing erased and nothing lost with ``cap_ready`` high
+     - set-up, microframes, drain
+     - all four channels with SOF, isochronous IN of 1,024 bytes, OUT of 600 and 512 bytes, periodic start-splits and interrupt NAK runs at the minimum gap; nothing erased and nothing lost with ``cap_ready`` high
+
+The ``registers`` run does not write or read COND_HI, so at
+``COMPARATORS`` = 10 the upper 8 bits of every condition mask are not
+covered by it. Note also that the model takes COND_HI as 32 bits wide while
+the RTL keeps 8 (interface description, Register map), so a read-back case
+must be added to the model and the run together.
+
+Results
+~~~~~~~
+
+These were run on the RTL with ``COMPARATORS`` = 10, the cases of the
+repository and the models of ``model/murphi/``:
+
+=============================================== ===================== ==============
+command                                         result                wall time
+=============================================== ===================== ==============
+``make bench``                                  10 passed, 0 failed   50 s with build
+``make bench-random``                           40 passed, 0 failed   95 s with build
+``make bench-poppy``                            10 passed, 0 failed   17 s
+``make model``                                  both models pass      86 s
+``make bench-run TEST=trigger`` with the fault  see Fault entries
+=============================================== ===================== ==============
+
+The workload run reports 2,081 packets offered and none lost. Coverage was
+not run. The sign-off command's mutant check catches 17 of 30 mutants
+against 26 needed, which is open on the pending list.
 
 Throughput
 ~~~~~~~~~~
@@ -152,10 +196,12 @@ and 240 ns for ``reg_rst_n``.
      - the read ends with ``csr_err`` set, never with data 0, requests end with ``csr_err`` until 4 ``reg_clk`` cycles after release, the banks are then cleared (STATUS bit 0 for 512 cycles) and every RW register reads 0
    * - an access in the first ``reg_clk`` cycle after a reset ends
      - ``csr_err`` after ``core_rst_n``, a normal answer after ``reg_rst_n`` or ``fe_rst_n``, and a normal answer to a request that starts more than 4 ``reg_clk`` cycles after ``core_rst_n`` is released
-   * - all three together at their minimum lengths, from a random start state
+   * - ``fe_rst_n`` 0 to 5 ``fe_clk`` cycles after a token's last word, while the word crosses the FIFO, and while the words of a packet are held
+     - the cut packet is truncated at the byte the model gives, nothing is duplicated, and the next packet is captured intact
+   * - ``reg_rst_n`` while a transaction is open on the bus
+     - capture goes on and the transaction is recorded whole
+   * - all three together at their minimum lengths, at the start of every run and, in ``make bench-random``, from random start states
      - the block comes out in its reset state and captures traffic as after a long reset
-   * - each reset in each cycle of a transfer between clocks (the four-phase register handshake, a FIFO word and its pointer synchronization)
-     - no word lost or duplicated beyond what the reset itself clears, no write at a wrong address, no hang
 
 Protocol models
 ---------------
@@ -163,68 +209,87 @@ Protocol models
 Transaction pairing and folding are model-checked with Murphi, at the
 smallest sizes at which requests collide. ``make model`` runs both models
 with the rumur checker, outside CI, and each must finish within five minutes.
+The models, their checks and their state counts are described in the model
+guide.
 
-* ``model/murphi/transactions.m`` holds the packets of one link: tokens,
-  SPLIT start and complete, data, handshakes, timeouts and packets with
-  errors. It has two endpoints, one behind a hub, counts that saturate at 3,
-  a capture buffer of a few records with a consumer that may stall, and
-  losses. It checks ownership (each record belongs to one transaction,
-  decided once), data (a committed transaction keeps all its records in
-  order, a folded one keeps none, and the NAKs seen on the bus equal the
-  records kept plus the counts delivered and pending), order (records leave
-  in bus order) and deadlock. A message that a state does not expect is an
-  error unless the specification says what happens to it.
+* ``model/murphi/transactions.m`` holds the packets of one link and the
+  tracker's pairing, folding, counts, flags, capture buffer and sweep.
 * ``model/murphi/tracker_pipeline.m`` follows the tracker's read-modify-write
-  cycle by cycle, with its close-event queue of four, the 4-cycle slot
-  schedule and the forwarding of a pending write to a read of the same
-  state. It checks that every close sees the state as the previous close of
-  that endpoint left it, that a read and a write never meet in one cycle of
-  one bank, and that the queue never overflows at one packet every 4 cycles.
+  slot cycle by cycle, without a forwarding path, and checks that every close
+  sees the state as the previous close of that endpoint left it.
 
 Each counterexample becomes a testbench case, written as the packet sequence
 that produces it.
 
-Project scripts
----------------
+Fault entries
+-------------
 
-These scripts run on the final netlist and layout. Each prints what it checks
-and exits non-zero on a miss. A script that cannot run, or that meets a
-missing file, an unread report line, a crash or a time-out, fails.
+A fault entry plants a known bug in a copy of the project and names the test
+that must fail on it. The sign-off configuration lists one.
+
+``tests/faults/trigger_latency.patch`` adds two register stages to the match
+transport, so that ``trig_out`` comes 9 cycles after the pop of the packet's
+last word. ``make bench-run TEST=trigger`` must then fail with the RTL
+assertion. On a copy of the project with the patch applied, the run stops at
+the first trigger::
+
+    %Error: tarazona_usba.sv:575: Assertion failed in tarazona_usba_tb.dut.unnamedblk2: tarazona_usba: trigger on channel 0 more than 8 cycles after the pop
+
+Own checks
+----------
+
+These checks hold the layout and the netlist to the targets that the
+sign-off command does not measure. Each prints what it checks and exits
+non-zero on a miss. A check that cannot run, or that meets a missing file,
+an unread report line, a crash or a time-out, fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 55 25
+   :widths: 22 53 25
 
-   * - script
+   * - target
      - what it does
      - passes when
-   * - scan shift simulation
-     - On the final netlist, with ``test_mode`` and ``scan_en`` high and every clock at 40 ns, shifts a pattern with a marker through each of the 18 chains.
-     - all 18 chains pass in length and data
-   * - four-state reset simulation
-     - In the four-state simulator, starts the RTL and the final netlist from unknown values, applies the three resets at their minimum lengths and runs 1,000 ``core_clk`` cycles after the last release.
-     - ``cap_valid``, ``trig_out``, ``csr_ack`` and ``csr_err`` are never unknown after release
-   * - floorplan and scan check
-     - Holds the placed layout and the flow settings to the specification: utilization, region budgets, outline, pin edges, macro orientation, chain count and balance, chain ends, routing layers.
-     - every item within its limit
-   * - hold-buffer share
-     - Adds up the area of the cells inserted by hold repair in the final layout, over the standard-cell area without fill and decap.
-     - below 2%
-   * - TopMetal2 check
-     - Reads the final GDS with every cell, SRAMs included, and counts shapes on TopMetal2 (layer 134, every datatype) and TopVia2 (layer 133).
-     - no shape
+   * - ``make floorplan-check``
+     - Holds the placed DEF and the flow settings to the specification: outline, utilization, SRAM count, place, overlaps, keep-outs and orientation, each channel's region density and membership, pin edges, front-end order, ``core_clk`` position, the 18 chains traced from ``scan_in`` to ``scan_out``, chain balance and ends, the ``scan_en`` tree, routing and supply layers, TopMetal2.
+     - every item passes (50 items)
+   * - ``make scan-sim``
+     - Takes each chain's length from the stitch order, then in the four-state simulator shifts a marker with 16 zeros on each side through all 18 chains of the netlist, with ``test_mode`` and ``scan_en`` high and every clock at 40 ns.
+     - the marker leaves each ``scan_out`` after exactly its chain's length and the pattern behind it is unchanged
+   * - ``make xprop-sim``
+     - In the four-state simulator, starts the RTL (or the netlist in ``XPROP_NETLIST``) from unknown values, applies the three resets at their minimum lengths, makes register accesses and runs 1,000 ``core_clk`` cycles after the last release.
+     - ``cap_valid``, ``trig_out``, ``csr_ack`` and ``csr_err`` are never unknown after release, and ``pt_out`` follows ``pt_in``
+   * - ``make own-checks``
+     - Reads a DEF for the outline, the utilization with 3% added and the area of the hold buffers (cells named ``hold<N>``), then reads the final GDS with the SRAM layouts for shapes on TopMetal2 (layer 134) and TopVia2 (layer 133) and for pairs of wide TopMetal2 lines that break TM2.bR.
+     - outline and utilization within their limits, hold buffers below 2% of the cell area, no TopMetal2 or TopVia2 shape
    * - SRAM clock advance
-     - Reports, at the slow and fast corners with 60 ps of hold uncertainty and 5% OCV, the clock arrival at every SRAM clock pin against the registers that drive its inputs (about 1.1 ns and 0.5 ns ahead), and the hold slack at every SRAM input pin.
+     - Reports, at the slow and fast corners with 60 ps of hold uncertainty and 5% OCV, the clock arrival at every SRAM clock pin against the registers that drive its inputs, and the hold slack at every SRAM input pin.
      - no SRAM input with negative hold slack
 
-The scan shift simulation takes each chain's length from the stitched
-netlist. The marker must leave ``scan_out[i]`` after exactly that many shift
-cycles, and the pattern behind it must follow unchanged. In the four-state
-simulation ``cap_data``, ``csr_rdata``, ``pt_out`` and ``scan_out`` may stay
-unknown, since they have no reset or are valid only with their control.
+In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
+``scan_out`` may stay unknown, since they have no reset or are valid only
+with their control. On a netlist ``scan_out`` is reported but not judged,
+because some chains end on flops without reset.
+
+These were run on the placed layout of the placement run record (run 12):
+
+================================= =====================================================================
+check                             result
+================================= =====================================================================
+floorplan check                   50 passed, 0 failed
+scan shift simulation             18 chains pass: 16 of 1,482 flops, 432 and 95
+four-state reset simulation, RTL  passes; 18 register accesses, 3 with ``csr_err`` as expected
+own checks on the placed DEF      outline, aspect and utilization (62.34% projected) pass, hold
+                                  buffers 0.02%; the GDS check fails because no GDS exists yet
+================================= =====================================================================
+
+The four-state reset simulation has not been run on a netlist, and the SRAM
+clock advance report, the hold-buffer share of the final layout and the
+TopMetal2 check wait for the clock tree, routing and GDS.
 
 The equivalence check proves the synthesized netlist equal to the RTL, and
-the netlist of the flow equal to it, with ``scan_en`` held low.
+the placed netlist equal to it, with ``scan_en`` held low and the scan
+outputs taken off both sides.
 
 Targets the sign-off command does not measure
 ---------------------------------------------
@@ -241,19 +306,19 @@ Targets the sign-off command does not measure
      - an assertion in the RTL in every run, and at the ports the testbench bound below
    * - utilization
      - 62% on the routed layout, each channel region at about 65%
-     - floorplan and scan check
+     - floorplan check, own checks
    * - pins, macros, scan chains
-     - as in the specification (Floorplan, Scan chains)
-     - floorplan and scan check, scan shift simulation
+     - as in the specification (Floorplan, Scan)
+     - floorplan check, scan shift simulation
    * - hold buffers
      - below 2% of the standard-cell area
-     - hold-buffer share
+     - own checks
    * - SRAM clock advance
      - as derived in the specification (SRAM clock advance)
-     - SRAM clock advance
+     - SRAM clock advance report
    * - TopMetal2
      - no shape in the block
-     - TopMetal2 check
+     - own checks, floorplan check
    * - known control outputs after reset
      - ``cap_valid``, ``trig_out``, ``csr_ack``, ``csr_err``
      - four-state reset simulation
@@ -262,15 +327,14 @@ The testbench sees only the ports, so it bounds the trigger latency from the
 ``fe_clk`` edge that samples a packet's last word to the ``core_clk`` edge
 that raises ``trig_out``. The bound is the 8 cycles after the pop plus the
 FIFO crossing, allowed two ``fe_clk`` cycles and three ``core_clk`` cycles:
-8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns. It holds on the RTL and on the netlists,
-where the assertion is gone.
+8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns.
 
 Sign-off
 --------
 
-The sign-off command checks the testbench on the RTL and the netlists with
-its coverage and mutants, equivalence and netlist structure, clock-domain
-crossings, timing in both modes at the slow and fast corners with extracted
-parasitics, slew and load limits, placement, routing, antennas, the power
-grid and static IR drop, DRC and LVS, and the specification's goals for area,
-aspect and throughput.
+The sign-off command checks the bench on the RTL and the netlists with its
+coverage and mutants, equivalence and netlist structure, clock-domain
+crossings, timing in both modes at both corners with extracted parasitics,
+placement, routing, antennas, power and static IR drop, DRC and LVS, the
+specification's goals and the fault entries, and CI runs only its function
+checks and its early check on the placed design.

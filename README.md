@@ -66,9 +66,8 @@ Other targets:
 
 ## Documents
 
-- doc/plan.rst: the specification, with clocks, records, transactions and registers
+- doc/plan.rst: the specification, with clocks, records, transactions, registers, unit interfaces, floorplan, power grid, SRAM clock advance and scan
 - doc/interface.rst: ports, register map and what happens where requests meet
-- doc/floorplan.rst: the floorplan, power grid and SRAM clock advance derived
 - doc/integration.rst: notes for the chip team
 - doc/verification.rst: the verification plan
 - doc/models.rst: the Murphi models

@@ -49,11 +49,8 @@ var
 
   busy: boolean;
   current: Close;
-  forwarded: boolean;
-  forward_value: Value;
   pending_write: boolean;
   pending_id: StateId;
-  pending_value: Value;
   input: array [Bank] of BankInput;
   sram: array [Bank] of array [Half] of Value;
   read_register: array [Half] of Value;
@@ -160,13 +157,9 @@ begin
     return;
   end;
 
-  -- Take the modified state when the read meets a pending write
+  -- The previous slot's write reaches the bank in this cycle, one cycle ahead of this read
   if pending_write then
-    if pending_id = current.id then
-      cover "read meets a pending write to the same state" true;
-      forwarded := true;
-      forward_value := pending_value;
-    end;
+    cover "read follows a write to the same state" pending_id = current.id;
   end;
 
   b := bank_of(current.id);
@@ -186,11 +179,7 @@ begin
     return;
   end;
 
-  if forwarded then
-    value := forward_value;
-  else
-    value := read_register[half_of(current.id)];
-  end;
+  value := read_register[half_of(current.id)];
   assert value = expected[current.id] "close misses the previous update";
 
   value := 1 - value;
@@ -201,7 +190,6 @@ begin
   input[b].value := value;
   pending_write := true;
   pending_id := current.id;
-  pending_value := value;
   undefine current;
   undefine read_register;
 end;
@@ -213,11 +201,8 @@ begin
     read_slot();
     pending_write := false;
     undefine pending_id;
-    undefine pending_value;
   case 3:
     modify_and_write_slot();
-    forwarded := false;
-    undefine forward_value;
   else
   end;
 end;
@@ -333,11 +318,8 @@ ruleset placement: Layout do
     queued := 0;
     busy := false;
     undefine current;
-    forwarded := false;
-    undefine forward_value;
     pending_write := false;
     undefine pending_id;
-    undefine pending_value;
     for b: Bank do
       input[b].operation := OPERATION_NONE;
       undefine input[b].half;

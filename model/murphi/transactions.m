@@ -347,13 +347,15 @@ begin
     return;
   end;
 
-  -- Flag a folded start-split
+  -- Flag a folded start-split IN; a start-split OUT folds only as a NAK and sets no flag
   endpoint := transaction.endpoint;
-  if transaction.split = SPLIT_START then
+  if transaction.split = SPLIT_START & transaction.token = TOKEN_IN then
     cover "start-split folded" true;
     state[endpoint].split_folded := true;
     unreported_split[endpoint] := true;
   end;
+  cover "start-split OUT folded as a NAK" transaction.split = SPLIT_START
+    & transaction.token = TOKEN_OUT;
   cover "complete-split folded" transaction.split = SPLIT_COMPLETE;
   update_split_flags(endpoint);
 
@@ -432,7 +434,7 @@ begin
     switch transaction.token
     case TOKEN_OUT, TOKEN_SETUP:
       if transaction.split = SPLIT_COMPLETE then
-        return is_data(pid) | is_handshake(pid);
+        return is_handshake(pid);
       end;
       return is_data(pid);
     case TOKEN_IN:

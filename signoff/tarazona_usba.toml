@@ -43,3 +43,33 @@ name = "trigger_latency"
 patch = "tests/faults/trigger_latency.patch"
 command = "make bench-run TEST=trigger"
 says = "more than 8 cycles after the pop"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_fe_fifo.read_gray", "g_channel[*].u_fe_fifo.write_gray", "u_reg_bridge.ack_level", "u_reg_bridge.request_level"]
+reason = "Gray FIFO pointers and the four-phase request and acknowledge levels, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_channel[*].u_fe_fifo.storage"]
+to = ["g_channel[*].u_fe_fifo.line_state_now", "g_channel[*].u_fe_fifo.word"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_wdata", "u_reg_bridge.hold_addr"]
+to = ["u_reg_block.bus_write", "u_reg_block.bus_wdata", "u_reg_block.bus_addr"]
+reason = "the request's hold registers stay still until the synchronized request level selects them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_hold", "u_reg_bridge.error_level"]
+to = ["u_reg_bridge.csr_rdata", "u_reg_bridge.csr_err"]
+reason = "read data and the error flag are held before the acknowledge level, and taken when its synchronized copy rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fe_rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously and is released through reset_sync in each domain that sees it; fe_rst_n also reaches the channels as data through sync_2ff on core_clk"

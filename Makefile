@@ -66,8 +66,8 @@ ci:
 	$(MAKE) place place-picture
 	@echo "ci: constraints on the placed design"
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_place.def --out $(CI_DIR)/early
-	@echo "ci: macros, supplies and placement of the placed design"
-	signoff run signoff/$(TOP).toml --only macros,grid,placement -D layout=$(FLOW_BUILD)/4_place.def --out $(CI_DIR)/layout
+	@echo "ci: macros, supplies, placement and clock-domain crossings of the placed design"
+	signoff run signoff/$(TOP).toml --only macros,grid,placement,crossings -D layout=$(FLOW_BUILD)/4_place.def --out $(CI_DIR)/layout
 	@echo "ci: equivalence of the placed netlist"
 	$(MAKE) eqcheck-place
 	@echo "ci: floorplan and scan targets"

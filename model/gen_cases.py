@@ -82,6 +82,23 @@ def read_lost(case):
         case.read(tm.REG_LOST + channel)
 
 
+def comparator_words(channel, comparator):
+    words = []
+    for word_index in range(4):
+        words.append(tm.comparator_address(channel, comparator, word_index))
+        words.append(tm.comparator_address(channel, comparator, word_index, mask=True))
+    return words
+
+
+# COND_HI holds match bits 63:32, of which only those below 4 x COMPARATORS exist, so a read is
+# checked on those alone
+def defined_bits(address):
+    offset = address - tm.REG_STATE
+    if 0 <= offset < 8 * tm.SEQUENCER_STATES and offset % 8 == 1:
+        return (1 << (tm.CHANNELS * tm.COMPARATORS - 32)) - 1
+    return 0xFFFFFFFF
+
+
 # Runs
 
 def workload():
@@ -152,6 +169,11 @@ def errors():
     lane.packet(token("SETUP", 20, 0)).packet(data("DATA0", payload(8, 6)), gap=88)
     lane.packet(handshake("ACK"))
 
+    # Line events on this channel as well, one of them ending an IN that has no answer yet
+    lane.state(tm.RESET, 120).state(tm.IDLE, 30)
+    lane.packet(token("IN", 20, 6)).state(tm.RESET, 80).state(tm.CHIRP, 30).state(tm.IDLE, 40)
+    nak_in(lane, 20, 6)
+
     lane = lanes[1]
     lane.hold(50)
     lane.state(tm.RESET, 150).state(tm.IDLE, 20)
@@ -172,6 +194,11 @@ def errors():
     lane.packet(token("OUT", 22, 1)).packet(data("DATA1", payload(20, 10)),
                                              insert={8: [word(0, tm.RESET)], 9: [word(0, tm.IDLE)] * 5}, gap=2400)
     nak_in(lane, 22, 2)
+    lane.state(tm.CHIRP, 60).state(tm.IDLE, 30)
+
+    # The line enters ACTIVE with a word that carries no bits, so NRZI starts from J all the same
+    lane.packet(token("OUT", 22, 3), insert={0: [word(0, tm.ACTIVE)] * 2})
+    lane.packet(data("DATA1", payload(12, 12)), insert={0: [word(0, tm.ACTIVE)]}).packet(handshake("ACK"))
 
     lane = lanes[3]
     lane.hold(10)
@@ -179,6 +206,8 @@ def errors():
     lane.packet(token("IN", 23, 2), sync=20).packet(data("DATA0", payload(12, 11)), sync=12)
     lane.packet(handshake("ACK"), sync=16)
     lane.packet(token("IN", 23, 1), sync=12).packet(handshake("NAK"), sync=12)
+    lane.state(tm.RESET, 100).state(tm.IDLE, 30).state(tm.CHIRP, 40).state(tm.IDLE, 30)
+    nak_in(lane, 23, 1)
     case.play(lanes)
     case.phase("drain")
     case.drain()
@@ -464,6 +493,19 @@ def trigger():
     nak_in(lanes[0], 30, 1, 3)
     case.play(lanes)
     case.read(tm.REG_SEQ_STAT)
+
+    # A timeout into a state whose count is 0, which then completes on its first hit
+    case.phase("timeout to count 0")
+    case.write(tm.REG_SEQ_CTL, 0)
+    set_state(case, 0, match_bit(2, 3), count=5, next_state=7, timer=300, timeout_state=1)
+    set_state(case, 1, match_bit(0, 1), count=0, next_state=2, fire=True)
+    set_state(case, 2, 0)
+    case.write(tm.REG_SEQ_CTL, 1)
+    lanes = case.lanes()
+    lanes[0].hold(300)
+    nak_in(lanes[0], 36, 1)
+    case.play(lanes)
+    case.read(tm.REG_SEQ_STAT)
     case.phase("drain")
     case.drain()
     case.end()
@@ -475,19 +517,27 @@ def overflow():
     case.phase("set-up")
     case.start()
 
+    # Every channel fills its own buffer. The second long packet has another length on each
+    # channel, so records are dropped at different steps: at the head, at a stamp, in the payload
+    # and at the last word.
     case.phase("stalled")
     case.cap_ready(CAP_LOW)
+    second_fill = [887, 960, 871, 863]
     lanes = case.lanes()
-    lane = lanes[0]
-    lane.packet(data("DATA0", payload(1021, 60)))
-    nak_in(lane, 12, 2)
-    nak_in(lane, 12, 1)
-    nak_in(lane, 12, 1, 3)
-    nak_in(lane, 12, 2, 2)
-    lane.packet(data("DATA0", payload(887, 61)))
-    nak_in(lane, 12, 2)
-    bulk_in(lane, 12, 1, "DATA1", 64, seed=62)
-    nak_in(lane, 12, 1)
+    for channel, lane in enumerate(lanes):
+        address = 12 + 4 * channel
+        lane.hold(5 * channel)
+        lane.packet(data("DATA0", payload(1021, 60 + channel)))
+        nak_in(lane, address, 2)
+        nak_in(lane, address, 1)
+        nak_in(lane, address, 1, 3)
+        nak_in(lane, address, 2, 2)
+        lane.packet(data("DATA0", payload(second_fill[channel], 61 + 10 * channel)))
+        nak_in(lane, address, 2)
+        bulk_in(lane, address, 1, "DATA1", 64, seed=62 + channel)
+        nak_in(lane, address, 1)
+        lane.state(tm.RESET, 40).state(tm.IDLE, 20)
+        lane.packet(handshake("ACK"))
     case.play(lanes)
     case.wait(3000)
     read_lost(case)
@@ -495,9 +545,11 @@ def overflow():
     case.cap_ready(CAP_HIGH)
     case.drain()
     lanes = case.lanes()
-    nak_in(lanes[0], 12, 1, 2)
-    bulk_in(lanes[0], 12, 1, "DATA0", 8, seed=63)
-    nak_in(lanes[0], 12, 2, 2)
+    for channel, lane in enumerate(lanes):
+        address = 12 + 4 * channel
+        nak_in(lane, address, 1, 2)
+        bulk_in(lane, address, 1, "DATA0", 8, seed=63 + channel)
+        nak_in(lane, address, 2, 2)
     case.play(lanes)
     case.drain()
     read_lost(case)
@@ -646,6 +698,77 @@ def enable():
         nak_in(lane, 56, 1, 2)
     case.play(lanes)
     case.drain()
+
+    # A sweep whose only record is a SOF count waits at its end while the buffer is full. The
+    # acknowledged IN first takes the pending NAK count out of the way. The last packet fills the
+    # buffer to 511 words, so its transaction record is lost and the SOF count stays pending.
+    case.phase("sof count waits")
+    lanes = case.lanes()
+    bulk_in(lanes[1], 56, 1, "DATA0", 4, seed=78)
+    case.play(lanes)
+    case.drain()
+    case.cap_ready(CAP_LOW)
+    lanes = case.lanes()
+    lane = lanes[1]
+    lane.packet(data("DATA0", payload(1021, 79)))
+    for frame in range(300, 303):
+        lane.packet(sof(frame), gap=600)
+    lane.packet(data("DATA1", payload(958, 80)))
+    case.play(lanes)
+    case.enable(0xD)
+    case.wait(8000)
+    case.read(tm.REG_STATUS, 0x20, 0x20)
+    case.cap_ready(CAP_HIGH)
+    case.drain()
+    case.wait_sweep()
+    case.enable(0xF)
+
+    # Each channel alone: a disable on an idle line with counts pending, one of them in row 511, an
+    # enable while a packet is on the line, which must wait for IDLE, and a disable in mid-packet.
+    # The payload after the cut holds zero bytes, which look like a SYNC to a decoder that starts
+    # too early.
+    for channel in range(tm.CHANNELS):
+        others = 0xF & ~(1 << channel)
+        sweep_bit = 0x10 << channel
+        address = 100 + channel
+        case.phase("channel %d idle disable" % channel)
+        lanes = case.lanes()
+        nak_in(lanes[channel], address, 1, 3)
+        for _ in range(3):
+            lanes[channel].packet(token("PING", 127 - 32 * channel, 15)).packet(handshake("NAK"))
+        case.play(lanes)
+        case.enable(others)
+        case.read(tm.REG_STATUS, sweep_bit, sweep_bit)
+        case.wait_sweep(1 << channel)
+
+        case.phase("channel %d enable on a packet" % channel)
+        lanes = case.lanes()
+        zeros = data("DATA0", payload(24, 110 + channel) + [0] * 4 + payload(40, 114 + channel))
+        lanes[channel].packet(token("OUT", address, 2)).packet(zeros, cut_words=12, cut_state=tm.ACTIVE)
+        case.play(lanes)
+        case.enable(0xF)
+        lanes = case.lanes()
+        lanes[channel].words.extend(case_words_after(zeros, 12))
+        lanes[channel].state(tm.IDLE, 12)
+        nak_in(lanes[channel], address, 1)
+        case.play(lanes)
+
+        case.phase("channel %d disable in a packet" % channel)
+        lanes = case.lanes()
+        long_data = data("DATA1", payload(200, 120 + channel))
+        lanes[channel].packet(token("OUT", address, 3)).packet(long_data, cut_words=50, cut_state=tm.ACTIVE)
+        case.play(lanes)
+        case.enable(others)
+        lanes = case.lanes()
+        lanes[channel].words.extend(case_words_after(long_data, 50))
+        lanes[channel].state(tm.IDLE, 12)
+        case.play(lanes)
+        case.wait_sweep(1 << channel)
+        case.enable(0xF)
+        lanes = case.lanes()
+        nak_in(lanes[channel], address, 1, 2)
+        case.play(lanes)
+    case.drain()
     read_lost(case)
     case.end()
     return case
@@ -658,23 +781,37 @@ def registers():
     case.read(tm.REG_PARAMS)
     case.wait_clear()
 
-    # All ones show the width of every field, random words that no bit is tied to another
+    # All ones show the width of every field, on the sequencer and on the first and last comparator
+    # of every channel
     case.phase("read-write")
-    addresses = [tm.REG_SEQ_CTL]
+    fields = ["cond_lo", "count", "next", "timer"]
+    if tm.CHANNELS * tm.COMPARATORS > 32:
+        fields.insert(1, "cond_hi")
+    sequencer_words = [tm.REG_SEQ_CTL]
     for state in range(tm.SEQUENCER_STATES):
-        for field in ("cond_lo", "count", "next", "timer"):
-            addresses.append(tm.state_address(state, field))
+        for field in fields:
+            sequencer_words.append(tm.state_address(state, field))
+    addresses = list(sequencer_words)
     for channel in range(tm.CHANNELS):
         for comparator in (0, tm.COMPARATORS - 1):
-            for word_index in range(4):
-                addresses.append(tm.comparator_address(channel, comparator, word_index))
-                addresses.append(tm.comparator_address(channel, comparator, word_index, mask=True))
+            addresses.extend(comparator_words(channel, comparator))
+    for address in addresses:
+        case.write(address, 0xFFFFFFFF)
+    for address in addresses:
+        case.read(address, mask=defined_bits(address))
+
+    # Distinct random words in every word of every comparator on every channel, all read back after
+    # the last write, so that a word that misses its own write or takes another's shows
+    case.phase("every word")
     generator = random.Random(80)
-    for step in range(2):
-        for address in addresses:
-            case.write(address, 0xFFFFFFFF if step == 0 else generator.getrandbits(32))
-        for address in addresses:
-            case.read(address)
+    every_word = list(sequencer_words)
+    for channel in range(tm.CHANNELS):
+        for comparator in range(tm.COMPARATORS):
+            every_word.extend(comparator_words(channel, comparator))
+    for address in every_word:
+        case.write(address, generator.getrandbits(32))
+    for address in every_word:
+        case.read(address, mask=defined_bits(address))
     case.write(tm.REG_SEQ_CTL, 0)
 
     case.phase("read-only")
@@ -697,7 +834,15 @@ def registers():
         case.read(address)
         case.write(address, 0xA5A5A5A5)
     for address in addresses[:6] + addresses[-4:]:
-        case.read(address)
+        case.read(address, mask=defined_bits(address))
+
+    # A slow requester keeps csr_req high after csr_ack, and the answer must hold until it falls
+    case.phase("slow requester")
+    case.read(tm.REG_ID, linger=True)
+    case.write(tm.state_address(3, "timer"), 0x00C0FFEE, linger=True)
+    case.read(tm.state_address(3, "timer"), linger=True)
+    case.write(tm.REG_PARAMS, 0x1, linger=True)
+    case.read(0x0006, linger=True)
 
     # Comparator words rewritten while matching packets stream: old and new words both match every
     # IN token, so the third state fires on exactly the twelfth one

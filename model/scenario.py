@@ -32,6 +32,9 @@ ACCESS_NS = (80.0, 33 * tm.REG_NS)
 DRAIN_SETTLE_NS = 2500.0
 RESET_DRAIN_NS = 4 * tm.FE_NS
 
+# An access marked linger keeps csr_req high for this many reg_clk cycles after csr_ack rises
+LINGER_CYCLES = 3
+
 
 def word(valid, line_state, data=0):
     return (valid << 10) | (line_state << 8) | (data & 0xFF)
@@ -136,13 +139,13 @@ class Case:
 
     # Control
 
-    def write(self, address, data, err=None, against_traffic=False):
+    def write(self, address, data, err=None, against_traffic=False, linger=False):
         self.ops.append({"op": OP_WRITE, "address": address, "data": data, "err": err,
-                         "async": against_traffic})
+                         "async": against_traffic, "linger": linger})
 
-    def read(self, address, expect=None, mask=0xFFFFFFFF, err=None, check=True):
+    def read(self, address, expect=None, mask=0xFFFFFFFF, err=None, check=True, linger=False):
         self.ops.append({"op": OP_READ, "address": address, "expect": expect, "mask": mask,
-                         "err": err, "check": check})
+                         "err": err, "check": check, "linger": linger})
 
     def poll(self, address, value, mask, timeout_us=100, min_ns=0.0, effect=None):
         self.ops.append({"op": OP_POLL, "address": address, "value": value, "mask": mask,
@@ -208,8 +211,10 @@ class Runner:
         self.previous = [word(0, IDLE)] * tm.CHANNELS
         self.entry = 0
 
-    def access(self):
-        self.block.pause(*ACCESS_NS)
+    def access(self, op):
+        extra = LINGER_CYCLES * tm.REG_NS if op["linger"] else 0.0
+        self.block.pause(ACCESS_NS[0] + extra, ACCESS_NS[1] + extra)
+        return extra
 
     def run(self):
         block = self.block
@@ -221,7 +226,7 @@ class Runner:
                 op["err"] = False
                 block.write_later(op["address"], op["data"], int(ACCESS_NS[1] / tm.FE_NS) + 2)
             elif kind == OP_WRITE:
-                self.access()
+                extra = self.access(op)
                 err = not tm.mapped(op["address"]) or tm.read_only(op["address"])
                 if op["err"] is not None:
                     err = op["err"]
@@ -230,9 +235,9 @@ class Runner:
                 if not err:
                     block.write(op["address"], op["data"])
                     if op["address"] == tm.REG_SEQ_CTL and op["data"] & 1:
-                        block.sequencer.entry = block.now.copy(lead=ACCESS_NS[1])
+                        block.sequencer.entry = block.now.copy(lead=ACCESS_NS[1] + extra)
             elif kind == OP_READ:
-                self.access()
+                self.access(op)
                 err = not tm.mapped(op["address"])
                 if op["err"] is None:
                     op["err"] = err
@@ -368,12 +373,13 @@ def render_ops(case):
             a = op["entries"]
         elif kind == OP_WRITE:
             a, b = op["address"], op["data"]
-            flags = (1 if op["err"] else 0) | (2 if op["async"] else 0)
+            flags = (1 if op["err"] else 0) | (2 if op["async"] else 0) | (4 if op["linger"] else 0)
         elif kind == OP_READ:
             a = op["address"]
             b = op["expect"] or 0
             c = op["mask"]
             flags = (1 if op["err"] else 0) | (0 if op["check"] and not op["err"] else 2)
+            flags |= 4 if op["linger"] else 0
         elif kind == OP_POLL:
             a, b, c = op["address"], op["value"], op["mask"]
             aux = op["timeout_us"]

@@ -53,6 +53,7 @@ module tarazona_usba_tb;
   localparam int ACK_LIMIT = 24;
   localparam int RELEASE_LIMIT = 8;
   localparam int ACCESS_LIMIT = 64;
+  localparam int LINGER_CYCLES = 3;
   localparam int ERR_WINDOW_CYCLES = 8;
 
   localparam logic [31:0] ID_VALUE = 32'h5553_4241;
@@ -656,15 +657,15 @@ module tarazona_usba_tb;
   bit access_busy = 1'b0;
 
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                        output logic [31:0] rdata, output bit err, output bit ok);
+                        output logic [31:0] rdata, output bit err, output bit ok, input int linger = 0);
     wait (!access_busy);
     access_busy = 1'b1;
-    transfer(write, address, data, rdata, err, ok);
+    transfer(write, address, data, rdata, err, ok, linger);
     access_busy = 1'b0;
   endtask
 
   task automatic transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                          output logic [31:0] rdata, output bit err, output bit ok);
+                          output logic [31:0] rdata, output bit err, output bit ok, input int linger = 0);
     int cycles = 0;
     @(negedge reg_clk);
     csr_write = write;
@@ -678,6 +679,17 @@ module tarazona_usba_tb;
     ok = csr_ack === 1'b1;
     rdata = csr_rdata;
     err = csr_err === 1'b1;
+
+    // Keep csr_req high a few cycles longer when the case asks for a slow requester. The answer
+    // must hold until csr_req falls.
+    for (int i = 0; i < linger && ok; i++) begin
+      @(negedge reg_clk);
+      if (csr_ack !== 1'b1 || csr_err !== err || (!write && !err && csr_rdata !== rdata)) begin
+        fail($sformatf("answer at %h changed while csr_req was held (csr_ack %b, csr_err %b, data %h)",
+                       address, csr_ack, csr_err, csr_rdata));
+        break;
+      end
+    end
     csr_req = 1'b0;
     if (!ok) begin
       fail($sformatf("no csr_ack within %0d reg_clk cycles (address %h)", ACK_LIMIT, address));
@@ -696,11 +708,11 @@ module tarazona_usba_tb;
     end
   endtask
 
-  task automatic write_register(logic [15:0] address, logic [31:0] data, bit expect_err);
+  task automatic write_register(logic [15:0] address, logic [31:0] data, bit expect_err, int linger = 0);
     logic [31:0] rdata;
     bit err;
     bit ok;
-    access(1'b1, address, data, rdata, err, ok);
+    access(1'b1, address, data, rdata, err, ok, linger);
     if (ok && err != expect_err)
       fail($sformatf("write of %h to %h: csr_err %0d, expected %0d", data, address, err, expect_err));
   endtask
@@ -711,11 +723,11 @@ module tarazona_usba_tb;
   endtask
 
   task automatic check_read(logic [15:0] address, logic [31:0] value, logic [31:0] mask,
-                            bit expect_err, bit check_value);
+                            bit expect_err, bit check_value, int linger = 0);
     logic [31:0] rdata;
     bit err;
     bit ok;
-    access(1'b0, address, 32'h0, rdata, err, ok);
+    access(1'b0, address, 32'h0, rdata, err, ok, linger);
     if (!ok)
       return;
     if (err != expect_err)
@@ -1151,10 +1163,10 @@ module tarazona_usba_tb;
               write_register(address, value, expect_err);
             join_none
           end else begin
-            write_register(a[15:0], b, op[112]);
+            write_register(a[15:0], b, op[112], op[114] ? LINGER_CYCLES : 0);
           end
         end
-        OP_READ: check_read(a[15:0], b, c, op[112], !op[113]);
+        OP_READ: check_read(a[15:0], b, c, op[112], !op[113], op[114] ? LINGER_CYCLES : 0);
         OP_POLL: poll_register(a[15:0], b, c, int'(op[111:96]));
         OP_CAP_READY: cap_mode = int'(a);
         OP_WAIT: #(a);

@@ -61,7 +61,7 @@ CI_DIR := build/ci
 ci:
 	@mkdir -p $(CI_DIR)
 	@echo "ci: function checks"
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 	@echo "ci: flow through placement"
 	$(MAKE) place place-picture
 	@echo "ci: constraints on the placed design"

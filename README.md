@@ -48,7 +48,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-mutants), synthesis and the layout flow through placement, the sign-off
+coverage, mutants), synthesis and the layout flow through placement, the sign-off
 command's early check on the placed design, the equivalence proof of the
 placed netlist against the RTL, the floorplan and scan check, and the placed
 slack against `signoff/pending`.
@@ -77,5 +77,4 @@ Other targets:
 ## Open
 
 - Clock tree, routing, GDS, hand-off views and the whole sign-off run.
-- Coverage is not yet run in CI.
 - The ECO revision.

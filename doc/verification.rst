@@ -84,7 +84,7 @@ Runs
      - four links of back-to-back minimum-size packets (SOF, IN with NAK, OUT and IN with data, PING) with ``cap_ready`` high; prints ``FIGURE offered_packets`` and ``FIGURE lost_packets`` from the records and the LOST registers
    * - ``errors``
      - set-up, packet errors, drain
-     - PID, CRC5, CRC16 and stuff errors, truncation, a handshake with an extra byte, the reserved PID, a packet with no byte, packets of 1,025 and 1,026 data bytes (long bit), RESET and CHIRP line events, words without valid inside a packet, SYNC of 12 to 20 bits
+     - PID, CRC5, CRC16 and stuff errors, truncation, a handshake with an extra byte, the reserved PID, a packet with no byte, packets of 1,025 and 1,026 data bytes (long bit), RESET and CHIRP line events on channels 0, 2 and 3, a bus reset that ends an IN with no answer, an ACTIVE word with no bits, words without valid inside a packet, SYNC of 12 to 20 bits
    * - ``transactions``
      - set-up, transactions, drain
      - a control transfer, bulk toggles with a retry, PING, STALL, ERR and NYET, interleaved NAK runs of two endpoints, a SOF run with isochronous transfers and a turnaround timeout, a damaged SOF inside a SOF run, a Test_Packet-like stream of DATA0 packets, stray packets inside the NAK run of endpoint index 0
@@ -93,16 +93,16 @@ Runs
      - bulk OUT and IN through hubs, interrupt IN in a NAK run with folded start-splits and the flag on the complete-split that ends the run, SETUP and OUT start-splits in a NAK run committed, a complete-split without its start-split, periodic start-splits, NYET, MDATA, a damaged answer and a missing answer keeping the start-split flag, bulk IN start-splits answered NAK, a start-split OUT answered NAK that folds without the flag, complete-split OUT NAK runs
    * - ``trigger``
      - set-up, nak run mark, sof and data, timer, two channels, same cycle, re-arm, drain
-     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming
+     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a timeout into a state whose count is 0, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming
    * - ``overflow``
      - set-up, stalled, release, random ready, loss in a SOF run
-     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied
+     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied, all four buffers full with records dropped at different steps
    * - ``enable``
      - clear, quiet enable, runs and split, disable, after re-enable, disable stalled, sweep waits
-     - enable written during the bank clear, enable on an idle line, sweep count records in the sweep order, a flag with a zero count, disable during a packet, re-enable with no stale count, disable with ``cap_ready`` low and the sweep waiting for room, STATUS during sweeps
+     - enable written during the bank clear, enable on an idle line, sweep count records in the sweep order, a flag with a zero count, disable during a packet, re-enable with no stale count, disable with ``cap_ready`` low and the sweep waiting for room, STATUS during sweeps, and on each channel alone a disable on an idle line with counts pending (one in row 511), a re-enable during a packet and a disable in mid-packet, a sweep whose only record is a SOF count waiting for room
    * - ``registers``
      - identity, read-write, read-only, unmapped, writes against traffic, control
-     - ID and PARAMS, all-ones and random words in SEQ_CTL, COND_LO, COUNT, NEXT, TIMER and the first and last comparator of each channel, writes to read-only registers, unmapped addresses, comparator words rewritten while packets match, CONTROL during clear and sweep
+     - ID and PARAMS, all-ones and random words in SEQ_CTL, COND_LO, COND_HI, COUNT, NEXT, TIMER and every word of every comparator of every channel, read back after the last write, a requester that holds ``csr_req`` three cycles after ``csr_ack``, writes to read-only registers, unmapped addresses, comparator words rewritten while packets match, CONTROL during clear and sweep
    * - ``resets``
      - see Resets
      - see Resets
@@ -110,11 +110,8 @@ Runs
      - set-up, microframes, drain
      - all four channels with SOF, isochronous IN of 1,024 bytes, OUT of 600 and 512 bytes, periodic start-splits and interrupt NAK runs at the minimum gap; nothing erased and nothing lost with ``cap_ready`` high
 
-The ``registers`` run does not write or read COND_HI, so at
-``COMPARATORS`` = 10 the upper 8 bits of every condition mask are not
-covered by it. Note also that the model takes COND_HI as 32 bits wide while
-the RTL keeps 8 (interface description, Register map), so a read-back case
-must be added to the model and the run together.
+The ``registers`` run checks bits 7:0 of COND_HI only, the bits that hold
+match bits at ``COMPARATORS`` = 10 (interface description, Register map).
 
 Results
 ~~~~~~~

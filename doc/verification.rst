@@ -129,9 +129,16 @@ command                                         result                wall time
 ``make bench-run TEST=trigger`` with the fault  see Fault entries
 =============================================== ===================== ==============
 
-The workload run reports 2,081 packets offered and none lost. Coverage was
-not run. The sign-off command's mutant check catches 17 of 30 mutants
-against 26 needed, which is open on the pending list.
+The workload run reports 2,081 packets offered and none lost. The sign-off
+command's coverage check passes with 98.55% of lines and 98.58% of branches.
+Its mutant check catches 22 of 30 mutants over all modules against 26 needed,
+and 18 of 20 in control logic, which passes. The eight survivors are a
+comparator word captured half a cycle early (the interface description allows
+either word), three lost resets on flops whose input is zero through any
+reset of the minimum length, two redundant terms of the tracker's close-out
+and the capture buffer's settling test, a busy flag that only feeds a clock
+gate, and a record-length case that no record type reaches. They stay open
+on the pending list, because the design is not changed to remove a mutant.
 
 Throughput
 ~~~~~~~~~~

@@ -87,3 +87,19 @@ EQCHECK_PLACE_PASS := $(EQCHECK_PLACE_DIR)/pass
 
 $(EQCHECK_PLACE_PASS): $(FLOW_BUILD)/4_place.v $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
 	$(call eqcheck_run,$(FLOW_BUILD)/4_place.v,$(EQCHECK_PLACE_DIR),scan_out)
+
+# Equivalence of the netlists after the clock tree and after routing
+# The clock tree stage moves the channel clock gates onto an early branch and adds buffers, which this check covers.
+.PHONY: eqcheck-cts eqcheck-route
+
+EQCHECK_CTS_DIR := build/eqcheck_cts
+EQCHECK_ROUTE_DIR := build/eqcheck_route
+
+eqcheck-cts: $(EQCHECK_CTS_DIR)/pass
+eqcheck-route: $(EQCHECK_ROUTE_DIR)/pass
+
+$(EQCHECK_CTS_DIR)/pass: $(FLOW_BUILD)/5_cts.v $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
+	$(call eqcheck_run,$(FLOW_BUILD)/5_cts.v,$(EQCHECK_CTS_DIR),scan_out)
+
+$(EQCHECK_ROUTE_DIR)/pass: $(FLOW_BUILD)/7_droute.v $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
+	$(call eqcheck_run,$(FLOW_BUILD)/7_droute.v,$(EQCHECK_ROUTE_DIR),scan_out)

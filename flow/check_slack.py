@@ -9,6 +9,7 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--reports", required=True)
 parser.add_argument("--pending", required=True)
+parser.add_argument("--stage", default="place")
 args = parser.parse_args()
 
 # Read the pending keys of the project's own checks
@@ -21,7 +22,7 @@ if pending_file.exists():
             pending.add(fields[0])
 
 failed = 0
-for check, report in (("setup", "place_setup.rpt"), ("hold", "place_hold.rpt")):
+for check, report in (("setup", f"{args.stage}_setup.rpt"), ("hold", f"{args.stage}_hold.rpt")):
     path = Path(args.reports) / report
     if not path.exists():
         print(f"check_slack: {path} is missing")
@@ -48,7 +49,7 @@ for check, report in (("setup", "place_setup.rpt"), ("hold", "place_hold.rpt")):
 
     # Judge each group
     for name, slack in sorted(worst.items()):
-        key = f"place_{check}_{name}"
+        key = f"{args.stage}_{check}_{name}"
         if slack >= 0:
             verdict = "PASS"
         elif key in pending:

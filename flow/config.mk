@@ -11,7 +11,14 @@ PLATFORM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SITE = CoreSite
 BANK_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
 CAPTURE_MASTER = RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Threads and cores
+# Every stage runs on THREADS threads pinned to CORES, and detailed routing on ROUTE_THREADS pinned to
+# ROUTE_CORES. Leave a core list empty to run unpinned.
 THREADS ?= 4
+CORES ?= 0-3
+ROUTE_THREADS = 8
+ROUTE_CORES ?= 0-7
 
 # Floorplan: outline
 # The outline is sized so that the routed cell area is 62% of the core outside the SRAMs.
@@ -89,3 +96,45 @@ AFTER_PLACE_GROWTH = 0.03
 UTIL_TOLERANCE = 0.01
 REGION_UTIL_MAX = 0.75
 REGION_MEMBERS_MIN = 0.90
+
+# Clock tree: register tree
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER = sg13g2_buf_16
+# IHP's Liberty limits every net, clocks included, to a fanout of 8.
+CTS_CLUSTER_SIZE = 8
+CTS_ARGS ?=
+
+# Clock tree: early branch and SRAM clocks
+SRAM_CLOCK_PINS = A_CLK B_CLK
+SRAM_CLOCK_GATE = sg13g2_slgcp_1
+SRAM_CLOCK_BUFFER = sg13g2_buf_16
+SRAM_CLOCK_FANOUT = 4
+SRAM_CLOCK_REACH = 800
+# Advance of the SRAM clock pins over their registers at the slow corner, derived in the specification
+# (SRAM clock advance). Delay chains grow one buffer at a time, up to REGISTER_DELAY_MAX, until
+# the advance is within half a step of it.
+SRAM_ADVANCE = 1.1
+SRAM_ADVANCE_STEP = 0.1
+# A capture buffer's tap buffer and branch add about this much after its tap on the register tree.
+SRAM_TAP_DELAY = 0.15
+REGISTER_DELAY_BUFFER = sg13g2_buf_4
+REGISTER_DELAY_MAX = 20
+
+# Clock tree: repair
+# Hold is repaired to 0.1 ns at every end, to leave room for what routing and extraction take from the
+# SRAM inputs.
+HOLD_MARGIN = 0.1
+
+# Global routing
+# Metal2 keeps most of its tracks free for pin access and Metal3 half. TopMetal2 belongs to the chip, so
+# routing stops at TopMetal1.
+GROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4-TopMetal1:0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_MARGIN = 20
+
+# Detailed routing and fill
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Pictures of the routed block
+# At 3.5 um a pixel the die is drawn 639 by 894 pixels.
+PICTURE_RESOLUTION = 3.5

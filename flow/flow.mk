@@ -10,6 +10,7 @@ export $(FLOW_VARS) FLOW_DIR PYTHON
 export PYTHONDONTWRITEBYTECODE := 1
 
 B := $(FLOW_BUILD)
+PIN_CORES = $(if $(CORES),taskset -c $(CORES))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 COMMON := $(FLOW_DIR)/load.tcl $(CONSTRAINTS)
 
@@ -28,14 +29,33 @@ SCAN_SETTINGS := PNR SCAN_DOMAINS SCAN_BALANCE SCAN_FIRST_STAGE SCAN_STRIPE SCAN
 	TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS
 PLACE_INPUTS := $(B)/3_scan.def $(COMMON) $(FLOW_DIR)/place.tcl
 PLACE_SETTINGS := PNR ROUTING_LAYERS PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY
+CTS_INPUTS := $(B)/4_place.def $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/buffer_tree.py \
+	$(FLOW_DIR)/buffer_trees.tcl
+CTS_SETTINGS := PNR ROUTING_LAYERS TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS \
+	CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_ARGS \
+	SRAM_CLOCK_PINS SRAM_CLOCK_GATE SRAM_CLOCK_BUFFER SRAM_CLOCK_FANOUT SRAM_CLOCK_REACH SRAM_ADVANCE \
+	SRAM_ADVANCE_STEP SRAM_TAP_DELAY REGISTER_DELAY_BUFFER REGISTER_DELAY_MAX SETUP_MARGIN HOLD_MARGIN
+GROUTE_INPUTS := $(B)/5_cts.def $(COMMON) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clock_report.tcl
+GROUTE_SETTINGS := PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
+DROUTE_INPUTS := $(B)/6_groute.def $(B)/6_groute.guide $(COMMON) $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/clock_report.tcl
+DROUTE_SETTINGS := PNR ROUTING_LAYERS FILL_CELLS
+FINISH_INPUTS := $(B)/7_droute.def $(FLOW_DIR)/gds.py
+FINISH_SETTINGS := PLATFORM_LIBS BANK_MASTER CAPTURE_MASTER
 
-.PHONY: floorplan pdn scan place place-picture floorplan-check flow-clean
+.PHONY: floorplan pdn scan place place-picture cts groute route route-picture congestion-picture gds views \
+	floorplan-check flow-clean
 
 floorplan: $(B)/1_floorplan.def
 pdn: $(B)/2_pdn.def
 scan: $(B)/3_scan.def
 place: $(B)/4_place.def
 place-picture: $(B)/place.png
+cts: $(B)/5_cts.def
+groute: $(B)/6_groute.def
+route: $(B)/7_droute.def
+route-picture: $(B)/route.png
+congestion-picture: $(B)/congestion.png
+gds: $(B)/8_finish.gds
 
 # A stage's key holds the content hashes of its inputs and the values of its settings, and is
 # rewritten only when they change, so a stage is redone for new content and never for a new date.
@@ -49,7 +69,7 @@ endef
 define run_stage
 	@test -n "$(PNR)" || { echo "flow: PNR is empty; set it to the place-and-route command (tools/tools.mk)" >&2; exit 1; }
 	@echo "flow: $(1) stage"
-	@{ $(PNR) $(FLOW_DIR)/$(1).tcl 2>&1 && echo 0 > $(B)/logs/$(1).status || echo $$? > $(B)/logs/$(1).status; } \
+	@{ $(PIN_CORES) $(PNR) $(FLOW_DIR)/$(1).tcl 2>&1 && echo 0 > $(B)/logs/$(1).status || echo $$? > $(B)/logs/$(1).status; } \
 		| tee $(B)/logs/$(1).log
 	@test "$$(cat $(B)/logs/$(1).status)" = 0 && test -s $@ || { rm -f $@; echo "flow: $(1) stage failed, see $(B)/logs/$(1).log" >&2; exit 1; }
 endef
@@ -84,6 +104,102 @@ $(B)/4_place.def: $(B)/place.key
 $(B)/4_place.v: $(B)/4_place.def
 	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
 
+$(B)/cts.key: $(CTS_INPUTS) FORCE
+	$(call stage_key,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(B)/5_cts.def: $(B)/cts.key
+	$(call run_stage,cts)
+
+$(B)/5_cts.v: $(B)/5_cts.def
+	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
+
+$(B)/groute.key: $(GROUTE_INPUTS) FORCE
+	$(call stage_key,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
+
+$(B)/6_groute.def: $(B)/groute.key
+	$(call run_stage,groute)
+
+$(B)/6_groute.guide: $(B)/6_groute.def
+	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
+
+# Detailed routing takes more threads on cores of its own
+$(B)/droute.key: $(DROUTE_INPUTS) FORCE
+	$(call stage_key,$(DROUTE_INPUTS),$(DROUTE_SETTINGS))
+
+$(B)/7_droute.def: private CORES = $(ROUTE_CORES)
+$(B)/7_droute.def: $(B)/droute.key
+	$(call run_stage,droute)
+
+$(B)/7_droute.v $(B)/7_droute.odb $(B)/7_droute.spef: $(B)/7_droute.def
+	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
+
+# GDS: the routed DEF streamed from its own folder, since the platform's layer setup finds files relative
+# to the DEF, with the cell and SRAM layouts merged in
+KIT_GDS := $(PLATFORM_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(PLATFORM_LIBS)/sg13g2_sram/gds/$(BANK_MASTER).gds $(PLATFORM_LIBS)/sg13g2_sram/gds/$(CAPTURE_MASTER).gds
+KIT_LEF := $(PLATFORM_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(PLATFORM_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(PLATFORM_LIBS)/sg13g2_sram/lef/$(BANK_MASTER).lef $(PLATFORM_LIBS)/sg13g2_sram/lef/$(CAPTURE_MASTER).lef
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+$(B)/finish.key: $(FINISH_INPUTS) FORCE
+	$(call stage_key,$(FINISH_INPUTS),$(FINISH_SETTINGS))
+
+$(B)/8_finish.gds: $(B)/finish.key
+	@echo "flow: finish stage"
+	cd $(B) && $(PYTHON) $(abspath $(FLOW_DIR))/gds.py --def 7_droute.def $(addprefix --lef ,$(KIT_LEF)) \
+		$(addprefix --gds ,$(KIT_GDS)) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+		--top tarazona_usba --out 8_finish.gds.new 2>&1 | tee logs/finish.log
+	mv $@.new $@
+
+# Pictures drawn by the open tool, since the router draws none: the routed layout, and the global
+# router's congested gcells over the clock tree layout
+$(B)/route.png: $(B)/7_droute.def $(FLOW_DIR)/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(PIN_CORES) $(OPENROAD) -no_init -exit \
+		$(FLOW_DIR)/layout_picture.tcl 2>&1 | tee $(B)/logs/route_picture.log
+	convert $@ -colors 64 $@
+	@echo "flow: picture $@ is $$(($$(stat -c %s $@) / 1024)) KB"
+
+$(B)/congestion.png: $(B)/5_cts.def $(B)/groute.key $(FLOW_DIR)/layout_picture.tcl $(FLOW_DIR)/congestion_picture.py
+	PICTURE_DEF=$(B)/5_cts.def PICTURE_OUT=$(B)/congestion_base.png QT_QPA_PLATFORM=offscreen $(PIN_CORES) \
+		$(OPENROAD) -no_init -exit $(FLOW_DIR)/layout_picture.tcl 2>&1 | tee $(B)/logs/congestion_picture.log
+	$(PYTHON) $(FLOW_DIR)/congestion_picture.py --report $(B)/reports/groute_congestion.rpt \
+		--base $(B)/congestion_base.png --die $$(sed -n 's/^set fp_die {\(.*\)}$$/\1/p' $(B)/geometry.tcl) \
+		--resolution $(PICTURE_RESOLUTION) --out $@
+
+# Hand-off views
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+VIEW_CORNERS := slow typ fast
+VIEWS := $(VIEWS_DIR)/tarazona_usba.gds $(VIEWS_DIR)/tarazona_usba.lef $(VIEWS_DIR)/tarazona_usba.v \
+	$(VIEWS_DIR)/tarazona_usba_func.sdc $(VIEWS_DIR)/tarazona_usba_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tarazona_usba_$(corner).lib $(VIEWS_DIR)/tarazona_usba_$(corner).spef)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/tarazona_usba.gds: $(B)/8_finish.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tarazona_usba.v: $(B)/7_droute.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The kit's flow carries one extraction model, so every corner's SPEF is the same nominal extraction
+$(VIEWS_DIR)/tarazona_usba_%.spef: $(B)/7_droute.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/tarazona_usba.lef $(VIEWS_DIR)/tarazona_usba_func.sdc $(VIEWS_DIR)/tarazona_usba_shift.sdc &: \
+		$(B)/7_droute.def $(B)/7_droute.spef $(CONSTRAINTS) $(FLOW_DIR)/abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(B)/logs
+	$(PIN_CORES) $(PNR) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(B)/logs/abstract.log
+	@test -s $(VIEWS_DIR)/tarazona_usba.lef
+
+$(VIEWS_DIR)/tarazona_usba_%.lib: $(B)/7_droute.def $(B)/7_droute.spef $(CONSTRAINTS) $(FLOW_DIR)/timing_model.tcl
+	@mkdir -p $(VIEWS_DIR) $(B)/logs
+	VIEW_CORNER=$* $(PIN_CORES) $(PNR) $(FLOW_DIR)/timing_model.tcl 2>&1 | tee $(B)/logs/timing_model_$*.log
+	@test -s $@
+
 # Picture of the placed block, drawn by the open tool since the router draws none
 $(B)/place.png: $(B)/4_place.def $(FLOW_DIR)/picture.tcl
 	@rm -f $@
@@ -94,6 +210,7 @@ floorplan-check: $(B)/4_place.def
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(B)/4_place.def
 
 flow-clean:
-	rm -rf $(B)/*.def $(B)/*.key $(B)/geometry.* $(B)/logs $(B)/reports $(B)/place.png
+	rm -rf $(B)/*.def $(B)/*.key $(B)/*.guide $(B)/*.odb $(B)/*.spef $(B)/*.gds $(B)/geometry.* $(B)/logs $(B)/reports \
+		$(B)/*.png
 
 FORCE:

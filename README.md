@@ -10,31 +10,36 @@ records to the trace-memory controller. It is one flat level,
 
 ![placed block](runs/placement.png)
 
-The block is **not signed off**. It is placed at full size on its designed
-floorplan. Clock tree, routing, GDS and the sign-off run are open.
+The block is **not signed off**. It is placed and clock-tree synthesized at
+full size on its designed floorplan. Global routing does not close on this
+floorplan yet (runs/routing.rst), so detailed routing, GDS, hand-off views and
+the whole sign-off run are open.
 
 ## Targets
 
-Figures come from commit 896a746 (synthesis, placement, bench). A blank
-figure has not been measured yet.
+Figures come from commit 7d3d623 (synthesis, placement, clock tree, bench).
+Timing figures are placement and clock-tree estimates, not sign-off
+extraction. A blank figure has not been measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.15 ns after placement, ideal clocks | runs/placement.rst, run 12 |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | hold -0.29 ns at the fast corner with ideal clocks (SRAM inputs, before the clock tree) | run 12 |
-| max transition on data nets | 1.5 ns / 1.0 ns | | |
-| hold buffers | under 2% of cell area | | |
-| front-end input delay | 7.5 ns of 16.667 ns | constrained, early check passes | constraints/func.sdc |
+| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.31 ns after the clock tree (+0.15 ns after placement) | runs/clock_tree.rst |
+| hold uncertainty, base / ECO | 40 ps / 60 ps | hold WNS +0.10 ns at the fast corner after the clock tree, repaired with a 0.1 ns margin | runs/clock_tree.rst |
+| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.07 to 1.31 ns slow, 0.40 to 0.64 ns fast; SRAM input hold +0.27 / +0.11 ns | runs/clock_tree.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | no slew miss after the clock tree (estimate) | runs/clock_tree.rst |
+| hold buffers | under 2% of cell area | 0.31% after the clock tree | runs/clock_tree.rst |
+| front-end input delay | 7.5 ns of 16.667 ns | constrained; early check passes | constraints/func.sdc |
 | capture stream | 3.8 ns out, 3.8 ns on ready | constrained | constraints/func.sdc |
 | pass-through | 4.2 ns in and out, 2 cycles | constrained; 2 cycles in the bench | |
 | register port | 16 ns | constrained | |
 | trigger output | 3.1 ns | constrained | |
 | trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
-| static IR drop | 3% per rail | 2.4% estimate at placement, flat activity | run 10 |
-| outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995 | run 12 |
-| utilization | 62% routed | 60.5% placed, 62.3% projected | run 12 |
+| static IR drop | 3% per rail | 2.6% estimate at placement, flat activity, straps fed along their length | runs/placement.rst |
+| outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995 | runs/placement.rst |
+| utilization | 62% routed | 60.5% placed, 62.3% projected | runs/placement.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | bench run workload |
-| size | about 105,000 cells | 89,852 cells at COMPARATORS = 10 | runs/synthesis.rst |
+| size | about 105,000 cells | 89,852 cells at COMPARATORS = 10, the top of its range | runs/synthesis.rst |
+| routing | no overflow, no DRC marker | global routing overflows | runs/routing.rst |
 
 ## Using it
 
@@ -48,10 +53,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), synthesis and the layout flow through placement, the sign-off
-command's early check on the placed design, the equivalence proof of the
-placed netlist against the RTL, the floorplan and scan check, and the placed
-slack against `signoff/pending`.
+coverage, mutants), synthesis and the layout flow through the clock tree, the
+sign-off command's early check on the placed design, its macro, supply,
+placement and crossing checks on the clock tree layout, the equivalence proof
+of the clock tree netlist against the RTL, the floorplan and scan check, and
+the slack of each stage against `signoff/pending`.
 
 Other targets:
 
@@ -61,6 +67,8 @@ Other targets:
 | `make bench-poppy` | the same runs in the four-state simulator |
 | `make synth`, `make eqcheck` | synthesis and its equivalence proof |
 | `make place place-picture floorplan-check` | layout through placement, picture and check |
+| `make cts`, `make groute`, `make route`, `make gds views` | later layout stages and the hand-off views |
+| `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline and layer checks |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | unit tests of the Python reference model |
 
@@ -72,9 +80,10 @@ Other targets:
 - doc/verification.rst: the verification plan
 - doc/models.rst: the Murphi models
 - doc/design_review.rst: review findings and what covers each
-- runs/: synthesis and placement records
+- runs/: synthesis, placement, clock tree and routing records
 
 ## Open
 
-- Clock tree, routing, GDS, hand-off views and the whole sign-off run.
+- Routing: global routing overflows on the SRAM shelves (runs/routing.rst). Detailed routing, GDS, hand-off views and the whole sign-off run follow it.
+- Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).
 - The ECO revision.

@@ -85,7 +85,7 @@ the verification plan.
      - high
      - A soft region per channel covers its whole band, west column and
        tracker strip, budgeted at about 65% from the first synthesis.
-     - placement run and the floorplan check
+     - placement runs 11 and 12 and the floorplan check (channel density and membership per band)
    * - DR-08
      - With an SRAM clock advance of 0.8 ns a flop driving an SRAM data input
        misses hold by about 0.11 ns with 5% OCV, and the ECO cannot mend
@@ -95,7 +95,7 @@ the verification plan.
      - The advance is derived from the Liberty with 5% OCV and 60 ps hold
        uncertainty, about 1.1 ns at the slow corner and 0.5 ns at the fast
        one, and built in the base revision. The enable setup is stated.
-     - clock tree run (first full pass)
+     - clock tree runs 1 to 4 and the clock report of the clock tree stage (SRAM advance and SRAM input hold at both corners with 60 ps)
    * - DR-09
      - Channel 0 is disabled with 400 committed words and ``cap_ready`` low.
        The sweep ends, the channel clock stops, and the capture buffer can

@@ -7,7 +7,7 @@ POPPY_SEED ?= 1
 # Timing checks of the kit's SRAM views are off: the RTL has no delays
 POPPY_FLAGS := --top $(BENCH_TOP) --threads $(THREADS) -nospecify
 
-.PHONY: bench-poppy bench-poppy-random
+.PHONY: bench-fourstate bench-fourstate-random
 
 $(POPPY_FILES): $(RTL_FILES) $(BENCH_FILES) tools/bench.mk tb/bench.mk
 	@mkdir -p $(POPPY_DIR)
@@ -15,7 +15,7 @@ $(POPPY_FILES): $(RTL_FILES) $(BENCH_FILES) tools/bench.mk tb/bench.mk
 	   for file in $(RTL_FILES) $(BENCH_FILES); do echo "$$file"; done; } > $@
 
 # Every run in four states; a run passes when poppy exits 0 and its last BENCH line is BENCH PASS
-bench-poppy: $(POPPY_FILES)
+bench-fourstate: $(POPPY_FILES)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(POPPY_DIR)/$$run.log; \
@@ -24,15 +24,15 @@ bench-poppy: $(POPPY_FILES)
 			+test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
 		last=$$(grep '^BENCH' $$log | tail -1 || true); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-			passed=$$((passed + 1)); echo "bench-poppy: $$run pass"; \
+			passed=$$((passed + 1)); echo "bench-fourstate: $$run pass"; \
 		else \
 			failed=$$((failed + 1)); \
-			echo "bench-poppy: $$run FAIL (exit $$code, $$(grep -c '^ERROR' $$log || true) errors, $${last:-no BENCH line})"; \
+			echo "bench-fourstate: $$run FAIL (exit $$code, $$(grep -c '^ERROR' $$log || true) errors, $${last:-no BENCH line})"; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Every run from random flop values in the design
-bench-poppy-random: POPPY_FLAGS += --two-state=random:$(POPPY_SEED) --two-state-module $(TOP)
-bench-poppy-random: bench-poppy
+bench-fourstate-random: POPPY_FLAGS += --two-state=random:$(POPPY_SEED) --two-state-module $(TOP)
+bench-fourstate-random: bench-fourstate

@@ -90,13 +90,15 @@ $(EQCHECK_PLACE_PASS): $(FLOW_BUILD)/4_place.v $(SYNTH_NETLIST) tools/tools.mk f
 
 # Equivalence of the netlists after the clock tree and after routing
 # The clock tree stage moves the channel clock gates onto an early branch and adds buffers, which this check covers.
-.PHONY: eqcheck-cts eqcheck-route
+.PHONY: equiv equiv-place equiv-cts equiv-route
 
 EQCHECK_CTS_DIR := build/eqcheck_cts
 EQCHECK_ROUTE_DIR := build/eqcheck_route
 
-eqcheck-cts: $(EQCHECK_CTS_DIR)/pass
-eqcheck-route: $(EQCHECK_ROUTE_DIR)/pass
+equiv: $(EQCHECK_PASS)
+equiv-place: $(EQCHECK_PLACE_PASS)
+equiv-cts: $(EQCHECK_CTS_DIR)/pass
+equiv-route: $(EQCHECK_ROUTE_DIR)/pass
 
 $(EQCHECK_CTS_DIR)/pass: $(FLOW_BUILD)/5_cts.v $(SYNTH_NETLIST) tools/tools.mk flow/strip_ports.py
 	$(call eqcheck_run,$(FLOW_BUILD)/5_cts.v,$(EQCHECK_CTS_DIR),scan_out)

@@ -42,13 +42,9 @@ ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
 endif
 
-.PHONY: synth eqcheck eqcheck-place sdc-check ci
+.PHONY: synth sdc-check ci
 
 synth: $(SYNTH_NETLIST)
-
-eqcheck: $(EQCHECK_PASS)
-
-eqcheck-place: $(EQCHECK_PLACE_PASS)
 
 # Constraint checks of both modes on the synthesized netlist
 sdc-check: $(SYNTH_NETLIST)
@@ -70,7 +66,7 @@ ci:
 	@echo "ci: macros, supplies, placement and clock-domain crossings of the clock tree layout"
 	signoff run signoff/$(TOP).toml --only macros,grid,placement,crossings -D layout=$(FLOW_BUILD)/5_cts.def --out $(CI_DIR)/layout
 	@echo "ci: equivalence of the clock tree netlist"
-	$(MAKE) eqcheck-cts
+	$(MAKE) equiv-cts
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) floorplan-check
 	@echo "ci: slack of each stage against the pending list"

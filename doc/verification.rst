@@ -63,7 +63,7 @@ target                         what it runs
 ``make bench``                 the ten runs in Verilator
 ``make bench-random``          the ten runs from random values in every flop and
                                memory (three seeds) and from all ones, 40 runs
-``make bench-poppy``           the ten runs in the four-state simulator
+``make bench-fourstate``           the ten runs in the four-state simulator
 ``make bench-run TEST=NAME``   one run with every record printed
 ``make bench-cases``           writes the cases again from the model
 ``make model-check``           unit tests of the reference model
@@ -124,7 +124,7 @@ command                                         result                wall time
 =============================================== ===================== ==============
 ``make bench``                                  10 passed, 0 failed   50 s with build
 ``make bench-random``                           40 passed, 0 failed   95 s with build
-``make bench-poppy``                            10 passed, 0 failed   17 s
+``make bench-fourstate``                            10 passed, 0 failed   17 s
 ``make model``                                  both models pass      86 s
 ``make bench-run TEST=trigger`` with the fault  see Fault entries
 =============================================== ===================== ==============

@@ -60,7 +60,7 @@ the channels and the root in one loop. It closed here, but on a floorplan
 whose channels differed by more than a step it chased itself up to 11 delay
 buffers a chain, so run 5 sets the channel chains first and the root chain
 once after them. The netlists of runs 4 and 5 were each proved equal to the
-RTL with ``make eqcheck-cts`` (exit 0, 46 s).
+RTL with ``make equiv-cts`` (exit 0, 46 s).
 
 ================================== ============= ============= ============= ============= =============
 figure                             run 1         run 2         run 3         run 4         run 5

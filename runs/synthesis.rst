@@ -4,7 +4,7 @@ Synthesis at the slow corner
 ``tarazona_usba`` was synthesized flat with ``make synth`` at the slow corner
 (1.08 V, 125 C) against ``constraints/func.sdc``, with the wires taken from the
 kit's technology and cell LEF. The netlist was proved equal to the RTL with
-``make eqcheck``, and the constraints of both modes were checked on it with
+``make equiv``, and the constraints of both modes were checked on it with
 ``make sdc-check`` and with ``check_setup`` in OpenROAD. The tool versions and
 the log lines behind this record are in ``tools/``.
 

@@ -64,8 +64,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | the ten testbench runs in Verilator |
-| `make bench-poppy` | the same runs in the four-state simulator |
-| `make synth`, `make eqcheck` | synthesis and its equivalence proof |
+| `make bench-fourstate` | the same runs in the four-state simulator |
+| `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place place-picture floorplan-check` | layout through placement, picture and check |
 | `make cts`, `make groute`, `make route`, `make gds views` | later layout stages and the hand-off views |
 | `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline and layer checks |

@@ -190,6 +190,32 @@ def main():
     overlapping = [(a["name"], b["name"]) for i, a in enumerate(macros) for b in macros[i + 1:] if overlap(a["box"], b["box"])]
     check.report("SRAM overlaps", not overlapping, f"{len(overlapping)} pairs")
 
+    # Routing channel between the SRAMs of each row
+    channel_min = config.number("SHELF_CHANNEL")
+    rows = defaultdict(list)
+    for macro in macros:
+        rows[macro["box"][1]].append(macro)
+    for y, row in sorted(rows.items()):
+        row.sort(key=lambda m: m["box"][0])
+        gaps = [right["box"][0] - left["box"][2] for left, right in zip(row, row[1:])]
+        check.report(f"shelf channel at y = {y:.2f}", all(gap >= channel_min - 0.5 for gap in gaps),
+                     f"{len(row)} SRAMs, channels of {', '.join(f'{gap:.2f}' for gap in gaps) or 'none'} um"
+                     f" (at least {channel_min:.0f})")
+
+    # SRAMs of different masters apart by both halos, since their Metal4 supply shapes of opposite nets meet
+    # where they abut. Banks abut back to back between bands, where the shapes match.
+    def spacing(a, b):
+        dx = max(a["box"][0] - b["box"][2], b["box"][0] - a["box"][2], 0)
+        dy = max(a["box"][1] - b["box"][3], b["box"][1] - a["box"][3], 0)
+        return max(dx, dy)
+
+    closest = min(((spacing(a, b), a["name"], b["name"]) for i, a in enumerate(macros) for b in macros[i + 1:]
+                   if a["master"] != b["master"]), default=None)
+    apart = config.number("MACRO_HALO") * 2
+    if closest:
+        check.report("SRAM spacing", closest[0] >= apart - 0.01,
+                     f"closest pair {closest[0]:.2f} um apart (at least {apart:.0f}): {closest[1]} and {closest[2]}")
+
     # Keep-outs: no cell in an SRAM or its halo
     halo = config.number("MACRO_HALO")
     grown = [[m["box"][0] - halo + 0.01, m["box"][1] - halo + 0.01, m["box"][2] + halo - 0.01, m["box"][3] + halo - 0.01]

@@ -32,6 +32,9 @@ DIE_WIDTH ?=
 CORE_MARGIN_X = 5.28
 CORE_MARGIN_Y = 3.78
 WEST_COLUMN_MIN = 300
+# Routing channel between the two banks of every shelf and the two capture buffers of each row, which
+# carries Metal2 and Metal4 through the bands (derived in Routing runs, Floorplan)
+SHELF_CHANNEL = 100
 
 # Floorplan: strips and bands
 # A channel band is sized so that its own cells fill 65% of its soft region.
@@ -126,11 +129,14 @@ REGISTER_DELAY_MAX = 20
 HOLD_MARGIN = 0.1
 
 # Global routing
-# Metal2 keeps most of its tracks free for pin access and Metal3 half. TopMetal2 belongs to the chip, so
-# routing stops at TopMetal1.
-GROUTE_ADJUSTMENTS = Metal2:0.65 Metal3:0.5 Metal4-TopMetal1:0.15
+# Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
+# capacity (Routing runs, Runs). TopMetal2 belongs to the chip, so routing stops at TopMetal1.
+GROUTE_ADJUSTMENTS = Metal2:0.4 Metal3:0.3 Metal4-TopMetal1:0.1
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
+
+# Repair after detailed routing
+ROUTE_HOLD_MARGIN = 0.05
 
 # Detailed routing and fill
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

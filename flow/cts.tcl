@@ -21,18 +21,6 @@ proc report_slack {stage} {
     }
 }
 
-# Reset and scan enable trees
-# The scan stage planned these trees on its first placement, and timing-driven placement has moved the
-# flops since, so that a leaf of eight flops spans about 400 um. Plan them again on the placed flops.
-foreach inst [$block getInsts] {
-    if {[string match tree_* [$inst getName]]} { $inst rename "placed_[$inst getName]" }
-}
-foreach net [$block getNets] {
-    if {[string match tree_* [$net getName]]} { $net rename "placed_[$net getName]" }
-}
-source $::env(FLOW_DIR)/buffer_trees.tcl
-detailed_placement
-
 # Take the SRAM clock pins off the tree
 # A capture buffer is clocked straight from the port, a bank through its channel's clock gate.
 set capture_sinks {}

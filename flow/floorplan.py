@@ -166,14 +166,19 @@ def main():
         capped = True
 
     # Grow the outline until the bands, strips and west column fit
-    shelf_w = 2 * bank_w
+    # Each shelf and capture row is split by a routing channel, since the SRAMs block Metal1 to Metal4.
+    bank_channel = config.number("SHELF_CHANNEL")
+    shelf_w = 2 * bank_w + bank_channel
+    # Keep the upper capture row off band 0's lower shelf, whose Metal4 supply pins would touch it
+    halo = config.number("MACRO_HALO")
+    shelf_gap = snap(math.ceil(2 * halo / ROW_HEIGHT) * ROW_HEIGHT, ROW_HEIGHT)
     band_macros = 2 * bank_h
     south_logic = config.number("SOUTH_LOGIC_STRIP")
     budget = config.number("REGION_BUDGET")
     while True:
         core_w, core_h, die_w, die_h = outline(die_w)
         west_w = snap_down(core_w - shelf_w, SITE_WIDTH)
-        free_height = core_h - 2 * capture_h - 4 * band_macros
+        free_height = core_h - 2 * capture_h - 4 * band_macros - shelf_gap
 
         # Tracker strip height from the largest channel at its region budget
         if channel_area:
@@ -209,18 +214,19 @@ def main():
     x_west, y_south, x_east, y_north = core
     shelf_x = round(x_east - shelf_w, 3)
     shelf_x = snap_down(shelf_x - margin_x, SITE_WIDTH) + margin_x
-    capture_x = snap_down(x_east - 2 * capture_w - margin_x, SITE_WIDTH) + margin_x
+    # Line the capture buffers' channel up with the shelves' channel above it
+    capture_x = snap_down(shelf_x + bank_w - capture_w - margin_x, SITE_WIDTH) + margin_x
     merger = snap(merger, ROW_HEIGHT)
     row1_y = round(y_south + south_logic, 3)
     row2_y = round(row1_y + capture_h + merger, 3)
-    south_top = round(row2_y + capture_h, 3)
+    south_top = round(row2_y + capture_h + shelf_gap, 3)
     band_h = round(band_macros + tracker, 3)
 
     macros = []
     # Capture buffers: channels 0 and 1 in the lower row facing up, 2 and 3 in the upper row facing down
     for channel in range(4):
         row_y, orient = (row1_y, "MX") if channel < 2 else (row2_y, "R0")
-        x = capture_x + (channel % 2) * capture_w
+        x = capture_x + (channel % 2) * (capture_w + bank_channel)
         macros.append({"name": captures[channel], "master": capture_master, "x": round(x, 3), "y": row_y,
                        "orient": orient, "w": capture_w, "h": capture_h, "pins": "N" if orient == "MX" else "S"})
 
@@ -232,7 +238,7 @@ def main():
         tracker_y1 = round(tracker_y0 + tracker, 3)
         for bank in range(4):
             lower = bank < 2
-            x = shelf_x + (bank % 2) * bank_w
+            x = shelf_x + (bank % 2) * (bank_w + bank_channel)
             y, orient = (band_y, "MX") if lower else (tracker_y1, "R0")
             macros.append({"name": banks[(channel, bank)], "master": bank_master, "x": round(x, 3), "y": y,
                            "orient": orient, "w": bank_w, "h": bank_h, "pins": "N" if lower else "S"})
@@ -243,7 +249,6 @@ def main():
     north_y = round(south_top + 4 * band_h, 3)
 
     # Region budgets
-    halo = config.number("MACRO_HALO")
     for region in regions:
         west_box, tracker_box = region["boxes"]
         usable = ((west_box[2] - halo - west_box[0]) * (west_box[3] - west_box[1])
@@ -292,12 +297,14 @@ def main():
     geometry = {
         "die": [0, 0, die_w, die_h], "core": core, "west_column": [x_west, shelf_x], "shelf_x": shelf_x,
         "capture_x": capture_x, "south_logic": [y_south, row1_y], "merger": [round(row1_y + capture_h, 3), row2_y],
-        "south_top": south_top, "band_height": band_h, "tracker_height": tracker, "north": [north_y, y_north],
+        "south_top": south_top, "shelf_channel": bank_channel, "shelf_gap": shelf_gap, "band_height": band_h,
+        "tracker_height": tracker, "north": [north_y, y_north],
         "bands": bands, "macros": macros, "regions": regions, "pin_zones": zones, "halo": halo, "figures": figures,
     }
 
     print(f"floorplan: die {die_w} x {die_h} um ({die_area / 1e6:.3f} mm2, aspect {die_h / die_w:.4f})")
-    print(f"floorplan: core {core_w} x {core_h} um, west column {round(shelf_x - x_west, 2)} um wide")
+    print(f"floorplan: core {core_w} x {core_h} um, west column {round(shelf_x - x_west, 2)} um wide,"
+          f" {bank_channel} um channel in every shelf")
     print(f"floorplan: south strip {round(south_top - y_south, 2)} um (logic {south_logic}, merger {merger}),"
           f" bands {band_h} um (tracker strip {tracker}), north strip {round(y_north - north_y, 2)} um")
     print(f"floorplan: utilization {figures['util_scan_netlist']:.3f} with scan flops,"

@@ -17,7 +17,7 @@ COMMON := $(FLOW_DIR)/load.tcl $(CONSTRAINTS)
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/channels.py $(FLOW_DIR)/floorplan.py \
 	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(LIMITS_FILE)
 FLOORPLAN_SETTINGS := PNR PLATFORM_LIBS SITE BANK_MASTER CAPTURE_MASTER UTIL_ROUTED AREA_GROWTH ASPECT DIE_WIDTH \
-	CORE_MARGIN_X CORE_MARGIN_Y WEST_COLUMN_MIN REGION_BUDGET TRACKER_STRIP_MIN SOUTH_LOGIC_STRIP \
+	CORE_MARGIN_X CORE_MARGIN_Y WEST_COLUMN_MIN SHELF_CHANNEL REGION_BUDGET TRACKER_STRIP_MIN SOUTH_LOGIC_STRIP \
 	MERGER_CHANNEL_MIN NORTH_STRIP_MIN NORTH_SHARE MACRO_HALO CHANNEL_PATTERN CHANNEL_EXCLUDE BANK_PATTERN \
 	PIN_LAYER_VERTICAL PIN_LAYER_HORIZONTAL PIN_EDGE_CLEARANCE SCAN_MAP
 PDN_INPUTS := $(B)/1_floorplan.def $(COMMON) $(FLOW_DIR)/pdn.tcl
@@ -27,22 +27,27 @@ SCAN_INPUTS := $(B)/2_pdn.def $(COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_ch
 	$(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/buffer_tree.py
 SCAN_SETTINGS := PNR SCAN_DOMAINS SCAN_BALANCE SCAN_FIRST_STAGE SCAN_STRIPE SCAN_OUT_BUFFER PLACE_DENSITY \
 	TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS
-PLACE_INPUTS := $(B)/3_scan.def $(COMMON) $(FLOW_DIR)/place.tcl
-PLACE_SETTINGS := PNR ROUTING_LAYERS PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY
-CTS_INPUTS := $(B)/4_place.def $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/buffer_tree.py \
-	$(FLOW_DIR)/buffer_trees.tcl
-CTS_SETTINGS := PNR ROUTING_LAYERS TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS \
+PLACE_INPUTS := $(B)/3_scan.def $(COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/buffer_tree.py
+PLACE_SETTINGS := PNR ROUTING_LAYERS PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY \
+	TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS
+CTS_INPUTS := $(B)/4_place.def $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/buffer_tree.py
+CTS_SETTINGS := PNR ROUTING_LAYERS \
 	CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_ARGS \
 	SRAM_CLOCK_PINS SRAM_CLOCK_GATE SRAM_CLOCK_BUFFER SRAM_CLOCK_FANOUT SRAM_CLOCK_REACH SRAM_ADVANCE \
 	SRAM_ADVANCE_STEP SRAM_TAP_DELAY REGISTER_DELAY_BUFFER REGISTER_DELAY_MAX SETUP_MARGIN HOLD_MARGIN
 GROUTE_INPUTS := $(B)/5_cts.def $(COMMON) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clock_report.tcl
 GROUTE_SETTINGS := PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS SETUP_MARGIN HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
-DROUTE_INPUTS := $(B)/6_groute.def $(B)/6_groute.guide $(COMMON) $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/clock_report.tcl
-DROUTE_SETTINGS := PNR ROUTING_LAYERS FILL_CELLS
+DROUTE_INPUTS := $(B)/6_groute.def $(B)/6_groute.guide $(COMMON) $(FLOW_DIR)/droute.tcl
+DROUTE_SETTINGS := PNR ROUTING_LAYERS
+REPAIR_INPUTS := $(B)/7_1_droute.def $(COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco.tcl
+REPAIR_SETTINGS := PNR ROUTING_LAYERS SETUP_MARGIN ROUTE_HOLD_MARGIN GROUTE_ADJUSTMENTS
+ROUTE_FINISH_INPUTS := $(B)/7_2_repair.def $(COMMON) $(FLOW_DIR)/route_finish.tcl $(FLOW_DIR)/clock_report.tcl \
+	$(FLOW_DIR)/eco.tcl
+ROUTE_FINISH_SETTINGS := PNR ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
 FINISH_INPUTS := $(B)/7_droute.def $(FLOW_DIR)/gds.py
 FINISH_SETTINGS := PLATFORM_LIBS BANK_MASTER CAPTURE_MASTER
 
-.PHONY: floorplan pdn scan place place-picture cts groute route route-picture congestion-picture gds views \
+.PHONY: floorplan pdn scan place place-picture cts groute droute route-repair route route-picture congestion-picture gds views \
 	floorplan-check flow-clean
 
 floorplan: $(B)/1_floorplan.def
@@ -52,6 +57,8 @@ place: $(B)/4_place.def
 place-picture: $(B)/place.png
 cts: $(B)/5_cts.def
 groute: $(B)/6_groute.def
+droute: $(B)/7_1_droute.def
+route-repair: $(B)/7_2_repair.def
 route: $(B)/7_droute.def
 route-picture: $(B)/route.png
 congestion-picture: $(B)/congestion.png
@@ -122,13 +129,27 @@ $(B)/6_groute.def: $(B)/groute.key
 $(B)/6_groute.guide: $(B)/6_groute.def
 	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
 
-# Detailed routing takes more threads on cores of its own
+# Detailed routing, and every stage that routes again, takes more threads on cores of its own
 $(B)/droute.key: $(DROUTE_INPUTS) FORCE
 	$(call stage_key,$(DROUTE_INPUTS),$(DROUTE_SETTINGS))
 
-$(B)/7_droute.def: private CORES = $(ROUTE_CORES)
-$(B)/7_droute.def: $(B)/droute.key
+$(B)/7_1_droute.def: private CORES = $(ROUTE_CORES)
+$(B)/7_1_droute.def: $(B)/droute.key
 	$(call run_stage,droute)
+
+$(B)/repair.key: $(REPAIR_INPUTS) FORCE
+	$(call stage_key,$(REPAIR_INPUTS),$(REPAIR_SETTINGS))
+
+$(B)/7_2_repair.def: private CORES = $(ROUTE_CORES)
+$(B)/7_2_repair.def: $(B)/repair.key
+	$(call run_stage,route_repair)
+
+$(B)/route_finish.key: $(ROUTE_FINISH_INPUTS) FORCE
+	$(call stage_key,$(ROUTE_FINISH_INPUTS),$(ROUTE_FINISH_SETTINGS))
+
+$(B)/7_droute.def: private CORES = $(ROUTE_CORES)
+$(B)/7_droute.def: $(B)/route_finish.key
+	$(call run_stage,route_finish)
 
 $(B)/7_droute.v $(B)/7_droute.odb $(B)/7_droute.spef: $(B)/7_droute.def
 	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }

@@ -26,10 +26,7 @@ set_dont_touch [get_nets tree_*]
 
 # Capacity
 # Metal2 takes most of the pin access, so it keeps the largest share free for the detailed router.
-foreach adjustment $::env(GROUTE_ADJUSTMENTS) {
-    lassign [split $adjustment :] layers share
-    set_global_routing_layer_adjustment $layers $share
-}
+set_routing_reserves
 
 # Route and judge congestion before any repair
 # The route stops the stage if overflow is left, with the congestion report written for a look.

@@ -30,6 +30,14 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Routing capacity reserves of the global router
+proc set_routing_reserves {} {
+    foreach adjustment $::env(GROUTE_ADJUSTMENTS) {
+        lassign [split $adjustment :] layers share
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
+
 # Read a stage's design and its constraints
 proc load_design {def} {
     read_def $def

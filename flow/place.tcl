@@ -26,10 +26,27 @@ set_dont_touch [get_nets tree_*]
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_slack "global placement"
+set block [ord::get_db_block]
+
+# Reset and scan enable trees on the placed flops
+# The trees of the scan stage were planned on its first placement, and timing-driven placement has moved
+# the flops since. Plan them again here, so that repair and the clock tree stage time the final trees.
+unset_dont_touch [get_cells tree_*]
+unset_dont_touch [get_nets tree_*]
+foreach inst [$block getInsts] {
+    if {[string match tree_* [$inst getName]]} { $inst rename "scan_[$inst getName]" }
+}
+foreach net [$block getNets] {
+    if {[string match tree_* [$net getName]]} { $net rename "scan_[$net getName]" }
+}
+source $::env(FLOW_DIR)/buffer_trees.tcl
+set_dont_touch [get_cells tree_*]
+set_dont_touch [get_nets tree_*]
+estimate_parasitics -placement
+report_slack "reset and scan enable trees"
 
 # Release the channel regions, which only guide global placement. Legalization keeps every other cell out
 # of a region, and the repair buffers and pass-through repeaters need the tracker strips.
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }

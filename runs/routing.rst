@@ -1,183 +1,262 @@
 Routing runs
 ============
 
-Global routing of the clock tree layout (run 5 of ``clock_tree.rst``) does not
-converge, so the flow stops at the global routing stage. Detailed routing,
-the GDS and the hand-off views have not been made from the project's
-floorplan. You repeat the stage from the repository root with::
+The routing stages take the clock tree layout (``5_cts.def``) through global
+routing, detailed routing, timing repair on the routed wires and a final
+check, and write the layout that the GDS and the hand-off views are made
+from. You repeat them from the repository root with::
 
-    make groute
+    make route gds views route-picture congestion-picture
 
-The stage ends with an error when overflow is left and writes the worst
-20,000 congested gcell edges to ``reports/groute_congestion.rpt``. Run
-``make congestion-picture`` to mark them over the layout. The figures below
-come from the stage and from experiments on copies of its layout in a scratch
-folder, each with four threads. Overflow counts the tracks that are short,
-summed over all gcell edges, after a route that is allowed to end congested.
+with the place-and-route command set as ``tools/`` describes. Each stage
+keeps its own layout, so a later stage can be repeated alone:
+
+==================== ====================== ===================== =====================================
+stage                make target            script                layout written
+==================== ====================== ===================== =====================================
+global routing       ``groute``             ``groute.tcl``        ``6_groute.def``, ``6_groute.guide``
+detailed routing     ``droute``             ``droute.tcl``        ``7_1_droute.def``
+repair               ``route-repair``       ``route_repair.tcl``  ``7_2_repair.def``
+antennas, fill and   ``route``              ``route_finish.tcl``  ``7_droute.def`` (with ``.odb``,
+check                                                             ``.v`` and ``.spef``)
+GDS                  ``gds``                ``gds.py``            ``8_finish.gds``
+==================== ====================== ===================== =====================================
+
+Every stage runs on four threads, and the router on eight (``ROUTE_THREADS``).
+Setup is read at the slow corner and hold at the fast corner. At global
+routing the wires are estimated from the global routes, and after detailed
+routing they are extracted.
 
 Result
 ------
 
-With the capacity settings of the flow (Metal2 0.65, Metal3 0.5, 0.15 above,
-Metal2 to TopMetal1), global routing of run 5 takes about 70 s and ends with
-these totals:
+=============================== ============== ========= ========== ======= ========== ======
+stage                           setup WNS/TNS  hold WNS  overflow   DRC     cells      util
+                                slow (ns)      fast (ns) (tracks)   markers (um2)
+=============================== ============== ========= ========== ======= ========== ======
+clock tree                      +0.43 / 0      +0.10     --         --      2,457,608  62.3%
+global route, before repair     -7.35 / -448   -0.38     0          --      2,457,608  62.3%
+global route, after repair and  -1.21 / -86.6  -0.26     0          --      2,491,650  63.2%
+antenna repair
+detailed route, extracted       -1.41 / -115   +0.09     --         0 (1)   2,491,650  63.2%
+first repair, routed again      -3.69 / -37.8  +0.03     --         0 (1)   --         --
+second repair, routed again     -2.94 / -14.5  +0.10     --         0       2,524,378  64.0%
+filled, final check             -2.94 / -14.5  +0.10     --         0       2,524,378  64.0%
+=============================== ============== ========= ========== ======= ========== ======
 
-========== ========== ========== ======= ==========
-layer      resource   demand     usage   overflow
-========== ========== ========== ======= ==========
-Metal2     353,134    275,433    78%     38,242
-Metal3     615,365    530,120    86%     82,594
-Metal4     999,590    548,921    55%     12,658
-Metal5     1,552,167  795,072    51%     23,142
-TopMetal1  142,890    135,731    95%     43,240
-total      3,663,146  2,285,277  62%     199,876
-========== ========== ========== ======= ==========
+(1) The router's own count at the end of the route. The router's check runs
+on the filled layout at the end.
 
-Half of the die needs more tracks than it has, and the tightest gcell, at
-(2,074, 2,678) um in the tracker strip of band 3, asks for 4.6 times its
-capacity. The congestion picture (``congestion.png``) shows the same layout.
-Red marks the gcells over three times their capacity, which lie over the
-SRAM shelves of bands 2 and 3 and of band 0 with the capture buffers, and
-yellow the tracker strips of bands 0 and 2.
+Run l, the layout in ``build/flow``, routes with no overflow, no DRC marker
+and no antenna left, but misses setup by 2.94 ns at the slow corner, on 14
+endpoints (TNS -14.5 ns), and 394 pins still break a slew or capacitance
+limit. Hold is met at the fast corner with 0.10 ns. The worst paths run from
+the channels' packet assemblers and transaction trackers in the bands down to
+the capture buffers' registers in the south strip::
 
-The SRAM shelves cover the east 1,569 um of every band and block Metal1 to
-Metal4, so every net that runs north or south there has TopMetal1 alone,
-and the rest must pass through the 657 um west column. Counted over their
-pins, 4,885 nets crossed the line y = 2,800 um (band 3, upper shelf) in the
-first clock tree layout.
+    core_clk -2.94 g_channel[2].u_packet_assembler.read_slot[1] -> g_channel[2].u_capture_buffer.held_payload[0]
+    core_clk -1.85 g_channel[1].u_transaction_tracker.decision_record -> g_channel[1].u_capture_buffer.held_payload[35]
+    core_clk -1.64 g_channel[2].u_capture_buffer.write_pointer[1] -> g_channel[2].u_capture_buffer.memory_write_data[31]
 
-Causes
-------
+Each repair round meets setup on the wires it sees, and each fresh
+route then detours a different handful of nets. The stages took 2.5 minutes
+(global routing), 2.7 (detailed routing), 5.5 (repair, two rounds) and 0.5
+(antennas, fill and check), in at most 3.2 GB.
 
-Three groups of nets made most of the demand of the first clock tree layout,
-by half-perimeter wire length (13.8 m in all):
+Floorplan
+---------
 
-============================================== ======== ==========================
-nets                                           length   note
-============================================== ======== ==========================
-buffers and inverters added by placement       5.4 m    22,460 nets, 3,815 of them
-repair                                                  longer than 500 um
-scan enable tree                               1.9 m    3,669 nets, median 413 um
-reset tree of the core                         1.0 m
-comparators (``trigger_match``)                0.7 m
-clock trees                                    0.5 m
-============================================== ======== ==========================
+The SRAM shelves cover the east 1,669 um of every band and block Metal1 to
+Metal4. In the first floorplan every vertical wire across a shelf had to take
+TopMetal1 or detour through the west column, and global routing ended with
+199,876 tracks of overflow (run j below). Three changes to the floorplan
+remove that:
 
-The scan enable and reset trees were planned from the first placement of the
-scan stage. Timing-driven placement then moved the flops, so a leaf of eight
-flops spanned 413 um on the median instead of a few tens. The clock tree
-stage now plans these trees again on the placed flops. The repair buffers
-form chains over the die, mostly on reset nets: of the pins on the 400
-longest of these nets, 1,173 are reset pins (``RESET_B``).
+* A routing channel (``SHELF_CHANNEL``) separates the two banks of every
+  shelf and the two capture buffers of each row. The capture buffers are
+  lined up under the banks, so that the channel runs straight from the merger
+  channel to the north strip.
+* The upper capture-buffer row stands three rows (11.34 um) below the lower
+  shelf of band 0, which covers both 5 um halos. Where the two rows abutted,
+  their Metal4 supply shapes of opposite nets met, and the router's check
+  reported 94 shorts and spacing faults along y = 560.5 um.
+* The west column, strips and region budgets are derived again by
+  ``floorplan.py`` from the narrower shelf.
 
-Experiments
------------
+The channel is sized from the global routes that cross each shelf.
+``flow/shelf_demand.py`` counts them on the vertical layers, split between
+the west column, the channel and the banks::
 
-Each row starts from the layout of the row named in the second column. Runs
-a to g used the clock tree layout of run 2, run j that of run 5. Runs h and i
-used a floorplan that leaves a 60 um channel between the two banks of every
-shelf and the two capture buffers of each row, with the west column narrowed
-to match.
+    python3 flow/shelf_demand.py --def build/flow/5_cts.def --geometry build/flow/geometry.json \
+        --guide build/flow/6_groute.guide
+
+With a 100 um channel (run l) the busiest shelves gave:
+
+============== ============ ============ ============ ============ =============
+shelf          channel      channel      west column  west column  over the
+               Metal2       Metal4       Metal2       Metal4       banks, TM1
+============== ============ ============ ============ ============ =============
+band 0 lower   159          218          467          650          235
+band 2 upper   173          219          641          852          253
+band 3 upper   152          213          678          1,000        245
+============== ============ ============ ============ ============ =============
+
+The channel thus carries up to 392 vertical nets on Metal2 and Metal4. At a
+track pitch of 0.48 um, 392 nets need 392 x 0.48 / 2 = 94 um on the two
+layers, so the channel is set to 100 um. Each layer then runs at 94% of its
+tracks in the channel, above the global router's reserve but with free
+tracks on every gcell edge. A 60 um channel left 30,666 tracks of overflow
+(run i). A wider channel would only take tracks from the west column, which
+is as full: its 556.8 um carry 1,160 tracks a layer, and up to 1,000 of them
+on Metal4. TopMetal1 over the banks now carries at most 253 nets of the 430
+tracks left after the reserve.
+
+============================ ============ ============
+figure                       before       now
+============================ ============ ============
+west column                  656.64 um    556.80 um
+shelf channel                none         100.00 um
+tracker strip                189.00 um    204.12 um
+band height                  571.68 um    586.80 um
+band 0 from                  575.62 um    568.06 um
+merger channel               90.72 um     71.82 um
+north strip                  263.72 um    210.80 um
+region, each channel         653,402 um2  647,775 um2
+largest channel's share      66.6%        67.2%
+============================ ============ ============
+
+The outline stays at 2,236.32 x 3,129.84 um (6.999 mm2, aspect 1.3995). The
+channel is taken from the west column, and the tracker strips grow by four
+rows to keep the regions near their budget, which the north strip and the
+merger channel pay for together with the gap. The largest channel fills
+67.2% of its region, above the 65% budget, since the outline is held at the
+area limit. ``check_floorplan.py`` passes 61 checks on the placed layout.
+It now also checks the channel in every SRAM row against ``SHELF_CHANNEL``
+and that SRAMs of different masters stand at least both halos (10 um) apart.
+
+Trees at placement
+------------------
+
+The scan stage plans the reset and scan enable trees on its first placement,
+and timing-driven placement then moves the flops. The placement stage now
+plans these trees again right after global placement, on the placed flops,
+so that repair at placement and the clock tree stage time the final trees.
+The placement stage of run l built 6,072 tree buffers for 20 networks
+(13,323 reset sinks of the core under 2,114 buffers, 24,693 scan enables under
+3,661). The smaller networks are reset nets that timing-driven placement had
+buffered. The clock tree stage keeps them as built.
+
+Routing reserves
+----------------
+
+Global routing now keeps 40% of Metal2, 30% of Metal3 and 10% of the layers
+above free for the router (run e). With the channel, the global route of run
+l converged on the first pass, in 49 s, with 4,345 gcell edges over the
+reserve and free tracks on all of them. Detailed routing of that layout took
+2.7 minutes on eight threads and ended with no violation. Routability-driven
+placement was not tried, since global routing converged without it.
+
+Repair after detailed routing
+-----------------------------
+
+Extracted setup after detailed routing was -1.41 ns (run l), with slew
+misses up to 4.8 ns on a few long nets. The repair stage therefore extracts
+the routed wires and repairs slew, setup and hold at both corners, with the
+global router started in incremental mode so that changed nets are estimated
+from their global routes. Hold is repaired to 0.05 ns
+(``ROUTE_HOLD_MARGIN``). Unchanged cells are locked while the new and
+resized cells are legalized.
+
+The first repair changes about 3,000 cells and 1,400 nets, and the changed
+nets have to be routed again. These ways of doing that were tried on the
+routed layout of run l:
+
+========================================================= ============== ============ ==========
+way                                                       router's       setup WNS    result
+                                                          violations     extracted
+========================================================= ============== ============ ==========
+route the changed nets alone, along their new global      about 150      --           stopped
+routes                                                    after 28
+                                                          passes
+drop every wire, route along the global routes of the     45,400 after   --           stopped
+incremental session                                       3 passes
+drop every wire, route globally afresh, route every net   0 after one    -3.69 ns     kept
+                                                          call (2 min)
+========================================================= ============== ============ ==========
+
+The fresh global route detours a few nets that the first repair never saw
+(slews up to 4.8 ns, and -3.69 ns on three paths into the capture buffer of
+channel 0). A second round of the same kind therefore follows. Routing only
+the 494 nets that the second repair changed oscillated between 140 and 270
+violations, and a full route along the incremental global routes started at
+66,061, so the second round also routes the block afresh.
+
+The finishing stage checks antennas, repairs them with diodes and routes the
+changed nets if any are left (none were in run l, since the router repairs
+antennas as it routes), fills the rows with plain fillers and runs the
+router's check on the filled layout. The stage fails on any DRC marker or
+antenna left.
+
+Runs
+----
+
+Runs a to j are those of the first floorplan, on copies of its layout in a
+scratch folder. Overflow counts the tracks that are short, summed over all
+gcell edges, after a global route that is allowed to end congested.
 
 === ==== ================================================ ========== ========== ======== =========
 run from change                                           overflow   TopMetal1  worst    die over
                                                                      overflow   gcell    capacity
 === ==== ================================================ ========== ========== ======== =========
-a   --   flow settings                                    331,489    90,839     1100%    53%
+a   --   first floorplan, first reserves                  331,489    90,839     1100%    53%
 b   a    0.15 on every layer                              218,715    82,575     1126%    56%
 c   a    reset and scan enable trees planned again        195,773    42,680     428%     49%
 e   c    Metal2 0.4, Metal3 0.3, 0.1 above                101,566    40,084     429%     50%
 f   e    routability-driven incremental placement first   86,309     28,918     445%     34%
 g   e    11,136 repair buffers of placement removed       63,852     28,757     289%     40%
-h   a    channel between the banks of each shelf          203,491    52,485     620%     37%
+h   a    60 um channel between the banks of each shelf    203,491    52,485     620%     37%
 i   h    as c and e                                       30,666     18,592     164%     23%
-j   --   run 5 of the clock tree (trees planned again)    199,876    43,240     457%     50%
+j   --   clock tree layout of the first floorplan         199,876    43,240     457%     50%
 === ==== ================================================ ========== ========== ======== =========
 
-Planning the trees again halves the Metal2 and TopMetal1 overflow of run a.
-Lower capacity reserves, routability-driven placement and fewer repair
-buffers each take off a further 15 to 40%. None of these comes near zero,
-because TopMetal1 over the shelves stays short. Only the channel between the
-banks moves the vertical wires off TopMetal1 in numbers.
+Runs k and l are real runs of the flow from the floorplan on, with the
+changes above:
 
-Channel experiment
-------------------
+=== ============================================ ============ =========== ========= ======= ===========
+run change                                       setup WNS,   setup WNS,  hold WNS  DRC     cells
+                                                 global route extracted   fast (ns) markers (um2)
+                                                 (ns)         (ns)
+=== ============================================ ============ =========== ========= ======= ===========
+k   100 um channel, capture buffers at the east  -1.77        -2.83       +0.29     --      --
+    end, 11.34 um gap, trees at placement,                    before
+    reserves of run e, incremental repair route               repair
+l   capture buffers under the banks, repair      -1.21        -2.94       +0.10     0       2,524,378
+    with two rounds of fresh routes
+=== ============================================ ============ =========== ========= ======= ===========
 
-With a 100 um channel between the banks, the trees planned again and the
-capacity reserves of run e, global routing converges. That layout was taken
-on through every later stage in the scratch folder with the stage scripts of
-this flow, to check them. The channel changes the floorplan, so its figures
-stand for the change and are no result of the project's layout.
+Run k repaired setup to +0.07 ns on its first routed wires, but the
+incremental route of its 4,642 changed nets stopped with 477 violations after
+two calls, most of them at (1,440 to 1,458, 556 to 577) um, where the
+capture buffers' channel ended on the edge of bank 1 of band 0::
 
-======================================== ========================================
-figure                                   channel experiment
-======================================== ========================================
-clock tree                               5 delay buffers a channel, 4 at the
-                                         root, capture buffers lead by 1.06 to
-                                         1.30 ns
-global route                             no overflow, 3,189 gcell edges over the
-                                         reserve (all with free tracks)
-setup WNS, slow, on global routes        -12.23 ns before repair, -2.31 ns after
-hold WNS, fast, on global routes         +0.04 ns
-register spread on global routes, slow   1.08 ns
-antenna repair at global route           865 nets, 63 diodes
-global route stage                       2.1 min, 1.7 GB
-detailed route stage, 8 threads          12.9 min, 2.6 GB
-router's check of the routed layout      94 markers, all between VDD and VSS on
-                                         Metal4 (87 shorts, 7 spacing)
-antenna check                            0 nets, 0 pins
-setup WNS / TNS, slow, extracted         -2.70 ns / -325.6 ns
-hold WNS, fast, extracted                +0.08 ns
-slew, capacitance and fanout misses      575 after routing
-SRAM advance, slow / fast, extracted     1.04 to 1.36 ns / 0.45 to 0.61 ns
-hold buffers                             2,824, 1.52% of the cell area
-cells                                    2,506,817 um2
-routed netlist against the RTL           proved equal (exit 0)
-======================================== ========================================
-
-The 94 markers all lie between VDD and VSS on Metal4, as boxes of no height
-along the line y = 560.5 um, where the upper row of capture buffers abuts the
-lower shelf of band 0. Metal4 supply shapes of the two rows, of opposite nets,
-meet there, so the abutment needs a gap or another orientation. Signal
-routing ended clean. The detailed routing stage now fails on any marker of
-the router's check, so it would stop this layout there. The experiment ran
-before that check was added and went on to the GDS and the views.
-
-On the global routes the clock nets lose their wider rules to congestion and
-take detours, so the register spread grows from 0.3 ns to 1.1 ns, and hold
-repair at global routing adds 2,200 buffers. The worst extracted setup path
-ends at ``g_channel[0].u_capture_buffer.memory_write_data[0]``, and the limit
-report lists nets with up to 4.3 ns of slew, which the flow does not repair
-after detailed routing. The layout picture (``layout.png``) shows the routed
-experiment, with TopMetal1 (light blue) over most of the die.
-
-What the layout needs
----------------------
-
-Routing can only close with more vertical capacity through the bands or
-fewer nets across them. These changes belong to the floorplan and placement
-stages:
-
-* Leave a channel of about 100 um between the two banks of each shelf and the
-  two capture buffers of each row, so that Metal2 and Metal4 run through every
-  band.
-* Keep the upper row of capture buffers apart from the lower shelf of band 0,
-  whose Metal4 supply shapes touch it.
-* Plan the reset and scan enable trees on the final placement, as the clock
-  tree stage now does, and give the reset nets below the tree threshold a
-  planned tree too.
-* Use the capacity reserves of run e (Metal2 0.4, Metal3 0.3, 0.1 above) at
-  global routing while the block is this full.
-* Once the block routes, keep the clock nets' wider rules at global routing
-  and repair slew and timing after detailed routing, since the experiment
-  lost 2.7 ns there.
+    Violations left: 142 Short on Metal5, 114 Short on TopMetal1, 42 Metal Spacing on Metal5, ...
+      38 at ( 1442.30 556.36 ) - ( 1458.78 577.06 ): more nets than tracks
 
 Not run
 -------
 
-Detailed routing, fill, the router's check, extraction, the GDS and the
-hand-off views were not run on the project's floorplan, and no routed figure
-of it exists. The channel experiment exercised the stage scripts, not a
-layout to sign off. The SPEF of every corner is the same nominal extraction,
-since the kit's flow carries one extraction model. The congestion picture
-holds only the 20,000 worst gcell edges that the router reports.
+The setup miss of 2.94 ns and the 394 slew and capacitance misses are open.
+A third round would move the detours again. The paths into the capture
+buffers need either a repair that keeps the routes it was made on, which
+the incremental route did not manage here, or the capture buffers' input
+registers nearer the bands.
+
+Sign-off was not run on this layout, nor KLayout's DRC and LVS on the GDS,
+so the only DRC figure is the router's own check. The routed netlist was
+proved equal to the RTL by the equivalence check (``make equiv-route``, exit
+0). The SPEF of every corner is the same
+nominal extraction, since the kit's flow carries one extraction model.
+Routability-driven placement was not tried, and no channel width other than
+60 and 100 um was routed. The antenna repair of the finishing stage did not
+run, because the router left no antenna violation. ``placement.png`` still
+shows the placement of the first floorplan.

@@ -50,25 +50,26 @@ synth: $(SYNTH_NETLIST)
 sdc-check: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
-# Continuous integration: function checks, the flow at full size as far as it goes (through the clock tree,
-# since global routing does not close yet), constraints on the placed design, layout checks and equivalence of
-# the last netlist, the floorplan check and the slack of each stage against the pending list
+# Continuous integration: function checks, the flow at full size through detailed routing, constraints on the
+# placed design, layout checks of the routed design, equivalence of the routed netlist, the floorplan check and
+# the slack of each stage against the pending list
 CI_DIR := build/ci
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@echo "ci: function checks"
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
-	@echo "ci: flow through the clock tree"
-	$(MAKE) place place-picture cts
+	@echo "ci: flow through detailed routing"
+	$(MAKE) place place-picture route
 	@echo "ci: constraints on the placed design"
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_place.def --out $(CI_DIR)/early
-	@echo "ci: macros, supplies, placement and clock-domain crossings of the clock tree layout"
-	signoff run signoff/$(TOP).toml --only macros,grid,placement,crossings -D layout=$(FLOW_BUILD)/5_cts.def --out $(CI_DIR)/layout
-	@echo "ci: equivalence of the clock tree netlist"
-	$(MAKE) equiv-cts
+	@echo "ci: macros, supplies, placement and clock-domain crossings of the routed design"
+	signoff run signoff/$(TOP).toml --only macros,grid,placement,crossings -D layout=$(FLOW_BUILD)/7_droute.def --out $(CI_DIR)/layout
+	@echo "ci: equivalence of the routed netlist"
+	$(MAKE) equiv-route
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) floorplan-check
 	@echo "ci: slack of each stage against the pending list"
 	python3 -B flow/check_slack.py --stage place --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	python3 -B flow/check_slack.py --stage cts --reports $(FLOW_BUILD)/reports --pending signoff/pending
+	python3 -B flow/check_slack.py --stage droute --reports $(FLOW_BUILD)/reports --pending signoff/pending

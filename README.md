@@ -8,25 +8,27 @@ records to the trace-memory controller. It is one flat level,
 `tarazona_usba`, in IHP SG13G2 at 125 MHz, with 20 SRAM macros and
 `COMPARATORS` = 10.
 
-![placed block](runs/placement.png)
+![routed block](runs/layout.png)
 
-The block is **not signed off**. It is placed and clock-tree synthesized at
-full size on its designed floorplan. Global routing does not close on this
-floorplan yet (runs/routing.rst), so detailed routing, GDS, hand-off views and
-the whole sign-off run are open.
+The block is **not signed off**. It is placed, clock-tree synthesized and
+routed at full size on its designed floorplan, with no router DRC marker and
+a GDS and hand-off views built by make. Setup misses by 2.94 ns after routing,
+routed utilization is 64.0% against 62%, and the whole sign-off run has not
+been made. `signoff/pending` lists every known miss.
 
 ## Targets
 
-Figures come from commit 7d3d623 (synthesis, placement, clock tree, bench).
-Timing figures are placement and clock-tree estimates, not sign-off
-extraction. A blank figure has not been measured yet.
+Figures come from commit cadcf03 and its flow run (runs/README.rst, run l of
+the routing record). Timing up to the clock tree is a placement estimate, and
+after routing it is the flow's own extraction, not the sign-off run. A blank
+figure has not been measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.31 ns after the clock tree (+0.15 ns after placement) | runs/clock_tree.rst |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | hold WNS +0.10 ns at the fast corner after the clock tree, repaired with a 0.1 ns margin | runs/clock_tree.rst |
-| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.07 to 1.31 ns slow, 0.40 to 0.64 ns fast; SRAM input hold +0.27 / +0.11 ns | runs/clock_tree.rst |
-| max transition on data nets | 1.5 ns / 1.0 ns | no slew miss after the clock tree (estimate) | runs/clock_tree.rst |
+| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.43 ns after the clock tree, **-2.94 ns after routing** (14 endpoints, TNS -14.5 ns) | runs/routing.rst |
+| hold uncertainty, base / ECO | 40 ps / 60 ps | hold WNS +0.10 ns at the fast corner after routing | runs/routing.rst |
+| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.07 to 1.31 ns slow, 0.40 to 0.64 ns fast (clock tree run 4) | runs/clock_tree.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | **394 pins over a slew or capacitance limit after routing** | runs/routing.rst |
 | hold buffers | under 2% of cell area | 0.31% after the clock tree | runs/clock_tree.rst |
 | front-end input delay | 7.5 ns of 16.667 ns | constrained; early check passes | constraints/func.sdc |
 | capture stream | 3.8 ns out, 3.8 ns on ready | constrained | constraints/func.sdc |
@@ -36,10 +38,10 @@ extraction. A blank figure has not been measured yet.
 | trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
 | static IR drop | 3% per rail | 2.6% estimate at placement, flat activity, straps fed along their length | runs/placement.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995 | runs/placement.rst |
-| utilization | 62% routed | 60.5% placed, 62.3% projected | runs/placement.rst |
+| utilization | 62% routed | **64.0% routed** (60.3% placed) | runs/routing.rst |
+| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna | runs/routing.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | bench run workload |
 | size | about 105,000 cells | 89,852 cells at COMPARATORS = 10, the top of its range | runs/synthesis.rst |
-| routing | no overflow, no DRC marker | global routing overflows | runs/routing.rst |
 
 ## Using it
 
@@ -53,10 +55,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the function checks of the sign-off command (lock, design, bench,
-coverage, mutants), synthesis and the layout flow through the clock tree, the
-sign-off command's early check on the placed design, its macro, supply,
-placement and crossing checks on the clock tree layout, the equivalence proof
-of the clock tree netlist against the RTL, the floorplan and scan check, and
+coverage, mutants), synthesis and the layout flow through detailed routing,
+the sign-off command's early check on the placed design, its macro, supply,
+placement and crossing checks on the routed layout, the equivalence proof of
+the routed netlist against the RTL, the floorplan and scan check, and
 the slack of each stage against `signoff/pending`.
 
 Other targets:
@@ -84,6 +86,7 @@ Other targets:
 
 ## Open
 
-- Routing: global routing overflows on the SRAM shelves (runs/routing.rst). Detailed routing, GDS, hand-off views and the whole sign-off run follow it.
+- Setup after routing (-2.94 ns), slew and capacitance after routing, and routed utilization (64.0%): runs/routing.rst gives the causes.
+- The whole sign-off run, KLayout DRC and LVS, RTL freeze and the final outline.
 - Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).
 - The ECO revision.

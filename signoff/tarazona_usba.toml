@@ -1,9 +1,9 @@
 include = "signoff/tarazona_usba.limits.toml"
 design = "design.json"
 
-# The layout that the layout checks read; CI gives the placed one
+# The layout that the layout checks read: the routed one, or another stage by -D layout=
 [vars]
-layout = "build/flow/4_place.def"
+layout = "build/flow/7_droute.def"
 
 # The layout is made with the kit's own technology LEF. The flow platform's copy names its TopVia1 rule
 # viagen56, lacks the TopMetal2 wide-line spacing, and gives TopMetal1 another pitch. The cell LEFs differ
@@ -15,6 +15,7 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
 [files]
 synth = "build/synth/tarazona_usba.v"
 def = "$layout"
+gds = "build/flow/8_finish.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -135,7 +135,7 @@ Power
 The block has one supply pair, VDD and VSS, and no other power domain. Its
 supply pins are the TopMetal1 straps that run north to south over the whole
 core, in 18 pairs of a VDD and a VSS strap, each 4 um wide and 2 um apart.
-The pairs are 99 to 138 um apart (specification, Power grid). The block has
+The pairs are 99 to 135 um apart (specification, Power grid). The block has
 no ring.
 
 You feed the block from the chip's TopMetal2 grid. Run TopMetal2 lines east to
@@ -155,9 +155,11 @@ The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
 derived for at most half of the 3% (18 mV). The placement estimate, at the
 slow corner with a flat activity, is below 1 mV for half of the cells and
-28 mV (2.6%) at the worst point, a channel clock gate that still drives its
-whole channel before the clock tree is built. Allot your share from the
-figure in the block's sign-off report, not from these estimates.
+within 11 mV for 99.9% of them. At its worst point it is 57 mV (5.2%), above
+the budget, at a channel clock gate that still drives its whole channel
+before the clock tree is built and that sits where the rails are fed from
+one end only. The routed layout has not been analysed yet. Allot your share
+from the figure in the block's sign-off report, not from these estimates.
 
 Routing layers
 --------------
@@ -201,8 +203,10 @@ In functional operation tie ``scan_en`` and ``test_mode`` low and
 Hand-off views
 --------------
 
-The views below are delivered with the signed-off layout. None of them has
-been built yet, because the layout has not been routed.
+The views below are delivered with the signed-off layout. The flow now
+builds all of them from the routed layout, but that layout has not passed
+sign-off, since it misses setup at the slow corner. Treat the current views
+as previews.
 
 ============= ====================================== ========================================
 view          content                                 per
@@ -224,4 +228,6 @@ SDC           the block's constraints                mode: functional (``func``)
 Each Liberty view contains the clock insertion delay to the port registers
 and no driving cell at the inputs, so your own drivers apply. The kit's SRAM
 views at the fast corner are characterized at -55 C, and the block's fast
-views combine them with the cells at -40 C.
+views combine them with the cells at -40 C. The kit's flow carries one
+extraction model, so the SPEF of every corner is at present the same nominal
+extraction.

@@ -690,22 +690,31 @@ and, with the margins, a die width W from
 the limit. The outline is therefore held at the largest die within 7 mm2
 that keeps to the site and row grid:
 
-========================= ========================================
-figure                    value
-========================= ========================================
-die                       2,236.32 x 3,129.84 um, 6.999 mm2
-aspect                    1.3995
-core                      2,225.76 x 3,122.28 um
-core outside the SRAMs    3,945,207 um2
-utilization, scan netlist 55.2%
-utilization, projected    62.35% (2,460,025 um2 routed)
-========================= ========================================
+========================== ========================================
+figure                     value
+========================== ========================================
+die                        2,236.32 x 3,129.84 um, 6.999 mm2
+aspect                     1.3995
+core                       2,225.76 x 3,122.28 um
+core outside the SRAMs     3,945,207 um2
+utilization, scan netlist  55.2%
+utilization, projected     62.35% (A_c)
+utilization, routed        64.0%
+========================== ========================================
 
-The placed layout of the placement run record (run 12) has 2,387,856 um2 of
-cells, 60.5% of the free core. With 3% added for the clock tree and hold
-buffers it projects 62.3%. The floorplan check accepts 62% +/- 1%. The
-outline cannot grow, so any later growth of the netlist must be absorbed by
-the 0.65 point of margin that remains.
+The routed layout misses the 62% target. After routing, repair and fill its
+cells cover 2,524,378 um2 of the core outside the SRAMs. The miss follows
+from the outline being held at the 7 mm2 limit, which leaves no room even for
+the assumed growth. The repairs at global and detailed routing then added
+another 3% of the scan netlist, which the sizing did not allow for, so the
+routed cells are 16% above the scan netlist rather than 13%. The outline
+cannot grow, so any later growth of the netlist raises the routed figure
+further.
+
+The floorplan check runs on the placed layout. It adds 3% to the placed cell
+area for the clock tree and hold buffers and accepts 62% +/- 1%. The placed
+layout of run l (Routing runs) has 2,377,241 um2 of cells, 60.3% of the free
+core, and projects 62.1%.
 
 Strips and bands
 ~~~~~~~~~~~~~~~~
@@ -717,41 +726,59 @@ coordinates.
 =========== ==================== =========== ============================================
 region      y (um)               height (um) content
 =========== ==================== =========== ============================================
-south strip 3.78 to 575.62       571.84      pin row, two rows of two capture buffers,
-                                             merger channel
-band 0      575.62 to 1,147.30   571.68      channel 0: west column, two shelves of two
+south strip 3.78 to 568.06       564.28      pin row, two rows of two capture buffers,
+                                             merger channel, gap below band 0
+band 0      568.06 to 1,154.86   586.80      channel 0: west column, two shelves of two
                                              endpoint banks, tracker strip between them
-band 1      1,147.30 to 1,718.98 571.68      channel 1, as band 0
-band 2      1,718.98 to 2,290.66 571.68      channel 2, as band 0
-band 3      2,290.66 to 2,862.34 571.68      channel 3, as band 0
-north strip 2,862.34 to 3,126.06 263.72      register bridge and block, sequencer, match
+band 1      1,154.86 to 1,741.66 586.80      channel 1, as band 0
+band 2      1,741.66 to 2,328.46 586.80      channel 2, as band 0
+band 3      2,328.46 to 2,915.26 586.80      channel 3, as band 0
+north strip 2,915.26 to 3,126.06 210.80      register bridge and block, sequencer, match
                                              transport, ``trig_out`` register,
                                              pass-through stage 2
 =========== ==================== =========== ============================================
 
 Each band holds a lower shelf (191.34 um), a tracker strip and an upper shelf
-(191.34 um). A shelf is two endpoint banks side by side, abutting,
-2 x 784.48 = 1,568.96 um wide at the east edge of the core, from
-x = 661.92 um. The west column of each band, 656.64 um wide, holds the
+(191.34 um). A shelf is two endpoint banks with a routing channel between
+them, 2 x 784.48 + 100 = 1,668.96 um wide at the east edge of the core, from
+x = 562.08 um. The west column of each band, 556.80 um wide, holds the
 channel's FIFO, decoder and assembler behind its front-end pins.
+
+The SRAMs block Metal1 to Metal4, so without the channel every vertical wire
+across a shelf has to take TopMetal1 or detour through the west column. The
+channel width is sized from the global routes that cross the busiest shelves,
+up to 392 vertical nets on Metal2 and Metal4 together (Routing runs,
+Floorplan). At the 0.48 um track pitch these need
+392 x 0.48 / 2 = 94 um on the two layers, so the channel is set to 100 um
+(``SHELF_CHANNEL``). A wider channel would take its tracks from the west
+column, which is as full.
 
 The tracker strip is sized so that the largest channel, at 435,337 um2 with
 scan flops, fills 65% of its region (Region budgets). The region must then
-hold 669,749 um2. The west column gives 656.64 x 382.68 = 251,283 um2 beside
+hold 669,749 um2. The west column gives 556.80 x 382.68 = 213,076 um2 beside
 the shelves, and the rest over the full core width needs
-418,466 / 2,225.60 = 188.0 um, rounded to 50 rows (189.00 um). Each band is
-then 2 x 191.34 + 189.00 = 571.68 um high.
+456,673 / 2,225.76 = 205.2 um, rounded to 54 rows (204.12 um). Each band is
+then 2 x 191.34 + 204.12 = 586.80 um high.
 
-The south strip holds a pin row of 41.58 um (11 rows) for the capture-stream
-output registers and pass-through stage 1, the lower row of capture buffers
-(219.77 um), a merger channel for the read and write registers at the pins of
-both rows, and the upper row (219.77 um). What is left of the core height
-after the bands, the pin row and the capture buffers (354.44 um) is split
-74% to the north strip and the rest to the merger channel, rounded to
-24 rows (90.72 um). The north strip takes the remaining 263.72 um. The
-capture buffers sit at the east end of their rows from x = 859.68 um, so a
-free part 854.40 um wide is left west of them for the merger, the
-capture-buffer pointers and the timestamp counter.
+The south strip holds, from the south, a pin row of 41.58 um (11 rows) for
+the capture-stream output registers and pass-through stage 1, the lower row
+of capture buffers (219.77 um), a merger channel for the read and write
+registers at the pins of both rows, the upper row (219.77 um) and a gap of
+three rows (11.34 um). The gap is the least whole number of rows that covers
+both 5 um halos. It keeps the Metal4 supply pins of the capture buffers away
+from those of the banks above, because where the two rows abutted, shapes of
+opposite nets met and the router's check found shorts along the boundary.
+What is left of the core height after the bands, the pin row, the capture
+buffers and the gap (282.62 um) is split 74% to the north strip and the rest
+to the merger channel, rounded to 19 rows (71.82 um). The north strip takes
+the remaining 210.80 um.
+
+The capture buffers are lined up under the banks, from x = 660.96 and
+1,446.45 um, so that the channel between them continues the shelf channel
+from the merger channel to the north strip. The site grid puts each west
+capture buffer's east edge 0.11 um west of its bank's. A free part 655.68 um
+wide is left west of the capture buffers for the merger, the capture-buffer
+pointers and the timestamp counter.
 
 Macros
 ~~~~~~
@@ -763,16 +790,18 @@ keeps a halo of 5 um free of cells.
 ===================================== ================= ================================ ====== ===========
 macros                                x (um)            y (um)                           orient pins face
 ===================================== ================= ================================ ====== ===========
-capture buffers of channels 0 and 1   859.68, 1,545.17  45.36                            MX     north
-capture buffers of channels 2 and 3   859.68, 1,545.17  355.85                           R0     south
-endpoint banks 0 and 1 of channel c   661.92, 1,446.40  575.62 + 571.68 c                MX     north
-endpoint banks 2 and 3 of channel c   661.92, 1,446.40  955.96 + 571.68 c                R0     south
+capture buffers of channels 0 and 1   660.96, 1,446.45  45.36                            MX     north
+capture buffers of channels 2 and 3   660.96, 1,446.45  336.95                           R0     south
+endpoint banks 0 and 1 of channel c   562.08, 1,446.56  568.06 + 586.80 c                MX     north
+endpoint banks 2 and 3 of channel c   562.08, 1,446.56  963.52 + 586.80 c                R0     south
 ===================================== ================= ================================ ====== ===========
 
 MX appears as FS in DEF. Each pair of facing rows thus opens onto one channel
 of logic, the merger channel in the south strip or the tracker strip of a
 band. The upper shelf of one band abuts the lower shelf of the next, back to
-back, and the upper capture-buffer row abuts the lower shelf of band 0.
+back, which is safe between banks of the same master. SRAMs of different
+masters must stand at least both halos (10 um) apart, and every row of SRAMs
+must keep its 100 um channel. The floorplan check verifies both.
 
 Region budgets
 ~~~~~~~~~~~~~~
@@ -783,17 +812,19 @@ one byte a cycle and need not sit beside the decoder, so they can use the
 tracker strip. Flattening leaves most gates without a hierarchical name, so a
 gate joins the channel of most of its neighbours. The capture buffers' own
 registers stay out of the bands, since their SRAMs sit in the south strip.
-Each region is 653,402 um2. The regions only guide global placement and are
-released before repair.
+Each region is 647,775 um2. The sizing above leaves out the halos and rounds
+the tracker strip down, so the largest channel fills 67.2% of its region
+rather than 65%. The regions only guide global placement and are released
+before repair.
 
 ======= ================ ============= ============== ==============
 channel cells with scan  share of the  placed density channel cells
-        flops (um2)      region        (run 12)       inside (run 12)
+        flops (um2)      region        (run l)        inside (run l)
 ======= ================ ============= ============== ==============
-0       434,829          66.5%         70.6%          91.4%
-1       433,889          66.4%         70.6%          92.8%
-2       435,337          66.6%         71.1%          92.5%
-3       434,464          66.5%         69.7%          91.8%
+0       434,829          67.1%         72.5%          97.7%
+1       433,889          67.0%         72.1%          97.3%
+2       435,337          67.2%         72.9%          97.8%
+3       434,464          67.1%         71.9%          97.4%
 ======= ================ ============= ============== ==============
 
 The floorplan check allows a placed density of at most 75% in each region and
@@ -808,16 +839,16 @@ edge             ports                                             count  placem
 west             ``fe_ch<c>_data[7:0]``, ``fe_ch<c>_valid``,       46     each channel's 11 pins over 120 um at
                  ``fe_ch<c>_line_state[1:0]`` for c = 0 to 3,             the middle of its band, ``fe_clk`` and
                  ``fe_clk``, ``fe_rst_n``                                 ``fe_rst_n`` within 10 um of the
-                                                                          boundary of bands 1 and 2 (1,718.98)
-south            ``cap_data[127:0]``, ``cap_valid``,               268    ``cap_*`` from 25.28 to 839.68, west of
+                                                                          boundary of bands 1 and 2 (1,741.66)
+south            ``cap_data[127:0]``, ``cap_valid``,               268    ``cap_*`` from 25.28 to 640.96, west of
                  ``cap_ready``, ``pt_in[135:0]``, ``core_clk``,           the capture buffers, ``pt_in`` from
-                 ``core_rst_n``                                           879.68 to 2,211.04 below them,
+                 ``core_rst_n``                                           680.96 to 2,211.04 below them,
                                                                           ``core_clk`` and ``core_rst_n`` within
                                                                           10 um of the middle (1,118.16)
 north            ``pt_out[135:0]``, ``csr_*`` (84 bits),           223    ``pt_out`` over the same span as
                  ``reg_clk``, ``reg_rst_n``, ``trig_out``                 ``pt_in``, the register port,
                                                                           ``reg_clk``, ``reg_rst_n`` and
-                                                                          ``trig_out`` from 25.28 to 839.68
+                                                                          ``trig_out`` from 25.28 to 640.96
 east             ``scan_en``, ``test_mode``, ``scan_in[17:0]``,    38     ``scan_in`` and ``scan_out`` of chains
                  ``scan_out[17:0]``                                       4b to 4b + 3 in the tracker strip of
                                                                           band b, chains 16 and 17 in the north
@@ -828,7 +859,7 @@ east             ``scan_en``, ``test_mode``, ``scan_in[17:0]``,    38     ``scan
 Pins are spread evenly within their span, buses in bit order, and keep
 20 um from the core corners. The register port has 1 + 1 + 16 + 32 inputs and
 1 + 1 + 32 outputs, 84 in all, and the block has 575 signal pins. The
-tightest pitch is 6.3 um, for the 130 capture-stream pins. The pins of the
+tightest pitch is 4.7 um, for the 130 capture-stream pins. The pins of the
 north and south edges are on Metal2, those of the east and west edges on
 Metal3. The east pins sit where no SRAM blocks the lower layers.
 
@@ -836,16 +867,18 @@ Pass-through corridor
 ~~~~~~~~~~~~~~~~~~~~~
 
 Stage 1 of the pass-through sits in the south pin row and stage 2 in the
-north strip, so its 136 wires run about 2.8 mm north over the capture
+north strip, so its 136 wires run about 2.9 mm north over the capture
 buffers and the shelves. The SRAMs block Metal1 to Metal4 and carry their
 supply straps on Metal5, so the wires over them use the free TopMetal1
-tracks between the supply straps (Power grid). Over the east column, between
-x = 844.68 um and the core edge, the straps leave ten gaps of at least
-127 um, about 38 TopMetal1 tracks at the 3.28 um pitch in each, which is
-close to three times the 136 wires needed. Repair at placement buffers the
-wires where they are long, and the repeaters go into the merger channel and
-the tracker strips, which is why the regions are released before repair. The
-crossing is timed with the rest of ``core_clk``.
+tracks between the supply straps (Power grid), and they can also take the
+shelf channels. East of the strap pair at x = 645.96 um, over the whole span
+of the pass-through pins, the straps leave twelve gaps of at least 120.9 um,
+about 36 TopMetal1 tracks at the 3.28 um pitch in each, which is three times
+the 136 wires needed. The global routes of run l put at most 253 nets on TopMetal1
+over any shelf. Repair at placement buffers the wires where they are long,
+and the repeaters go into the merger channel and the tracker strips, which
+is why the regions are released before repair. The crossing is timed with
+the rest of ``core_clk``.
 
 Power grid
 ----------
@@ -861,21 +894,24 @@ Metal1     follow-pins on every row edge   0.44 um 7.56 um per net    cell rails
 Metal5     straps east to west over every  3 um    20 um per net,     the SRAM pins VDD!, VDDARRAY! (to
            SRAM                                    offset 5 um        VDD) and VSS! on Metal4, and
                                                                       TopMetal1 above
-TopMetal1  pairs of straps north to south  4 um    98.9 to 137.6 um,  Metal1 and Metal5 below, the chip's
+TopMetal1  pairs of straps north to south  4 um    98.9 to 134.5 um,  Metal1 and Metal5 below, the chip's
            over the whole core, VDD and            at most 150 um     TopMetal2 above
            VSS 2 um apart
 TopMetal2  none                                                       belongs to the chip grid
 ========== =============================== ======= ================== ====================================
 
-A strap pair stands at each end of every row piece: at both core edges, west
-of the shelves and west of the capture buffers. The gaps between these are
+A strap pair stands at both core edges and just west of every SRAM, where a
+row piece ends: west of the shelves, west of the capture buffers and at the
+east end of the shelf and capture-row channels. The gaps between these are
 filled with pairs no more than 150 um apart. This gives 18 pairs, at
-x = 9.28, 136.81, 264.34, 391.86, 519.39, 646.92, 745.80, 844.68 um and then
-every 137.64 um up to 2,221.04 um (the VDD strap of each pair, VSS is 6 um
-further east). The pairs at the row ends exist because a Metal1 rail that
-runs past its last strap drops four times as much as one fed from both
-ends. The TopMetal1 tracks between the pairs over the shelves are left to the
-pass-through.
+x = 9.28, 143.73, 278.18, 412.63, 547.08 and 645.96 um, then every 130.92 um
+up to 1,431.45 um and every 131.60 um up to 2,221.04 um (the VDD strap of
+each pair, VSS is 6 um further east). The pairs at the row ends exist because
+a Metal1 rail that runs past its last strap drops four times as much as one
+fed from both ends. Note that the rows in the shelf channels and east of the
+capture buffers start at an SRAM's east edge, where no pair stands, so their
+rails are fed from one end only, over up to 85 um. The TopMetal1 tracks
+between the pairs over the shelves are left to the pass-through.
 
 Strap pitch
 ~~~~~~~~~~~
@@ -884,9 +920,9 @@ The static drop budget is 3% per rail, 36 mV at 1.2 V. The block takes at
 most half of it (18 mV) so that the chip grid keeps the other half, since the
 drops of the two levels add. The grid is sized for the power that the
 placement run reports at the slow corner with an activity of 0.2 on every
-input, 138 mW (128 mA at 1.08 V), which is above what the workload is
+input, 143 mW (132 mA at 1.08 V), which is above what the workload is
 expected to draw. The current density J is taken as twice the average,
-2 x 128 mA / 3.945 mm2 = 6.48e-8 A/um2, to cover dense regions. The straps
+2 x 132 mA / 3.945 mm2 = 6.71e-8 A/um2, to cover dense regions. The straps
 are fed at the crossings of a TopMetal2 grid with a pitch P = 200 um per net
 (integration notes, Power). Resistances are the kit's: Metal1 0.135 ohm a
 square, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4 and
@@ -905,30 +941,34 @@ For a strap pitch S per net the drop is the sum of three parts:
 ========== ========== ========== ========== ============ ======
 S (um)     dV1 (mV)   dV2 (mV)   dV3 (mV)   total (mV)   share
 ========== ========== ========== ========== ============ ======
-100        0.19       0.49       0.68       1.36         0.13%
-150        0.42       0.73       1.02       2.18         0.20%
-200        0.75       0.98       1.36       3.09         0.29%
-400        3.01       1.96       2.72       7.68         0.71%
-900        15.21      4.41       6.12       25.74        2.38%
+100        0.19       0.51       0.70       1.41         0.13%
+150        0.44       0.76       1.06       2.26         0.21%
+200        0.78       1.01       1.41       3.20         0.30%
+400        3.11       2.03       2.82       7.96         0.74%
+900        15.76      4.57       6.34       26.67        2.47%
 ========== ========== ========== ========== ============ ======
 
 The budget alone would allow a pitch of about 700 um. The pitch is held at
 150 um because the drop is not spread evenly. The placement estimate of
-run 12 (slow corner, activity 0.2, straps fed along their whole length)
+run l (slow corner, activity 0.2, straps fed along their whole length)
 gives:
 
 ======= ========== =============== =============== ==================
 net     median     99th percentile 99.9 percentile worst
 ======= ========== =============== =============== ==================
-VDD     0.70 mV    7.05 mV         16.42 mV        27.29 mV (2.53%)
-VSS     0.71 mV    8.05 mV         20.94 mV        27.95 mV (2.59%)
+VDD     0.91 mV    5.21 mV         9.87 mV         51.95 mV (4.81%)
+VSS     0.91 mV    5.72 mV         10.95 mV        56.63 mV (5.24%)
 ======= ========== =============== =============== ==================
 
-The worst points are the clock gates of channels 1 and 2 and the cells around
-them in the tracker strips, whose gated clocks still drive their whole
-channel through one cell until the clock tree spreads them. The worst figures
-are above the 18 mV share and below the 3% limit, and the sign-off figure,
-taken at the typical corner on the workload's activity, decides.
+The 99.9th percentile stays within the 18 mV share. The worst points are the
+four channel clock gates, whose gated clocks still drive their whole channel
+through one cell until the clock tree spreads them. Placement put the gate of
+channel 1 into the shelf channel of band 1 (x = 1,361 um, y = 1,738 um),
+about 70 um from the only strap pair that feeds those rails, and its drop is
+above the 3% limit on both nets. The other three gates sit in tracker strips
+and drop at most 24 mV. The drop has not been analysed on the routed layout,
+and the sign-off figure, taken at the typical corner on the workload's
+activity, decides.
 
 SRAM clock advance
 ------------------
@@ -1016,7 +1056,10 @@ The 16 core chains are kept within 10% of each other (the longest at most
 load takes as long as the longest chain, 1,482 shift cycles.
 
 ``scan_en`` reaches the 24,239 scan flops and the clock gates through a
-balanced buffer tree of fanout 8 or less (3,669 buffers in run 12). Every
+balanced buffer tree of fanout 8 or less (3,661 buffers in run l). Every
 reset net of 64 pins or more gets a tree of the same kind, with repeaters at
 most 400 um apart, because repair otherwise strings such nets into long
-chains that fail recovery. Placement leaves these trees as built.
+chains that fail recovery. The scan stage builds these trees on its first
+placement. Timing-driven placement then moves the flops, so the placement
+stage builds the trees again on the placed flops, right after global
+placement. Repair and the clock tree stage leave them as built.

@@ -3,11 +3,11 @@
 CHECKS_DIR := build/checks
 
 # Netlist and layout under check; point them at the routed results once the flow writes them
-SCAN_NETLIST ?= $(FLOW_BUILD)/4_place.v
+SCAN_NETLIST ?= $(FLOW_BUILD)/7_droute.v
 SCAN_ORDER ?= $(FLOW_BUILD)/reports/scan_chains.tsv
 XPROP_NETLIST ?=
-OWN_DEF ?= $(FLOW_BUILD)/4_place.def
-OWN_GDS ?= $(FLOW_BUILD)/6_final.gds
+OWN_DEF ?= $(FLOW_BUILD)/7_droute.def
+OWN_GDS ?= $(FLOW_BUILD)/8_finish.gds
 
 # Hold repair names each buffer it inserts hold<N>
 HOLD_PATTERN := ^hold[0-9]+$$

@@ -1,0 +1,80 @@
+First sign-off run on the routed layout
+=======================================
+
+The sign-off command judged the routed layout of run l (routing record) at
+commit ea13279, with every check but the function checks (run in CI), the
+gate-level simulations, the RTL comparison, the decks (DRC and LVS) and the
+fault entries::
+
+    signoff run signoff/tarazona_usba.toml --only size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals -j 6
+
+It is therefore no sign-off. Both modes were timed at the slow, typical and
+fast corners with extracted parasitics and 5% OCV.
+
+Result
+------
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+size             PASS    2 of 2
+placement        PASS    3 of 3
+structure        PASS    6 of 6
+grid             PASS    7 of 7
+macros           PASS    11 of 11
+crossings        PASS    7 of 7
+antenna          PASS    1 of 1
+parasitics       PASS    3 of 3
+equiv            PASS    6 of 6
+corners          PASS    12 of 12
+constrained      PASS    19 of 19
+exceptions       PASS    3 of 3
+clocks           PASS    22 of 22
+sdc              PASS    24 of 24
+power            PASS    5 of 5
+ir               PASS    2 of 2, with the straps fed along their whole length
+slack            FAIL    34 of 36
+electrical       FAIL    6 of 19
+routing, goals   --      not finished when this record was written
+================ ======= ==========================================================
+
+Hold passes in both modes at every corner. The two slack misses are setup in
+the functional mode at the slow corner::
+
+    fail setup/func/slow_1p08V_125C: -3.3201 ns (at least 0), g_channel[2].u_packet_assembler.read_slot[1]$_DFF_PP0_/Q
+         to g_channel[2].u_capture_buffer.held_payload[0]$_DFFE_PP_/D; 94 of 51345 endpoints miss, by 68.87 ns in all
+    fail output_setup/func/slow_1p08V_125C: -0.081453 ns (at least 0), u_pass_through.pt_out[26]$_DFF_P_/Q to pt_out[26]
+
+The electrical misses are slew and capacitance at all three corners::
+
+    fail slew/func/slow_1p08V_125C: 1226 pins over; worst _112585_/A1 6.359 ns (at most 1.5)
+    fail capacitance/func/slow_1p08V_125C: 71 pins over; worst u_timestamp.time_ch3[48]$_DFF_P_/Q 598.8 fF (at most 300)
+    fail slew/func/fast_1p32V_m40C: 49 pins over; worst g_channel[3].u_capture_buffer.u_memory.u_macro/A_ADDR[1] 1.458 ns (at most 0.38)
+
+Causes and next steps
+---------------------
+
+The setup misses are the paths that the routing record names: the channel
+logic in the bands writes the capture-buffer registers in the south strip,
+up to 2.3 mm away, in one cycle. The flow's repair after routing meets them
+on the wires it sees, and each full re-route detours other nets. A register
+stage on that path in each band, or the capture buffers' input registers
+placed at the band's south edge, would give the wire a cycle of its own.
+
+The capacitance misses start at the timestamp counter's per-channel copies,
+which drive 64 bits each across the die, and the worst slews sit behind them
+and on the nets that the post-route repair left long. The fast-corner slew
+misses are the SRAM address pins of the capture buffers, whose Liberty limit
+at that corner is 0.38 ns.
+
+The pass-through miss of 81 ps is one bit whose output register sits away
+from its pin.
+
+Not run
+-------
+
+The gate-level simulations, the RTL comparison, DRC and LVS with the kit's
+decks, and the fault entries were left out of this run, so the figures above
+are no sign-off. The IR figure feeds the straps along their whole length,
+not at the chip grid's TopMetal2 crossings that the integration notes
+assume.

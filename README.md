@@ -25,18 +25,19 @@ figure has not been measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.43 ns after the clock tree, **-2.94 ns after routing** (14 endpoints, TNS -14.5 ns) | runs/routing.rst |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | hold WNS +0.10 ns at the fast corner after routing | runs/routing.rst |
+| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.43 ns after the clock tree, **-2.94 ns after routing** in the flow, **-3.32 ns in the first sign-off run** (94 endpoints) | runs/routing.rst, runs/signoff.rst |
+| hold uncertainty, base / ECO | 40 ps / 60 ps | hold passes in both modes at every corner in the first sign-off run | runs/signoff.rst |
 | SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.07 to 1.31 ns slow, 0.40 to 0.64 ns fast (clock tree run 4) | runs/clock_tree.rst |
-| max transition on data nets | 1.5 ns / 1.0 ns | **394 pins over a slew or capacitance limit after routing** | runs/routing.rst |
-| hold buffers | under 2% of cell area | 0.31% after the clock tree | runs/clock_tree.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | **1,226 pins over the slew limit at the slow corner in the first sign-off run** | runs/signoff.rst |
+| hold buffers | under 2% of cell area | 1.42% of cell area after routing | own checks, doc/verification.rst |
 | front-end input delay | 7.5 ns of 16.667 ns | constrained; early check passes | constraints/func.sdc |
 | capture stream | 3.8 ns out, 3.8 ns on ready | constrained | constraints/func.sdc |
 | pass-through | 4.2 ns in and out, 2 cycles | constrained; 2 cycles in the bench | |
 | register port | 16 ns | constrained | |
 | trigger output | 3.1 ns | constrained | |
+| pass-through out | 4.2 ns | **pt_out[26] misses by 81 ps** | runs/signoff.rst |
 | trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
-| static IR drop | 3% per rail | 2.6% estimate at placement, flat activity, straps fed along their length | runs/placement.rst |
+| static IR drop | 3% per rail | passes in the first sign-off run with the straps fed along their length; 5.2% estimate at placement with feeds at one end of the shelf channels | runs/signoff.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995 | runs/placement.rst |
 | utilization | 62% routed | **64.0% routed** (60.3% placed) | runs/routing.rst |
 | routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna | runs/routing.rst |
@@ -82,11 +83,11 @@ Other targets:
 - doc/verification.rst: the verification plan
 - doc/models.rst: the Murphi models
 - doc/design_review.rst: review findings and what covers each
-- runs/: synthesis, placement, clock tree and routing records
+- runs/: synthesis, placement, clock tree, routing and sign-off records
 
 ## Open
 
-- Setup after routing (-2.94 ns), slew and capacitance after routing, and routed utilization (64.0%): runs/routing.rst gives the causes.
-- The whole sign-off run, KLayout DRC and LVS, RTL freeze and the final outline.
+- Setup after routing, slew and capacitance, one pass-through output, and routed utilization (64.0%): runs/signoff.rst and runs/routing.rst give the causes.
+- The gate-level simulations, the RTL comparison, KLayout DRC and LVS and the fault entries of the sign-off run, then RTL freeze and the final outline.
 - Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).
 - The ECO revision.

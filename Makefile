@@ -42,7 +42,7 @@ ifneq ($(wildcard tools/checks.mk),)
 include tools/checks.mk
 endif
 
-.PHONY: synth sdc-check ci
+.PHONY: synth sdc-check ci signoff
 
 synth: $(SYNTH_NETLIST)
 
@@ -73,3 +73,10 @@ ci:
 	python3 -B flow/check_slack.py --stage place --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	python3 -B flow/check_slack.py --stage cts --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	python3 -B flow/check_slack.py --stage droute --reports $(FLOW_BUILD)/reports --pending signoff/pending
+
+# Sign-off: every level from a clean checkout to GDS and views, the whole sign-off run, then the project's own
+# checks; outside CI
+signoff:
+	$(MAKE) route gds views
+	signoff run signoff/$(TOP).toml
+	$(MAKE) scan-sim xprop-sim own-checks

@@ -9,7 +9,15 @@ fault entries::
     signoff run signoff/tarazona_usba.toml --only size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals -j 6
 
 It is therefore no sign-off. Both modes were timed at the slow, typical and
-fast corners with extracted parasitics and 5% OCV.
+fast corners with extracted parasitics and 5% OCV. The run took 40 minutes
+and ended::
+
+    SIGNOFF FAIL tarazona_usba (not signed off): 17 passed; failed: slack, electrical, goals
+    figures: synth_cells=89832 die_area_um2=6.9993e+06 cell_area_um2=2.5244e+06 power_mw=106.06
+             setup_slack_ns=-3.3201 hold_slack_ns=0.062645 die_aspect=1.3995
+
+The bench figures of the goals (2,081 packets offered, none lost) come from
+the bench check that CI runs.
 
 Result
 ------
@@ -35,7 +43,9 @@ power            PASS    5 of 5
 ir               PASS    2 of 2, with the straps fed along their whole length
 slack            FAIL    34 of 36
 electrical       FAIL    6 of 19
-routing, goals   --      not finished when this record was written
+routing          PASS    6 of 6 (router check, opens, shorts, wires inside the die)
+goals            ERROR   3 of 5: die area and aspect pass; the two bench figures come
+                         from the bench check, which this run left out
 ================ ======= ==========================================================
 
 Hold passes in both modes at every corner. The two slack misses are setup in

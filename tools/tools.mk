@@ -7,6 +7,9 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 # Place and route, for the flow's rules
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# Repair settings of its own, which the flow sources once a stage has read its layout
+PNR_SETTINGS := tools/pnr_settings.tcl
+export PNR_SETTINGS
 
 # Synthesis
 GATESYN := gatesyn

@@ -490,6 +490,13 @@ performs a write in that same cycle. The top level names these answers
 ORs the answers through two registered stages and returns error when no unit
 hit. A write to a read-only register answers with ``resp_hit`` low.
 
+CONTROL, STATUS and LOST are read from copies that ``reg_block`` registers
+every cycle, so a read returns their values of one cycle earlier. Their
+sources sit in the channel bands, up to 2.4 mm from the register block, and
+the copies keep those wires out of the read multiplexer's cycle. A read
+reaches ``reg_block`` many cycles after the write or event that it follows,
+so software never sees the difference.
+
 Channel control
 ~~~~~~~~~~~~~~~
 

@@ -41,6 +41,11 @@ module reg_block #(
   logic        read_hit;
   logic [31:0] read_value;
 
+  logic [3:0]       enable_view;
+  logic             clear_view;
+  logic [3:0]       sweep_view;
+  logic [3:0][15:0] lost_view;
+
   logic        own_hit;
   logic [31:0] own_rdata;
   logic        write_control;
@@ -89,6 +94,23 @@ module reg_block #(
   assign read_hit = addr_id || addr_params || addr_control || addr_status
                     || addr_time_low || addr_time_high || addr_lost;
 
+  // Copy the values that live in the channel bands
+  // Reads see them one cycle late. The copies sit beside the read
+  // multiplexer, so the wires from the bands get a cycle of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_view <= 4'd0;
+      clear_view <= 1'b0;
+      sweep_view <= 4'd0;
+      lost_view <= '0;
+    end else begin
+      enable_view <= channel_enable;
+      clear_view <= |clear_busy;
+      sweep_view <= sweep_busy;
+      lost_view <= lost_count;
+    end
+  end
+
   always_comb begin
     read_value = 32'd0;
     if (addr_id) begin
@@ -98,11 +120,11 @@ module reg_block #(
       read_value = PARAMS_VALUE;
     end
     if (addr_control) begin
-      read_value[3:0] = channel_enable;
+      read_value[3:0] = enable_view;
     end
     if (addr_status) begin
-      read_value[0] = |clear_busy;
-      read_value[7:4] = sweep_busy;
+      read_value[0] = clear_view;
+      read_value[7:4] = sweep_view;
     end
     if (addr_time_low) begin
       read_value = time_now[31:0];
@@ -111,7 +133,7 @@ module reg_block #(
       read_value = time_now[63:32];
     end
     if (addr_lost) begin
-      read_value[15:0] = lost_count[bus_addr[1:0]];
+      read_value[15:0] = lost_view[bus_addr[1:0]];
     end
   end
 

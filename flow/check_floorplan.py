@@ -317,6 +317,24 @@ def main():
     centred = clock is not None and abs(clock[0] - (x0 + x1) / 2) <= 0.05 * width
     check.report("core clock", centred, f"core_clk at x = {clock[0] if clock else 'none'} um, centre {(x0 + x1) / 2:.1f} um")
 
+    # Pass-through registers beside their ports
+    reach = config.number("PASS_THROUGH_REACH")
+    for stage, port_base in (("entry_stage", "pt_in"), ("pt_out", "pt_out")):
+        far, found = [], 0
+        for entry in cells:
+            match = re.match(rf"^u_pass_through\.{stage}\[(\d+)\]", unescape(entry["name"]))
+            if not match:
+                continue
+            found += 1
+            pin = design.pins.get(f"{port_base}[{match.group(1)}]")
+            box = entry["box"]
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            distance = abs(centre[0] - pin[0]) + abs(centre[1] - pin[1]) if pin else float("inf")
+            if distance > reach:
+                far.append(f"{entry['name']} {distance:.0f} um")
+        check.report(f"pass-through {stage} at its pins", found == 136 and not far,
+                     f"{found} registers, {len(far)} over {reach:.0f} um from their port" + (f"; {far[0]}" if far else ""))
+
     # Scan chains, traced from scan_in to scan_out through buffers
     loads = defaultdict(list)
     for net, terms in design.nets.items():

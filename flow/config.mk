@@ -47,10 +47,12 @@ NORTH_SHARE = 0.74
 MACRO_HALO = 5
 
 # Floorplan: instance names
-CHANNEL_PATTERN = ^g_channel\[([0-3])\]\.
+# A channel's region also takes its timestamp copy and its enable register, which drive only that channel.
+CHANNEL_PATTERN = ^(?:g_channel\[|u_timestamp\.time_ch|u_reg_block\.channel_enable\[|channel_enable_delayed\[)([0-3])
 BANK_PATTERN = g_bank\[([0-3])\]
-# The capture buffers sit in the south strip beside their SRAMs, outside the channel bands.
-CHANNEL_EXCLUDE = \.u_capture_buffer\.
+# A capture buffer's control stays in its channel's band, beside the assembler and tracker that it answers
+# in the same cycle. Only its read register and SRAM wrapper stay at the SRAM in the south strip.
+CHANNEL_EXCLUDE = \.u_capture_buffer\.(?:read_data\[|u_memory\.)
 
 # Pins
 PIN_LAYER_VERTICAL = Metal2
@@ -99,6 +101,8 @@ AFTER_PLACE_GROWTH = 0.03
 UTIL_TOLERANCE = 0.01
 REGION_UTIL_MAX = 0.75
 REGION_MEMBERS_MIN = 0.90
+# Pass-through registers stand at most this far from their port (Manhattan, um)
+PASS_THROUGH_REACH = 40
 
 # Clock tree: register tree
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -124,14 +128,20 @@ REGISTER_DELAY_BUFFER = sg13g2_buf_4
 REGISTER_DELAY_MAX = 20
 
 # Clock tree: repair
-# Hold is repaired to 0.1 ns at every end, to leave room for what routing and extraction take from the
-# SRAM inputs.
-HOLD_MARGIN = 0.1
+# Hold is repaired to 0.05 ns at every end, which covers the ECO's 20 ps of extra uncertainty. More
+# padding lands on the paths from gated to free registers, whose branches part at the port and drift
+# apart at the fast corner, and costs them setup once the wires are routed (Routing runs, run m).
+HOLD_MARGIN = 0.05
 
 # Global routing
 # Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
 # capacity (Routing runs, Runs). TopMetal2 belongs to the chip, so routing stops at TopMetal1.
 GROUTE_ADJUSTMENTS = Metal2:0.4 Metal3:0.3 Metal4-TopMetal1:0.1
+# Repair on the global routes aims past the target and keeps a fifth of each slew and load limit in
+# hand, since detailed routing takes 0.2 ns and some detours from it (Routing runs, run l).
+GROUTE_SETUP_MARGIN = 0.3
+GROUTE_SLEW_MARGIN = 20
+GROUTE_CAP_MARGIN = 20
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
 

@@ -248,6 +248,20 @@ def main():
                         "boxes": [[x_west, band_y, shelf_x, top], [shelf_x, tracker_y0, x_east, tracker_y1]]})
     north_y = round(south_top + 4 * band_h, 3)
 
+    # Keep the placer's logic out of the channels between SRAMs, which carry the wires through the shelves
+    # and capture rows; repair buffers may still go there.
+    blockages = []
+    channel_x = [shelf_x + bank_w, shelf_x + bank_w + bank_channel]
+    shelf_spans = [[bands[0]["y0"], bands[0]["tracker"][0]]]
+    for lower, upper in zip(bands, bands[1:]):
+        shelf_spans.append([lower["tracker"][1], upper["tracker"][0]])
+    shelf_spans.append([bands[3]["tracker"][1], north_y])
+    for y0, y1 in shelf_spans:
+        blockages.append([round(channel_x[0], 3), round(y0, 3), round(channel_x[1], 3), round(y1, 3)])
+    capture_channel = [capture_x + capture_w, capture_x + capture_w + bank_channel]
+    for y0 in (row1_y, row2_y):
+        blockages.append([round(capture_channel[0], 3), y0, round(capture_channel[1], 3), round(y0 + capture_h, 3)])
+
     # Region budgets
     for region in regions:
         west_box, tracker_box = region["boxes"]
@@ -299,7 +313,8 @@ def main():
         "capture_x": capture_x, "south_logic": [y_south, row1_y], "merger": [round(row1_y + capture_h, 3), row2_y],
         "south_top": south_top, "shelf_channel": bank_channel, "shelf_gap": shelf_gap, "band_height": band_h,
         "tracker_height": tracker, "north": [north_y, y_north],
-        "bands": bands, "macros": macros, "regions": regions, "pin_zones": zones, "halo": halo, "figures": figures,
+        "bands": bands, "macros": macros, "regions": regions, "blockages": blockages, "pin_zones": zones, "halo": halo,
+        "figures": figures,
     }
 
     print(f"floorplan: die {die_w} x {die_h} um ({die_area / 1e6:.3f} mm2, aspect {die_h / die_w:.4f})")
@@ -331,6 +346,10 @@ def main():
         for region in regions:
             boxes = " ".join("{" + " ".join(map(str, box)) + "}" for box in region["boxes"])
             out.write(f"  {{{region['name']} {region['channel']} {{{boxes}}}}}\n")
+        out.write("}\n")
+        out.write("set fp_blockages {\n")
+        for box in blockages:
+            out.write(f"  {{{' '.join(map(str, box))}}}\n")
         out.write("}\n")
         out.write(f"set fp_halo {halo}\n")
         out.write("array set fp_pins {\n")

@@ -35,9 +35,75 @@ source $::env(FLOW_DIR)/pins.tcl
 # Swap them before the power grid is built, since scan replacement on this kit fails once the grid exists.
 source $::env(FLOW_DIR)/scan_swap.tcl
 
-# Channel regions, with the cells that the netlist's names and wiring give to each channel
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Pass-through registers beside their ports
+# Stage 1 stands at its south pin and stage 2 at its north pin, so the wire between them has the
+# whole cycle and the port paths stay short.
+proc place_beside_pins {port_base inst_base edge} {
+    global block dbu
+    set core [$block getCoreArea]
+    set rows [lsort -unique -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [$row getOrient] }]]
+    if {$edge eq "bottom"} {
+        set stack [lrange $rows 0 3]
+    } else {
+        set stack [lreverse [lrange $rows end-3 end]]
+    }
+    set site [expr {round(0.48 * $dbu)}]
+    set x_origin [$core xMin]
+    array set taken {}
+    set placed 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set pattern "^[string map [list . {\.}] $inst_base]\\\[(\\d+)\\\]"
+        if {![regexp $pattern $name -> bit]} continue
+        set bterm [$block findBTerm "$port_base\[$bit\]"]
+        if {$bterm eq "NULL"} {
+            error "floorplan: no port $port_base\[$bit\] for $name"
+        }
+        set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$x_origin + round(($centre - $width / 2 - $x_origin) / double($site)) * $site}]
+        set done 0
+        foreach row $stack {
+            lassign $row y orient
+            set clear 1
+            foreach key [array names taken "$y,*"] {
+                lassign $taken($key) left right
+                if {$x < $right && $left < $x + $width} { set clear 0 }
+            }
+            if {$clear} {
+                set taken($y,$bit) [list $x [expr {$x + $width}]]
+                $inst setOrient $orient
+                $inst setLocation $x $y
+                $inst setPlacementStatus FIRM
+                set done 1
+                break
+            }
+        }
+        if {!$done} {
+            error "floorplan: no room beside port $port_base\[$bit\] for $name"
+        }
+        incr placed
+    }
+    puts "floorplan: placed $placed registers beside the $port_base ports"
+    if {$placed != 136} {
+        error "floorplan: found $placed $inst_base registers, expected 136"
+    }
+}
+place_beside_pins pt_in u_pass_through.entry_stage bottom
+place_beside_pins pt_out u_pass_through.pt_out top
+
+# Soft blockages over the channels between SRAMs
+foreach box $fp_blockages {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
+    $blockage setSoft
+}
+puts "floorplan: [llength $fp_blockages] soft blockages over the SRAM channels"
+
+# Channel and strip regions, with the cells that the netlist's names and wiring give to each
 set in [open $build/channels.tsv]
 while {[gets $in line] >= 0} {
     lassign [split $line "\t"] name channel

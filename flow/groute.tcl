@@ -35,8 +35,8 @@ estimate_parasitics -global_routing
 report_slack "global route"
 
 # Repair on the global routes, then route the changed nets again
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,14 @@ proc set_routing_reserves {} {
 proc load_design {def} {
     read_def $def
     read_constraints
+    apply_tool_settings
+}
+
+# Repair settings that the place-and-route command set gives, if any
+proc apply_tool_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        source $::env(PNR_SETTINGS)
+    }
 }
 
 proc read_constraints {} {

@@ -202,15 +202,15 @@ def main():
                      f"{len(row)} SRAMs, channels of {', '.join(f'{gap:.2f}' for gap in gaps) or 'none'} um"
                      f" (at least {channel_min:.0f})")
 
-    # SRAMs of different masters apart by both halos, since their Metal4 supply shapes of opposite nets meet
-    # where they abut. Banks abut back to back between bands, where the shapes match.
+    # SRAMs apart by both halos, since abutted macros break the kit's Metal2 and n-well spacing rules along
+    # the shared edge
     def spacing(a, b):
         dx = max(a["box"][0] - b["box"][2], b["box"][0] - a["box"][2], 0)
         dy = max(a["box"][1] - b["box"][3], b["box"][1] - a["box"][3], 0)
         return max(dx, dy)
 
-    closest = min(((spacing(a, b), a["name"], b["name"]) for i, a in enumerate(macros) for b in macros[i + 1:]
-                   if a["master"] != b["master"]), default=None)
+    closest = min(((spacing(a, b), a["name"], b["name"]) for i, a in enumerate(macros) for b in macros[i + 1:]),
+                  default=None)
     apart = config.number("MACRO_HALO") * 2
     if closest:
         check.report("SRAM spacing", closest[0] >= apart - 0.01,

@@ -50,9 +50,9 @@ MACRO_HALO = 5
 # A channel's region also takes its timestamp copy and its enable register, which drive only that channel.
 CHANNEL_PATTERN = ^(?:g_channel\[|u_timestamp\.time_ch|u_reg_block\.channel_enable\[|channel_enable_delayed\[)([0-3])
 BANK_PATTERN = g_bank\[([0-3])\]
-# A capture buffer's control stays in its channel's band, beside the assembler and tracker that it answers
-# in the same cycle. Only its read register and SRAM wrapper stay at the SRAM in the south strip.
-CHANNEL_EXCLUDE = \.u_capture_buffer\.(?:read_data\[|u_memory\.)
+# The capture buffers belong to no band. Placed in a band, their SRAM ports and the merger's wires had to
+# cross the shelves below on TopMetal1, which then overflowed over the east banks (Routing runs, run n).
+CHANNEL_EXCLUDE = \.u_capture_buffer\.
 
 # Pins
 PIN_LAYER_VERTICAL = Metal2
@@ -146,6 +146,11 @@ ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
 
 # Repair after detailed routing
+# Each round is routed again from scratch, which moves some wires, so the repair aims 0.3 ns past the
+# target and keeps a fifth of each slew and load limit in hand (Routing runs, run q).
+ROUTE_SETUP_MARGIN = 0.3
+ROUTE_SLEW_MARGIN = 20
+ROUTE_CAP_MARGIN = 20
 ROUTE_HOLD_MARGIN = 0.05
 
 # Detailed routing and fill

@@ -169,7 +169,9 @@ def main():
     # Each shelf and capture row is split by a routing channel, since the SRAMs block Metal1 to Metal4.
     bank_channel = config.number("SHELF_CHANNEL")
     shelf_w = 2 * bank_w + bank_channel
-    # Keep the upper capture row off band 0's lower shelf, whose Metal4 supply pins would touch it
+    # Keep every row of SRAMs off the next: where two rows abutted, the kit's deck found Metal2 and n-well
+    # spacing faults along the shared edge (M2.b, NW.b1), and the capture and bank rows' Metal4 supply
+    # shapes of opposite nets met.
     halo = config.number("MACRO_HALO")
     shelf_gap = snap(math.ceil(2 * halo / ROW_HEIGHT) * ROW_HEIGHT, ROW_HEIGHT)
     band_macros = 2 * bank_h
@@ -178,7 +180,7 @@ def main():
     while True:
         core_w, core_h, die_w, die_h = outline(die_w)
         west_w = snap_down(core_w - shelf_w, SITE_WIDTH)
-        free_height = core_h - 2 * capture_h - 4 * band_macros - shelf_gap
+        free_height = core_h - 2 * capture_h - 4 * band_macros - 4 * shelf_gap
 
         # Tracker strip height from the largest channel at its region budget
         if channel_area:
@@ -233,7 +235,7 @@ def main():
     # Endpoint banks: shelves of two face the tracker strip between them
     bands, regions = [], []
     for channel in range(4):
-        band_y = round(south_top + channel * band_h, 3)
+        band_y = round(south_top + channel * (band_h + shelf_gap), 3)
         tracker_y0 = round(band_y + bank_h, 3)
         tracker_y1 = round(tracker_y0 + tracker, 3)
         for bank in range(4):
@@ -244,23 +246,15 @@ def main():
                            "orient": orient, "w": bank_w, "h": bank_h, "pins": "N" if lower else "S"})
         top = round(band_y + band_h, 3)
         bands.append({"channel": channel, "y0": band_y, "y1": top, "tracker": [tracker_y0, tracker_y1]})
+        # The west column takes the gap above its band, so that no row is left outside a region there
+        west_top = round(top + shelf_gap, 3) if channel < 3 else top
         regions.append({"name": f"channel{channel}", "channel": channel,
-                        "boxes": [[x_west, band_y, shelf_x, top], [shelf_x, tracker_y0, x_east, tracker_y1]]})
-    north_y = round(south_top + 4 * band_h, 3)
+                        "boxes": [[x_west, band_y, shelf_x, west_top], [shelf_x, tracker_y0, x_east, tracker_y1]]})
+    north_y = round(south_top + 4 * band_h + 3 * shelf_gap, 3)
 
-    # Keep the placer's logic out of the channels between SRAMs, which carry the wires through the shelves
-    # and capture rows; repair buffers may still go there.
-    blockages = []
-    channel_x = [shelf_x + bank_w, shelf_x + bank_w + bank_channel]
-    shelf_spans = [[bands[0]["y0"], bands[0]["tracker"][0]]]
-    for lower, upper in zip(bands, bands[1:]):
-        shelf_spans.append([lower["tracker"][1], upper["tracker"][0]])
-    shelf_spans.append([bands[3]["tracker"][1], north_y])
-    for y0, y1 in shelf_spans:
-        blockages.append([round(channel_x[0], 3), round(y0, 3), round(channel_x[1], 3), round(y1, 3)])
-    capture_channel = [capture_x + capture_w, capture_x + capture_w + bank_channel]
-    for y0 in (row1_y, row2_y):
-        blockages.append([round(capture_channel[0], 3), y0, round(capture_channel[1], 3), round(y0 + capture_h, 3)])
+    # Keep the merger out of the pin row under the capture buffers, which holds the pass-through's first
+    # stage and the clock and reset roots beside the core clock pin; repair buffers may still go there.
+    blockages = [[capture_x, y_south, x_east, row1_y]]
 
     # Region budgets
     for region in regions:

@@ -96,14 +96,14 @@ proc place_beside_pins {port_base inst_base edge} {
 place_beside_pins pt_in u_pass_through.entry_stage bottom
 place_beside_pins pt_out u_pass_through.pt_out top
 
-# Soft blockages over the channels between SRAMs
+# Soft blockages that keep placed logic out
 foreach box $fp_blockages {
     set blockage [odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]]
     $blockage setSoft
 }
-puts "floorplan: [llength $fp_blockages] soft blockages over the SRAM channels"
+puts "floorplan: [llength $fp_blockages] soft blockages"
 
-# Channel and strip regions, with the cells that the netlist's names and wiring give to each
+# Channel regions, with the cells that the netlist's names and wiring give to each channel
 set in [open $build/channels.tsv]
 while {[gets $in line] >= 0} {
     lassign [split $line "\t"] name channel

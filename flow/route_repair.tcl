@@ -38,8 +38,8 @@ proc time_extracted {spef stage} {
 proc repair_routed {stage} {
     eco_snapshot
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
     report_slack $stage
     eco_legalize

@@ -492,10 +492,11 @@ hit. A write to a read-only register answers with ``resp_hit`` low.
 
 CONTROL, STATUS and LOST are read from copies that ``reg_block`` registers
 every cycle, so a read returns their values of one cycle earlier. Their
-sources sit in the channel bands, up to 2.4 mm from the register block, and
-the copies keep those wires out of the read multiplexer's cycle. A read
-reaches ``reg_block`` many cycles after the write or event that it follows,
-so software never sees the difference.
+sources sit in the channel bands and, for LOST, in the capture buffers of
+the south strip, up to 2.7 mm south of the register block, and the copies
+keep those wires out of the read multiplexer's cycle. A read reaches
+``reg_block`` many cycles after the write or event that it follows, so
+software never sees the difference.
 
 Channel control
 ~~~~~~~~~~~~~~~
@@ -726,21 +727,24 @@ core, and projects 62.1%.
 Strips and bands
 ~~~~~~~~~~~~~~~~
 
-From south to north the core holds a south strip, four channel bands and a
-north strip, each of the full core width. Heights are given in die
-coordinates.
+From south to north the core holds a south strip, four channel bands with a
+gap of three rows between each two, and a north strip, each of the full core
+width. Heights are given in die coordinates.
 
 =========== ==================== =========== ============================================
 region      y (um)               height (um) content
 =========== ==================== =========== ============================================
-south strip 3.78 to 568.06       564.28      pin row, two rows of two capture buffers,
+south strip 3.78 to 556.72       552.94      pin row, two rows of two capture buffers,
                                              merger channel, gap below band 0
-band 0      568.06 to 1,154.86   586.80      channel 0: west column, two shelves of two
+band 0      556.72 to 1,147.30   590.58      channel 0: west column, two shelves of two
                                              endpoint banks, tracker strip between them
-band 1      1,154.86 to 1,741.66 586.80      channel 1, as band 0
-band 2      1,741.66 to 2,328.46 586.80      channel 2, as band 0
-band 3      2,328.46 to 2,915.26 586.80      channel 3, as band 0
-north strip 2,915.26 to 3,126.06 210.80      register bridge and block, sequencer, match
+gap         1,147.30 to 1,158.64 11.34       no SRAMs, west part in channel 0's region
+band 1      1,158.64 to 1,749.22 590.58      channel 1, as band 0
+gap         1,749.22 to 1,760.56 11.34       as above, for channel 1
+band 2      1,760.56 to 2,351.14 590.58      channel 2, as band 0
+gap         2,351.14 to 2,362.48 11.34       as above, for channel 2
+band 3      2,362.48 to 2,953.06 590.58      channel 3, as band 0
+north strip 2,953.06 to 3,126.06 173.00      register bridge and block, sequencer, match
                                              transport, ``trig_out`` register,
                                              pass-through stage 2
 =========== ==================== =========== ============================================
@@ -760,32 +764,46 @@ Floorplan). At the 0.48 um track pitch these need
 (``SHELF_CHANNEL``). A wider channel would take its tracks from the west
 column, which is as full.
 
-The tracker strip is sized so that the largest channel, at 435,337 um2 with
+The tracker strip is sized so that the largest channel, at 438,815 um2 with
 scan flops, fills 65% of its region (Region budgets). The region must then
-hold 669,749 um2. The west column gives 556.80 x 382.68 = 213,076 um2 beside
+hold 675,100 um2. The west column gives 556.80 x 382.68 = 213,076 um2 beside
 the shelves, and the rest over the full core width needs
-456,673 / 2,225.76 = 205.2 um, rounded to 54 rows (204.12 um). Each band is
-then 2 x 191.34 + 204.12 = 586.80 um high.
+462,024 / 2,225.76 = 207.6 um, rounded to 55 rows (207.90 um). Each band is
+then 2 x 191.34 + 207.90 = 590.58 um high, and band c starts at
+y = 556.72 + 601.92 c um.
 
-The south strip holds, from the south, a pin row of 41.58 um (11 rows) for
-the capture-stream output registers and pass-through stage 1, the lower row
-of capture buffers (219.77 um), a merger channel for the read and write
-registers at the pins of both rows, the upper row (219.77 um) and a gap of
-three rows (11.34 um). The gap is the least whole number of rows that covers
-both 5 um halos. It keeps the Metal4 supply pins of the capture buffers away
-from those of the banks above, because where the two rows abutted, shapes of
-opposite nets met and the router's check found shorts along the boundary.
-What is left of the core height after the bands, the pin row, the capture
-buffers and the gap (282.62 um) is split 74% to the north strip and the rest
-to the merger channel, rounded to 19 rows (71.82 um). The north strip takes
-the remaining 210.80 um.
+Rows of SRAMs that turn their backs to each other stand one gap of three
+rows (11.34 um) apart. Such a gap lies between the upper row of capture
+buffers and band 0, and between the bands, where the upper shelf of band c
+meets the lower shelf of band c + 1. Three rows are the least whole number
+that covers both 5 um halos. Where the capture buffers abutted band 0, the
+Metal4 supply shapes of opposite nets met and the router's check found
+shorts along the boundary. Where the bands abutted, the kit's DRC deck found
+7,737 Metal2 spacing markers (M2.b) and 1,548 n-well spacing markers (NW.b1)
+along the six shared edges in the first whole sign-off run. The halos leave
+no row over the shelves in a gap, and the west part of the gap above band c
+(c = 0 to 2) belongs to the west column of band c, so that no row there is
+left outside a region.
+
+The south strip holds, from the south, a pin row of 41.58 um (11 rows), the
+lower row of capture buffers (219.77 um), a merger channel for the read and
+write registers at the pins of both rows, the upper row (219.77 um) and the
+gap below band 0. The pin row holds the capture-stream output registers,
+pass-through stage 1 and the clock and reset roots beside the core clock pin.
+A soft placement blockage over its part under the capture buffers
+(x = 660.96 to 2,231.04 um, y = 3.78 to 45.36 um) keeps the merger out of it,
+while repair buffers may still go there. What is left of the core height
+after the bands, the four gaps, the pin row and the capture buffers
+(233.48 um) is split 74% to the north strip and the rest to the merger
+channel, rounded to 16 rows (60.48 um, from y = 265.13 to 325.61 um). The
+north strip takes the remaining 173.00 um.
 
 The capture buffers are lined up under the banks, from x = 660.96 and
 1,446.45 um, so that the channel between them continues the shelf channel
 from the merger channel to the north strip. The site grid puts each west
 capture buffer's east edge 0.11 um west of its bank's. A free part 655.68 um
-wide is left west of the capture buffers for the merger, the capture-buffer
-pointers and the timestamp counter.
+wide is left west of the capture buffers for the merger, the rest of the
+capture buffers' logic and the timestamp counter.
 
 Macros
 ~~~~~~
@@ -798,44 +816,67 @@ keeps a halo of 5 um free of cells.
 macros                                x (um)            y (um)                           orient pins face
 ===================================== ================= ================================ ====== ===========
 capture buffers of channels 0 and 1   660.96, 1,446.45  45.36                            MX     north
-capture buffers of channels 2 and 3   660.96, 1,446.45  336.95                           R0     south
-endpoint banks 0 and 1 of channel c   562.08, 1,446.56  568.06 + 586.80 c                MX     north
-endpoint banks 2 and 3 of channel c   562.08, 1,446.56  963.52 + 586.80 c                R0     south
+capture buffers of channels 2 and 3   660.96, 1,446.45  325.61                           R0     south
+endpoint banks 0 and 1 of channel c   562.08, 1,446.56  556.72 + 601.92 c                MX     north
+endpoint banks 2 and 3 of channel c   562.08, 1,446.56  955.96 + 601.92 c                R0     south
 ===================================== ================= ================================ ====== ===========
 
 MX appears as FS in DEF. Each pair of facing rows thus opens onto one channel
 of logic, the merger channel in the south strip or the tracker strip of a
-band. The upper shelf of one band abuts the lower shelf of the next, back to
-back, which is safe between banks of the same master. SRAMs of different
-masters must stand at least both halos (10 um) apart, and every row of SRAMs
+band, and each pair of rows back to back is one gap apart. Every pair of
+SRAMs must stand at least both halos (10 um) apart, and every row of SRAMs
 must keep its 100 um channel. The floorplan check verifies both.
 
 Region budgets
 ~~~~~~~~~~~~~~
 
-Each channel's logic is placed by a soft region over its whole band, west
-column and tracker strip together, less the 5 um halos. The comparators take
-one byte a cycle and need not sit beside the decoder, so they can use the
-tracker strip. Flattening leaves most gates without a hierarchical name, so a
-gate joins the channel of most of its neighbours. The capture buffers' own
-registers stay out of the bands, since their SRAMs sit in the south strip.
-Each region is 647,775 um2. The sizing above leaves out the halos and rounds
-the tracker strip down, so the largest channel fills 67.2% of its region
-rather than 65%. The regions only guide global placement and are released
-before repair.
+Each channel's logic is placed by a soft region over its band's west column
+and tracker strip together, less the 5 um halos. The west column of bands 0
+to 2 also takes the gap above it. The comparators take one byte a cycle and
+need not sit beside the decoder, so they can use the tracker strip.
+Flattening leaves most gates without a hierarchical name, so a gate joins
+the channel of most of its neighbours.
+
+A channel's region also takes the channel's timestamp copy
+(``u_timestamp.time_ch<c>``), its enable register
+(``u_reg_block.channel_enable[c]``) and the top-level
+``channel_enable_delayed[c]``, because each of them drives only that channel.
+When the enable sat in the north strip, its path into the channel clock gate,
+which is clocked from the early SRAM branch, missed setup by 1.43 ns. The
+timestamp copies, left outside the regions, drove their 64 bits each across
+the die, with loads of up to 599 fF.
+
+The capture buffers' logic belongs to no band, so the placer puts it in the
+strips and the shelf channels. In run r (Routing runs) half of the cells of
+channel 0's capture buffer sit in the south strip, while those of channel 3
+lie mostly in the north strip, 2.5 mm from their SRAM, and the write paths to
+that SRAM are among the worst after routing. When their control was placed in the bands (run n,
+Routing runs), the SRAM ports and the merger's wires had to come down over
+the shelves on TopMetal1, the only vertical layer over the SRAMs, and
+detailed routing stalled near 800 violations next to the upper capture row.
+
+Each region is 662,427 um2, except that of channel 3, which has no gap
+above it and is 656,169 um2. The sizing above leaves out the halos, which
+the gap and the rounding of the tracker strip make up only in part, so
+channel 0, the largest, fills 66.2% of its region rather than 65%, and
+channel 3 fills 66.7%. The cell areas below are those of the netlist of
+run r (Routing runs). The regions only guide global placement and are
+released before repair.
 
 ======= ================ ============= ============== ==============
 channel cells with scan  share of the  placed density channel cells
-        flops (um2)      region        (run l)        inside (run l)
+        flops (um2)      region        (run r)        inside (run r)
 ======= ================ ============= ============== ==============
-0       434,829          67.1%         72.5%          97.7%
-1       433,889          67.0%         72.1%          97.3%
-2       435,337          67.2%         72.9%          97.8%
-3       434,464          67.1%         71.9%          97.4%
+0       438,815          66.2%         71.3%          96.2%
+1       438,318          66.2%         71.1%          96.5%
+2       438,292          66.2%         71.6%          96.8%
+3       437,471          66.7%         71.4%          97.0%
 ======= ================ ============= ============== ==============
 
-The floorplan check allows a placed density of at most 75% in each region and
-requires at least 90% of each channel's cells inside its band.
+The floorplan check measures each band from its lowest to its highest bank,
+without the gap above it (656,169 um2 for every channel). It allows a placed
+density of at most 75% there and requires at least 90% of each channel's
+cells inside the band.
 
 Pins
 ~~~~
@@ -845,8 +886,8 @@ edge             ports                                             count  placem
 ================ ================================================= ====== =======================================
 west             ``fe_ch<c>_data[7:0]``, ``fe_ch<c>_valid``,       46     each channel's 11 pins over 120 um at
                  ``fe_ch<c>_line_state[1:0]`` for c = 0 to 3,             the middle of its band, ``fe_clk`` and
-                 ``fe_clk``, ``fe_rst_n``                                 ``fe_rst_n`` within 10 um of the
-                                                                          boundary of bands 1 and 2 (1,741.66)
+                 ``fe_clk``, ``fe_rst_n``                                 ``fe_rst_n`` within 10 um of the top
+                                                                          of band 1 (1,749.22)
 south            ``cap_data[127:0]``, ``cap_valid``,               268    ``cap_*`` from 25.28 to 640.96, west of
                  ``cap_ready``, ``pt_in[135:0]``, ``core_clk``,           the capture buffers, ``pt_in`` from
                  ``core_rst_n``                                           680.96 to 2,211.04 below them,
@@ -873,8 +914,16 @@ Metal3. The east pins sit where no SRAM blocks the lower layers.
 Pass-through corridor
 ~~~~~~~~~~~~~~~~~~~~~
 
-Stage 1 of the pass-through sits in the south pin row and stage 2 in the
-north strip, so its 136 wires run about 2.9 mm north over the capture
+Stage 1 of the pass-through stands within the four rows above the south
+edge, each register under its ``pt_in`` pin, and stage 2 within the four rows
+under the north edge, each under its ``pt_out`` pin. The floorplan stage places
+the 272 registers there and fixes them before placement. Left to the placer,
+stage 1 stood as far as 2.7 mm from its pins, which cost the ``pt_in`` paths
+0.70 ns and ``pt_out[26]`` 81 ps. The floorplan check requires every
+pass-through register within 40 um of its port, measured from the centre of
+the cell to the pin along x and y.
+
+The 136 wires between the stages run about 3.1 mm north over the capture
 buffers and the shelves. The SRAMs block Metal1 to Metal4 and carry their
 supply straps on Metal5, so the wires over them use the free TopMetal1
 tracks between the supply straps (Power grid), and they can also take the

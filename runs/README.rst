@@ -15,10 +15,10 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.17 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run l    +0.27 / 0      -0.29 (1) --        --      2,377,241 60.3%
-clock tree                Routing runs, run l    +0.43 / 0      +0.10     --        --      2,457,608 62.3%
-global route              Routing runs, run l    -1.21 / -86.6  -0.26     0         --      2,491,650 63.2%
-detailed route, repaired, Routing runs, run l    -2.94 / -14.5  +0.10     --        0       2,524,378 64.0%
+placement                 Routing runs, run r    +0.16 / 0      -0.29 (1) --        --      2,380,547 60.3%
+clock tree                Routing runs, run r    +0.77 / 0      +0.05     --        --      2,448,266 62.1%
+global route              Routing runs, run r    -0.54 / -6.5   -0.08     0         --      2,504,102 63.5%
+detailed route, repaired, Routing runs, run r    -1.13 / -1.8   +0.08     --        0       2,509,618 63.6%
 filled and checked
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
@@ -26,5 +26,5 @@ filled and checked
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run l) and ``layout.png`` (the
-routed layout of run l).
+reserve, drawn on the clock tree layout of run r) and ``layout.png`` (the
+routed layout of run r).

@@ -47,7 +47,7 @@ filled, final check             -2.94 / -14.5  +0.10     --         0       2,52
 (1) The router's own count at the end of the route. The router's check runs
 on the filled layout at the end.
 
-Run l, the layout in ``build/flow``, routes with no overflow, no DRC marker
+Run l routes with no overflow, no DRC marker
 and no antenna left, but misses setup by 2.94 ns at the slow corner, on 14
 endpoints (TNS -14.5 ns), and 394 pins still break a slew or capacitance
 limit. Hold is met at the fast corner with 0.10 ns. The worst paths run from
@@ -62,6 +62,86 @@ Each repair round meets setup on the wires it sees, and each fresh
 route then detours a different handful of nets. The stages took 2.5 minutes
 (global routing), 2.7 (detailed routing), 5.5 (repair, two rounds) and 0.5
 (antennas, fill and check), in at most 3.2 GB.
+
+Second round of the floorplan (runs m to r)
+-------------------------------------------
+
+The first whole sign-off run on run l (Sign-off runs) showed where the
+layout failed: every cell without a region had floated, so the capture
+buffers' logic lay in the shelf channels as far north as band 3, the
+pass-through's first stage stood up to 2.7 mm from its pins, the timestamp
+copies drove 64 bits each across the die, and the channel enables sat in the
+north strip, 1.5 mm from the channel clock gates they open. At global routing
+before repair setup was -7.35 ns, against +0.43 ns estimated after the
+clock tree. The kit's DRC deck also found 7,737 Metal2 and 1,548 n-well
+spacing markers along the edges where the banks of neighbouring bands
+abutted. Runs m to r changed the floorplan and the repair settings; each ran
+from the floorplan on, at commit e1f537e and after:
+
+=== ========================================================== ============ ============ ========== =========
+run change                                                     global route global route routed     router
+                                                               before       after        and        DRC
+                                                               repair (ns)  repair (ns)  repaired   markers
+                                                                                         (ns)
+=== ========================================================== ============ ============ ========== =========
+l   first routed floorplan                                     -7.35        -1.21        -2.94      0
+m   capture-buffer control, timestamp copies and enables in    -3.32        -1.38        --         --
+    the channels' regions, pass-through at its pins, soft
+    blockages over the shelf channels
+n   m, with hold margin 0.05 ns, repair at global routing aims -2.46        -1.29        stopped    about 800
+    0.3 ns past the target with 20% slew and load margins,
+    the tool's longer repair (tools/)
+o   n, with the register block's read copies (RTL)             -3.58        -1.20        --         --
+p   o, with a 30 um gap under band 0 and a blockage over the   -3.61        -2.15        stopped    --
+    pin row
+q   o, with the capture buffers outside the bands again and    -2.95        -0.04        -0.25      0
+    the pin-row blockage alone
+r   q, with a gap of 11.34 um between every two SRAM rows and  -2.05        -0.54        -1.13      0
+    routed repair that aims 0.3 ns past the target
+=== ========================================================== ============ ============ ========== =========
+
+Run n's detailed routing stalled between 800 and 970 violations after five
+iterations, almost all on Metal5 and TopMetal1 over the upper capture row
+and band 0's east bank, and in the pin row near the core clock pin. With the
+capture buffers in the bands, their SRAM ports and the merger's wires had to
+come down from the bands over the shelves, where TopMetal1 is the only
+vertical layer, and over the east banks it carried 24 to 29 nets in every
+100 um against about 25 free tracks. The capture buffers therefore belong to
+no band again (run q), and the pin row under the capture buffers keeps the
+merger out.
+
+Run q routed clean and ended 0.25 ns short on three paths, but its banks
+still abutted between bands. Run r puts the 11.34 um gap between every two
+rows of SRAMs, which lowers the tracker strips and north strip by 34 um in
+all, and is the layout in ``build/flow``. Its figures:
+
+=============================== ============== ========= ========== ======= ==========
+stage                           setup WNS/TNS  hold WNS  overflow   DRC     cells
+                                slow (ns)      fast (ns) (tracks)   markers (um2)
+=============================== ============== ========= ========== ======= ==========
+placement (ideal clocks)        +0.16          -0.29     --         --      2,380,547
+clock tree                      +0.77 / 0      +0.05     --         --      2,448,266
+global route, after repair      -0.54 / -6.5   -0.08     0          --      2,504,102
+detailed route, extracted       --             --        --         0       --
+first repair, routed again      -1.36 / -8.9   --        --         0       --
+second repair, routed again     -1.13 / -1.8   +0.08     --         0       2,509,618
+=============================== ============== ========= ========== ======= ==========
+
+The three failing endpoints are the write registers of channel 1's and
+channel 3's capture buffers (-1.13 and -0.38 ns) and one held-payload
+register of channel 2 (-0.26 ns)::
+
+    core_clk -1.13 g_channel[1].u_packet_assembler.read_slot[1] -> g_channel[1].u_capture_buffer.memory_write_data[5]
+    core_clk -0.38 g_channel[3].u_packet_assembler.read_slot[2] -> g_channel[3].u_capture_buffer.memory_write_data[3]
+    core_clk -0.26 g_channel[2].u_packet_assembler.read_slot[0] -> g_channel[2].u_capture_buffer.held_payload[13]
+
+Their capture-buffer logic floats, and the placer put most of channel 3's in
+the north strip, 2.5 mm from its SRAM. A region for the capture buffers in
+the south strip, beside their SRAMs, is the next change to try. 73 pins
+remain over a slew or load limit after the last fresh route. Global routing kept
+3,372 tracks over the reserve on 3,067 gcell edges, all with free tracks.
+The stages from the floorplan to the routed layout took about 25 minutes,
+of which the two repair rounds took 8.
 
 Floorplan
 ---------

@@ -13,7 +13,7 @@ after detailed routing extracted. Utilization is the cell area over the
 stage reached             record                 setup WNS/TNS  hold WNS  overflow  DRC     cells     util
                                                  (ns)           (ns)      (tracks)  markers (um2)
 ========================= ====================== ============== ========= ========= ======= ========= ======
-synthesis                 Synthesis at the slow  +0.17 / 0      not       --        --      --        --
+synthesis                 Synthesis at the slow  +0.02 / 0      not       --        --      --        --
                           corner                                judged
 placement                 Routing runs, run r    +0.16 / 0      -0.29 (1) --        --      2,380,547 60.3%
 clock tree                Routing runs, run r    +0.77 / 0      +0.05     --        --      2,448,266 62.1%

@@ -148,6 +148,19 @@ unconstrained endpoints, shift mode            4              0
 reset inputs named for synthesis               none           3
 ============================================== ============== ========
 
+Register block read copies
+--------------------------
+
+Commit 38e2ff0 gives the register block registered copies of CONTROL,
+STATUS and LOST (73 flops). Synthesis of that RTL at ``COMPARATORS`` = 10
+reports::
+
+    90135 cells, 24312 of them registers, area 4835372.1; the clock of 8.00 ns is met with 0.02 ns to spare
+
+against 89,852 cells and 24,239 registers before. The latest path of the
+estimate runs from ``g_channel[1].u_packet_assembler.time_previous[2]`` to
+``stamp[63]``.
+
 Not checked
 -----------
 

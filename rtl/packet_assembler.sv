@@ -107,9 +107,9 @@ module packet_assembler (
 
   // Staging FIFO
   logic [1:0]  fifo_kind [DEPTH];
-  logic        fifo_classified [DEPTH];
-  logic        fifo_opens [DEPTH];
-  logic        fifo_has_word [DEPTH];
+  logic [DEPTH-1:0] fifo_classified;
+  logic [DEPTH-1:0] fifo_opens;
+  logic [DEPTH-1:0] fifo_has_word;
   logic [1:0]  fifo_line_state [DEPTH];
   logic [63:0] fifo_payload [DEPTH];
   logic [SLOT_BITS-1:0] write_slot;

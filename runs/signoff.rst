@@ -1,5 +1,52 @@
+Sign-off runs
+=============
+
+Whole run on run l
+------------------
+
+The whole sign-off run (``signoff run signoff/tarazona_usba.toml -j 6``, with
+the kit's extra DRC rules still on) judged the routed layout of run l at
+commit da53e46. It was stopped after 2 hours 15 minutes, when every check but
+``drc`` had ended and two of the extra DRC rules had run for 1 hour 48 minutes
+on one core each. Checks that ended:
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+gatesim          PASS    20 of 20: the testbench on the synthesized and routed
+                         netlists
+lvs              PASS    11 of 11
+coverage         PASS    3 of 3
+rtl              FAIL    5 of 6: 1,844 of 24,193 registers' next states differ
+mutants          OPEN    22 of 30 caught (26 needed)
+slack            OPEN    34 of 36, as in the first partial run below
+electrical       OPEN    6 of 19, as in the first partial run below
+the rest         PASS    as in the first partial run below
+drc              --      stopped; the main rules had ended
+================ ======= ==========================================================
+
+The main DRC rules found two kinds of marker, all along the six edges where
+the upper shelf of one band abutted the lower shelf of the next::
+
+    back.lyrdb   7737 M2.b   (Metal2 space), about 1,290 along each shared edge
+    wells.lyrdb  1548 NW.b1  (n-well space), about 258 along each shared edge
+
+The floorplan now keeps every two rows of SRAMs 11.34 um apart (Routing runs,
+runs q and r). The extra rules that ended (four of six) found nothing.
+
+The ``rtl`` check compares the layout's netlist with the RTL register by
+register, pairing flops by name. Its reader of the RTL turned the packet
+assembler's unpacked one-bit flag arrays (``fifo_classified``,
+``fifo_opens``, ``fifo_has_word``, 8 entries each) into vectors with element
+0 at bit 7, while synthesis names each flop by its element, so the check
+compared element k with element 7 - k. Every register downstream of the
+staging FIFO's drain then differed. A flop-cut comparison with the flags
+reversed showed both readings equal. The flags are now declared as packed
+vectors (commit ecce0c9), which both readers name alike. The equivalence
+proof of the synthesized netlist against that RTL passes.
+
 First sign-off run on the routed layout
-=======================================
+---------------------------------------
 
 The sign-off command judged the routed layout of run l (routing record) at
 commit ea13279, with every check but the function checks (run in CI), the
@@ -20,7 +67,7 @@ The bench figures of the goals (2,081 packets offered, none lost) come from
 the bench check that CI runs.
 
 Result
-------
+~~~~~~
 
 ================ ======= ==========================================================
 check            verdict items
@@ -62,7 +109,7 @@ The electrical misses are slew and capacitance at all three corners::
     fail slew/func/fast_1p32V_m40C: 49 pins over; worst g_channel[3].u_capture_buffer.u_memory.u_macro/A_ADDR[1] 1.458 ns (at most 0.38)
 
 Causes and next steps
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The setup misses are the paths that the routing record names: the channel
 logic in the bands writes the capture-buffer registers in the south strip,
@@ -81,7 +128,7 @@ The pass-through miss of 81 ps is one bit whose output register sits away
 from its pin.
 
 Not run
--------
+~~~~~~~
 
 The gate-level simulations, the RTL comparison, DRC and LVS with the kit's
 decks, and the fault entries were left out of this run, so the figures above

@@ -707,22 +707,52 @@ core                       2,225.76 x 3,122.28 um
 core outside the SRAMs     3,945,207 um2
 utilization, scan netlist  55.2%
 utilization, projected     62.35% (A_c)
-utilization, routed        64.0%
+utilization, routed        64.1% (run s)
 ========================== ========================================
 
 The routed layout misses the 62% target. After routing, repair and fill its
-cells cover 2,524,378 um2 of the core outside the SRAMs. The miss follows
-from the outline being held at the 7 mm2 limit, which leaves no room even for
-the assumed growth. The repairs at global and detailed routing then added
-another 3% of the scan netlist, which the sizing did not allow for, so the
-routed cells are 16% above the scan netlist rather than 13%. The outline
-cannot grow, so any later growth of the netlist raises the routed figure
-further.
+cells cover 2,529,687 um2, 64.1% of the core outside the SRAMs (run s,
+Routing runs). The miss follows from the outline being held at the 7 mm2
+limit, which leaves no room even for the assumed growth. The repairs at
+global and detailed routing add another 3% of the scan netlist, which the
+sizing did not allow for, so the routed cells are 16% above the scan netlist
+rather than 13%.
 
 The floorplan check runs on the placed layout. It adds 3% to the placed cell
 area for the clock tree and hold buffers and accepts 62% +/- 1%. The placed
-layout of run l (Routing runs) has 2,377,241 um2 of cells, 60.3% of the free
-core, and projects 62.1%.
+layout of run s has 2,379,391 um2 of cells, 60.3% of the free core, and
+projects 62.1%.
+
+RTL freeze and final outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ecce0c9. The runs of the first full pass called
+for two late changes, each from a report: the register block reads CONTROL,
+STATUS and LOST from registered copies (global routing, the read path at
+-1.29 ns), and the packet assembler's three flag arrays are packed vectors
+(the sign-off command's RTL comparison, which paired their flops wrongly).
+The remaining misses are layout work, and a later RTL change needs a reason
+from a report, a review or a failing test.
+
+The final outline follows from the routed cell area of this pass. At 62%,
+2,529,687 um2 of routed cells need 4,080,140 um2 outside the SRAMs, a core
+of 7,084,379 um2 and a die about 2,257 um wide, 7.13 mm2. That is over the
+7 mm2 limit, so the outline stays at the largest die within it, and the
+limits hold the die to it from now on:
+
+========================== ========================================
+figure                     value
+========================== ========================================
+die width                  2,236.32 um
+die height                 3,129.84 um
+die area                   6,999,324 um2 (6.999 mm2)
+aspect                     1.3995
+core                       2,225.76 x 3,122.28 um, inset 5.28 um east
+                           and west, 3.78 um north and south
+========================== ========================================
+
+At this outline the routed utilization is 64.1%, two points over the target,
+and stays listed as a miss.
 
 Strips and bands
 ~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@ target                         what it runs
 ``make bench``                 the ten runs in Verilator
 ``make bench-random``          the ten runs from random values in every flop and
                                memory (three seeds) and from all ones, 40 runs
-``make bench-fourstate``           the ten runs in the four-state simulator
+``make bench-fourstate``       the ten runs in the four-state simulator
 ``make bench-run TEST=NAME``   one run with every record printed
 ``make bench-cases``           writes the cases again from the model
 ``make model-check``           unit tests of the reference model
@@ -124,7 +124,7 @@ command                                         result                wall time
 =============================================== ===================== ==============
 ``make bench``                                  10 passed, 0 failed   50 s with build
 ``make bench-random``                           40 passed, 0 failed   95 s with build
-``make bench-fourstate``                            10 passed, 0 failed   17 s
+``make bench-fourstate``                        10 passed, 0 failed   17 s
 ``make model``                                  both models pass      86 s
 ``make bench-run TEST=trigger`` with the fault  see Fault entries
 =============================================== ===================== ==============
@@ -275,17 +275,18 @@ In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
 with their control. On a netlist ``scan_out`` is reported but not judged,
 because some chains end on flops without reset.
 
-These were run on the routed layout of run l of the routing record:
+These were run on the routed layout of run s of the routing record (commit
+ecce0c9), as ``make signoff`` runs them after the sign-off command:
 
 ================================= =====================================================================
 check                             result
 ================================= =====================================================================
-floorplan check (placed DEF)      61 passed, 0 failed
-scan shift simulation (routed)    18 chains pass: 16 of 1,482 flops, 432 and 95
+floorplan check (placed DEF)      63 passed, 0 failed
+scan shift simulation (routed)    18 chains pass: 16 of 1,486 or 1,487 flops, 432 and 95
 four-state reset simulation, RTL  passes; 18 register accesses, 3 with ``csr_err`` as expected
-own checks on the routed DEF      outline and aspect pass; utilization fails at 63.99% against 62%
-and GDS                           +/- 1 point; hold buffers 1.42% of cell area pass; no shape on
-                                  TopMetal2 or TopVia2, so TM2.bR holds
+own checks on the routed DEF      outline and aspect pass; utilization fails at 64.12% against 62%
+and GDS                           +/- 1 point; hold buffers fail at 2.20% of cell area (4,429 cells)
+                                  against under 2%; no shape on TopMetal2 or TopVia2, so TM2.bR holds
 ================================= =====================================================================
 
 The four-state reset simulation has not been run on a netlist. The clock
@@ -295,253 +296,6 @@ inputs.
 The equivalence check proves the synthesized netlist equal to the RTL, and
 the placed, clock tree and routed netlists equal to it, with ``scan_en`` held
 low and the scan outputs taken off both sides.
-
-Targets the sign-off command does not measure).
-
-The bench prints a line for every phase it enters, so a hang or a miss shows
-where it happened. A run passes when its last line is ``BENCH PASS`` and no
-``BENCH FAIL`` came before it. A watchdog ends a run after 1,000 us of
-simulated time, as a failure.
-
-You run the bench with these targets:
-
-============================== ======================================================
-target                         what it runs
-============================== ======================================================
-``make bench``                 the ten runs in Verilator
-``make bench-random``          the ten runs from random values in every flop and
-                               memory (three seeds) and from all ones, 40 runs
-``make bench-fourstate``           the ten runs in the four-state simulator
-``make bench-run TEST=NAME``   one run with every record printed
-``make bench-cases``           writes the cases again from the model
-``make model-check``           unit tests of the reference model
-============================== ======================================================
-
-Runs
-~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 64
-
-   * - run
-     - phases
-     - stimulus and what is checked
-   * - ``workload``
-     - set-up, traffic, drain
-     - four links of back-to-back minimum-size packets (SOF, IN with NAK, OUT and IN with data, PING) with ``cap_ready`` high; prints ``FIGURE offered_packets`` and ``FIGURE lost_packets`` from the records and the LOST registers
-   * - ``errors``
-     - set-up, packet errors, drain
-     - PID, CRC5, CRC16 and stuff errors, truncation, a handshake with an extra byte, the reserved PID, a packet with no byte, packets of 1,025 and 1,026 data bytes (long bit), RESET and CHIRP line events on channels 0, 2 and 3, a bus reset that ends an IN with no answer, an ACTIVE word with no bits, words without valid inside a packet, SYNC of 12 to 20 bits
-   * - ``transactions``
-     - set-up, transactions, drain
-     - a control transfer, bulk toggles with a retry, PING, STALL, ERR and NYET, interleaved NAK runs of two endpoints, a SOF run with isochronous transfers and a turnaround timeout, a damaged SOF inside a SOF run, a Test_Packet-like stream of DATA0 packets, stray packets inside the NAK run of endpoint index 0
-   * - ``split``
-     - set-up, splits, split answers, drain
-     - bulk OUT and IN through hubs, interrupt IN in a NAK run with folded start-splits and the flag on the complete-split that ends the run, SETUP and OUT start-splits in a NAK run committed, a complete-split without its start-split, periodic start-splits, NYET, MDATA, a damaged answer and a missing answer keeping the start-split flag, bulk IN start-splits answered NAK, a start-split OUT answered NAK that folds without the flag, complete-split OUT NAK runs
-   * - ``trigger``
-     - set-up, nak run mark, sof and data, timer, two channels, same cycle, re-arm, drain
-     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a timeout into a state whose count is 0, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming
-   * - ``overflow``
-     - set-up, stalled, release, random ready, loss in a SOF run
-     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied, all four buffers full with records dropped at different steps
-   * - ``enable``
-     - clear, quiet enable, runs and split, disable, after re-enable, disable stalled, sweep waits
-     - enable written during the bank clear, enable on an idle line, sweep count records in the sweep order, a flag with a zero count, disable during a packet, re-enable with no stale count, disable with ``cap_ready`` low and the sweep waiting for room, STATUS during sweeps, and on each channel alone a disable on an idle line with counts pending (one in row 511), a re-enable during a packet and a disable in mid-packet, a sweep whose only record is a SOF count waiting for room
-   * - ``registers``
-     - identity, read-write, read-only, unmapped, writes against traffic, control
-     - ID and PARAMS, all-ones and random words in SEQ_CTL, COND_LO, COND_HI, COUNT, NEXT, TIMER and every word of every comparator of every channel, read back after the last write, a requester that holds ``csr_req`` three cycles after ``csr_ack``, writes to read-only registers, unmapped addresses, comparator words rewritten while packets match, CONTROL during clear and sweep
-   * - ``resets``
-     - see Resets
-     - see Resets
-   * - ``mixed``
-     - set-up, microframes, drain
-     - all four channels with SOF, isochronous IN of 1,024 bytes, OUT of 600 and 512 bytes, periodic start-splits and interrupt NAK runs at the minimum gap; nothing erased and nothing lost with ``cap_ready`` high
-
-The ``registers`` run checks bits 7:0 of COND_HI only, the bits that hold
-match bits at ``COMPARATORS`` = 10 (interface description, Register map).
-
-Results
-~~~~~~~
-
-These were run on the RTL with ``COMPARATORS`` = 10, the cases of the
-repository and the models of ``model/murphi/``:
-
-=============================================== ===================== ==============
-command                                         result                wall time
-=============================================== ===================== ==============
-``make bench``                                  10 passed, 0 failed   50 s with build
-``make bench-random``                           40 passed, 0 failed   95 s with build
-``make bench-fourstate``                            10 passed, 0 failed   17 s
-``make model``                                  both models pass      86 s
-``make bench-run TEST=trigger`` with the fault  see Fault entries
-=============================================== ===================== ==============
-
-The workload run reports 2,081 packets offered and none lost. The sign-off
-command's coverage check passes with 98.55% of lines and 98.58% of branches.
-Its mutant check catches 22 of 30 mutants over all modules against 26 needed,
-and 18 of 20 in control logic, which passes. The eight survivors are a
-comparator word captured half a cycle early (the interface description allows
-either word), three lost resets on flops whose input is zero through any
-reset of the minimum length, two redundant terms of the tracker's close-out
-and the capture buffer's settling test, a busy flag that only feeds a clock
-gate, and a record-length case that no record type reaches. They stay open
-on the pending list, because the design is not changed to remove a mutant.
-
-Throughput
-~~~~~~~~~~
-
-The workload run measures the throughput that the specification states and
-gives the activity for the power analysis.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - figure
-     - arithmetic
-     - result
-   * - front-end words a core cycle
-     - one word each 16.667 ns, 60 MHz / 125 MHz
-     - 0.48, against one pop a cycle
-   * - shortest packet the bus allows
-     - 12-bit SYNC, PID, 8-bit EOP and 8 bit times of gap, 36 bit times
-     - 75 ns, 9.4 core cycles
-   * - tracker
-     - one packet every 4 cycles
-     - 2.3 times the shortest spacing
-   * - workload spacing, handshakes
-     - 32-bit SYNC, PID, EOP and the 88-bit gap, 136 bit times
-     - 283 ns, 35.4 core cycles
-   * - workload spacing, tokens
-     - 64 bit times and the 88-bit gap, 152 bit times
-     - 317 ns, 39.6 core cycles
-   * - capture stream at the shortest spacing
-     - 4 links x 1.5 beats / 9.4 cycles
-     - 0.64 of one beat a cycle
-
-A packet record of up to four bytes is four words, one beat, and a
-transaction record is one beat, so a link needs at most about 1.5 beats a
-packet. With 2,000 packets the run covers about 500 packets a link, some
-150 us of bus time. The goals are at least 2,000 packets offered and none
-lost.
-
-Resets
-~~~~~~
-
-Each reset is tested alone in mid-traffic, at its minimum length, and with
-an access to the register port in the first ``reg_clk`` cycle after it ends.
-The minimum lengths are 240 ns for ``core_rst_n``, 100 ns for ``fe_rst_n``
-and 240 ns for ``reg_rst_n``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - case
-     - expected
-   * - ``fe_rst_n`` alone at byte 200 of a 512-byte OUT, on each channel
-     - the packet's record is truncated (status bit 23), its transaction is committed, and the next packet after an idle line is captured intact
-   * - ``reg_rst_n`` alone in each ``reg_clk`` cycle of a register write and of a read
-     - a write takes effect at its own address or not at all, never at another, and the first request after release is served normally
-   * - ``core_rst_n`` alone during a register read and in mid-traffic
-     - the read ends with ``csr_err`` set, never with data 0, requests end with ``csr_err`` until 4 ``reg_clk`` cycles after release, the banks are then cleared (STATUS bit 0 for 512 cycles) and every RW register reads 0
-   * - an access in the first ``reg_clk`` cycle after a reset ends
-     - ``csr_err`` after ``core_rst_n``, a normal answer after ``reg_rst_n`` or ``fe_rst_n``, and a normal answer to a request that starts more than 4 ``reg_clk`` cycles after ``core_rst_n`` is released
-   * - ``fe_rst_n`` 0 to 5 ``fe_clk`` cycles after a token's last word, while the word crosses the FIFO, and while the words of a packet are held
-     - the cut packet is truncated at the byte the model gives, nothing is duplicated, and the next packet is captured intact
-   * - ``reg_rst_n`` while a transaction is open on the bus
-     - capture goes on and the transaction is recorded whole
-   * - all three together at their minimum lengths, at the start of every run and, in ``make bench-random``, from random start states
-     - the block comes out in its reset state and captures traffic as after a long reset
-
-Protocol models
----------------
-
-Transaction pairing and folding are model-checked with Murphi, at the
-smallest sizes at which requests collide. ``make model`` runs both models
-with the rumur checker, outside CI, and each must finish within five minutes.
-The models, their checks and their state counts are described in the model
-guide.
-
-* ``model/murphi/transactions.m`` holds the packets of one link and the
-  tracker's pairing, folding, counts, flags, capture buffer and sweep.
-* ``model/murphi/tracker_pipeline.m`` follows the tracker's read-modify-write
-  slot cycle by cycle, without a forwarding path, and checks that every close
-  sees the state as the previous close of that endpoint left it.
-
-Each counterexample becomes a testbench case, written as the packet sequence
-that produces it.
-
-Fault entries
--------------
-
-A fault entry plants a known bug in a copy of the project and names the test
-that must fail on it. The sign-off configuration lists one.
-
-``tests/faults/trigger_latency.patch`` adds two register stages to the match
-transport, so that ``trig_out`` comes 9 cycles after the pop of the packet's
-last word. ``make bench-run TEST=trigger`` must then fail with the RTL
-assertion. On a copy of the project with the patch applied, the run stops at
-the first trigger::
-
-    %Error: tarazona_usba.sv:575: Assertion failed in tarazona_usba_tb.dut.unnamedblk2: tarazona_usba: trigger on channel 0 more than 8 cycles after the pop
-
-Own checks
-----------
-
-These checks hold the layout and the netlist to the targets that the
-sign-off command does not measure. Each prints what it checks and exits
-non-zero on a miss. A check that cannot run, or that meets a missing file,
-an unread report line, a crash or a time-out, fails.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 53 25
-
-   * - target
-     - what it does
-     - passes when
-   * - ``make floorplan-check``
-     - Holds the placed DEF and the flow settings to the specification: outline, utilization, SRAM count, place, overlaps, keep-outs and orientation, each channel's region density and membership, pin edges, front-end order, ``core_clk`` position, the 18 chains traced from ``scan_in`` to ``scan_out``, chain balance and ends, the ``scan_en`` tree, routing and supply layers, TopMetal2.
-     - every item passes (50 items)
-   * - ``make scan-sim``
-     - Takes each chain's length from the stitch order, then in the four-state simulator shifts a marker with 16 zeros on each side through all 18 chains of the netlist, with ``test_mode`` and ``scan_en`` high and every clock at 40 ns.
-     - the marker leaves each ``scan_out`` after exactly its chain's length and the pattern behind it is unchanged
-   * - ``make xprop-sim``
-     - In the four-state simulator, starts the RTL (or the netlist in ``XPROP_NETLIST``) from unknown values, applies the three resets at their minimum lengths, makes register accesses and runs 1,000 ``core_clk`` cycles after the last release.
-     - ``cap_valid``, ``trig_out``, ``csr_ack`` and ``csr_err`` are never unknown after release, and ``pt_out`` follows ``pt_in``
-   * - ``make own-checks``
-     - Reads a DEF for the outline, the utilization with 3% added and the area of the hold buffers (cells named ``hold<N>``), then reads the final GDS with the SRAM layouts for shapes on TopMetal2 (layer 134) and TopVia2 (layer 133) and for pairs of wide TopMetal2 lines that break TM2.bR.
-     - outline and utilization within their limits, hold buffers below 2% of the cell area, no TopMetal2 or TopVia2 shape
-   * - SRAM clock advance
-     - Reports, at the slow and fast corners with 60 ps of hold uncertainty and 5% OCV, the clock arrival at every SRAM clock pin against the registers that drive its inputs, and the hold slack at every SRAM input pin.
-     - no SRAM input with negative hold slack
-
-In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
-``scan_out`` may stay unknown, since they have no reset or are valid only
-with their control. On a netlist ``scan_out`` is reported but not judged,
-because some chains end on flops without reset.
-
-These were run on the placed layout of the placement run record (run 12):
-
-================================= =====================================================================
-check                             result
-================================= =====================================================================
-floorplan check                   50 passed, 0 failed
-scan shift simulation             18 chains pass: 16 of 1,482 flops, 432 and 95
-four-state reset simulation, RTL  passes; 18 register accesses, 3 with ``csr_err`` as expected
-own checks on the placed DEF      outline, aspect and utilization (62.34% projected) pass, hold
-                                  buffers 0.02%; the GDS check fails because no GDS exists yet
-================================= =====================================================================
-
-The four-state reset simulation has not been run on a netlist, and the SRAM
-clock advance report, the hold-buffer share of the final layout and the
-TopMetal2 check wait for the clock tree, routing and GDS.
-
-The equivalence check proves the synthesized netlist equal to the RTL, and
-the placed netlist equal to it, with ``scan_en`` held low and the scan
-outputs taken off both sides.
 
 Targets the sign-off command does not measure
 ---------------------------------------------

@@ -15,10 +15,10 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.02 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run r    +0.16 / 0      -0.29 (1) --        --      2,380,547 60.3%
-clock tree                Routing runs, run r    +0.77 / 0      +0.05     --        --      2,448,266 62.1%
-global route              Routing runs, run r    -0.54 / -6.5   -0.08     0         --      2,504,102 63.5%
-detailed route, repaired, Routing runs, run r    -1.13 / -1.8   +0.08     --        0       2,509,618 63.6%
+placement                 Routing runs, run s    +0.32 / 0      -0.29 (1) --        --      2,379,391 60.3%
+clock tree                Routing runs, run s    +0.76 / 0      +0.05     --        --      2,454,411 62.2%
+global route              Routing runs, run s    -1.24 / -6.1   +0.02     0         --      2,508,961 63.6%
+detailed route, repaired, Routing runs, run s    -1.64 / -4.95  +0.10     --        0       2,529,687 64.1%
 filled and checked
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
@@ -27,4 +27,4 @@ filled and checked
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
 reserve, drawn on the clock tree layout of run r) and ``layout.png`` (the
-routed layout of run r).
+routed layout of run r, whose floorplan run s shares).

@@ -98,6 +98,8 @@ q   o, with the capture buffers outside the bands again and    -2.95        -0.0
     the pin-row blockage alone
 r   q, with a gap of 11.34 um between every two SRAM rows and  -2.05        -0.54        -1.13      0
     routed repair that aims 0.3 ns past the target
+s   r, with the packet assembler's flags as packed vectors     -3.65        -1.24        -1.64      0
+    (RTL, same function)
 === ========================================================== ============ ============ ========== =========
 
 Run n's detailed routing stalled between 800 and 970 violations after five
@@ -113,7 +115,7 @@ merger out.
 Run q routed clean and ended 0.25 ns short on three paths, but its banks
 still abutted between bands. Run r puts the 11.34 um gap between every two
 rows of SRAMs, which lowers the tracker strips and north strip by 34 um in
-all, and is the layout in ``build/flow``. Its figures:
+all. Its figures:
 
 =============================== ============== ========= ========== ======= ==========
 stage                           setup WNS/TNS  hold WNS  overflow   DRC     cells
@@ -142,6 +144,36 @@ remain over a slew or load limit after the last fresh route. Global routing kept
 3,372 tracks over the reserve on 3,067 gcell edges, all with free tracks.
 The stages from the floorplan to the routed layout took about 25 minutes,
 of which the two repair rounds took 8.
+
+Run s repeats run r on the netlist of the frozen RTL, whose only change is
+the declaration of three flag arrays (Sign-off runs). The netlist differs in
+names and in 50 cells, and the layout lands elsewhere: it ends at -1.64 ns
+(TNS -4.95 ns) on seven endpoints, six of them held-payload and write
+registers of the capture buffers of channels 0, 2 and 3, and one a read
+request into channel 3's SRAM. Run s is the layout in ``build/flow`` and the
+one that the whole sign-off run judged:
+
+=============================== ============== ========= ========== ======= ==========
+stage                           setup WNS/TNS  hold WNS  overflow   DRC     cells
+                                slow (ns)      fast (ns) (tracks)   markers (um2)
+=============================== ============== ========= ========== ======= ==========
+placement (ideal clocks)        +0.32          -0.29     --         --      2,379,391
+clock tree                      +0.76 / 0      +0.05     --         --      2,454,411
+global route, after repair      -1.24 / -6.1   +0.02     0          --      2,508,961
+detailed route, extracted       -2.73 / -59.6  --        --         0       --
+first repair, routed again      -1.31 / -5.2   --        --         0       --
+second repair, routed again     -1.64 / -4.95  +0.10     --         0       2,529,687
+=============================== ============== ========= ========== ======= ==========
+
+The spread between runs r and s, 0.5 ns at the end for the same floorplan
+and settings, shows how much of the last figure the fresh routes of the
+repair rounds decide. The clock tree of run s gives an SRAM advance of
+1.08 to 1.24 ns at the slow corner and 0.46 to 0.58 ns at the fast one, and
+the registers of ``core_clk`` spread over 0.15 ns (slow) and 0.20 ns (fast).
+Hold buffers take 2.20% of the cell area (own checks), above the 2% target:
+they sit where the channel gates' branches meet the free register tree,
+which part at the clock port, and on the pass-through inputs, whose first
+stage now stands at its pins.
 
 Floorplan
 ---------

@@ -27,4 +27,4 @@ filled and checked
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
 reserve, drawn on the clock tree layout of run r) and ``layout.png`` (the
-routed layout of run r, whose floorplan run s shares).
+routed layout of run s).

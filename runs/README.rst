@@ -26,5 +26,5 @@ filled and checked
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run r) and ``layout.png`` (the
+reserve, drawn on the clock tree layout of run s) and ``layout.png`` (the
 routed layout of run s).

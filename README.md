@@ -10,39 +10,42 @@ records to the trace-memory controller. It is one flat level,
 
 ![routed block](runs/layout.png)
 
-The block is **not signed off**. It is placed, clock-tree synthesized and
-routed at full size on its designed floorplan, with no router DRC marker and
-a GDS and hand-off views built by make. Setup misses by 2.94 ns after routing,
-routed utilization is 64.0% against 62%, and the whole sign-off run has not
-been made. `signoff/pending` lists every known miss.
+The block is **not signed off**. The RTL is frozen (commit ecce0c9) and the
+outline is final at 2,236.32 x 3,129.84 um. The full-size design is placed,
+clock-tree synthesized and routed with no router DRC marker, and make builds
+its GDS and hand-off views. The whole sign-off run on that layout (run s)
+passes DRC, LVS, the gate-level simulations, the RTL comparison and the
+power and IR checks, and misses setup by SIGNOFF_SETUP, slew and
+capacitance limits, and the mutant score. Routed utilization (64.1%) and
+the hold-buffer share (2.20%) miss their targets. `signoff/pending` lists
+every known miss with its figure.
 
 ## Targets
 
-Figures come from commit cadcf03 and its flow run (runs/README.rst, run l of
-the routing record). Timing up to the clock tree is a placement estimate, and
-after routing it is the flow's own extraction, not the sign-off run. A blank
-figure has not been measured yet.
+Layout figures come from run s of the routing record (runs/routing.rst),
+built from commit ecce0c9 with the flow of commit b3870db, and sign-off
+figures from the whole sign-off run on that layout (runs/signoff.rst).
+Timing up to the clock tree is a placement estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup WNS +0.43 ns after the clock tree, **-2.94 ns after routing** in the flow, **-3.32 ns in the first sign-off run** (94 endpoints) | runs/routing.rst, runs/signoff.rst |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | hold passes in both modes at every corner in the first sign-off run | runs/signoff.rst |
-| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.07 to 1.31 ns slow, 0.40 to 0.64 ns fast (clock tree run 4) | runs/clock_tree.rst |
-| max transition on data nets | 1.5 ns / 1.0 ns | **1,226 pins over the slew limit at the slow corner in the first sign-off run** | runs/signoff.rst |
-| hold buffers | under 2% of cell area | 1.42% of cell area after routing | own checks, doc/verification.rst |
-| front-end input delay | 7.5 ns of 16.667 ns | constrained; early check passes | constraints/func.sdc |
-| capture stream | 3.8 ns out, 3.8 ns on ready | constrained | constraints/func.sdc |
-| pass-through | 4.2 ns in and out, 2 cycles | constrained; 2 cycles in the bench | |
-| register port | 16 ns | constrained | |
-| trigger output | 3.1 ns | constrained | |
-| pass-through out | 4.2 ns | **pt_out[26] misses by 81 ps** | runs/signoff.rst |
+| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup +0.76 ns after the clock tree, **-1.64 ns after routing** in the flow, **SIGNOFF_SETUP_LONG in sign-off** | runs/routing.rst, runs/signoff.rst |
+| hold uncertainty, base / ECO | 40 ps / 60 ps | SIGNOFF_HOLD | runs/signoff.rst |
+| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.08 to 1.24 ns slow, 0.46 to 0.58 ns fast | runs/routing.rst, run s |
+| max transition on data nets | 1.5 ns / 1.0 ns | **SIGNOFF_SLEW** | runs/signoff.rst |
+| hold buffers | under 2% of cell area | **2.20% of cell area** | own checks, run s |
+| front-end input delay | 7.5 ns of 16.667 ns | constrained; met in sign-off | constraints/func.sdc |
+| capture stream | 3.8 ns out, 3.8 ns on ready | constrained; met in sign-off | constraints/func.sdc |
+| pass-through | 4.2 ns in and out, 2 cycles | met in sign-off, registers at their pins; 2 cycles in the bench | runs/signoff.rst |
+| register port | 16 ns | constrained; met in sign-off | |
+| trigger output | 3.1 ns | constrained; met in sign-off | |
 | trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
-| static IR drop | 3% per rail | passes in the first sign-off run with the straps fed along their length; 5.2% estimate at placement with feeds at one end of the shelf channels | runs/signoff.rst |
-| outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995 | runs/placement.rst |
-| utilization | 62% routed | **64.0% routed** (60.3% placed) | runs/routing.rst |
-| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna | runs/routing.rst |
+| static IR drop | 3% per rail | SIGNOFF_IR | runs/signoff.rst |
+| outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995, final at RTL freeze | doc/plan.rst |
+| utilization | 62% routed | **64.1% routed** (60.3% placed) | own checks, run s |
+| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna, kit DRC and LVS pass | runs/routing.rst, runs/signoff.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | bench run workload |
-| size | about 105,000 cells | 89,852 cells at COMPARATORS = 10, the top of its range | runs/synthesis.rst |
+| size | about 105,000 cells | 90,085 cells at COMPARATORS = 10, the top of its range | runs/synthesis.rst |
 
 ## Using it
 
@@ -87,7 +90,9 @@ Other targets:
 
 ## Open
 
-- Setup after routing, slew and capacitance, one pass-through output, and routed utilization (64.0%): runs/signoff.rst and runs/routing.rst give the causes.
-- The gate-level simulations, the RTL comparison, KLayout DRC and LVS and the fault entries of the sign-off run, then RTL freeze and the final outline.
+- Setup after routing (SIGNOFF_SETUP in sign-off): one-cycle paths from the packet assemblers into capture-buffer registers that the placer puts far from their SRAMs. A region for the capture buffers beside their SRAMs is the next change to try (runs/routing.rst).
+- Slew and capacitance limits after the last fresh route of the repair stage, and the hold-buffer share (2.20%), whose buffers sit where the channel gates' branches meet the free register tree.
+- Routed utilization 64.1% against 62%, with the outline held at the 7 mm2 limit.
 - Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).
+- The IR figure feeds the straps along their whole length, not at the chip grid's TopMetal2 crossings.
 - The ECO revision.

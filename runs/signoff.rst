@@ -1,6 +1,75 @@
 Sign-off runs
 =============
 
+Whole run on run s
+------------------
+
+The whole sign-off run (``signoff run signoff/tarazona_usba.toml -j 6``, the
+kit's extra DRC rules left out as at a release) judged the routed layout of
+run s, built from the frozen RTL (commit ecce0c9) with the flow of commit
+b3870db. It took 78 minutes, beside a CI run. Both modes were
+timed at the slow, typical and fast corners with extracted parasitics and 5%
+OCV::
+
+    SIGNOFF FAIL tarazona_usba (not signed off): 27 passed; failed: record; open: mutants, slack, electrical;
+             not applicable: frozen, rebuilt, levels
+    figures: synth_cells=90065 die_area_um2=6.9993e+06 cell_area_um2=2.5297e+06 power_mw=105.95
+             setup_slack_ns=-2.0057 hold_slack_ns=0.089324 die_aspect=1.3995 bench_offered_packets=2081
+             bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+drc              PASS    3 of 3: the kit's main rules, no marker
+lvs              PASS    11 of 11
+gatesim          PASS    20 of 20
+rtl              PASS    7 of 7; 232 of 79,268 compare points rest on 20,000
+                         random cycles rather than a proof
+equiv            PASS    6 of 6
+routing          PASS    6 of 6 (router check, opens, shorts)
+antenna          PASS    1 of 1
+power, ir        PASS    5 of 5 and 2 of 2, with the straps fed along their length
+slack            OPEN    35 of 36: setup in the functional mode at the slow corner
+electrical       OPEN    6 of 19: slew and capacitance at every corner
+mutants          OPEN    22 of 30 caught (26 needed), as listed
+faults           PASS    1 of 1: the trigger latency assertion fires
+goals            PASS    5 of 5
+record           FAIL    no row in runs/signoff.csv, which only a run with
+                         ``--record`` writes
+the rest         PASS    lock, design, size, bench, coverage, placement, structure,
+                         grid, macros, crossings, parasitics, corners, constrained,
+                         exceptions, clocks, sdc
+================ ======= ==========================================================
+
+Hold passes in both modes at every corner. Setup misses at the slow corner
+on 41 endpoints::
+
+    fail setup/func/slow_1p08V_125C: -2.0057 ns (at least 0), u_capture_merger.read_request[3]$_DFF_PP0_/Q
+         to g_channel[3].u_capture_buffer.u_memory.u_macro/B_MEN; 41 of 51491 endpoints miss, by 10.93 ns in all
+
+The enable of channel 3's capture-buffer SRAM has a slew of 1.73 ns at the
+fast corner against the SRAM's 0.38 ns limit, since the repair stage's last
+fresh route left that net longer than the repair saw it. The other failing
+ends are seven held-payload registers of the capture buffers (down to
+-1.71 ns), 32 registers of the sequencer fed from its state (``mark``,
+``cycles_left``, ``occurrences_left`` and ``timer_running``, down to
+-0.36 ns) and one write register of channel 3's capture buffer (-0.10 ns).
+Port paths meet their budgets. The electrical misses::
+
+    fail slew/func/slow_1p08V_125C: 740 pins over; worst max_cap114/A 4.27 ns (at most 1.5)
+    fail capacitance/func/slow_1p08V_125C: 35 pins over; worst rebuffer9848/Y 505.9 fF (at most 300)
+    fail slew/func/fast_1p32V_m40C: 41 pins over; worst g_channel[3].u_capture_buffer.u_memory.u_macro/B_MEN 1.728 ns (at most 0.38)
+
+The run was made without ``--record``, so the record check fails. The next
+whole run is to be made with it and its row committed.
+
+The same settings on the netlist before the flags were packed (run r) gave
+-1.23 ns on 4 endpoints, 380 slew and 10 capacitance misses at the slow
+corner, and DRC passed there too. The repair stage's fresh routes decide
+much of the difference. The next changes are a region for the capture
+buffers beside their SRAMs and a last repair that keeps the routes it was
+made on.
+
 Whole run on run l
 ------------------
 

@@ -15,8 +15,9 @@ outline is final at 2,236.32 x 3,129.84 um. The full-size design is placed,
 clock-tree synthesized and routed with no router DRC marker, and make builds
 its GDS and hand-off views. The whole sign-off run on that layout (run s)
 passes DRC, LVS, the gate-level simulations, the RTL comparison and the
-power and IR checks, and misses setup by SIGNOFF_SETUP, slew and
-capacitance limits, and the mutant score. Routed utilization (64.1%) and
+power and IR checks, and misses setup by 2.01 ns on 41 endpoints, slew and
+capacitance limits and the mutant score. Its record check fails because the
+run was made without `--record`. Routed utilization (64.1%) and
 the hold-buffer share (2.20%) miss their targets. `signoff/pending` lists
 every known miss with its figure.
 
@@ -25,14 +26,15 @@ every known miss with its figure.
 Layout figures come from run s of the routing record (runs/routing.rst),
 built from commit ecce0c9 with the flow of commit b3870db, and sign-off
 figures from the whole sign-off run on that layout (runs/signoff.rst).
+CI rebuilt the same layout from a clean clone (setup -1.64 ns after routing).
 Timing up to the clock tree is a placement estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup +0.76 ns after the clock tree, **-1.64 ns after routing** in the flow, **SIGNOFF_SETUP_LONG in sign-off** | runs/routing.rst, runs/signoff.rst |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | SIGNOFF_HOLD | runs/signoff.rst |
+| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup +0.76 ns after the clock tree, **-1.64 ns after routing** in the flow, **-2.01 ns in sign-off** (41 endpoints) | runs/routing.rst, runs/signoff.rst |
+| hold uncertainty, base / ECO | 40 ps / 60 ps | hold passes in both modes at every corner, worst +0.089 ns | runs/signoff.rst |
 | SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.08 to 1.24 ns slow, 0.46 to 0.58 ns fast | runs/routing.rst, run s |
-| max transition on data nets | 1.5 ns / 1.0 ns | **SIGNOFF_SLEW** | runs/signoff.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | **740 pins over the limit at the slow corner** (worst 4.27 ns), 35 over the load limit | runs/signoff.rst |
 | hold buffers | under 2% of cell area | **2.20% of cell area** | own checks, run s |
 | front-end input delay | 7.5 ns of 16.667 ns | constrained; met in sign-off | constraints/func.sdc |
 | capture stream | 3.8 ns out, 3.8 ns on ready | constrained; met in sign-off | constraints/func.sdc |
@@ -40,7 +42,7 @@ Timing up to the clock tree is a placement estimate.
 | register port | 16 ns | constrained; met in sign-off | |
 | trigger output | 3.1 ns | constrained; met in sign-off | |
 | trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
-| static IR drop | 3% per rail | SIGNOFF_IR | runs/signoff.rst |
+| static IR drop | 3% per rail | passes, with the straps fed along their whole length; the chip grid's TopMetal2 feed points are not set | runs/signoff.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995, final at RTL freeze | doc/plan.rst |
 | utilization | 62% routed | **64.1% routed** (60.3% placed) | own checks, run s |
 | routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna, kit DRC and LVS pass | runs/routing.rst, runs/signoff.rst |
@@ -90,7 +92,7 @@ Other targets:
 
 ## Open
 
-- Setup after routing (SIGNOFF_SETUP in sign-off): one-cycle paths from the packet assemblers into capture-buffer registers that the placer puts far from their SRAMs. A region for the capture buffers beside their SRAMs is the next change to try (runs/routing.rst).
+- Setup after routing (-2.01 ns in sign-off): one-cycle paths from the packet assemblers into capture-buffer registers that the placer puts far from their SRAMs. A region for the capture buffers beside their SRAMs is the next change to try (runs/routing.rst).
 - Slew and capacitance limits after the last fresh route of the repair stage, and the hold-buffer share (2.20%), whose buffers sit where the channel gates' branches meet the free register tree.
 - Routed utilization 64.1% against 62%, with the outline held at the 7 mm2 limit.
 - Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).

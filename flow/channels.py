@@ -6,21 +6,30 @@ from collections import Counter, defaultdict
 SHARED = -1
 
 
-def label(names, nets, pattern, exclude, skip_fanout=32, rounds=40):
-    """Channel of every cell: from its name where synthesis kept one, else from the cells around it.
+def outer_regions(config):
+    """Label and name pattern of each region outside the bands, from the flow settings."""
+    return [(region, config[f"{region.upper()}_PATTERN"]) for region in config["OUTER_REGIONS"].split()]
 
-    names: cell names; nets: lists of cell names that share a net. A named cell outside every channel,
-    or one that matches exclude, is shared logic. Flattening leaves most gates without a name, so each
-    of these takes the label that most of its neighbours carry, over nets of low fanout only, since
-    clock, reset and enable nets join every channel.
+
+def label(names, nets, pattern, regions=(), skip_fanout=32, rounds=40):
+    """Channel or region of every cell: from its name where synthesis kept one, else from the cells around it.
+
+    names: cell names; nets: lists of cell names that share a net; regions: (label, pattern) pairs of the
+    regions outside the bands, which take their cells ahead of the channel pattern. A named cell outside
+    every channel and region is shared logic. Flattening leaves most gates without a name, so each of
+    these takes the label that most of its neighbours carry, over nets of low fanout only, since clock,
+    reset and enable nets join every channel.
     """
     pattern = re.compile(pattern)
-    exclude = re.compile(exclude)
+    regions = [(region, re.compile(region_pattern)) for region, region_pattern in regions]
     labels = {}
     for name in names:
         plain = name.replace("\\", "")
+        region = next((region for region, region_pattern in regions if region_pattern.search(plain)), None)
         found = pattern.search(plain)
-        if found and not exclude.search(plain):
+        if region is not None:
+            labels[name] = region
+        elif found:
             labels[name] = int(found.group(1))
         elif "." in plain:
             labels[name] = SHARED

@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import json
 import re
 import sys
 import tomllib
@@ -257,7 +258,7 @@ def main():
     channel_pattern = re.compile(config["CHANNEL_PATTERN"])
     labels = channels.label(list(design.components), [[inst for inst, _ in terms if inst != "PIN"]
                                                       for terms in design.nets.values()],
-                            config["CHANNEL_PATTERN"], config["CHANNEL_EXCLUDE"])
+                            config["CHANNEL_PATTERN"], channels.outer_regions(config))
     budget_max = config.number("REGION_UTIL_MAX")
     members_min = config.number("REGION_MEMBERS_MIN")
     for channel in range(4):
@@ -283,6 +284,32 @@ def main():
         share = own_inside / len(own) if own else 0.0
         check.report(f"channel {channel} members", own and share >= members_min,
                      f"{own_inside} of {len(own)} channel cells inside the band ({share:.1%}, at least {members_min:.0%})")
+
+    # Regions outside the bands, from the floorplan geometry beside the DEF
+    geometry_file = Path(args.def_file).parent / "geometry.json"
+    if not geometry_file.exists():
+        check.report("outer regions", False, f"{geometry_file} is missing")
+    else:
+        geometry = json.loads(geometry_file.read_text())
+        # A region's members are the cells that its pattern names, since repair buffers on the wires that
+        # leave it take its label by vote but belong where the wire runs
+        for region, region_pattern in channels.outer_regions(config):
+            boxes = [r["boxes"] for r in geometry["regions"] if r["name"] == region]
+            if not boxes:
+                check.report(f"{region} region", False, "not in the floorplan geometry")
+                continue
+            boxes = boxes[0]
+            area = sum(box_area(b) for b in boxes)
+            inside = [c for c in cells if any(overlap(c["box"], b) for b in boxes)]
+            density = sum(box_area(intersection(c["box"], b)) for c in inside for b in boxes) / area
+            named = re.compile(region_pattern)
+            own = [c for c in cells if named.search(c["name"].replace("\\", ""))]
+            own_inside = sum(1 for c in own if any(overlap(c["box"], b) for b in boxes))
+            share = own_inside / len(own) if own else 0.0
+            check.report(f"{region} region", density <= budget_max,
+                         f"cells fill {density:.1%} of {area:.0f} um2 (limit {budget_max:.0%})")
+            check.report(f"{region} members", own and share >= members_min,
+                         f"{own_inside} of {len(own)} cells inside the region ({share:.1%}, at least {members_min:.0%})")
 
     # Pin sides
     sides = [("west", r"^(fe_ch\d_|fe_clk$|fe_rst_n$)"), ("south", r"^(cap_|pt_in\[|core_clk$|core_rst_n$)"),

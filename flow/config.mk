@@ -45,14 +45,22 @@ MERGER_CHANNEL_MIN = 40
 NORTH_STRIP_MIN = 100
 NORTH_SHARE = 0.74
 MACRO_HALO = 5
+# Rows under the south and north edges that hold the pass-through registers beside their pins
+PASS_THROUGH_ROWS = 4
+SEQUENCER_REGION_MIN = 200
 
 # Floorplan: instance names
 # A channel's region also takes its timestamp copy and its enable register, which drive only that channel.
 CHANNEL_PATTERN = ^(?:g_channel\[|u_timestamp\.time_ch|u_reg_block\.channel_enable\[|channel_enable_delayed\[)([0-3])
 BANK_PATTERN = g_bank\[([0-3])\]
-# The capture buffers belong to no band. Placed in a band, their SRAM ports and the merger's wires had to
-# cross the shelves below on TopMetal1, which then overflowed over the east banks (Routing runs, run n).
-CHANNEL_EXCLUDE = \.u_capture_buffer\.
+# Regions outside the bands take their cells ahead of the channels. A capture buffer's write side stays
+# in its channel's band beside the assembler that feeds it, and its read side joins the merger channel
+# between the capture SRAMs' pin edges. Whole capture buffers in the bands overflowed TopMetal1 over the
+# east shelves (Routing runs, run n), and free ones drifted up to 2.4 mm from their SRAMs (run s).
+# The trigger sequencer and the registers that carry the match bits north sit together in the north strip.
+OUTER_REGIONS = capture sequencer
+CAPTURE_PATTERN = \.u_capture_buffer\.(?:read_pointer|release_pointer|words_ready|read_stage|read_valid|read_data|u_memory\.)
+SEQUENCER_PATTERN = ^(?:u_trigger_sequencer\.|match_north|match_valid_north)
 
 # Pins
 PIN_LAYER_VERTICAL = Metal2

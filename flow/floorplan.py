@@ -95,7 +95,7 @@ def main():
     capture_w, capture_h = read_macro_size(libs / f"sg13g2_sram/lef/{capture_master}.lef")
     instances, nets = read_netlist(args.netlist)
     labels = channels.label([name for _, name in instances], nets.values(), config["CHANNEL_PATTERN"],
-                            config["CHANNEL_EXCLUDE"])
+                            channels.outer_regions(config))
     scan_map = config.scan_map()
     channel_pattern = re.compile(config["CHANNEL_PATTERN"])
     bank_pattern = re.compile(config["BANK_PATTERN"])
@@ -103,6 +103,7 @@ def main():
     masters = Counter()
     logic_area = scan_area = 0.0
     channel_area = defaultdict(float)
+    outer_area = defaultdict(float)
     banks, captures = {}, {}
     unknown = set()
     for master, name in instances:
@@ -126,7 +127,9 @@ def main():
         swapped = areas[scan_map[master]] if master in scan_map else area
         logic_area += area
         scan_area += swapped
-        if labels[name] != channels.SHARED:
+        if isinstance(labels[name], str):
+            outer_area[labels[name]] += swapped
+        elif labels[name] != channels.SHARED:
             channel_area[labels[name]] += swapped
     if unknown:
         sys.exit(f"floorplan: no Liberty area for {' '.join(sorted(unknown))}")
@@ -252,12 +255,30 @@ def main():
                         "boxes": [[x_west, band_y, shelf_x, west_top], [shelf_x, tracker_y0, x_east, tracker_y1]]})
     north_y = round(south_top + 4 * band_h + 3 * shelf_gap, 3)
 
+    # Read sides of the capture buffers in the merger channel, between the two rows' pin edges
+    regions.append({"name": "capture", "channel": "capture",
+                    "boxes": [[capture_x, round(row1_y + capture_h, 3), x_east, row2_y]]})
+
+    # Trigger sequencer in the north strip, above the middle of the bands and clear of the pass-through's
+    # second stage in the rows under the north edge
+    north_low = round(north_y + halo, 3)
+    north_high = round(y_north - config.number("PASS_THROUGH_ROWS") * ROW_HEIGHT, 3)
+    sequencer_w = outer_area["sequencer"] / budget / (north_high - north_low)
+    sequencer_w = max(snap(sequencer_w, SITE_WIDTH), config.number("SEQUENCER_REGION_MIN"))
+    sequencer_x = snap_down((x_west + x_east - sequencer_w) / 2 - margin_x, SITE_WIDTH) + margin_x
+    regions.append({"name": "sequencer", "channel": "sequencer",
+                    "boxes": [[round(sequencer_x, 3), north_low, round(sequencer_x + sequencer_w, 3), north_high]]})
+
     # Keep the merger out of the pin row under the capture buffers, which holds the pass-through's first
     # stage and the clock and reset roots beside the core clock pin; repair buffers may still go there.
     blockages = [[capture_x, y_south, x_east, row1_y]]
 
     # Region budgets
     for region in regions:
+        if isinstance(region["channel"], str):
+            region["area"] = round(sum((box[2] - box[0]) * (box[3] - box[1]) for box in region["boxes"]), 1)
+            region["cell_area"] = round(outer_area.get(region["channel"], 0.0), 1)
+            continue
         west_box, tracker_box = region["boxes"]
         usable = ((west_box[2] - halo - west_box[0]) * (west_box[3] - west_box[1])
                   + (tracker_box[2] - tracker_box[0]) * (tracker_box[3] - tracker_box[1] - 2 * halo))

@@ -46,9 +46,9 @@ proc place_beside_pins {port_base inst_base edge} {
     set core [$block getCoreArea]
     set rows [lsort -unique -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] [$row getOrient] }]]
     if {$edge eq "bottom"} {
-        set stack [lrange $rows 0 3]
+        set stack [lrange $rows 0 [expr {$::env(PASS_THROUGH_ROWS) - 1}]]
     } else {
-        set stack [lreverse [lrange $rows end-3 end]]
+        set stack [lreverse [lrange $rows end-[expr {$::env(PASS_THROUGH_ROWS) - 1}] end]]
     }
     set site [expr {round(0.48 * $dbu)}]
     set x_origin [$core xMin]

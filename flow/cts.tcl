@@ -47,6 +47,30 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $capture_sinks] capture buffer clock pins and [llength [concat {*}[dict values $banks_of]]]\
     bank clock pins behind [dict size $banks_of] channel gates taken off the tree"
 
+# Bank clock gates
+# Each channel gate is copied, with the same enable and scan enable, to clock only its channel's banks from
+# the early branch. The channel gate itself stays a sink of the register tree, so that its registers and the
+# free registers share the tree down to the band and differ only in cells of one kind. With the gate moved to
+# an early branch of its own, the two parted at the port and drifted 1 ns apart at the fast corner, which
+# cost thousands of hold buffers (Routing runs, run t).
+set clone_of {}
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+set copies 0
+dict for {gate banks} $banks_of {
+    set clone [odb::dbInst_create $block $gate_master bank_clock_gate_$copies]
+    foreach pin {GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block bank_clock_gate_${copies}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    dict set clone_of $gate $clone
+    incr copies
+}
+puts "cts: $copies channel gates copied for the banks"
+
 # Keep the reset and scan enable trees as built
 set_dont_touch [get_cells tree_*]
 set_dont_touch [get_nets tree_*]
@@ -142,29 +166,21 @@ proc input_pins_of {iterms} {
 }
 
 # Early branch
-# The channel gates hang on a balanced branch of their own from the port. Each gate then drives its four
-# banks over a short branch, and its registers over the tree that the tree builder made below it.
+# The bank gates hang on a balanced branch of their own from the port, and each drives its four banks over
+# a short branch.
 set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {[$port_box xMin] / double($dbu)}]
 set root_y [expr {[$port_box yMax] / double($dbu)}]
-set early_sinks {}
-dict for {gate banks} $banks_of {
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    lappend early_sinks $clock_pin
-}
+set early_sinks [lmap clone [dict values $clone_of] { $clone findITerm CLK }]
 set early_root [build_branch $early_sinks $port_net $root_x $root_y sram_clock]
 set channels 0
 dict for {gate banks} $banks_of {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set registers($channels) [clock_leaves $gated_net]
-    set subtree($channels) [input_pins_of [lmap iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} { set iterm } else continue
-    }]]
-    lassign [$gate getLocation] x y
-    set gate_xy($channels) [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    build_branch $banks $gated_net {*}$gate_xy($channels) bank_clock_$channels
+    set clone [dict get $clone_of $gate]
+    set registers($channels) [clock_leaves [[$gate findITerm GCLK] getNet]]
+    lassign [$clone getLocation] x y
+    build_branch $banks [[$clone findITerm GCLK] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        bank_clock_$channels
     set bank_pins($channels) [input_pins_of $banks]
     incr channels
 }
@@ -172,10 +188,9 @@ connect_supplies
 detailed_placement
 estimate_parasitics -placement
 
-# Balance and advance
-# Delay each channel's registers below its gate, one buffer at a time, until its banks lead them by the set
-# advance at the slow corner. Then delay the free registers at the tree's root until they arrive with the
-# gated ones on the mean. Nothing is added on the early branch.
+# Advance
+# Delay the whole register tree at its root, one buffer at a time, until every channel's banks lead its
+# registers by the set advance at the slow corner. Nothing is added on the early branch.
 set gated_names {}
 for {set channel 0} {$channel < $channels} {incr channel} {
     foreach pin $registers($channel) { dict set gated_names [get_full_name $pin] 1 }
@@ -187,26 +202,15 @@ set free_pins [lmap pin [clock_sinks core_clk] {
 set delay_master $::env(REGISTER_DELAY_BUFFER)
 set half [expr {$::env(SRAM_ADVANCE_STEP) / 2.0}]
 set target [expr {$::env(SRAM_ADVANCE) - $half}]
-for {set channel 0} {$channel < $channels} {incr channel} {
-    set stages 0
-    while {1} {
-        set gated($channel) [mean [nominal_arrivals slow $registers($channel)]]
-        set lead [expr {$gated($channel) - [mean [nominal_arrivals slow $bank_pins($channel)]]}]
-        if {$lead >= $target || $stages >= $::env(REGISTER_DELAY_MAX)} break
-        insert_buffer -buffer_cell $delay_master -load_pins $subtree($channel) -location $gate_xy($channel) \
-            -buffer_name channel_delay_${channel}_$stages -net_name channel_delay_${channel}_${stages}_net
-        incr stages
-        estimate_parasitics -placement
-    }
-    puts [format "cts: channel gate %d: %d registers, %d delay buffers, registers at %.3f ns, banks lead by %.3f ns" \
-        $channel [llength $registers($channel)] $stages $gated($channel) $lead]
-}
-
-set gated_mean [mean [lmap channel [array names gated] { set gated($channel) }]]
 set stages 0
 while {1} {
-    set free [mean [nominal_arrivals slow $free_pins]]
-    if {$free >= $gated_mean - $half || $stages >= $::env(REGISTER_DELAY_MAX)} break
+    set leads {}
+    for {set channel 0} {$channel < $channels} {incr channel} {
+        set gated($channel) [mean [nominal_arrivals slow $registers($channel)]]
+        lappend leads [expr {$gated($channel) - [mean [nominal_arrivals slow $bank_pins($channel)]]}]
+    }
+    set lead [tcl::mathfunc::min {*}$leads]
+    if {$lead >= $target || $stages >= $::env(REGISTER_DELAY_MAX)} break
     set loads {}
     foreach iterm [$port_net getITerms] {
         if {[$iterm isInputSignal] && [$iterm getInst] ne $early_root} {
@@ -218,8 +222,12 @@ while {1} {
     incr stages
     estimate_parasitics -placement
 }
-puts [format "cts: root: %d free registers, %d delay buffers, free registers at %.3f ns against %.3f ns gated" \
-    [llength $free_pins] $stages $free $gated_mean]
+for {set channel 0} {$channel < $channels} {incr channel} {
+    puts [format "cts: channel %d: %d gated registers at %.3f ns, banks lead by %.3f ns" \
+        $channel [llength $registers($channel)] $gated($channel) [lindex $leads $channel]]
+}
+set free [mean [nominal_arrivals slow $free_pins]]
+puts [format "cts: root: %d delay buffers, %d free registers at %.3f ns" $stages [llength $free_pins] $free]
 
 # Capture buffer clocks
 # Each capture buffer hangs on the register tree, on the first net up from a nearby free branch that the
@@ -308,7 +316,7 @@ dict for {macro pins} $captures {
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
-set_dont_touch [get_cells {sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
+set_dont_touch [get_cells {sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_*}]
 
 # Constraints again with the tree built, so that the port budgets follow the register arrivals
 set ::clock_tree_built 1

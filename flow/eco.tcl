@@ -2,11 +2,44 @@
 
 # Record the master and place of every instance
 proc eco_snapshot {} {
-    global eco_inst
+    global eco_inst eco_inst_nets
     array unset eco_inst
+    array unset eco_inst_nets
     foreach inst [[ord::get_db_block] getInsts] {
         set eco_inst([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set eco_inst_nets([$inst getName]) [lmap iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            [$iterm getNet] getName
+        }]
     }
+}
+
+# Signal nets of the instances that are new, resized or moved since the snapshot, and of those removed
+proc eco_changed_nets {} {
+    global eco_inst eco_inst_nets
+    set block [ord::get_db_block]
+    set nets {}
+    foreach inst [eco_changed_insts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    foreach name [array names eco_inst] {
+        if {[$block findInst $name] ne "NULL"} continue
+        foreach net $eco_inst_nets($name) {
+            dict set nets $net 1
+        }
+    }
+    set found {}
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend found $net
+        }
+    }
+    return $found
 }
 
 # Instances that are new, resized or moved since the snapshot

@@ -60,18 +60,45 @@ proc drop_wires {} {
     puts "repair: wires of $dropped nets dropped"
 }
 
-# Repair and route the block again, twice
-# Routing only the nets that repair changes stalled at the mouths of the shelf channels, and so did a
-# full route along the global routes of an incremental session. The block is therefore routed globally
-# afresh, and the router routes every net again, which closes in a few minutes. The new global routes
-# detour some nets that the first round never saw, so a second round mends them.
+# First round: repair, then route the block again from scratch
+# The first repair changes some thousands of cells, and routing only their nets stalled at the mouths of
+# the shelf channels (Routing runs, run l), so the block is routed globally afresh and every net again.
 remove_fillers
-foreach round {first second} {
-    repair_routed "$round repair"
+repair_routed "first repair"
+global_route -end_incremental
+drop_wires
+global_route -congestion_report_file $reports/repair_congestion_first.rpt
+route_eco $reports/repair_drc_first.rpt 2
+time_extracted $build/7_2_repair.spef "first repair, routed, extracted"
+
+# Later rounds: repair on the extracted routes and route only the nets that changed
+# The fresh routes of the first round detour some nets that its repair never saw. These rounds keep every
+# other wire, so the routes that they time are the routes that remain.
+proc route_changed {} {
+    set nets [eco_changed_nets]
+    set dropped 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    puts "repair: [llength $nets] nets of changed and removed cells, wires of $dropped dropped"
     global_route -end_incremental
-    drop_wires
-    global_route -congestion_report_file $reports/repair_congestion_$round.rpt
-    route_eco $reports/repair_drc_$round.rpt 2
+    return [llength $nets]
+}
+
+foreach round {second third} {
+    repair_routed "$round repair"
+    if {[route_changed] == 0} {
+        global_route -start_incremental
+        global_route -end_incremental
+        puts "repair: $round round changed nothing"
+        break
+    }
+    if {[route_eco $reports/repair_drc_$round.rpt 3] > 0} {
+        error "repair: routing the changed nets of the $round round left violations"
+    }
     time_extracted $build/7_2_repair.spef "$round repair, routed, extracted"
 }
 

@@ -175,13 +175,14 @@ $(B)/8_finish.gds: $(B)/finish.key
 		--top tarazona_usba --out 8_finish.gds.new 2>&1 | tee logs/finish.log
 	mv $@.new $@
 
-# Pictures drawn by the open tool, since the router draws none: the routed layout, and the global
-# router's congested gcells over the clock tree layout
-$(B)/route.png: $(B)/7_droute.def $(FLOW_DIR)/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen $(PIN_CORES) $(OPENROAD) -no_init -exit \
-		$(FLOW_DIR)/layout_picture.tcl 2>&1 | tee $(B)/logs/route_picture.log
-	convert $@ -colors 64 $@
-	@echo "flow: picture $@ is $$(($$(stat -c %s $@) / 1024)) KB"
+# Pictures drawn by the open tools, since the router draws none: the routed block with each unit's cells
+# in its own colour, and the global router's congested gcells over the clock tree layout
+$(B)/route.png: $(B)/7_droute.def $(B)/geometry.json $(FLOW_DIR)/unit_picture.py
+	@mkdir -p $(B)/logs
+	@rm -f $@
+	$(PIN_CORES) $(PYTHON) $(FLOW_DIR)/unit_picture.py --def $< --geometry $(B)/geometry.json \
+		$(addprefix --lef ,$(KIT_LEF)) --out $@ 2>&1 | tee $(B)/logs/route_picture.log
+	@test -s $@
 
 $(B)/congestion.png: $(B)/5_cts.def $(B)/groute.key $(FLOW_DIR)/layout_picture.tcl $(FLOW_DIR)/congestion_picture.py
 	PICTURE_DEF=$(B)/5_cts.def PICTURE_OUT=$(B)/congestion_base.png QT_QPA_PLATFORM=offscreen $(PIN_CORES) \

@@ -445,10 +445,13 @@ bank one cycle before the next slot's read, and no read can meet a pending
 write. The message-rate model of the pipeline confirms that this needs no
 forwarding path at one packet every 4 cycles.
 
-Each SRAM output is captured by a register placed at the macro's pins, and
-each input is driven by a register near them, because the read access takes
-most of the cycle. The SRAM clock pins are driven from an early branch of the
-``core_clk`` tree to cover the input hold times (SRAM clock advance).
+Each SRAM output is captured by a register placed at the macro's pins,
+because the read access takes most of the cycle, and each input is driven
+straight from a register. The registers of the banks and of a capture
+buffer's read port sit near the pins, and those of a capture buffer's write
+port sit in its channel's band (Region budgets). The SRAM clock pins see the
+edge ahead of the registers to cover the input hold times (SRAM clock
+advance).
 
 Clock gating
 ------------
@@ -764,19 +767,21 @@ width. Heights are given in die coordinates.
 =========== ==================== =========== ============================================
 region      y (um)               height (um) content
 =========== ==================== =========== ============================================
-south strip 3.78 to 556.72       552.94      pin row, two rows of two capture buffers,
-                                             merger channel, gap below band 0
-band 0      556.72 to 1,147.30   590.58      channel 0: west column, two shelves of two
+south strip 3.78 to 545.38       541.60      pin row, two rows of two capture buffers,
+                                             merger channel with the capture region,
+                                             gap below band 0
+band 0      545.38 to 1,147.30   601.92      channel 0 and its capture buffer's write
+                                             side: west column, two shelves of two
                                              endpoint banks, tracker strip between them
 gap         1,147.30 to 1,158.64 11.34       no SRAMs, west part in channel 0's region
-band 1      1,158.64 to 1,749.22 590.58      channel 1, as band 0
-gap         1,749.22 to 1,760.56 11.34       as above, for channel 1
-band 2      1,760.56 to 2,351.14 590.58      channel 2, as band 0
-gap         2,351.14 to 2,362.48 11.34       as above, for channel 2
-band 3      2,362.48 to 2,953.06 590.58      channel 3, as band 0
-north strip 2,953.06 to 3,126.06 173.00      register bridge and block, sequencer, match
-                                             transport, ``trig_out`` register,
-                                             pass-through stage 2
+band 1      1,158.64 to 1,760.56 601.92      channel 1, as band 0
+gap         1,760.56 to 1,771.90 11.34       as above, for channel 1
+band 2      1,771.90 to 2,373.82 601.92      channel 2, as band 0
+gap         2,373.82 to 2,385.16 11.34       as above, for channel 2
+band 3      2,385.16 to 2,987.08 601.92      channel 3, as band 0
+north strip 2,987.08 to 3,126.06 138.98      register bridge and block, sequencer region
+                                             (sequencer and match transport),
+                                             ``trig_out`` register, pass-through stage 2
 =========== ==================== =========== ============================================
 
 Each band holds a lower shelf (191.34 um), a tracker strip and an upper shelf
@@ -794,13 +799,14 @@ Floorplan). At the 0.48 um track pitch these need
 (``SHELF_CHANNEL``). A wider channel would take its tracks from the west
 column, which is as full.
 
-The tracker strip is sized so that the largest channel, at 438,815 um2 with
-scan flops, fills 65% of its region (Region budgets). The region must then
-hold 675,100 um2. The west column gives 556.80 x 382.68 = 213,076 um2 beside
-the shelves, and the rest over the full core width needs
-462,024 / 2,225.76 = 207.6 um, rounded to 55 rows (207.90 um). Each band is
-then 2 x 191.34 + 207.90 = 590.58 um high, and band c starts at
-y = 556.72 + 601.92 c um.
+The tracker strip is sized so that the largest channel fills 65% of its
+region (Region budgets). A channel's cells include its capture buffer's write
+side, and the largest, channel 2, has 456,836 um2 with scan flops, so the
+region must hold 702,824 um2. The west column gives
+556.80 x 382.68 = 213,076 um2 beside the shelves, and the rest over the full
+core width needs 489,748 / 2,225.76 = 220.0 um, rounded to 58 rows
+(219.24 um). Each band is then 2 x 191.34 + 219.24 = 601.92 um high, and
+band c starts at y = 545.38 + 613.26 c um.
 
 Rows of SRAMs that turn their backs to each other stand one gap of three
 rows (11.34 um) apart. Such a gap lies between the upper row of capture
@@ -816,24 +822,24 @@ no row over the shelves in a gap, and the west part of the gap above band c
 left outside a region.
 
 The south strip holds, from the south, a pin row of 41.58 um (11 rows), the
-lower row of capture buffers (219.77 um), a merger channel for the read and
-write registers at the pins of both rows, the upper row (219.77 um) and the
-gap below band 0. The pin row holds the capture-stream output registers,
-pass-through stage 1 and the clock and reset roots beside the core clock pin.
+lower row of capture buffers (219.77 um), a merger channel between the pin
+edges of both rows, the upper row (219.77 um) and the gap below band 0. The
+pin row holds the capture-stream output registers, pass-through stage 1 and
+the clock and reset roots beside the core clock pin.
 A soft placement blockage over its part under the capture buffers
 (x = 660.96 to 2,231.04 um, y = 3.78 to 45.36 um) keeps the merger out of it,
 while repair buffers may still go there. What is left of the core height
 after the bands, the four gaps, the pin row and the capture buffers
-(233.48 um) is split 74% to the north strip and the rest to the merger
-channel, rounded to 16 rows (60.48 um, from y = 265.13 to 325.61 um). The
-north strip takes the remaining 173.00 um.
+(188.12 um) is split 74% to the north strip and the rest to the merger
+channel, rounded to 13 rows (49.14 um, from y = 265.13 to 314.27 um). The
+north strip takes the remaining 138.98 um.
 
 The capture buffers are lined up under the banks, from x = 660.96 and
 1,446.45 um, so that the channel between them continues the shelf channel
 from the merger channel to the north strip. The site grid puts each west
 capture buffer's east edge 0.11 um west of its bank's. A free part 655.68 um
-wide is left west of the capture buffers for the merger, the rest of the
-capture buffers' logic and the timestamp counter.
+wide is left west of the capture buffers for the merger and the timestamp
+counter.
 
 Macros
 ~~~~~~
@@ -846,9 +852,9 @@ keeps a halo of 5 um free of cells.
 macros                                x (um)            y (um)                           orient pins face
 ===================================== ================= ================================ ====== ===========
 capture buffers of channels 0 and 1   660.96, 1,446.45  45.36                            MX     north
-capture buffers of channels 2 and 3   660.96, 1,446.45  325.61                           R0     south
-endpoint banks 0 and 1 of channel c   562.08, 1,446.56  556.72 + 601.92 c                MX     north
-endpoint banks 2 and 3 of channel c   562.08, 1,446.56  955.96 + 601.92 c                R0     south
+capture buffers of channels 2 and 3   660.96, 1,446.45  314.27                           R0     south
+endpoint banks 0 and 1 of channel c   562.08, 1,446.56  545.38 + 613.26 c                MX     north
+endpoint banks 2 and 3 of channel c   562.08, 1,446.56  955.96 + 613.26 c                R0     south
 ===================================== ================= ================================ ====== ===========
 
 MX appears as FS in DEF. Each pair of facing rows thus opens onto one channel
@@ -872,41 +878,80 @@ A channel's region also takes the channel's timestamp copy
 (``u_reg_block.channel_enable[c]``) and the top-level
 ``channel_enable_delayed[c]``, because each of them drives only that channel.
 When the enable sat in the north strip, its path into the channel clock gate,
-which is clocked from the early SRAM branch, missed setup by 1.43 ns. The
-timestamp copies, left outside the regions, drove their 64 bits each across
-the die, with loads of up to 599 fF.
+which was then clocked from the early SRAM branch, missed setup by 1.43 ns.
+The timestamp copies, left outside the regions, drove their 64 bits each
+across the die, with loads of up to 599 fF.
 
-The capture buffers' logic belongs to no band, so the placer puts it in the
-strips and the shelf channels. In run r (Routing runs) half of the cells of
-channel 0's capture buffer sit in the south strip, while those of channel 3
-lie mostly in the north strip, 2.5 mm from their SRAM, and the write paths to
-that SRAM are among the worst after routing. When their control was placed in the bands (run n,
-Routing runs), the SRAM ports and the merger's wires had to come down over
-the shelves on TopMetal1, the only vertical layer over the SRAMs, and
+Each capture buffer is split between two regions. Its write side, which is
+everything in ``g_channel[c].u_capture_buffer`` except the read side, joins
+channel c's region beside the assembler that feeds it and the tracker that
+decides its records, so the staging handshake and the decision inputs stay
+inside the band. Port A of its SRAM is driven from the write side's registers
+(``memory_write``, ``memory_write_addr`` and ``memory_write_data``) in the
+band, so the long wire down to the south strip has a whole cycle from a
+register to the macro pins, less the SRAM clock advance. The read side
+(``read_pointer``, ``release_pointer``, ``words_ready``, ``read_stage``,
+``read_valid``, ``read_data`` and the gates of the ``u_memory`` wrapper) is
+placed by the capture region, which covers the merger channel from
+x = 660.96 um to the east core edge, between the two rows of capture SRAMs
+whose pin edges face it. Both pointers that cross between the two sides are
+register outputs. The commit pointer feeds ``words_ready``, and the release
+pointer feeds the write side's room figures.
+
+With the capture buffers in no region (run s, Routing runs), channel 3's
+write side lay in the north strip and its read side in a shelf channel 2 mm
+from its SRAM, and the worst setup paths at sign-off (-2.01 ns) ran into that
+SRAM and into the write side's ``held_payload`` registers. Whole capture
+buffers placed in the bands (run n, Routing runs) brought the SRAM ports and
+the merger's wires down over the shelves on TopMetal1, the only vertical
+layer over the SRAMs. TopMetal1 overflowed over the east shelves, and
 detailed routing stalled near 800 violations next to the upper capture row.
+The split keeps the read side and the merger's wires in the south strip.
 
-Each region is 662,427 um2, except that of channel 3, which has no gap
-above it and is 656,169 um2. The sizing above leaves out the halos, which
+The trigger sequencer (``u_trigger_sequencer``) and the registers that carry
+the match bits north (``match_north`` and ``match_valid_north``) are placed by
+the sequencer region in the north strip. It is centred over the bands and
+spans the strip from the banks' halo up to the four pass-through rows under
+the north edge, 118.86 um (y = 2,992.08 to 3,110.94 um). Its width holds
+the sequencer's cells at the 65% budget over that height,
+85,211 / 0.65 / 118.86 = 1,103.04 um on the site grid (x = 566.40 to
+1,669.44 um), with a minimum of 200 um. Before the region, the sequencer's
+logic spread over 900 um of the strip and its match-bit registers lay in the
+bands, so the path from its state to ``mark`` crossed the die four times
+(-0.36 ns at sign-off in run s).
+
+Each channel region is 687,610 um2, except that of channel 3, which has no
+gap above it and is 681,353 um2. The sizing above leaves out the halos, which
 the gap and the rounding of the tracker strip make up only in part, so
-channel 0, the largest, fills 66.2% of its region rather than 65%, and
-channel 3 fills 66.7%. The cell areas below are those of the netlist of
-run r (Routing runs). The regions only guide global placement and are
-released before repair.
+channel 2, the largest, fills 66.4% of its region rather than 65%, and
+channel 3 fills 66.8%. The capture region takes the whole merger channel east
+of the capture buffers' west edge, which is far more than the read sides
+need. The cell areas below are those of the netlist of run t (Routing runs),
+whose placed layout run u shares. The regions only guide global placement
+and are released before repair.
 
-======= ================ ============= ============== ==============
-channel cells with scan  share of the  placed density channel cells
-        flops (um2)      region        (run r)        inside (run r)
-======= ================ ============= ============== ==============
-0       438,815          66.2%         71.3%          96.2%
-1       438,318          66.2%         71.1%          96.5%
-2       438,292          66.2%         71.6%          96.8%
-3       437,471          66.7%         71.4%          97.0%
-======= ================ ============= ============== ==============
+========= ============ ========== ====== ============== ============
+region    cells with   region     share  placed density own cells
+          scan flops   area (um2)        (run t)        inside
+          (um2)                                         (run t)
+========= ============ ========== ====== ============== ============
+channel 0 455,066      687,610    66.2%  71.6%          96.0%
+channel 1 454,444      687,610    66.1%  71.7%          96.5%
+channel 2 456,836      687,610    66.4%  72.2%          96.0%
+channel 3 455,430      681,353    66.8%  71.5%          95.8%
+capture   19,127       77,154     24.8%  42.0%          100%
+sequencer 85,211       131,107    65.0%  71.2%          100%
+========= ============ ========== ====== ============== ============
 
 The floorplan check measures each band from its lowest to its highest bank,
-without the gap above it (656,169 um2 for every channel). It allows a placed
-density of at most 75% there and requires at least 90% of each channel's
-cells inside the band.
+without the gap above it (681,353 um2 for every channel), and the capture
+and sequencer regions over their own boxes. It allows a placed density of at
+most 75% in each, and at least 90% of each region's own cells inside it. A
+channel's own cells are those that carry its label, from their name or from
+their neighbours. Those of the capture and sequencer regions are only the
+cells that their patterns name, because repair buffers on the wires that
+leave such a region take its label from their neighbours but belong where the
+wire runs.
 
 Pins
 ~~~~
@@ -917,7 +962,7 @@ edge             ports                                             count  placem
 west             ``fe_ch<c>_data[7:0]``, ``fe_ch<c>_valid``,       46     each channel's 11 pins over 120 um at
                  ``fe_ch<c>_line_state[1:0]`` for c = 0 to 3,             the middle of its band, ``fe_clk`` and
                  ``fe_clk``, ``fe_rst_n``                                 ``fe_rst_n`` within 10 um of the top
-                                                                          of band 1 (1,749.22)
+                                                                          of band 1 (1,760.56)
 south            ``cap_data[127:0]``, ``cap_valid``,               268    ``cap_*`` from 25.28 to 640.96, west of
                  ``cap_ready``, ``pt_in[135:0]``, ``core_clk``,           the capture buffers, ``pt_in`` from
                  ``core_rst_n``                                           680.96 to 2,211.04 below them,
@@ -1059,9 +1104,21 @@ activity, decides.
 SRAM clock advance
 ------------------
 
-Each SRAM is clocked from an early branch of the ``core_clk`` tree, so that
-its clock pin sees the edge before the registers that drive its inputs. The
-figures below are read from the kit's Liberty for the two SRAMs, at the
+Every SRAM clock pin sees the ``core_clk`` edge an advance A before the
+registers that drive its inputs. The endpoint banks run on their channel's
+gated clock, so each channel gate is copied for them in the layout
+(``bank_clock_gate_<c>``, a clock gate on the same enable and scan enable).
+The copies hang on a balanced early branch from the clock port
+(``sram_clock_*``), and each clocks only its channel's four banks. The
+channel gate itself stays a sink of the register tree, which the tree builder
+balances against the free registers. The advance is then set for all
+channels at once by delay buffers at the root of the register tree
+(``register_delay_*``), which are added one at a time until every channel's
+banks lead its registers by A at the slow corner. Each capture buffer runs on
+the free clock and taps the register tree at a net that the edge reaches A
+before the free registers (``capture_tap_*``).
+
+The figures below are read from the kit's Liberty for the two SRAMs, at the
 slow corner (1.08 V, 125 C) and at the fast corner of the SRAM views (1.32 V,
 -55 C). The first entry of each table is for 8 ps of clock and pin slew at
 the slow corner (4 ps at the fast corner) and 0.8 fF of load.
@@ -1111,15 +1168,35 @@ That leaves about 0.1 ns of hold margin at both corners.
 
 The advance costs setup at the SRAM inputs and helps the read path. A
 register next to the pins has 8.0 - 1.1 - 0.458 - 0.25 = 6.19 ns to reach the
-enable, the worst input, before derates. The read register is clocked 1.1 ns
-after the SRAM, which gives 8.0 + 1.1 - 6.621 - 0.25 = 2.23 ns before derates
-and the register's setup, against 1.13 ns without the advance.
+enable, the worst input, before derates. A capture buffer's write registers
+spend this budget on the wire from their band, which is about 2 mm long for
+channel 3. The read register is clocked 1.1 ns after the SRAM, which gives
+8.0 + 1.1 - 6.621 - 0.25 = 2.23 ns before derates and the register's setup,
+against 1.13 ns without the advance.
 
 The D used here must be checked against the built tree. Every extra
 nanosecond of D costs 0.1 ns of hold margin, so the 0.1 ns of margin covers D
 up to about 2.5 ns at the slow corner. With ideal clocks the placed layout
 misses hold at the fast corner by 0.29 ns on SRAM data and address inputs,
 which is the gap that the advance closes.
+
+The banks' branch parts from the register tree at the port, so D is the
+whole register insertion. In run u (Routing runs) five delay buffers at the
+root put the gated registers at 3.216 to 3.227 ns and the free registers at
+3.234 ns at the slow corner, and the banks lead by 1.064 to 1.323 ns. With D
+at 3.2 ns (slow) and 1.55 ns (fast) the formula above asks 1.17 ns and
+0.51 ns, so the hold repair pads the SRAM inputs for the difference. After
+that repair the SRAM inputs of run u keep 0.20 ns (slow) and 0.08 ns (fast)
+of hold slack at the clock tree stage.
+
+In run t the channel gates themselves hung on the early branch, and delay
+chains below each gate brought its registers back to the free registers'
+mean at the slow corner only. The gated and free registers then parted at the
+port, and at the fast corner the gated ones ran about 1 ns ahead (1.24
+against 2.30 ns on a path into channel 2's capture buffer). That cost
+thousands of hold buffers and, where those buffers sat on shared logic,
+setup. With the gate copies, the hold buffers inserted at global routing fell
+from 2,592 (run t) to 1,795 (run u).
 
 Scan
 ----

@@ -192,38 +192,56 @@ $(B)/congestion.png: $(B)/5_cts.def $(B)/groute.key $(FLOW_DIR)/layout_picture.t
 		--resolution $(PICTURE_RESOLUTION) --out $@
 
 # Hand-off views
+# An ECO revision reuses these rules with its own routed layout in VIEW_DEF, VIEW_SPEF, VIEW_NETLIST and VIEW_GDS,
+# and its own constraints folder in VIEW_CONSTRAINTS.
 VIEWS_DIR ?= build/views
-export VIEWS_DIR
+VIEW_DEF ?= $(B)/7_droute.def
+VIEW_SPEF ?= $(B)/7_droute.spef
+VIEW_NETLIST ?= $(B)/7_droute.v
+VIEW_GDS ?= $(B)/8_finish.gds
+VIEW_CONSTRAINTS ?= constraints
+export VIEWS_DIR VIEW_DEF VIEW_SPEF VIEW_CONSTRAINTS
+VIEW_SDC_FILES := $(sort $(wildcard $(VIEW_CONSTRAINTS)/*.sdc) $(CONSTRAINTS))
 VIEW_CORNERS := slow typ fast
-VIEWS := $(VIEWS_DIR)/tarazona_usba.gds $(VIEWS_DIR)/tarazona_usba.lef $(VIEWS_DIR)/tarazona_usba.v \
-	$(VIEWS_DIR)/tarazona_usba_func.sdc $(VIEWS_DIR)/tarazona_usba_shift.sdc \
+HANDOFF_SDC := $(foreach mode,func shift,$(VIEWS_DIR)/tarazona_usba_$(mode)_slow.sdc $(VIEWS_DIR)/tarazona_usba_$(mode)_fast.sdc)
+VIEWS := $(VIEWS_DIR)/tarazona_usba.gds $(VIEWS_DIR)/tarazona_usba.lef $(VIEWS_DIR)/tarazona_usba.v $(HANDOFF_SDC) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/tarazona_usba_$(corner).lib $(VIEWS_DIR)/tarazona_usba_$(corner).spef)
 
 views: $(VIEWS)
 
-$(VIEWS_DIR)/tarazona_usba.gds: $(B)/8_finish.gds
+# Run a views script, keep its log, and fail on its exit status
+define run_view
+	@mkdir -p $(VIEWS_DIR) $(B)/logs
+	@{ $(3) $(PIN_CORES) $(PNR) $(FLOW_DIR)/$(1).tcl 2>&1 && echo 0 > $(B)/logs/$(2).status || echo $$? > $(B)/logs/$(2).status; } \
+		| tee $(B)/logs/$(2).log
+	@test "$$(cat $(B)/logs/$(2).status)" = 0 || { echo "views: $(2) failed, see $(B)/logs/$(2).log" >&2; exit 1; }
+endef
+
+$(VIEWS_DIR)/tarazona_usba.gds: $(VIEW_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/tarazona_usba.v: $(B)/7_droute.v
+$(VIEWS_DIR)/tarazona_usba.v: $(VIEW_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # The kit's flow carries one extraction model, so every corner's SPEF is the same nominal extraction
-$(VIEWS_DIR)/tarazona_usba_%.spef: $(B)/7_droute.spef
+$(VIEWS_DIR)/tarazona_usba_%.spef: $(VIEW_SPEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/tarazona_usba.lef $(VIEWS_DIR)/tarazona_usba_func.sdc $(VIEWS_DIR)/tarazona_usba_shift.sdc &: \
-		$(B)/7_droute.def $(B)/7_droute.spef $(CONSTRAINTS) $(FLOW_DIR)/abstract.tcl
-	@mkdir -p $(VIEWS_DIR) $(B)/logs
-	$(PIN_CORES) $(PNR) $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(B)/logs/abstract.log
-	@test -s $(VIEWS_DIR)/tarazona_usba.lef
+$(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC) &: $(VIEW_DEF) $(VIEW_SPEF) $(VIEW_SDC_FILES) $(FLOW_DIR)/load.tcl \
+		$(FLOW_DIR)/abstract.tcl
+	@rm -f $(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC)
+	$(call run_view,abstract,abstract_func,VIEW_MODE=func)
+	$(call run_view,abstract,abstract_shift,VIEW_MODE=shift)
+	@for view in $(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC); do \
+		test -s $$view || { echo "views: $$view is missing" >&2; exit 1; }; done
 
-$(VIEWS_DIR)/tarazona_usba_%.lib: $(B)/7_droute.def $(B)/7_droute.spef $(CONSTRAINTS) $(FLOW_DIR)/timing_model.tcl
-	@mkdir -p $(VIEWS_DIR) $(B)/logs
-	VIEW_CORNER=$* $(PIN_CORES) $(PNR) $(FLOW_DIR)/timing_model.tcl 2>&1 | tee $(B)/logs/timing_model_$*.log
-	@test -s $@
+$(VIEWS_DIR)/tarazona_usba_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(VIEW_SDC_FILES) $(FLOW_DIR)/timing_model.tcl
+	@rm -f $@
+	$(call run_view,timing_model,timing_model_$*,VIEW_CORNER=$*)
+	@test -s $@ || { echo "views: $@ is missing" >&2; exit 1; }
 
 # Picture of the placed block, drawn by the open tool since the router draws none
 $(B)/place.png: $(B)/4_place.def $(FLOW_DIR)/picture.tcl

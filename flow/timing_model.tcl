@@ -1,7 +1,6 @@
 # Timing view of one corner
 
 set libs $::env(PLATFORM_LIBS)
-set build $::env(FLOW_BUILD)
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
@@ -21,22 +20,18 @@ foreach master [list $::env(BANK_MASTER) $::env(CAPTURE_MASTER)] {
     read_lef $libs/sg13g2_sram/lef/$master.lef
     read_liberty $libs/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
-read_def $build/7_droute.def
-read_spef $build/7_droute.spef
+read_def $::env(VIEW_DEF)
+read_spef $::env(VIEW_SPEF)
 
 # Functional constraints without the input driving cell, so that the user's own drivers apply
+# The command is stubbed out while the constraints are read, since the files source one another and an
+# ECO's files source the base's.
 set ::clock_tree_built 1
-set model_sdc [file join $views sdc_model]
-file mkdir $model_sdc
-foreach file [glob constraints/*.sdc] {
-    set in [open $file]
-    set lines [lsearch -all -inline -not -regexp [split [read $in] \n] {^\s*set_driving_cell\M}]
-    close $in
-    set out [open [file join $model_sdc [file tail $file]] w]
-    puts -nonewline $out [join $lines \n]
-    close $out
-}
-read_sdc [file join $model_sdc func.sdc]
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_CONSTRAINTS)/func.sdc
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
 
 write_timing_model -library_name tarazona_usba_$corner -cell_name tarazona_usba $views/tarazona_usba_$corner.lib
 puts "views: wrote $views/tarazona_usba_$corner.lib"

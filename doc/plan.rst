@@ -1025,48 +1025,51 @@ Metal1     follow-pins on every row edge   0.44 um 7.56 um per net    cell rails
 Metal5     straps east to west over every  3 um    20 um per net,     the SRAM pins VDD!, VDDARRAY! (to
            SRAM                                    offset 5 um        VDD) and VSS! on Metal4, and
                                                                       TopMetal1 above
-TopMetal1  pairs of straps north to south  4 um    98.9 to 134.5 um,  Metal1 and Metal5 below, the chip's
+TopMetal1  pairs of straps north to south  4 um    80.1 to 149.5 um,  Metal1 and Metal5 below, the chip's
            over the whole core, VDD and            at most 150 um     TopMetal2 above
            VSS 2 um apart
 TopMetal2  none                                                       belongs to the chip grid
 ========== =============================== ======= ================== ====================================
 
-A strap pair stands at both core edges and just west of every SRAM, where a
-row piece ends: west of the shelves, west of the capture buffers and at the
-east end of the shelf and capture-row channels. The gaps between these are
-filled with pairs no more than 150 um apart. This gives 18 pairs, at
-x = 9.28, 143.73, 278.18, 412.63, 547.08 and 645.96 um, then every 130.92 um
-up to 1,431.45 um and every 131.60 um up to 2,221.04 um (the VDD strap of
-each pair, VSS is 6 um further east). The pairs at the row ends exist because
-a Metal1 rail that runs past its last strap drops four times as much as one
-fed from both ends. Note that the rows in the shelf channels and east of the
-capture buffers start at an SRAM's east edge, where no pair stands, so their
-rails are fed from one end only, over up to 85 um. The TopMetal1 tracks
-between the pairs over the shelves are left to the pass-through.
+A strap pair stands at both core edges and at each end of every row piece
+that an SRAM cuts off: west of the shelves and of the capture buffers, where
+the rows come from the west core edge, and east of the east capture buffers,
+where they run on to the east core edge. A channel between two SRAMs that is
+narrower than the pitch gets one pair at its centre instead. The shelf
+channels and the channel between the capture buffers are 100 um wide, so
+they share one pair at x = 1,393.45 um. The gaps between these pairs are
+filled with pairs no more than 150 um apart. This gives 17 pairs, at
+x = 9.28, 143.73, 278.18, 412.63, 547.08 and 645.96 um, then every 149.5 um
+up to 2,140.94 um, and at 2,221.04 um (the VDD strap of each pair, VSS is
+6 um further east). The pdn stage finds the row ends from the SRAM
+positions, so the pairs follow the floorplan. The TopMetal1 tracks between
+the pairs over the shelves are left to the pass-through.
+
+The chip's TopMetal2 lines cross the straps every 200 um per net
+(integration notes, Power). The sign-off analysis feeds the straps only at
+these crossings, with VDD lines at y = 100 + 200 k um and VSS lines at
+y = 200 + 200 k um in die coordinates. The crossings are listed in the
+sign-off configuration, written from the routed layout's straps by
+``flow/supply_sources.py``, and you must write them again whenever the
+straps move.
 
 Strap pitch
 ~~~~~~~~~~~
 
 The static drop budget is 3% per rail, 36 mV at 1.2 V. The block takes at
-most half of it (18 mV) so that the chip grid keeps the other half, since the
-drops of the two levels add. The grid is sized for the power that the
-placement run reports at the slow corner with an activity of 0.2 on every
-input, 143 mW (132 mA at 1.08 V), which is above what the workload is
-expected to draw. The current density J is taken as twice the average,
-2 x 132 mA / 3.945 mm2 = 6.71e-8 A/um2, to cover dense regions. The straps
-are fed at the crossings of a TopMetal2 grid with a pitch P = 200 um per net
-(integration notes, Power). Resistances are the kit's: Metal1 0.135 ohm a
-square, TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to Via4 and
-4 ohm for TopVia1.
+most half of it (18 mV), because the drops of the block and the chip grid
+add. The grid is sized for the power of the placement estimate at the slow
+corner with an activity of 0.2 on every input, 143 mW (132 mA at 1.08 V),
+with twice the average current density to cover dense regions:
+J = 2 x 132 mA / 3.945 mm2 = 6.71e-8 A/um2. Resistances are the kit's
+(Metal1 0.135 ohm and TopMetal1 0.021 ohm a square, 20 ohm a cut for Via1 to
+Via4, 4 ohm for TopVia1). For a pair pitch S the drop has three parts:
 
-For a strap pitch S per net the drop is the sum of three parts:
-
-* Metal1 rail, fed from straps at both ends, carrying a row pair of 7.56 um:
+* Metal1 rail fed at both ends, carrying a row pair of 7.56 um:
   dV1 = J x 7.56 x (0.135 / 0.44) x S^2 / 8.
-* Via stack at each rail and strap crossing, 10 ohm with cut arrays:
+* Via stack at each rail crossing, 10 ohm with cut arrays:
   dV2 = J x 7.56 x S x 10.
-* TopMetal1 strap of 4 um, collecting a width S, fed every P and allowed a
-  full pitch of overhang at the block's edges:
+* TopMetal1 strap of 4 um, collecting a width S and fed every P = 200 um:
   dV3 = J x S x (0.021 / 4) x P^2 / 2.
 
 ========== ========== ========== ========== ============ ======
@@ -1074,32 +1077,51 @@ S (um)     dV1 (mV)   dV2 (mV)   dV3 (mV)   total (mV)   share
 ========== ========== ========== ========== ============ ======
 100        0.19       0.51       0.70       1.41         0.13%
 150        0.44       0.76       1.06       2.26         0.21%
-200        0.78       1.01       1.41       3.20         0.30%
 400        3.11       2.03       2.82       7.96         0.74%
-900        15.76      4.57       6.34       26.67        2.47%
 ========== ========== ========== ========== ============ ======
 
-The budget alone would allow a pitch of about 700 um. The pitch is held at
-150 um because the drop is not spread evenly. The placement estimate of
-run l (slow corner, activity 0.2, straps fed along their whole length)
-gives:
+The budget alone would allow about 700 um. The pitch is held at 150 um
+because the current is not spread evenly. Before the clock tree is built,
+each channel clock gate drives its whole channel, and such a cell, drawing
+about 2.7 mA midway between two pairs, drops about 30 mV at the slow
+corner. A rail that runs past its last strap drops four times as much as
+one fed from both ends. A rail fed at its centre drops as much as one of
+the same length fed from both ends (J L^2 / 8 for a length L), so one
+centred pair serves a channel as well as two pairs would, and the via stacks
+of only one pair take Metal2 and Metal4 tracks from the channel.
 
-======= ========== =============== =============== ==================
-net     median     99th percentile 99.9 percentile worst
-======= ========== =============== =============== ==================
-VDD     0.91 mV    5.21 mV         9.87 mV         51.95 mV (4.81%)
-VSS     0.91 mV    5.72 mV         10.95 mV        56.63 mV (5.24%)
-======= ========== =============== =============== ==================
+The grid of run s had no pair at the west end of the shelf and capture-row
+channels or east of the east capture buffers, so those rails were fed from
+one end only, over up to 85 um. The table compares that grid with the
+present one. The placement estimate runs at the slow corner with an activity
+of 0.2 and feeds the straps along their whole length. The sign-off analysis
+runs at the typical corner on the workload (106 mW), feeds the straps at the
+TopMetal2 crossings and reads the routed layout of run s.
 
-The 99.9th percentile stays within the 18 mV share. The worst points are the
-four channel clock gates, whose gated clocks still drive their whole channel
-through one cell until the clock tree spreads them. Placement put the gate of
-channel 1 into the shelf channel of band 1 (x = 1,361 um, y = 1,738 um),
-about 70 um from the only strap pair that feeds those rails, and its drop is
-above the 3% limit on both nets. The other three gates sit in tracker strips
-and drop at most 24 mV. The drop has not been analysed on the routed layout,
-and the sign-off figure, taken at the typical corner on the workload's
-activity, decides.
+================== ======= ================ ================ =============================================
+analysis           grid    VDD worst        VSS worst        where
+================== ======= ================ ================ =============================================
+placement estimate run s   50.3 mV (4.65%)  51.0 mV (4.73%)  shelf channel of band 1 (1,352, 1,738)
+placement estimate present 30.7 mV (2.84%)  29.2 mV (2.70%)  channel 1 clock gate in the tracker strip
+                                                             (1,916, 1,558)
+sign-off           run s   1.58 mV (0.13%)  1.78 mV (0.15%)  ``clkbuf_7_1__f_core_clk`` in the shelf
+                                                             channel of band 0 (1,357.68, 733.83)
+sign-off           present 1.74 mV (0.15%)  1.49 mV (0.12%)  VDD at ``capture_tap_0`` (1,165.68,
+                                                             1,361.31), VSS at ``hold27014`` (1,614.92,
+                                                             11.55)
+================== ======= ================ ================ =============================================
+
+In the placement estimate the worst drop in the shelf and capture-row
+channels falls from 50.3 to 6.4 mV (VDD) and from 51.0 to 8.4 mV (VSS), and
+east of the east capture buffers from at most 9.9 to 1.0 mV. The present placement
+comes from the current floorplan, so the cells do not stand exactly where
+they stood in run s. For the sign-off figure the present grid was rebuilt by
+the pdn stage on the routed layout of run s, with the cells and signal wires
+unchanged. Its worst points now lie midway between two pairs 149.5 um apart,
+where run s had pairs 131 um apart, so the drop moves by less than 0.2 mV
+either way. Both grids stay near a tenth of the 18 mV share. The placement
+estimate now stays below 3% everywhere, and its worst point is a channel
+clock gate before the clock tree.
 
 SRAM clock advance
 ------------------

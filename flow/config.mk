@@ -72,7 +72,8 @@ RAIL_WIDTH = 0.44
 STRAP_LAYER = TopMetal1
 STRAP_WIDTH = 4.0
 STRAP_SPACING = 2.0
-# Pairs at most 150 um apart hold the estimated drop on the busiest rails near 1% of the supply.
+# Pairs stand at most 150 um apart (specification, Strap pitch). A channel between two SRAMs that is
+# narrower than this gets one pair at its centre.
 STRAP_PITCH = 150.0
 SRAM_STRAP_LAYER = Metal5
 SRAM_STRAP_WIDTH = 3.0

@@ -1,4 +1,8 @@
-include = "signoff/tarazona_usba.limits.toml"
+# The chip feeds the supply straps where its TopMetal2 lines cross them, one line of each net every
+# 200 um, so the drop analysis feeds them there and not along their whole length. flow/supply_sources.py
+# writes these [power] sources from the straps of the routed layout below. Write them again whenever the
+# straps move, or the check finds no wire under them.
+include = ["signoff/tarazona_usba.limits.toml", "signoff/tarazona_usba.sources.toml"]
 design = "design.json"
 
 # The layout that the layout checks read: the routed one, or another stage by -D layout=

@@ -48,7 +48,8 @@
       "+test=enable",
       "+test=registers",
       "+test=resets",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=power_on"
     ]
   },
   "spec": "doc/plan.rst",

@@ -427,6 +427,11 @@ reg_rst_n     240 ns    the register bridge on both sides; an interrupted write 
 Each minimum is six cycles of the slowest clock that must see the reset: two
 synchronizer stages and four cycles to clear the logic behind them.
 
+A reset can also be asserted and released while the clocks are stopped, as
+at power-on. The block then starts as after a reset of the minimum length
+once its clocks run, because each synchronizer holds its domain in reset for
+its first two edges.
+
 SRAMs
 -----
 

@@ -60,10 +60,10 @@ You run the bench with these targets:
 ============================== ======================================================
 target                         what it runs
 ============================== ======================================================
-``make bench``                 the ten runs in Verilator
+``make bench``                 the eleven runs in Verilator
 ``make bench-random``          the ten runs from random values in every flop and
-                               memory (three seeds) and from all ones, 40 runs
-``make bench-fourstate``       the ten runs in the four-state simulator
+                               memory (three seeds) and from all ones, 44 runs
+``make bench-fourstate``       the eleven runs in the four-state simulator
 ``make bench-run TEST=NAME``   one run with every record printed
 ``make bench-cases``           writes the cases again from the model
 ``make model-check``           unit tests of the reference model
@@ -109,6 +109,9 @@ Runs
    * - ``mixed``
      - set-up, microframes, drain
      - all four channels with SOF, isochronous IN of 1,024 bytes, OUT of 600 and 512 bytes, periodic start-splits and interrupt NAK runs at the minimum gap; nothing erased and nothing lost with ``cap_ready`` high
+   * - ``power_on``
+     - stopped clocks, transactions, drain
+     - all three resets asserted at time zero and released while every clock is stopped, the clocks started 100 ns later, then the traffic and expected records of the ``transactions`` case
 
 The ``registers`` run checks bits 7:0 of COND_HI only, the bits that hold
 match bits at ``COMPARATORS`` = 10 (interface description, Register map).
@@ -131,11 +134,13 @@ command                                         result                wall time
 
 The workload run reports 2,081 packets offered and none lost. The sign-off
 command's coverage check passes with 98.55% of lines and 98.58% of branches.
-Its mutant check catches 22 of 30 mutants over all modules against 26 needed,
-and 18 of 20 in control logic, which passes. The eight survivors are a
-comparator word captured half a cycle early (the interface description allows
-either word), three lost resets on flops whose input is zero through any
-reset of the minimum length, two redundant terms of the tracker's close-out
+Its mutant check catches 23 of 30 mutants over all modules against 26 needed,
+and 18 of 20 in control logic, which passes (run on the RTL of this release,
+with the ``power_on`` run). The ``power_on`` run catches a register of the
+assembler that has lost its reset. The seven survivors are a comparator word
+captured half a cycle early (the interface description allows either word),
+two lost resets on flops whose input is zero through any reset of the minimum
+length, with the clocks running or stopped, two redundant terms of the tracker's close-out
 and the capture buffer's settling test, a busy flag that only feeds a clock
 gate, and a record-length case that no record type reaches. They stay open
 on the pending list, because the design is not changed to remove a mutant.

@@ -39,6 +39,9 @@ module tarazona_usba_tb;
   localparam real FE_RESET_NS = 100.0;
   localparam real REG_RESET_NS = 240.0;
 
+  // Time from the last reset release to the first clock edge of the power-on run
+  localparam real CLOCK_START_NS = 100.0;
+
   // From the fe_clk edge that samples a packet's last word to the core_clk edge that raises
   // trig_out: the 8-cycle budget after the pop, plus two fe_clk and three core_clk cycles for
   // the FIFO crossing, 8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns.
@@ -68,18 +71,25 @@ module tarazona_usba_tb;
   logic fe_clk = 1'b0;
   logic reg_clk = 1'b0;
 
+  // The power-on run holds every clock until its resets have been released. The flag is set in
+  // its declaration so that it is valid before any clock process starts.
+  bit clocks_held = $test$plusargs("test=power_on") != 0;
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    wait (!clocks_held);
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
+    wait (!clocks_held);
     #(1.3 + (seed % 7));
     forever #(fe_period / 2.0) fe_clk = ~fe_clk;
   end
 
   initial begin
+    wait (!clocks_held);
     #(2.9 + (seed % 11) * 1.7);
     forever #(reg_period / 2.0) reg_clk = ~reg_clk;
   end
@@ -151,6 +161,7 @@ module tarazona_usba_tb;
   // Error accounting
 
   string test_name = "workload";
+  string case_name = "workload";
   int errors = 0;
 
   function automatic void fail(string text);
@@ -196,9 +207,9 @@ module tarazona_usba_tb;
       used[i] = 1'b0;
     for (int c = 0; c < CHANNELS; c++)
       next_item[c] = 0;
-    $readmemh({"tests/cases/", test_name, ".fe.hex"}, fe_mem);
-    $readmemh({"tests/cases/", test_name, ".ops.hex"}, op_mem);
-    $readmemh({"tests/cases/", test_name, ".exp.hex"}, exp_mem);
+    $readmemh({"tests/cases/", case_name, ".fe.hex"}, fe_mem);
+    $readmemh({"tests/cases/", case_name, ".ops.hex"}, op_mem);
+    $readmemh({"tests/cases/", case_name, ".exp.hex"}, exp_mem);
     position = 0;
     while (exp_mem[position][31:24] != 8'hE4) begin
       case (exp_mem[position][31:24])
@@ -634,6 +645,39 @@ module tarazona_usba_tb;
     trigger_was = trig_out === 1'b1;
   end
 
+  // Quiet outputs in reset
+
+  // No channel can capture before the bank clear after core_rst_n is over, so no beat may come then
+  localparam int CLEAR_CYCLES = 512;
+
+  int quiet_cycles = 0;
+
+  // Judge a reset from the second falling edge on, since the bench may assert it at the first
+  bit core_reset_held = 1'b0;
+  bit reg_reset_held = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_reset_held && core_rst_n !== 1'b1) begin
+      quiet_cycles++;
+      if (cap_valid !== 1'b0)
+        fail($sformatf("cap_valid is %b while core_rst_n is asserted", cap_valid));
+      if (trig_out !== 1'b0)
+        fail($sformatf("trig_out is %b while core_rst_n is asserted", trig_out));
+    end else if (core_rst_n === 1'b1 && core_since_release < CLEAR_CYCLES) begin
+      quiet_cycles++;
+      if (cap_valid !== 1'b0)
+        fail($sformatf("cap_valid is %b in cycle %0d after core_rst_n, before the bank clear can end",
+                       cap_valid, core_since_release));
+    end
+    core_reset_held = core_rst_n !== 1'b1;
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_reset_held && reg_rst_n !== 1'b1 && csr_ack !== 1'b0)
+      fail($sformatf("csr_ack is %b while reg_rst_n is asserted", csr_ack));
+    reg_reset_held = reg_rst_n !== 1'b1;
+  end
+
   // Register port
 
   // Compare with csr_req as the last rising edge saw it, since the driver may change it at this edge
@@ -771,6 +815,14 @@ module tarazona_usba_tb;
     reg_rst_n = 1'b1;
     after_core_reset();
     reset_acted = 1'b1;
+
+    // Start the clocks of the power-on run
+    if (clocks_held) begin
+      #(CLOCK_START_NS);
+      note("resets released with every clock stopped, clocks started");
+      clocks_held = 1'b0;
+    end
+
     repeat (ERR_WINDOW_CYCLES) @(negedge reg_clk);
     monitor_on = 1'b1;
     handshake_on = 1'b1;
@@ -1104,6 +1156,7 @@ module tarazona_usba_tb;
                      trigger_pending.size() + trigger_cycles.size() - trigger_next));
     note($sformatf("%0d records in %0d beats, %0d trigger pulses (latency at most %0.1f ns)",
                    records_seen, beats_seen, trigger_seen, trigger_worst));
+    note($sformatf("outputs quiet in %0d core cycles of reset and bank clear", quiet_cycles));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1142,6 +1195,9 @@ module tarazona_usba_tb;
     string phase;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+
+    // Replay the transactions case in the power-on run, so that the model's records serve it too
+    case_name = test_name == "power_on" ? "transactions" : test_name;
     note($sformatf("core_clk %0.3f ns, fe_clk %0.3f ns, reg_clk %0.3f ns, seed %0d",
                    core_period, fe_period, reg_period, seed));
     load_case();

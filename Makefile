@@ -26,6 +26,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+include eco/eco.mk
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
 endif

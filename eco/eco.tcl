@@ -1,0 +1,345 @@
+# Hold and transition ECO
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/eco.tcl
+set base $::env(ECO_BASE)
+set build $::env(ECO_BUILD)
+set reports $build/reports
+file mkdir $reports
+set ::clock_tree_built 1
+set started [clock seconds]
+set step_started $started
+
+# Print the time a step took
+proc step_done {name} {
+    set now [clock seconds]
+    puts "eco: $name took [expr {$now - $::step_started}] s"
+    set ::step_started $now
+}
+
+# Report slack at both corners under a heading
+proc report_slack {stage} {
+    puts "eco: $stage"
+    report_tns
+    report_wns
+    foreach corner {slow fast} {
+        puts "eco: $stage, setup and hold at the $corner corner"
+        report_checks -path_delay max -scenes $corner -format slack_only
+        report_checks -path_delay min -scenes $corner -format slack_only
+    }
+}
+
+# Report the worst slew and write the pins over the limit at each corner
+proc report_slew {stage tag} {
+    foreach corner {slow fast} {
+        set file $::reports/eco_slew_${tag}_$corner.rpt
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $file
+        set in [open $file]
+        set over [regexp -all -line {VIOLATED} [read $in]]
+        close $in
+        puts "eco: $stage, $over slew and capacitance violations at the $corner corner ($file)"
+        report_check_types -max_slew -scenes $corner
+    }
+}
+
+# Read the routed base with the ECO constraints and its extracted wires
+load_design $base/7_droute.def
+read_spef $base/7_droute.spef
+set_routing_layers -signal $::env(ROUTING_LAYERS)
+set_routing_reserves
+step_done "reading the base"
+
+report_slack "base under the ECO constraints"
+report_slew "base under the ECO constraints" base
+step_done "timing the base"
+
+# Masters of the kit's flip-flops, latches and clock gates, and of the cells a clock tree is built from
+set sequential_pattern {^sg13g2_(s?df|dl[hl]|s?lgcp)}
+set tree_pattern {^sg13g2_(buf|inv|dlygate4sd[0-9]|s?lgcp|mux[24])_}
+
+# Walk each clock from its port through buffers, inverters, gates and muxes to the register and SRAM pins
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set nets [dict create]
+    set sinks [dict create]
+    set queue {}
+    foreach clock {core_clk fe_clk reg_clk} {
+        lappend queue [[$block findBTerm $clock] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {![$iterm isInputSignal]} continue
+            if {[regexp $::tree_pattern [[$inst getMaster] getName]]} {
+                dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                dict set sinks [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            }
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets $sinks]
+}
+
+# Count the flip-flops, latches and clock gates
+proc count_sequential {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::sequential_pattern [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+# Freeze the clock tree
+# Its cells and nets are set dont_touch, and so are the registers and SRAMs it clocks, because resizing a sink
+# changes its clock pin and with it the routed clock net.
+lassign [clock_network] tree_cells tree_nets tree_sinks
+set block [ord::get_db_block]
+set frozen_cells {}
+foreach name [concat [dict keys $tree_cells] [dict keys $tree_sinks]] {
+    lappend frozen_cells [sta::find_instance $name]
+}
+set frozen_nets {}
+foreach name [dict keys $tree_nets] {
+    lappend frozen_nets [sta::find_net $name]
+}
+set_dont_touch $frozen_cells
+set_dont_touch $frozen_nets
+
+# Lock the tree and its sinks in place, because repair makes room for its buffers by shifting neighbours
+proc lock_tree {status} {
+    set block [ord::get_db_block]
+    foreach name [concat [dict keys $::tree_cells] [dict keys $::tree_sinks]] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} { $inst setPlacementStatus $status }
+    }
+}
+lock_tree LOCKED
+set sequential_before [count_sequential]
+puts "eco: clock tree of [dict size $tree_cells] cells and [dict size $tree_nets] nets into\
+    [dict size $tree_sinks] sinks kept as built; $sequential_before flip-flops, latches and clock gates"
+
+# Count the clock pins among the violations of a limits report
+proc clock_pins_over {file} {
+    set block [ord::get_db_block]
+    set in [open $file]
+    set count 0
+    foreach line [split [read $in] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $::tree_nets [[$iterm getNet] getName]]} {
+            incr count
+        }
+    }
+    close $in
+    return $count
+}
+
+# The tightened limit covers the clock nets too, which the frozen tree must already meet
+foreach corner {slow fast} {
+    puts "eco: [clock_pins_over $reports/eco_slew_base_$corner.rpt] clock pins over the limits at the $corner corner"
+}
+step_done "freezing the clock tree"
+
+# Fail on an added register or latch, or on any change to the clock tree
+proc check_frozen {stage} {
+    set block [ord::get_db_block]
+    set faults {}
+    set sequential [count_sequential]
+    if {$sequential != $::sequential_before} {
+        lappend faults "$sequential flip-flops, latches and clock gates against $::sequential_before in the base"
+    }
+    lassign [clock_network] cells nets sinks
+    foreach {kind before now} [list cells $::tree_cells $cells nets $::tree_nets $nets sinks $::tree_sinks $sinks] {
+        dict for {name value} $before {
+            if {![dict exists $now $name]} {
+                lappend faults "clock tree $kind: $name is gone"
+            } elseif {[dict get $now $name] ne $value} {
+                lappend faults "clock tree $kind: $name changed from [dict get $before $name] to [dict get $now $name]"
+            }
+        }
+        dict for {name value} $now {
+            if {![dict exists $before $name]} { lappend faults "clock tree $kind: $name is new" }
+        }
+    }
+    if {[llength $faults] > 0} {
+        foreach fault [lrange $faults 0 19] { puts "eco: $stage: $fault" }
+        error "eco: $stage: [llength $faults] changes to registers or the clock tree"
+    }
+    puts "eco: $stage: no register added and the clock tree unchanged"
+}
+
+# Route the changed nets
+# The router can stop on a pin that has no access point (DRT-1231) on a net that was never touched. The wires
+# of the nets it names are then dropped as well and the route is run again.
+proc route_changed {report} {
+    if {![catch {route_eco $report 2} violations]} {
+        return $violations
+    }
+    if {![string match *DRT-1231* $violations]} { error $violations }
+    puts "eco: $violations"
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach word [regexp -all -inline {[^\s,;:'"]+} $violations] {
+        set net [$block findNet $word]
+        if {$net eq "NULL" || [$net getWire] eq "NULL" || [dict exists $::tree_nets $word]} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+    puts "eco: wires of $dropped more nets dropped after DRT-1231"
+    return [route_eco $report 2]
+}
+
+# Drop the wires of every net whose pins changed or moved since the last snapshot, or lost a removed cell
+proc drop_changed_wires {} {
+    set dropped 0
+    foreach net [eco_changed_nets] {
+        if {[dict exists $::tree_nets [$net getName]]} {
+            error "eco: the clock net [$net getName] has a changed cell"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr dropped
+        }
+    }
+    puts "eco: wires of $dropped nets dropped around [llength [eco_changed_insts]] changed cells"
+}
+
+# Repair, legalize, route and extract once
+# Nets that repair changes are estimated from their global routes, so the global router is started first.
+# Hold gets buffers only where it misses the margin, which keeps the coupling padding of the repair off.
+proc repair_round {round} {
+    eco_snapshot
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    step_done "$round round, slew and capacitance repair"
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_remap
+    step_done "$round round, hold repair"
+    report_slack "$round round, repaired on global routes"
+    check_frozen "$round round, after repair"
+
+    eco_legalize
+    lock_tree LOCKED
+    connect_supplies
+    drop_changed_wires
+    global_route -end_incremental -congestion_report_file $::reports/eco_congestion_$round.rpt
+    step_done "$round round, legalization and global routing"
+
+    set violations [route_changed $::reports/eco_drc_$round.rpt]
+    puts "eco: $round round, $violations routing violations left"
+    step_done "$round round, detailed routing"
+
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $::build/eco_$round.spef
+    read_spef $::build/eco_$round.spef
+    report_slack "$round round, routed and extracted"
+    report_slew "$round round, routed and extracted" $round
+    step_done "$round round, extraction and timing"
+}
+
+# Repair in two rounds
+# Detailed routing detours some of the repaired nets beyond what their global routes showed, so a second
+# round repairs them on their extracted wires.
+remove_fillers
+eco_snapshot
+array set base_inst [array get eco_inst]
+repair_round first
+repair_round second
+
+# Antennas
+# Rerouted nets can break the ratios again, so diodes go in and the router runs again, two rounds at most.
+set round 0
+while {[check_antennas -report_file $reports/eco_antennas_$round.rpt] > 0 && $round < 2} {
+    incr round
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+    connect_supplies
+    route_changed $reports/eco_drc_antennas_$round.rpt
+}
+set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+puts "eco: $antenna_nets nets over the antenna ratio after $round repair rounds"
+step_done "antennas"
+
+# List the cells added, resized or moved, and those removed
+set touched [open $build/eco_touched.tsv w]
+puts $touched "instance\tchange\tmaster\tx_um\ty_um"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set kept [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    dict set kept $name 1
+    if {![info exists base_inst($name)]} {
+        set change added
+    } elseif {[lindex $base_inst($name) 0] ne $master} {
+        set change resized
+    } elseif {$base_inst($name) ne [list $master {*}[$inst getLocation] [$inst getOrient]]} {
+        set change moved
+    } else {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    puts $touched [format "%s\t%s\t%s\t%.3f\t%.3f" $name $change $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach name [array names base_inst] {
+    if {![dict exists $kept $name]} {
+        puts $touched [format "%s\tremoved\t%s\t\t" $name [lindex $base_inst($name) 0]]
+    }
+}
+close $touched
+puts "eco: wrote $build/eco_touched.tsv"
+
+# Fill the rows with plain fillers, as the base does
+lock_tree PLACED
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+check_frozen "after routing and fill"
+
+# Check the routed layout afresh
+drt::check_drc -output_file $reports/eco_check_drc.rpt
+set in [open $reports/eco_check_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $in]]
+close $in
+puts "eco: $markers DRC markers"
+step_done "fill and checks"
+
+# Write the layout before extraction, which loses the router's patches
+write_def $build/eco.def
+write_db $build/eco.odb
+write_verilog -remove_cells $::env(FILL_CELLS) $build/eco.v
+puts "eco: wrote $build/eco.def, $build/eco.odb and $build/eco.v"
+
+# Timing on extracted wires
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_slack "ECO, extracted"
+report_slew "ECO, extracted" eco
+step_done "extraction and timing"
+
+# Reports
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+report_design_area > $reports/eco_area.rpt
+report_cell_usage > $reports/eco_cells.rpt
+puts "eco: done in [expr {[clock seconds] - $started}] s"
+
+# Fail on any marker or antenna left. The layout, netlist, parasitics and reports stay for a look.
+if {$markers > 0 || $antenna_nets > 0} {
+    error "eco: $markers DRC markers and $antenna_nets antenna nets, see $reports/eco_check_drc.rpt"
+}
+exit

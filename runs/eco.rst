@@ -1,0 +1,212 @@
+ECO runs
+========
+
+The ECO revision is made from the base's routed layout for the revised
+correlation of the fast corner. It holds the hold uncertainty at 0.06 ns at
+the slow and fast corners and the transition of data nets to 1.0 ns, and
+keeps every other target of the base. The RTL, macros, pins, power grid and
+clock tree stay as the base has them. You build it from the repository root
+with::
+
+    make eco eco-count eco-gds eco-views
+
+with the place-and-route command set as ``tools/`` describes. The ECO runs
+on ``ROUTE_CORES`` with ``THREADS`` and ``ROUTE_THREADS``, as the routing
+stages do. Run one make at a time, because each recomputes the ECO's content
+key, and a second one can race it.
+
+========================== ============================== =============================================
+make target                script                         written to ``build/eco/``
+========================== ============================== =============================================
+``eco``                    ``eco/eco.tcl``                ``eco.def``, ``eco.odb``, ``eco.v``,
+                                                          ``eco.spef``, ``eco_touched.tsv``, reports
+``eco-count``              ``eco/count.py``               ``reports/eco_count.txt``
+``eco-gds``                ``flow/gds.py``                ``eco.gds``
+``eco-views``              the flow's ``views`` rules     ``views/``
+========================== ============================== =============================================
+
+The sign-off configuration of the revision is
+``signoff/tarazona_usba_eco.toml``. Its modes read ``eco/func.sdc`` and
+``eco/shift.sdc``, which source the base's modes and then raise the hold
+uncertainty and lower the transition limit. It states the 0.06 ns hold
+uncertainty of each clock as a tighter ``[[timing.clock]]`` entry. The
+locked limits already set ``max_slew_ns`` to 1.5 ns and can't be set again,
+so the 1.0 ns limit stands in the SDC alone, where the electrical check reads
+it. Its ``[frozen]`` table starts from ``build/flow/7_droute.def`` and keeps
+logic, pins, outline and clock tree.
+
+How the ECO works
+-----------------
+
+The script reads the base's DEF and SPEF with the ECO's functional
+constraints. It walks each clock from its port through buffers, inverters,
+clock gates and muxes to the register and SRAM pins, sets those cells, nets
+and sinks dont_touch and locks them in place. Repair would otherwise shift a
+register by a site to make room for a buffer, which moves a clock pin. The
+1.0 ns limit is set on the whole design, clock nets included, because no
+clock pin of the base is over it at either corner.
+
+Two rounds follow. Each repairs slew, capacitance and hold on global routes
+(buffers and sizing only, 10% of each limit in hand and hold to 0.02 ns past
+the new uncertainty), legalizes the new and resized cells alone, drops the
+wires of their nets, routes those nets and extracts. The second round
+repairs the nets that detailed routing made longer than their global routes
+showed. Antennas, fill and a DRC check close the run. The script stops if a
+flip-flop, latch or clock gate is added, or if any cell, net or sink of the
+clock tree changes.
+
+Trial on run s
+--------------
+
+The base is run s in ``build/flow``. The ECO ran four times on it, the last
+two with the final scripts and settings, and gave the same counts and
+figures each time. On two threads pinned to cores 11 and 12 it took 586 s:
+
+=================================== ======== =========
+step                                first    second
+                                    round    round
+=================================== ======== =========
+repair, slew and hold (s)           8        6
+legalization, global routing (s)    4        3
+detailed routing (s)                344      111
+extraction and timing (s)           28       23
+=================================== ======== =========
+
+Reading and timing the base took 22 s, antennas, fill and the DRC check
+8 s, and the final extraction 29 s. The router left no violation in either
+round and cured its own antennas, and the final check found no DRC marker.
+
+Both columns below are timed with the ECO's constraints. Setup is read at
+the slow corner and hold at the fast corner unless a row says otherwise.
+
+=============================================== ====================== ======================
+figure                                          base, ECO constraints  ECO
+=============================================== ====================== ======================
+setup WNS / TNS, slow (ns)                      -1.64 / -4.95          -0.07 / -0.13
+setup WNS, fast (ns)                            +2.72                  +2.73
+hold WNS, fast (ns)                             +0.07                  +0.07
+hold WNS, slow (ns)                             +0.25                  +0.25
+slew violations, slow (pins)                    703                    10
+worst slew, slow (ns)                           3.72 (``hold8198/A``)  1.85 (``load_slew590/A``)
+capacitance violations, slow (pins)             28                     0
+slew violations, fast (pins)                    50                     9
+hold buffers, share of cell area                2.195%                 2.190%
+delay cells or hold buffers, share              2.224%                 2.214%
+standard-cell area (um2)                        2,529,687              2,535,281
+=============================================== ====================== ======================
+
+Hold already met the new uncertainty with 70 ps in hand, because the base
+repairs hold 50 ps past its own uncertainty. Hold repair
+found no violation in either round and added no buffer. The 4,429 hold
+buffers (cells named ``hold<N>``, as the project's own check counts them)
+are the base's, over a slightly larger cell area.
+
+Setup got better, not worse: the worst paths of run s ran through the slow
+nets that the repair buffered, and the slow-corner miss fell from -1.64 to
+-0.07 ns.
+
+Five data pins remain over 1.0 ns at the slow corner (``load_slew590/A``
+1.85 ns, ``load_slew141/A`` 1.37, ``load_slew589/X`` 1.13,
+``load_slew140/A`` 1.11, ``rebuffer9452/A`` 1.01), all on two-pin nets that
+the ECO itself buffered, whose detailed routes detour past what repair saw.
+The other five are the enable and four data inputs of channel 3's
+capture-buffer SRAM, over the macro's own Liberty limit (0.60 ns slow,
+0.38 ns fast), which the base misses too. At the fast corner three data pins
+(worst 1.40 ns) and six of those SRAM pins remain.
+
+A trial with 20% of each limit in hand (``ECO_SLEW_MARGIN=20``,
+``ECO_CAP_MARGIN=20``, into ``build/eco_m20``) touched 1,185 instances
+(0.98%) and left 18 pins over at the slow corner and 5 at the fast one,
+with setup at -0.13 / -0.68 ns. The default stays at 10%.
+
+Instances
+---------
+
+``make eco-count`` compares the two routed DEFs with fillers left out. An
+instance counts once, so a resized cell that also moved counts as resized:
+
+======================================= ========= ==========================
+change                                  count     share of 120,997
+======================================= ========= ==========================
+added                                   300       0.248%
+removed                                 0         0
+resized (171 of them also moved)        391       0.323%
+moved only                              30        0.025%
+touched                                 721       0.596% (at most 3%)
+flip-flops, latches, clock gates added  0
+clock tree cells, nets, sinks touched   0         of 4,758, 4,761, 24,332
+======================================= ========= ==========================
+
+The added cells are 281 buffers of slew repair (``load_slew<N>``), 5 of
+wire repair, 2 of load repair and 12 antenna diodes that the router placed.
+The sign-off command's frozen check leaves the diodes out and counts every
+moved cell, resized or not, so it gives 288 added, 391 resized and 201
+moved, and 3,886 nets rerouted.
+
+The changes sit where the long nets of run s were, in the bands of the
+channels (most in channel 3's), the north strip and the capture buffers:
+
+=========================================== ====== ======= =====
+unit (nearest named cell)                   added  resized moved
+=========================================== ====== ======= =====
+``g_channel[*].u_transaction_tracker``      45     98      9
+``g_channel[*].u_capture_buffer``           62     67      15
+``u_pass_through``                          38     97      0
+``u_timestamp``                             25     35      1
+``g_channel[*].u_packet_assembler``         24     29      3
+``g_channel[*].u_trigger_match``            37     17      1
+``u_trigger_sequencer``                     19     7       0
+other units                                 50     41      1
+=========================================== ====== ======= =====
+
+By floorplan region, channel 3's band took 183 changes, the north strip 127,
+channel 0's band 117, channel 2's 95, the south strip 83, channel 1's 66,
+the west columns 49 and the gap between two bands 1.
+
+Checks
+------
+
+====================================================== ===============================================
+check                                                  result
+====================================================== ===============================================
+``make eco-count``                                     PASS, exit 0
+``eco/count.py`` on a copy with one flop added         FAIL, exit 1, as it must
+``signoff run signoff/tarazona_usba_eco.toml --early   lock, sdc, constrained and exceptions pass
+build/flow/7_droute.def``                              (9 min). The effective SDC holds a hold
+                                                       uncertainty of 0.060 and
+                                                       ``set_max_transition 1.0``
+the same with the base's SDC in the ECO configuration  sdc fails on a hold uncertainty of 0.04 ns
+                                                       against at least 0.06, so the tighter entry
+                                                       binds
+``signoff run ... --only lock,frozen``                 logic, pins, outline and clock tree unchanged
+                                                       (9 min)
+equivalence proof of ``tools/tools.mk`` on ``eco.v``   equivalent to the RTL, exit 0 (4 min)
+``signoff run ... --only equiv``                       6 of 6 items pass: ports, 300 outputs, 24,316
+                                                       registers, clocks, resets and 5,792 SRAM
+                                                       inputs equal to the synthesized netlist (4 min)
+``make eco-gds``                                       ``eco.gds`` written (2 min)
+``make eco-views``                                     LEF, netlist, GDS, three Liberty and SPEF views
+                                                       and four SDC views (5 min). The SDC views carry
+                                                       the hold uncertainty of 0.06 and the 1.0 ns
+                                                       limit
+====================================================== ===============================================
+
+The flop test edits a copy of the ECO's DEF into ``build/eco_test/``::
+
+    awk '/^COMPONENTS [0-9]+ ;/{print "COMPONENTS " $2+1 " ;";
+         print "    - eco_test_flop sg13g2_sdfrbpq_1 + PLACED ( 1000320 1000440 ) N ;"; next} {print}' \
+        build/eco/eco.def > build/eco_test/eco.def
+
+and runs ``eco/count.py`` on it as ``make eco-count`` does, with
+``--eco build/eco_test/eco.def``. It reports::
+
+    eco-count: FAIL flip-flops, latches and clock gates added: 1, first eco_test_flop (sg13g2_sdfrbpq_1)
+
+Not run
+-------
+
+The whole sign-off run of the revision was not run, so slack, electrical,
+DRC, LVS, drop and the other layout checks of the ECO layout are not judged
+yet. The slew and hold figures above are the script's own. The script
+repairs and times the functional mode only. The shift mode is judged by the
+sign-off command, and its hold slack in the base equals the functional one.

@@ -254,6 +254,8 @@ module tarazona_usba #(
   for (genvar c = 0; c < 4; c++) begin : g_channel
 
     logic        channel_clk;
+    logic        bank_clk;
+    logic        channel_clock_enable;
     logic        capture_enable;
     logic        word_valid;
     logic [10:0] word;
@@ -305,11 +307,23 @@ module tarazona_usba #(
 
     // Run the channel clock during reset too, so that the gated logic is
     // cleared in a simulation that starts from a random state
+    assign channel_clock_enable = channel_enable[c] || channel_enable_delayed[c] || channel_busy[c] || !core_reset_n;
+
     clock_gate u_channel_gate (
       .clk      (core_clk),
-      .enable   (channel_enable[c] || channel_enable_delayed[c] || channel_busy[c] || !core_reset_n),
+      .enable   (channel_clock_enable),
       .scan_en  (scan_en),
       .gated_clk(channel_clk)
+    );
+
+    // The banks take the same gated clock from a gate of their own, which the
+    // layout hangs on the early branch of the clock tree while the channel gate
+    // stays among the registers
+    clock_gate u_bank_gate (
+      .clk      (core_clk),
+      .enable   (channel_clock_enable),
+      .scan_en  (scan_en),
+      .gated_clk(bank_clk)
     );
 
     assign capture_enable = channel_enable[c] && capture_allowed[c];
@@ -405,6 +419,7 @@ module tarazona_usba #(
 
     transaction_tracker u_transaction_tracker (
       .clk                 (channel_clk),
+      .bank_clk            (bank_clk),
       .rst_n               (core_reset_n),
       .scan_en             (scan_en),
       .channel             (2'(c)),

@@ -2,6 +2,7 @@
 
 module transaction_tracker (
   input  logic        clk,
+  input  logic        bank_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  channel,
@@ -942,7 +943,7 @@ module transaction_tracker (
     end
 
     sram_ep_bank u_bank (
-      .clk    (clk),
+      .clk    (bank_clk),
       .scan_en(scan_en),
       .enable (bank_enable[b]),
       .write  (bank_write[b]),

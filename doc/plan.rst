@@ -467,9 +467,13 @@ clock gated by the channel's enable, held one cycle after the enable falls,
 and by the tracker's ``channel_busy``, which is high during a clear, a sweep,
 a close-out and while any packet, staged record or decision of the channel
 is still in progress. The gate is also open while ``core_rst_n`` is asserted,
-so that the gated logic is cleared from any start state. The FIFO read side,
-the capture buffer and the merger run on the free clock. Every gate is a
-``clock_gate`` with its test enable on ``scan_en``.
+so that the gated logic is cleared from any start state. The channel's four
+endpoint banks take the same gated clock from a second gate with the same
+enable (``u_bank_gate``), so that the layout can clock the banks ahead of the
+registers without moving the channel gate out of the register tree (SRAM
+clock advance). The FIFO read side, the capture buffer and the merger run on
+the free clock. Every gate is a ``clock_gate`` with its test enable on
+``scan_en``.
 
 
 Unit interfaces
@@ -1132,11 +1136,11 @@ SRAM clock advance
 ------------------
 
 Every SRAM clock pin sees the ``core_clk`` edge an advance A before the
-registers that drive its inputs. The endpoint banks run on their channel's
-gated clock, so each channel gate is copied for them in the layout
-(``bank_clock_gate_<c>``, a clock gate on the same enable and scan enable).
-The copies hang on a balanced early branch from the clock port
-(``sram_clock_*``), and each clocks only its channel's four banks. The
+registers that drive its inputs. The endpoint banks run on a gated clock of
+their own, from a second clock gate of each channel (``u_bank_gate``) with
+the channel gate's enable and scan enable (Clock gating). The bank gates
+hang on a balanced early branch from the clock port (``sram_clock_*``), and
+each clocks only its channel's four banks. The
 channel gate itself stays a sink of the register tree, which the tree builder
 balances against the free registers. The advance is then set for all
 channels at once by delay buffers at the root of the register tree

@@ -21,8 +21,13 @@ proc report_slack {stage} {
     }
 }
 
-# Take the SRAM clock pins off the tree
-# A capture buffer is clocked straight from the port, a bank through its channel's clock gate.
+# Take the SRAM clock pins and the bank gates off the tree
+# A capture buffer is clocked straight from the port, a channel's banks through a clock gate of their own,
+# which has the channel gate's enable. The bank gates hang on the early branch, while the channel gates
+# stay sinks of the register tree, so that their registers and the free registers share the tree down to
+# the band. With one gate for banks and registers on the early branch, the gated registers and the free
+# ones parted at the port and drifted 1 ns apart at the fast corner, which cost thousands of hold buffers
+# (Routing runs, run t).
 set capture_sinks {}
 set banks_of {}
 foreach inst [$block getInsts] {
@@ -44,32 +49,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "cts: [llength $capture_sinks] capture buffer clock pins and [llength [concat {*}[dict values $banks_of]]]\
-    bank clock pins behind [dict size $banks_of] channel gates taken off the tree"
-
-# Bank clock gates
-# Each channel gate is copied, with the same enable and scan enable, to clock only its channel's banks from
-# the early branch. The channel gate itself stays a sink of the register tree, so that its registers and the
-# free registers share the tree down to the band and differ only in cells of one kind. With the gate moved to
-# an early branch of its own, the two parted at the port and drifted 1 ns apart at the fast corner, which
-# cost thousands of hold buffers (Routing runs, run t).
-set clone_of {}
-set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
-set copies 0
+set channel_gates {}
 dict for {gate banks} $banks_of {
-    set clone [odb::dbInst_create $block $gate_master bank_clock_gate_$copies]
-    foreach pin {GATE SCE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+        error "cts: [$gate getName] drives more than its banks"
     }
-    set clone_net [odb::dbNet_create $block bank_clock_gate_${copies}_net]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    $clone setLocation {*}[$gate getLocation]
-    $clone setPlacementStatus PLACED
-    dict set clone_of $gate $clone
-    incr copies
+    set name [string map {u_bank_gate u_channel_gate} [$gate getName]]
+    set channel_gate [$block findInst $name]
+    if {$channel_gate eq "NULL"} {
+        error "cts: no channel gate $name beside bank gate [$gate getName]"
+    }
+    dict set channel_gates $gate $channel_gate
+    [$gate findITerm CLK] disconnect
 }
-puts "cts: $copies channel gates copied for the banks"
+puts "cts: [llength $capture_sinks] capture buffer clock pins and [llength [concat {*}[dict values $banks_of]]]\
+    bank clock pins behind [dict size $banks_of] bank gates taken off the tree"
 
 # Keep the reset and scan enable trees as built
 set_dont_touch [get_cells tree_*]
@@ -172,15 +167,19 @@ set port_net [[$block findBTerm core_clk] getNet]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_x [expr {[$port_box xMin] / double($dbu)}]
 set root_y [expr {[$port_box yMax] / double($dbu)}]
-set early_sinks [lmap clone [dict values $clone_of] { $clone findITerm CLK }]
+set early_sinks [lmap gate [dict keys $banks_of] { $gate findITerm CLK }]
 set early_root [build_branch $early_sinks $port_net $root_x $root_y sram_clock]
 set channels 0
 dict for {gate banks} $banks_of {
-    set clone [dict get $clone_of $gate]
-    set registers($channels) [clock_leaves [[$gate findITerm GCLK] getNet]]
-    lassign [$clone getLocation] x y
-    build_branch $banks [[$clone findITerm GCLK] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        bank_clock_$channels
+    set registers($channels) [clock_leaves [[[dict get $channel_gates $gate] findITerm GCLK] getNet]]
+    lassign [$gate getLocation] x y
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        set gated [odb::dbNet_create $block bank_clock_root_$channels]
+        [$gate findITerm GCLK] connect $gated
+    }
+    $gated setSigType CLOCK
+    build_branch $banks $gated [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] bank_clock_$channels
     set bank_pins($channels) [input_pins_of $banks]
     incr channels
 }

@@ -101,6 +101,9 @@ ROUTING_LAYERS = Metal2-TopMetal1
 PLACE_DENSITY = 0.62
 SETUP_MARGIN = 0.05
 POWER_ACTIVITY = 0.2
+# Tie cells that SRAM constant inputs share, up to IHP's fanout limit of 8
+TIE_CELLS = sg13g2_tielo sg13g2_tiehi
+TIE_FANOUT = 8
 PICTURE_SIZE = 640
 
 # Floorplan check
@@ -127,8 +130,8 @@ SRAM_CLOCK_BUFFER = sg13g2_buf_16
 SRAM_CLOCK_FANOUT = 4
 SRAM_CLOCK_REACH = 800
 # Advance of the SRAM clock pins over their registers at the slow corner, derived in the specification
-# (SRAM clock advance). Delay chains grow one buffer at a time, up to REGISTER_DELAY_MAX, until
-# the advance is within half a step of it.
+# (SRAM clock advance). A delay chain at the root of the register tree grows one buffer at a time, up to
+# REGISTER_DELAY_MAX, until every channel's banks lead its registers by the advance less half a step.
 SRAM_ADVANCE = 1.1
 SRAM_ADVANCE_STEP = 0.1
 # A capture buffer's tap buffer and branch add about this much after its tap on the register tree.
@@ -138,28 +141,29 @@ REGISTER_DELAY_MAX = 20
 
 # Clock tree: repair
 # Hold is repaired to 0.05 ns at every end, which covers the ECO's 20 ps of extra uncertainty. More
-# padding lands on the paths from gated to free registers, whose branches part at the port and drift
-# apart at the fast corner, and costs them setup once the wires are routed (Routing runs, run m).
+# padding cost setup once the wires were routed (Routing runs, run m).
 HOLD_MARGIN = 0.05
 
 # Global routing
 # Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
 # capacity (Routing runs, Runs). TopMetal2 belongs to the chip, so routing stops at TopMetal1.
 GROUTE_ADJUSTMENTS = Metal2:0.4 Metal3:0.3 Metal4-TopMetal1:0.1
-# Repair on the global routes aims past the target and keeps a fifth of each slew and load limit in
-# hand, since detailed routing takes 0.2 ns and some detours from it (Routing runs, run l).
-GROUTE_SETUP_MARGIN = 0.3
+# Repair on the global routes aims a little past the target and keeps a fifth of each slew and load limit
+# in hand. The global routes' estimate reads 1.7 ns or more under the extracted slack on the paths near
+# the target (Routing runs, run w), so a larger margin only buys area.
+GROUTE_SETUP_MARGIN = 0.15
 GROUTE_SLEW_MARGIN = 20
 GROUTE_CAP_MARGIN = 20
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
 
 # Repair after detailed routing
-# Each round is routed again from scratch, which moves some wires, so the repair aims 0.3 ns past the
-# target and keeps a fifth of each slew and load limit in hand (Routing runs, run q).
-ROUTE_SETUP_MARGIN = 0.3
-ROUTE_SLEW_MARGIN = 20
-ROUTE_CAP_MARGIN = 20
+# The first round is routed again from scratch and later rounds route only the nets they change, so the
+# routes that the last round times are the routes that remain. Its margins are a tenth of each limit and
+# 0.1 ns of setup (Routing runs, run v).
+ROUTE_SETUP_MARGIN = 0.1
+ROUTE_SLEW_MARGIN = 10
+ROUTE_CAP_MARGIN = 10
 ROUTE_HOLD_MARGIN = 0.05
 
 # Detailed routing and fill

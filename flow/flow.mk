@@ -29,7 +29,7 @@ SCAN_INPUTS := $(B)/2_pdn.def $(COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_ch
 SCAN_SETTINGS := PNR SCAN_DOMAINS SCAN_BALANCE SCAN_FIRST_STAGE SCAN_STRIPE SCAN_OUT_BUFFER PLACE_DENSITY \
 	TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS
 PLACE_INPUTS := $(B)/3_scan.def $(COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/buffer_trees.tcl $(FLOW_DIR)/buffer_tree.py
-PLACE_SETTINGS := PNR ROUTING_LAYERS PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY \
+PLACE_SETTINGS := PNR ROUTING_LAYERS PLACE_DENSITY SETUP_MARGIN POWER_ACTIVITY TIE_CELLS TIE_FANOUT \
 	TREE_BUFFER TREE_LEAF_BUFFER TREE_FANOUT TREE_REACH TREE_MIN_SINKS
 CTS_INPUTS := $(B)/4_place.def $(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/buffer_tree.py
 CTS_SETTINGS := PNR ROUTING_LAYERS \
@@ -51,7 +51,7 @@ FINISH_INPUTS := $(B)/7_droute.def $(FLOW_DIR)/gds.py
 FINISH_SETTINGS := PLATFORM_LIBS BANK_MASTER CAPTURE_MASTER
 
 .PHONY: floorplan pdn scan place place-picture cts groute droute route-repair route route-picture congestion-picture gds views \
-	floorplan-check flow-clean
+	floorplan-check area-report closure-report flow-clean
 
 floorplan: $(B)/1_floorplan.def
 pdn: $(B)/2_pdn.def
@@ -248,6 +248,19 @@ $(B)/place.png: $(B)/4_place.def $(FLOW_DIR)/picture.tcl
 	@rm -f $@
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl 2>&1 | tee $(B)/logs/picture.log
 	@test -s $@ && echo "flow: picture $@ is $$(($$(stat -c %s $@) / 1024)) KB"
+
+# Cell area by class after each stage, over the core outside the SRAMs
+AREA_STAGES := place=$(B)/4_place.def cts=$(B)/5_cts.def groute=$(B)/6_groute.def route=$(B)/7_droute.def
+
+area-report: $(B)/7_droute.def
+	$(PYTHON) $(FLOW_DIR)/area_classes.py --lef $(PLATFORM_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+		--free-area $$($(PYTHON) -c 'import json; print(json.load(open("$(B)/geometry.json"))["figures"]["core_free_area_um2"])') \
+		$(AREA_STAGES) | tee $(B)/reports/area_classes.rpt
+
+# Transition and hold figures of the routed block against the ECO revision's tighter limits
+closure-report: $(B)/7_droute.def $(B)/7_droute.spef
+	$(PIN_CORES) $(PNR) $(FLOW_DIR)/closure_report.tcl 2>&1 | tee $(B)/logs/closure_report.log
+	@grep -E '^(pins|hold endpoints)' $(B)/reports/closure.rpt
 
 floorplan-check: $(B)/4_place.def
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(B)/4_place.def

@@ -60,6 +60,8 @@ report_slack "antenna repair"
 # Reports
 report_clock_tree "groute" $reports/groute_clock.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/groute_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 -format end \
+    > $reports/groute_ends.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
 report_design_area > $reports/groute_area.rpt

@@ -68,6 +68,43 @@ repair_design
 detailed_placement
 check_placement -verbose
 connect_supplies
+
+# Share the tie cells of the SRAMs' constant inputs
+# Synthesis gives each tied BIST and delay pin of every SRAM a tie cell of its own, over 3,000 in all. Up to
+# the fanout limit of neighbouring pins on one macro now share the tie of their middle pin.
+set shared 0
+set groups {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::env(TIE_CELLS)} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+    set load [lindex $loads 0]
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    dict lappend groups "[[$load getInst] getName] $master" [list [[$load getBBox] xMin] [[$load getBBox] yMin] $inst $load]
+}
+dict for {key members} $groups {
+    set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
+    for {set first 0} {$first < [llength $members]} {incr first $::env(TIE_FANOUT)} {
+        set chunk [lrange $members $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+        set keeper [lindex $chunk [expr {[llength $chunk] / 2}]]
+        set kept_net [[lindex $keeper 3] getNet]
+        foreach member $chunk {
+            if {$member eq $keeper} continue
+            lassign $member x y tie load
+            set old_net [$load getNet]
+            $load disconnect
+            $load connect $kept_net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+            incr shared
+        }
+    }
+}
+puts "place: $shared tie cells of SRAM pins merged into their neighbours'"
 estimate_parasitics -placement
 report_slack "detailed placement"
 

@@ -47,6 +47,34 @@ proc repair_routed {stage} {
 }
 
 time_extracted $build/7_1_droute.spef "detailed route, extracted"
+
+# Compare the global routes' estimate with the extracted wires, endpoint by endpoint
+proc slack_of {text} {
+    if {![regexp -line {\s([-\d.]+)\s+\((MET|VIOLATED)\)\s*$} $text -> slack]} {
+        return ""
+    }
+    return $slack
+}
+set in [open $reports/groute_ends.rpt]
+set estimate [read $in]
+close $in
+set out [open $reports/estimate_tracking.rpt w]
+puts $out [format "%-70s %9s %9s %9s" endpoint "groute" "extracted" "change"]
+set compared 0
+foreach line [split $estimate \n] {
+    if {![regexp {^(\S+)\s.*\s([-\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin before]} continue
+    if {[llength [get_pins -quiet $pin]] == 0} continue
+    with_output_to_variable text { report_checks -path_delay max -scenes slow -to [get_pins $pin] -format end }
+    set after [slack_of $text]
+    if {$after eq ""} continue
+    puts $out [format "%-70s %9.3f %9.3f %+9.3f" $pin $before $after [expr {$after - $before}]]
+    incr compared
+}
+close $out
+if {$compared == 0} {
+    error "repair: no endpoint of the global routes' report could be compared"
+}
+puts "repair: $compared endpoints of the global routes compared with extraction"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_limits_before.rpt
 
 # Drop every signal wire, so that the router routes the whole block again

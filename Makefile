@@ -27,6 +27,9 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 include eco/eco.mk
+ifneq ($(wildcard tools/eco.mk),)
+include tools/eco.mk
+endif
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
 endif

@@ -64,7 +64,7 @@ ci:
 	@echo "ci: function checks"
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 	@echo "ci: flow through detailed routing"
-	$(MAKE) place place-picture route
+	$(MAKE) place place-picture route area-report
 	@echo "ci: constraints on the placed design"
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/4_place.def --out $(CI_DIR)/early
 	@echo "ci: macros, supplies, placement and clock-domain crossings of the routed design"
@@ -78,9 +78,14 @@ ci:
 	python3 -B flow/check_slack.py --stage cts --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	python3 -B flow/check_slack.py --stage droute --reports $(FLOW_BUILD)/reports --pending signoff/pending
 
-# Sign-off: every level from a clean checkout to GDS and views, the whole sign-off run, then the project's own
-# checks; outside CI
+# Sign-off: the base from a clean checkout to GDS and views, its whole sign-off run and the project's own
+# checks, then the ECO revision on the base's database and its own sign-off run; every step runs even after a
+# failure, and the target fails if any step did. Outside CI.
 signoff:
-	$(MAKE) route gds views
-	signoff run signoff/$(TOP).toml
-	$(MAKE) scan-sim xprop-sim own-checks
+	$(MAKE) route gds views area-report closure-report
+	@status=0; \
+	signoff run signoff/$(TOP).toml --record --out build/signoff || status=1; \
+	$(MAKE) scan-sim xprop-sim own-checks || status=1; \
+	$(MAKE) eco eco-gds eco-views eco-count equiv-eco || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --record --out build/signoff_eco || status=1; \
+	exit $$status

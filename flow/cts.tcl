@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 }
 set channel_gates {}
 dict for {gate banks} $banks_of {
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated ne "NULL" && [llength [$gated getITerms]] > 1} {
+    set bank_net [[$gate findITerm GCLK] getNet]
+    if {$bank_net ne "NULL" && [llength [$bank_net getITerms]] > 1} {
         error "cts: [$gate getName] drives more than its banks"
     }
     set name [string map {u_bank_gate u_channel_gate} [$gate getName]]
@@ -173,13 +173,13 @@ set channels 0
 dict for {gate banks} $banks_of {
     set registers($channels) [clock_leaves [[[dict get $channel_gates $gate] findITerm GCLK] getNet]]
     lassign [$gate getLocation] x y
-    set gated [[$gate findITerm GCLK] getNet]
-    if {$gated eq "NULL"} {
-        set gated [odb::dbNet_create $block bank_clock_root_$channels]
-        [$gate findITerm GCLK] connect $gated
+    set bank_net [[$gate findITerm GCLK] getNet]
+    if {$bank_net eq "NULL"} {
+        set bank_net [odb::dbNet_create $block bank_clock_root_$channels]
+        [$gate findITerm GCLK] connect $bank_net
     }
-    $gated setSigType CLOCK
-    build_branch $banks $gated [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] bank_clock_$channels
+    $bank_net setSigType CLOCK
+    build_branch $banks $bank_net [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] bank_clock_$channels
     set bank_pins($channels) [input_pins_of $banks]
     incr channels
 }

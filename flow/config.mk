@@ -90,10 +90,10 @@ SCAN_STRIPE = 40
 SCAN_OUT_BUFFER = sg13g2_buf_1
 
 # Scan: reset and scan enable trees
-# Each leaf drives at most eight reset or scan-enable pins close by, which the smallest buffer does within
-# the slew limit; the leaves are 5,000 of the block's cells.
+# The smallest buffer at the leaves saved 8,000 um2 of trees, but placement repair added as much elsewhere
+# and the reset paths into the FIFOs missed recovery by 0.17 ns (Routing runs, run x).
 TREE_BUFFER = sg13g2_buf_8
-TREE_LEAF_BUFFER = sg13g2_buf_1
+TREE_LEAF_BUFFER = sg13g2_buf_2
 TREE_FANOUT = 8
 TREE_REACH = 400
 TREE_MIN_SINKS = 64

@@ -116,6 +116,28 @@ proc route_changed {} {
     return [llength $nets]
 }
 
+# Drop the wires of the nets that a routing report names, so that the next call routes them afresh
+proc drop_violating {report} {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach {match name} [regexp -all -inline -- {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+    puts "repair: wires of $dropped nets in violations dropped"
+}
+
+# A changed net that the router can't fit among the kept wires has its neighbours in the violations
+# dropped too, twice at most, and only then is the block routed again from scratch. In run x the second
+# round's 814 nets left 362 TopVia1 shorts over channel 0's east bank after three calls.
 foreach round {second third} {
     repair_routed "$round repair"
     if {[route_changed] == 0} {
@@ -124,8 +146,18 @@ foreach round {second third} {
         puts "repair: $round round changed nothing"
         break
     }
-    if {[route_eco $reports/repair_drc_$round.rpt 3] > 0} {
-        error "repair: routing the changed nets of the $round round left violations"
+    set violations [route_eco $reports/repair_drc_$round.rpt 2]
+    for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+        drop_violating $reports/repair_drc_$round.rpt
+        set violations [route_eco $reports/repair_drc_$round.rpt 2]
+    }
+    if {$violations > 0} {
+        puts "repair: the $round round's nets did not fit among the kept wires, so the block is routed again"
+        drop_wires
+        global_route -congestion_report_file $reports/repair_congestion_$round.rpt
+        if {[route_eco $reports/repair_drc_$round.rpt 2] > 0} {
+            error "repair: routing the block again in the $round round left violations"
+        }
     }
     time_extracted $build/7_2_repair.spef "$round repair, routed, extracted"
 }

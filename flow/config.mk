@@ -57,9 +57,12 @@ BANK_PATTERN = g_bank\[([0-3])\]
 # in its channel's band beside the assembler that feeds it, and its read side joins the merger channel
 # between the capture SRAMs' pin edges. Whole capture buffers in the bands overflowed TopMetal1 over the
 # east shelves (Routing runs, run n), and free ones drifted up to 2.4 mm from their SRAMs (run s).
+# The release pointer serves only the write side's room figures, so it stays in the band and takes the
+# merger's registered releases across the die; in the merger channel it fed the tracker's decision over
+# the whole crossing in one cycle (run x, -0.06 ns).
 # The trigger sequencer and the registers that carry the match bits north sit together in the north strip.
 OUTER_REGIONS = capture sequencer
-CAPTURE_PATTERN = \.u_capture_buffer\.(?:read_pointer|release_pointer|words_ready|read_stage|read_valid|read_data|u_memory\.)
+CAPTURE_PATTERN = \.u_capture_buffer\.(?:read_pointer|words_ready|read_stage|read_valid|read_data|u_memory\.)
 SEQUENCER_PATTERN = ^(?:u_trigger_sequencer\.|match_north|match_valid_north)
 
 # Pins
@@ -142,9 +145,10 @@ REGISTER_DELAY_BUFFER = sg13g2_buf_4
 REGISTER_DELAY_MAX = 20
 
 # Clock tree: repair
-# Hold is repaired to 0.05 ns at every end, which covers the ECO's 20 ps of extra uncertainty. More
-# padding cost setup once the wires were routed (Routing runs, run m).
-HOLD_MARGIN = 0.05
+# Hold is repaired to 0.04 ns at every end, which covers the ECO's 20 ps of extra uncertainty with 20 ps
+# to spare. More padding cost setup once the wires were routed (Routing runs, run m), and 0.05 ns left the
+# routed cells 0.03% over the utilization limit (run y).
+HOLD_MARGIN = 0.04
 
 # Global routing
 # Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
@@ -166,7 +170,7 @@ ANTENNA_MARGIN = 20
 ROUTE_SETUP_MARGIN = 0.1
 ROUTE_SLEW_MARGIN = 10
 ROUTE_CAP_MARGIN = 10
-ROUTE_HOLD_MARGIN = 0.05
+ROUTE_HOLD_MARGIN = 0.04
 
 # Detailed routing and fill
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

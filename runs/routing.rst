@@ -175,6 +175,155 @@ they sit where the channel gates' branches meet the free register tree,
 which part at the clock port, and on the pass-through inputs, whose first
 stage now stands at its pins.
 
+Third round (runs t to x)
+-------------------------
+
+The whole sign-off run on run s (Sign-off runs) failed setup by 2.01 ns on
+paths into the capture buffers, whose logic the placer had spread up the shelf
+channels as far as the north strip. Channel 3's write side stood 2.4 mm from
+its SRAM and its read side 2 mm. Hold buffers took 2.20% of the cell area and
+routed utilization was 64.1%. Runs t to x each changed one cause, from the
+floorplan on, and each was routed to the end. Setup is read at the slow
+corner and hold at the fast one.
+
+=== ================================================ ========== ========== ========== ======== =========== ======
+run change                                           global     detailed   routed and hold     cells       hold
+                                                     route,     route,     repaired   (ns)     (um2, util) buffers
+                                                     repaired   extracted  (ns)                            (share)
+                                                     (ns)       (ns)
+=== ================================================ ========== ========== ========== ======== =========== ======
+s   second round, as signed off                      -1.24      -2.73      -1.64      +0.10    2,529,687   2.20%
+                                                                                               64.1%
+t   capture-buffer write sides in their bands, read  -0.57      -0.48      -0.10      +0.07    2,547,634   2.14%
+    sides in the merger channel, sequencer region                                              64.6%
+u   t, with each channel gate copied in the layout   -0.29      +0.06      +0.47      +0.11    2,519,398   1.27%
+    for its banks, and the later repair rounds
+    routing only their changed nets
+v   u, with repair margins of 0.1 ns and a tenth of  -0.75      +0.26      +0.16      +0.11    2,513,291   1.19%
+    each limit after routing, and slack spent on                                               63.7%
+    area
+w   v, with the shelf-channel straps and the SRAM    -0.88      -0.18      +0.24      +0.10    2,487,160   0.94%
+    tie cells shared                                                                           63.0%
+x   w, with the bank gates in the RTL in place of    -0.97      -0.50      -0.06      +0.10    2,499,434   1.06%
+    layout copies, and the smallest buffer at the                          (-0.17              63.4%
+    leaves of the reset and scan-enable trees                              reset)
+y   x, with the release pointers in the bands and    +0.52      +0.35      +0.58      +0.11    2,486,574   0.80%
+    buf_2 leaves again                                                                         63.0%
+z   y, with hold repaired to 0.04 ns in place of     +0.40      +0.28      +0.47      +0.11    2,479,613   0.80%
+    0.05 ns                                                                                    62.9%
+=== ================================================ ========== ========== ========== ======== =========== ======
+
+Regions (run t). Each capture buffer is split: its write side joins its
+channel's band, beside the assembler that feeds it and the tracker that
+decides its records, and its read side a region in the merger channel
+between the capture SRAMs' pin edges. The trigger sequencer and the
+registers that carry the match bits north share a region in the north strip.
+Setup after routing went from -1.64 to -0.10 ns. The worst paths left were
+writes inside channel 2's capture buffer that ran through three hold buffers::
+
+    -0.57 g_channel[2].u_capture_buffer.write_pointer[1] -> g_channel[2].u_capture_buffer.memory_write_data[9]   (global route)
+
+Clock structure (run u). The hold buffers of run t sat on paths between the
+channel gates' registers and the free registers. The channel gates hung on
+the early branch with the banks, and delay chains of buffers below each gate
+brought the registers back to the free registers' mean at the slow corner,
+while the free registers' tree was made of long wires. At the fast corner the
+two ran 1 ns apart::
+
+    fast corner, g_channel[2].u_packet_assembler.fifo_payload[7][32] -> g_channel[2].u_capture_buffer.memory_write_data[0]
+    launch clock (gated) 1.24 ns, capture clock (free) 2.30 ns, hold slack -0.20 ns at global routing
+
+Run u clocked the banks from a copy of each channel gate on the early branch
+and left the channel gate in the register tree, which the tree builder
+balances against the free registers. Hold buffers inserted at global routing
+fell from 2,592 to 1,795, and setup improved at every stage. The
+equivalence checker gave no answer on its netlist in 15 minutes, in the
+replace and settled modes and with clock gates taken as enables, because it
+found no partner for the four copies. Run x therefore takes the bank gates
+from the RTL, where they stand beside the channel gates with the same
+enable.
+
+Repair after routing (runs u and v). The first repair round still routes the
+block from scratch, and later rounds route only the nets of the cells they
+change. In run u the second round changed 205 cells and 358 nets, the third
+48 nets, and both routed clean in under four minutes. Setup ended +0.47 ns
+on the routes that the last round timed. With that, the repair's margins
+came down to 0.1 ns and a tenth of each slew and load limit (run v), which
+saved 6,100 um2 and kept setup at +0.16 ns.
+
+Estimate against extraction (run v). The routed repair stage now reports
+every endpoint of the global routes' 50 worst per group at both stages
+(``reports/estimate_tracking.rpt``). In run v the 50 endpoints within
+0.5 ns at global routing all gained between 1.66 and 2.01 ns once extracted.
+In run w 22 of the 23 such endpoints gained up to 1.41 ns, and one lost
+0.61 ns: the commit pointer's crossing into channel 1's capture read side
+(``words_ready[9]``, +0.43 ns estimated, -0.18 ns extracted), which the
+first repair round mended. The global routes' estimate is therefore
+pessimistic near the target by 1 to 2 ns on paths inside a region and can
+be optimistic by up to 0.6 ns on the long crossings between regions.
+
+Grid and ties (run w). The new strap pairs (specification, Power grid) moved
+the placement slightly, and the shared tie cells took 2,798 of the 3,160 tie
+cells off the SRAM pins, 20,300 um2. Routed utilization came to 63.04%.
+
+Bank gates and the last crossing (runs x to z). Run x takes the bank gates
+from the RTL. Its second repair round changed 814 nets, and the router left
+362 TopVia1 shorts over channel 0's east bank after three calls; the stage
+now drops the nets named in the violations and routes them again, which
+closed the route in one more call. Run x also put the smallest buffer at the
+leaves of the reset and scan-enable trees, which saved 8,000 um2 of trees,
+but placement repair added as much elsewhere and the reset paths into the
+FIFOs missed recovery by 0.17 ns, so run y went back to buf_2. Its last
+core_clk miss was the release pointer's crossing into the tracker's
+decision::
+
+    -0.06 g_channel[3].u_capture_buffer.release_pointer[0] -> g_channel[3].u_transaction_tracker.decision_word0[0]
+
+The release pointer serves only the write side's room figures, so runs y and
+z keep it in the band, where it takes the merger's registered releases
+across the die with a whole cycle. Setup then met at every stage, at global
+routing by +0.52 ns after repair. Run y ended 0.03% over the utilization
+limit, and run z, which repairs hold to 0.04 ns rather than 0.05 ns, ends at
+62.85%. Run z is the layout in ``build/flow``:
+
+=============================== ============== ========= ======= ========== ======
+stage                           setup WNS      hold WNS  DRC     cells      util
+                                slow (ns)      fast (ns) markers (um2)
+=============================== ============== ========= ======= ========== ======
+placement (ideal clocks)        +0.12          -0.28     --      2,363,599  59.9%
+clock tree                      +0.50          +0.04     --      2,458,766  62.3%
+global route, after repair      +0.40          +0.09     --      2,476,734  62.8%
+detailed route, extracted       +0.28          +0.06     0       --         --
+first repair, routed again      +0.47          +0.10     0       --         --
+second and third repair         +0.47          +0.11     0       2,479,613  62.9%
+(271 and 49 nets)
+=============================== ============== ========= ======= ========== ======
+
+The four endpoints within 0.5 ns at global routing gained 0.06 to 0.91 ns
+once extracted. The SRAM clock advance is 1.18 to 1.60 ns at the slow corner
+and 0.54 to 0.80 ns at the fast one, and the SRAM inputs keep 0.48 ns (slow)
+and 0.31 ns (fast) of hold slack after the last repair round. Cell area by
+class of run z (``reports/area_classes.rpt``)::
+
+    stage route: 2479613 um2 of cells, 62.85% of 3945207 um2
+      registers                      24312 cells    1545831 um2  62.3%
+      logic                          65192 cells     632186 um2  25.5%
+      clock tree                      4695 cells      96570 um2   3.9%
+      repair buffers                 14587 cells     114554 um2   4.6%
+      hold buffers                    1911 cells      19732 um2   0.8%
+      reset and scan-enable trees     6237 cells      70546 um2   2.8%
+      antenna diodes                    36 cells        196 um2   0.0%
+
+Against the ECO revision's tighter limits run z has 250 pins over 1.0 ns of
+transition at the slow corner and none at the fast one, and no hold endpoint
+under 0.02 ns of slack at the fast corner (``make closure-report``,
+``reports/closure.rpt``). The project's own checks pass on it: utilization
+62.85%, hold buffers 0.80% of the cell area, outline, TopMetal2, scan shift
+through all 18 chains and the four-state reset simulation.
+
+The CI run from a clean clone rebuilds run z from the synthesis on, at the
+same pinned thread counts, and is compared with it under Sign-off runs.
+
 Floorplan
 ---------
 

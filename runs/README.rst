@@ -15,16 +15,17 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.02 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run s    +0.32 / 0      -0.29 (1) --        --      2,379,391 60.3%
-clock tree                Routing runs, run s    +0.76 / 0      +0.05     --        --      2,454,411 62.2%
-global route              Routing runs, run s    -1.24 / -6.1   +0.02     0         --      2,508,961 63.6%
-detailed route, repaired, Routing runs, run s    -1.64 / -4.95  +0.10     --        0       2,529,687 64.1%
+placement                 Routing runs, run z    +0.12 / 0      -0.28 (1) --        --      2,363,599 59.9%
+clock tree                Routing runs, run z    +0.50 / 0      +0.04     --        --      2,458,766 62.3%
+global route              Routing runs, run z    +0.40 / 0      +0.09     0         --      2,476,734 62.8%
+detailed route, repaired, Routing runs, run z    +0.47 / 0      +0.11     --        0       2,479,613 62.9%
 filled and checked
+ECO revision on run z     ECO revision           +0.47 / 0      +0.05 (2) --        0       2,481,807 62.9%
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
-(1) With ideal clocks.
+(1) With ideal clocks. (2) With the ECO revision's 60 ps of hold uncertainty.
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run s) and ``layout.png`` (the
-routed layout of run s).
+reserve, drawn on the clock tree layout of run z) and ``layout.png`` (the
+routed layout of run z, each unit's cells in its own colour).

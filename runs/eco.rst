@@ -55,6 +55,43 @@ showed. Antennas, fill and a DRC check close the run. The script stops if a
 flip-flop, latch or clock gate is added, or if any cell, net or sink of the
 clock tree changes.
 
+ECO on run z
+------------
+
+Run z (Routing runs) is the base layout of this release. The ECO on it
+(``make eco eco-gds eco-count ROUTE_CORES=8-11``, 228 s) found 250 slew and
+capacitance misses at the slow corner under the 1.0 ns limit and none at the
+fast corner, and no hold miss with 0.06 ns of uncertainty, since the base
+repairs hold to 0.04 ns past its own 0.04 ns::
+
+    eco-count: base: 116990 instances, fillers left out
+    added: 188 (0.161%)
+    removed: 0 (0.000%)
+    resized: 101 (0.086%)
+    moved: 0 (0.000%)
+    PASS touched: 289 (0.247%, at most 3%)
+    PASS flip-flops, latches and clock gates added: 0
+    PASS clock tree cells, nets and sinks touched: 0
+
+========================================== ================== ==================
+figure                                     base (run z)       ECO revision
+========================================== ================== ==================
+setup WNS, slow corner (ns)                +0.47              +0.47
+hold WNS, fast corner (ns)                 +0.11 (40 ps)      +0.05 (60 ps)
+pins over 1.0 ns, slow / fast corner       250 / 0            0 / 0
+instances added, resized, moved            --                 188, 101, 0
+                                                              (0.25% touched)
+flops added                                --                 0
+hold buffers, share of cell area           0.796%             0.795%
+cells (um2)                                2,479,613          2,481,807
+========================================== ================== ==================
+
+The new cells went where the long data nets run: 123 of the 188 into the
+comparators' nets in the west columns (51 in channel 3's),
+and the rest into the capture buffers, the pass-through, the timestamp
+copies and the north strip. The sign-off figures of the revision are under
+Sign-off runs.
+
 Trial on run s
 --------------
 

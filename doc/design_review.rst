@@ -6,7 +6,9 @@ Each row below is a fault that was shown with a concrete failing case, the
 change made to the plan, and the bench run or flow run that covers it. Rows
 DR-09 to DR-14 come from a second reading of the plan and were entered while
 the first RTL was written, so each was built into the specification before
-the unit that it concerns.
+the unit that it concerns. Rows DR-19 to DR-21 come from the whole sign-off
+run on run s and the routing runs that followed it, and changed the
+floorplan, the clock structure and the power grid.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in
 the verification plan.
@@ -95,7 +97,7 @@ the verification plan.
      - The advance is derived from the Liberty with 5% OCV and 60 ps hold
        uncertainty, about 1.1 ns at the slow corner and 0.5 ns at the fast
        one, and built in the base revision. The enable setup is stated.
-     - clock tree runs 1 to 4 and the clock report of the clock tree stage (SRAM advance and SRAM input hold at both corners with 60 ps)
+     - clock tree runs 1 to 4 and the clock report of each stage; on the final layout (run z, after the last repair round) the advance is 1.18 to 1.60 ns at the slow corner and 0.54 to 0.80 ns at the fast one, and the worst hold slack at the SRAM inputs 0.48 ns (slow) and 0.31 ns (fast) with 40 ps, so 0.29 ns at the fast corner with 60 ps; the ECO's own sign-off configuration judges them with 60 ps
    * - DR-09
      - Channel 0 is disabled with 400 committed words and ``cap_ready`` low.
        The sweep ends, the channel clock stops, and the capture buffer can
@@ -182,3 +184,39 @@ the verification plan.
      - The sweep also writes a count record for a zero count whose
        start-split folded flag is set.
      - bench run ``enable``
+   * - DR-19
+     - Capture buffers in no region drift toward the logic that feeds them.
+       Channel 3's write side lay in the north strip and its read side in a
+       shelf channel, 2 to 2.4 mm from its SRAM, so one-cycle paths from the
+       assembler and from the merger crossed the die and missed setup by
+       2.01 ns at sign-off.
+     - high
+     - Each capture buffer is split between two regions: its write side in
+       its channel's band, beside the assembler and the tracker, and its
+       read side in the merger channel at its SRAM's pins. Every crossing
+       between them starts at a register (SRAM port A, the commit and
+       release pointers), and the trigger sequencer with its match-bit
+       registers has a region of its own in the north strip.
+     - routing runs t to z and the floorplan check (capture and sequencer regions); setup after routing +0.47 ns in the flow (run z), +0.376 ns in the whole sign-off run
+   * - DR-20
+     - One gate per channel clocked both the banks, early, and the gated
+       registers, through delay buffers that matched the free registers at
+       the slow corner only. At the fast corner the gated registers ran 1 ns
+       ahead of the free ones, and the hold buffers on the paths between
+       them took 2.2% of the cell area.
+     - medium
+     - Each channel has a second clock gate with the same enable for its
+       banks, which hangs on the early branch, while the channel gate stays
+       in the register tree and is balanced with the free registers. The
+       advance is set at the tree's root.
+     - routing runs u to z; hold buffers 0.80% of the cell area (run z)
+   * - DR-21
+     - Rows in the shelf channels reached a strap only at one end, over up
+       to 85 um, and the drop analysis fed the straps along their whole
+       length, which no chip grid does.
+     - low
+     - A strap pair stands at each end of every row piece that an SRAM cuts
+       off, and one at the centre of a channel narrower than the pitch. The
+       drop analysis feeds the straps at the crossings of a 200 um TopMetal2
+       grid per net.
+     - the sign-off IR check on run z fed at those crossings: 1.63 mV (0.14%) on VDD and 1.74 mV (0.15%) on VSS

@@ -10,6 +10,11 @@ north. The scan ports are on the east edge. The ports and registers are
 described in the interface description, and the floorplan, power grid and
 scan chains in the specification (Floorplan, Power grid, Scan).
 
+The block is delivered in two revisions, the base layout and an ECO of it.
+Both have the same outline, pins, SRAMs, power grid and clock tree, so you
+place and feed them in the same way. They differ in two timing constraints
+and in a few percent of their cells, as described under Revisions.
+
 Clocks
 ------
 
@@ -25,8 +30,8 @@ The three clocks are asynchronous to each other, and you need not relate
 their phases or frequencies. Every crossing inside the block goes through a
 synchronizer, and the timing of the block assumes no relation. The periods are
 the fastest you may apply. The block is timed with 0.25 ns of setup and
-0.04 ns of hold uncertainty on every clock, and the jitter of your clock
-sources must fit inside them.
+0.04 ns of hold uncertainty on every clock (0.06 ns of hold uncertainty in
+the ECO revision), and the jitter of your clock sources must fit inside them.
 
 In scan shift every clock runs at 40 ns (25 MHz), see Scan.
 
@@ -34,10 +39,12 @@ The ``core_clk`` tree inside the block has an early branch for the SRAM clock
 pins, which covers the SRAMs' input hold times (specification, SRAM clock
 advance). The advance is part of the block and has no effect at the ports. Do not rebalance or retime the block's tree from outside.
 
-Port delays count from the clock edge as it reaches the block's port
-registers (their mean arrival). The insertion delay from the clock pin to
-those registers is carried by the Liberty views, so your chip-level timing
-picks it up from there.
+The port budgets below count from the clock edge as it reaches the block's
+registers (their mean arrival). The hand-off constraints give the same
+budgets against the clock edge at the block's clock pin (see Hand-off
+constraints), and the Liberty views carry the insertion delay from the
+clock pin to the registers, so your chip-level timing needs no figure from
+inside the block.
 
 Resets
 ------
@@ -81,7 +88,9 @@ Pins and port budgets
 Every port has a buffer inside the block. The timing of the block assumes
 that each input is driven by an ``sg13g2_buf_2`` and that each output drives
 20 fF. If your driver is weaker or your load is larger, put a buffer next to
-the pin. The pin counts and positions along each edge are in the
+the pin. The transition at each input pin must stay within the block's
+maximum transition, which is 1.5 ns in the base revision and 1.0 ns in the
+ECO revision. The pin counts and positions along each edge are in the
 specification (Floorplan, Pins).
 
 ================== ======================================= ====== ========== ======== ========
@@ -134,32 +143,30 @@ Power
 
 The block has one supply pair, VDD and VSS, and no other power domain. Its
 supply pins are the TopMetal1 straps that run north to south over the whole
-core, in 18 pairs of a VDD and a VSS strap, each 4 um wide and 2 um apart.
-The pairs are 99 to 135 um apart (specification, Power grid). The block has
-no ring.
+core, in 17 pairs of a VDD and a VSS strap, each 4 um wide and 2 um apart.
+The pairs are 80.1 to 149.5 um apart (specification, Power grid). The block
+has no ring.
 
 You feed the block from the chip's TopMetal2 grid. Run TopMetal2 lines east to
 west across the whole width of the block, VDD and VSS alternating, with at
 most 200 um between two lines of one net and with the outermost line of each
 net no more than 200 um from the north and south edges. Join every line to
-each TopMetal1 strap of its net that it crosses with TopVia2. The block's grid
-is derived for this feed pitch of 200 um per net. The drop analyses of the
-flow and of the sign-off run feed the straps along their whole length, so
-they leave out the drop along a strap between two of your lines, which the
-derivation puts at about 1 mV.
+each TopMetal1 strap of its net that it crosses with TopVia2. For example,
+VDD lines at y = 100, 300 up to 3,100 um and VSS lines at y = 200, 400 up to
+3,000 um meet these rules. The block's grid is derived for this feed pitch
+of 200 um per net. The sign-off analysis feeds the straps exactly at the
+crossings of this example grid, so its figure includes the drop along a
+strap between two of your lines.
 
 The static IR drop budget is 3% of the supply per rail, which is 36 mV at
 the typical corner (1.2 V) where the sign-off analysis is run. In a
 hierarchy the drops of the levels add, so the budget is shared between them.
 The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
-derived for at most half of the 3% (18 mV). The placement estimate, at the
-slow corner with a flat activity, is below 1 mV for half of the cells and
-within 11 mV for 99.9% of them. At its worst point it is 57 mV (5.2%), above
-the budget, at a channel clock gate that still drives its whole channel
-before the clock tree is built and that sits where the rails are fed from
-one end only. The routed layout has not been analysed yet. Allot your share
-from the figure in the block's sign-off report, not from these estimates.
+derived for at most half of the 3% (18 mV). The sign-off analysis of the
+routed base layout (run z) gives 1.63 mV (0.14%) on VDD and 1.74 mV (0.15%) on
+VSS, fed at the crossings. The ECO revision changes no strap, and its own figure is listed
+under Revisions.
 
 Routing layers
 --------------
@@ -203,10 +210,10 @@ In functional operation tie ``scan_en`` and ``test_mode`` low and
 Hand-off views
 --------------
 
-The views below are delivered with the signed-off layout. The flow now
-builds all of them from the routed layout, but that layout has not passed
-sign-off, since it misses setup at the slow corner. Treat the current views
-as previews.
+The views below are delivered with the signed-off layout of each revision.
+The flow builds all of them from the routed layout, but the base layout has
+not passed sign-off, since it misses setup at the slow corner. Treat the
+current views as previews.
 
 ============= ====================================== ========================================
 view          content                                 per
@@ -221,9 +228,15 @@ netlist       final Verilog netlist, scan chains     one
               stitched, SRAMs as macros
 SPEF          parasitics of the final layout         corner: maximum RC at slow, nominal at
                                                      typical, minimum RC at fast
-SDC           the block's constraints                mode: functional (``func``) and scan
-                                                     shift (``shift``)
+SDC           the block's constraints against its    mode and corner: functional (``func``)
+              clock pins                             and scan shift (``shift``), each at slow
+                                                     and fast
 ============= ====================================== ========================================
+
+The files are named ``tarazona_usba.gds``, ``.lef`` and ``.v``,
+``tarazona_usba_<corner>.lib`` and ``.spef``, and
+``tarazona_usba_<mode>_<corner>.sdc``. No SDC is written for the typical
+corner, because the flow loads only the slow and fast corners.
 
 Each Liberty view contains the clock insertion delay to the port registers
 and no driving cell at the inputs, so your own drivers apply. The kit's SRAM
@@ -231,3 +244,100 @@ views at the fast corner are characterized at -55 C, and the block's fast
 views combine them with the cells at -40 C. The kit's flow carries one
 extraction model, so the SPEF of every corner is at present the same nominal
 extraction.
+
+Both revisions are built by ``make views``. For the ECO revision the
+variables ``VIEW_DEF``, ``VIEW_SPEF``, ``VIEW_NETLIST`` and ``VIEW_GDS`` name
+its routed layout, ``VIEW_CONSTRAINTS`` its constraints folder and
+``VIEWS_DIR`` the folder that receives the views.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints give each port delay against a register near
+the mean clock arrival inside the block (a reference pin). The hand-off SDC
+files restate every such delay as a plain number against the clock edge at
+the block's clock pin, and they name no pin inside the block. Each delay is
+moved by the clock's arrival at its reference register:
+
+================ ======= ========================================
+delay            moved   by the arrival at the reference register
+================ ======= ========================================
+input ``-max``   up      late
+input ``-min``   up      early
+output ``-max``  down    early
+output ``-min``  down    late
+================ ======= ========================================
+
+The early and late arrivals are those of the timer at that corner, with the
+5% on-chip variation of the block, so each corner has its own file. For
+example, ``cap_ready`` has a budget of 3.8 ns, which becomes
+``-max 7.0696`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
+become negative.
+
+============ ========================= =========================
+clock        slow, early / late (ns)   fast, early / late (ns)
+============ ========================= =========================
+``core_clk`` 2.896 / 3.270             1.365 / 1.551
+``fe_clk``   0.728 / 0.835             0.317 / 0.367
+``reg_clk``  0.614 / 0.699             0.267 / 0.307
+============ ========================= =========================
+
+The table gives the arrivals of the base revision (run z), which are the
+same in both modes. Timed on the routed netlist, the hand-off
+files give the same input slack as the block's own constraints, within
+0.1 ps. Output slack is lower by the reconvergence credit that the block's
+timing gives between a launching register and the reference register, which
+was 17 to 290 ps on the ports compared. That credit does not exist at the
+chip, where your capturing register is on your own tree.
+
+Everything else is kept as the block is timed: the clocks on their pins,
+propagated, with their uncertainty, the derates, the driving cell at each
+input, the load at each output, the maximum transition, case analysis on
+the scan and reset pins, and the crossing and reset bounds
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``),
+which name only clocks and ports. An exception that names a pin, cell or net
+inside the block is timed inside it, so it is left out, with a comment in
+its place. The current constraints have none.
+
+Revisions
+---------
+
+The ECO revision is made from the routed base layout. It keeps the GDS
+outline, the pins, the SRAMs and their placement, the power grid and the
+clock tree, and it adds no flop. At most 3% of the instances are added,
+resized or moved. Its netlist must be proved equivalent to the base netlist
+before it is delivered.
+
+================================== ============= ===============
+constraint                         base          ECO
+================================== ============= ===============
+hold uncertainty, slow and fast    0.04 ns       0.06 ns
+maximum transition on data nets,   1.5 ns        1.0 ns
+slow and fast
+================================== ============= ===============
+
+Everything else in this document holds for both revisions. The base figures
+are those of the whole sign-off run on run z, and the ECO figures those of a
+sign-off run of its configuration limited to the frozen, equivalence, slack
+and electrical checks, so the ECO's IR, DRC and LVS figures are not yet
+measured. Each revision's hand-off SDC files carry its own arrivals.
+
+====================================== ========================= =========================
+figure                                 base (run z)              ECO
+====================================== ========================= =========================
+worst setup slack, slow corner         +0.376 ns                 +0.410 ns
+worst hold slack, every corner         +0.091 ns (40 ps)         +0.071 ns (60 ps)
+pins over the maximum transition,      222 over 1.5 ns           2,038 over 1.0 ns
+slow corner                            (worst 1.87 ns)           (worst 1.84 ns)
+instances added, resized or moved      reference                 188, 101, 0 (0.25%)
+flops added                            reference                 0
+equivalence                            proved against the RTL    proved against the RTL,
+                                                                 frozen logic of the base
+static IR drop, typical corner         1.63 mV VDD, 1.74 mV VSS  same grid, not measured
+``core_clk`` arrival at the reference  2.896 / 3.270 ns          the ECO's SDC files
+register, slow, early / late
+====================================== ========================= =========================
+
+Most pins over the limit in both revisions lie on the constant nets that tie
+the reset pins of flops without reset. They carry no transition in operation,
+but the sign-off check counts them, and they are open for both revisions.

@@ -208,8 +208,8 @@ check                                                  result
 ====================================================== ===============================================
 ``make eco-count``                                     PASS, exit 0
 ``eco/count.py`` on a copy with one flop added         FAIL, exit 1, as it must
-``signoff run signoff/tarazona_usba_eco.toml --early   lock, sdc, constrained and exceptions pass
-build/flow/7_droute.def``                              (9 min). The effective SDC holds a hold
+the sign-off command's early check of the ECO         lock, sdc, constrained and exceptions pass
+configuration on the base's routed DEF                 (9 min). The effective SDC holds a hold
                                                        uncertainty of 0.060 and
                                                        ``set_max_transition 1.0``
 the same with the base's SDC in the ECO configuration  sdc fails on a hold uncertainty of 0.04 ns

@@ -1,6 +1,81 @@
 Sign-off runs
 =============
 
+Whole run on run z
+------------------
+
+The whole sign-off run ``signoff run signoff/tarazona_usba.toml --record
+--out build/signoff`` judged the routed layout of run z (Routing runs), built
+at commit bc9054f from the RTL with the bank gates (commit cea5fb2). It took
+56 minutes, with the ECO stage and the hand-off views running beside it, and
+wrote its figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL tarazona_usba (not signed off): 27 passed; failed: slack, record; open: mutants, electrical;
+             not applicable: frozen, rebuilt, levels
+    figures: synth_cells=90300 die_area_um2=6.9993e+06 cell_area_um2=2.4796e+06 power_mw=104.85
+             setup_slack_ns=0.37615 hold_slack_ns=0.090835 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+slack            FAIL    36 of 37: setup and hold meet in both modes at every
+                         corner (setup +0.376 ns, hold +0.091 ns); the failing
+                         item is the pending row of the setup miss of run s,
+                         which nothing fails under any more
+record           FAIL    the row is written; the failing item is the pending
+                         row that asked for it
+electrical       OPEN    12 of 19: slew at 222 pins (slow), 2 (typical) and 3
+                         (fast), and 117 ports without a buffer
+mutants          OPEN    23 of 30 caught over all modules (26 needed), control
+                         draw 18 of 20, which passes
+drc, lvs         PASS    3 of 3 (the kit's main rules) and 11 of 11
+ir               PASS    2 of 2, fed at the 272 VDD and 255 VSS crossings of the
+                         chip's TopMetal2 grid: 1.63 mV (0.14%) on VDD and
+                         1.74 mV (0.15%) on VSS
+the rest         PASS    lock, design, bench (16 of 16 with the ``power_on``
+                         run), size, coverage, placement, structure, grid,
+                         antenna, macros, crossings, equiv, parasitics, corners,
+                         gatesim (22 of 22), exceptions, constrained, clocks,
+                         power (104.85 mW), sdc, rtl, routing, goals, faults
+================ ======= ==========================================================
+
+Both failed checks fail only on pending rows that the run made stale, and the
+rows are removed. The slew misses at the slow corner are almost all on the
+constant nets that tie the reset pins of flops without reset::
+
+    fail slew/func/slow_1p08V_125C: 222 pins over; worst g_channel[3].u_packet_assembler.fifo_payload[4][5]$_DFFE_PP_/RESET_B
+         1.867 ns (at most 1.5)
+    fail slew/func/fast_1p32V_m40C: 3 pins over; worst g_channel[3].u_capture_buffer.u_memory.u_macro/A_DIN[27] 0.5421 ns
+         (at most 0.38)
+    fail port_buffers: 117 ports meet logic with no buffer or pad between: cap_ready, csr_ack, csr_addr[0], ...
+
+Synthesis ties these 11,181 pins, the SRAMs' delay inputs among them, to one
+tie cell, and timing-driven placement buffers the net into a tree. The flow's
+timer takes the tree as a constant and reports no slew on it, so no repair
+looks at it, while the sign-off timer gives it the slews of a switching net.
+A trial layout (build/flow_tie, not committed) gave each group of eight
+neighbouring loads a tie cell of its own before placement: 1,793 ties in
+place of the trees, setup +0.66 ns in the flow, and 63.18% routed
+utilization; its electrical figures are below. The ports without a buffer
+are new since run s, which had none; the repair settings that changed since
+then, the tool's slack spending among them, are the suspects and were not
+separated.
+
+The ECO revision was judged by the same command on a subset of checks,
+``--only lock,frozen,equiv,slack,electrical`` (``build/signoff_eco_partial``),
+not by a whole run::
+
+    SIGNOFF FAIL tarazona_usba_eco (not signed off): 4 passed; failed: electrical
+    figures: period_ns=8 setup_slack_ns=0.41048 hold_slack_ns=0.071049
+
+Frozen (logic, pins, outline and clock tree), equivalence and slack pass,
+setup by +0.410 ns and hold by +0.071 ns with 60 ps of uncertainty. Against
+its 1.0 ns limit 2,038 pins are over at the slow corner, again led by the
+constant reset nets (1.839 ns), with 50 at the typical and 7 at the fast
+corner and the same 117 ports. The ECO's own repair sees none of them,
+because its timer takes the same trees as constants. The equivalence tool
+proved the ECO's netlist equal to the RTL (``make equiv-eco``, exit 0).
+
 Whole run on run s
 ------------------
 

@@ -8,46 +8,52 @@ records to the trace-memory controller. It is one flat level,
 `tarazona_usba`, in IHP SG13G2 at 125 MHz, with 20 SRAM macros and
 `COMPARATORS` = 10.
 
-![routed block](runs/layout.png)
+![routed block, each unit's cells in its own colour](runs/layout.png)
 
-The block is **not signed off**. The RTL is frozen (commit ecce0c9) and the
-outline is final at 2,236.32 x 3,129.84 um. The full-size design is placed,
-clock-tree synthesized and routed with no router DRC marker, and make builds
-its GDS and hand-off views. The whole sign-off run on that layout (run s)
-passes DRC, LVS, the gate-level simulations, the RTL comparison and the
-power and IR checks, and misses setup by 2.01 ns on 41 endpoints, slew and
-capacitance limits and the mutant score. Its record check fails because the
-run was made without `--record`. Routed utilization (64.1%) and
-the hold-buffer share (2.20%) miss their targets. `signoff/pending` lists
-every known miss with its figure.
+The block is **not signed off**, and release 1.0 is not declared. The
+whole sign-off run on the base layout (run z, commit bc9054f) passes DRC,
+LVS, the gate-level simulations, the RTL comparison, equivalence, the IR and
+power checks, and meets setup (+0.376 ns) and hold (+0.091 ns) in both modes
+at every corner. It stays open on slew at 222 pins, almost all on the
+constant nets that tie the reset pins of flops without reset, on 117 ports
+without a buffer, and on the mutant score (23 of 30 against 26). Its two
+failed checks fail only on pending rows that the run made stale, which are
+now removed. The project's own checks pass: utilization 62.85%, hold buffers
+0.80% of the cell area, outline, TopMetal2, scan shift and the four-state
+reset simulation. The ECO revision is built on run z by its script and
+touches 289 of 116,990 instances (0.25%) with no flop added; a subset run of
+its sign-off configuration passes frozen, equivalence and slack and fails
+electrical the same way. `make signoff` from a clean checkout has not been
+run; `signoff/pending` lists every known miss with its figure.
 
 ## Targets
 
-Layout figures come from run s of the routing record (runs/routing.rst),
-built from commit ecce0c9 with the flow of commit b3870db, and sign-off
-figures from the whole sign-off run on that layout (runs/signoff.rst).
-CI rebuilt the same layout from a clean clone (setup -1.64 ns after routing).
-Timing up to the clock tree is a placement estimate.
+Layout figures come from run z of the routing record (runs/routing.rst) and
+ECO figures from the ECO revision built on it (runs/eco.rst), both at commit
+bc9054f. Sign-off figures come from the whole sign-off run on run z
+(runs/signoff.rst, recorded in runs/signoff.csv). Timing up to the clock tree
+is a placement estimate.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core_clk at the slow corner | 8.0 ns, 0.25 ns setup uncertainty | setup +0.76 ns after the clock tree, **-1.64 ns after routing** in the flow, **-2.01 ns in sign-off** (41 endpoints) | runs/routing.rst, runs/signoff.rst |
-| hold uncertainty, base / ECO | 40 ps / 60 ps | hold passes in both modes at every corner, worst +0.089 ns | runs/signoff.rst |
-| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.08 to 1.24 ns slow, 0.46 to 0.58 ns fast | runs/routing.rst, run s |
-| max transition on data nets | 1.5 ns / 1.0 ns | **740 pins over the limit at the slow corner** (worst 4.27 ns), 35 over the load limit | runs/signoff.rst |
-| hold buffers | under 2% of cell area | **2.20% of cell area** | own checks, run s |
-| front-end input delay | 7.5 ns of 16.667 ns | constrained; met in sign-off | constraints/func.sdc |
-| capture stream | 3.8 ns out, 3.8 ns on ready | constrained; met in sign-off | constraints/func.sdc |
-| pass-through | 4.2 ns in and out, 2 cycles | met in sign-off, registers at their pins; 2 cycles in the bench | runs/signoff.rst |
-| register port | 16 ns | constrained; met in sign-off | |
-| trigger output | 3.1 ns | constrained; met in sign-off | |
-| trigger latency | at most 8 core cycles | 7 cycles by design; RTL assertion, fault entry fails at 9 | tests/faults |
-| static IR drop | 3% per rail | passes, with the straps fed along their whole length; the chip grid's TopMetal2 feed points are not set | runs/signoff.rst |
-| outline | at most 7 mm2, height 1.4 x width | 2236.32 x 3129.84 um, 6.999 mm2, 1.3995, final at RTL freeze | doc/plan.rst |
-| utilization | 62% routed | **64.1% routed** (60.3% placed) | own checks, run s |
-| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna, kit DRC and LVS pass | runs/routing.rst, runs/signoff.rst |
-| throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | bench run workload |
-| size | about 105,000 cells | 90,085 cells at COMPARATORS = 10, the top of its range | runs/synthesis.rst |
+| target | specification (base / ECO) | base revision | ECO revision | source |
+|---|---|---|---|---|
+| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.376 ns in sign-off, +0.47 ns in the flow | +0.410 ns (subset run) | runs/signoff.rst |
+| hold uncertainty, slow and fast | 40 ps / 60 ps | +0.091 ns, every mode and corner | +0.071 ns with 60 ps (subset run) | runs/signoff.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | **222 pins over 1.5 ns** at the slow corner, almost all on constant reset-pin nets (worst 1.87 ns); 3 SRAM inputs over 0.38 ns at the fast corner; **117 ports without a buffer** | **2,038 pins over 1.0 ns** at the slow corner, led by the same constant nets (worst 1.84 ns) | runs/signoff.rst |
+| hold buffers | under 2% of cell area | 0.80% (own checks) | 0.80% (ECO count) | runs/routing.rst, runs/eco.rst |
+| ECO changes | at most 3% of instances, no flop | -- | 289 of 116,990 instances (0.25%), no flop, clock tree untouched | runs/eco.rst |
+| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.18 to 1.60 ns slow, 0.54 to 0.80 ns fast; SRAM inputs keep 0.48 / 0.31 ns of hold slack | frozen | runs/routing.rst |
+| front-end input delay | 7.5 ns of 16.667 ns | met in sign-off | met (subset run) | constraints/func.sdc |
+| capture stream | 3.8 ns out, 3.8 ns on ready | met in sign-off | met (subset run) | constraints/func.sdc |
+| pass-through | 4.2 ns in and out, 2 cycles | met in sign-off; 2 cycles in the bench | met (subset run) | runs/signoff.rst |
+| register port | 16 ns | met in sign-off | met (subset run) | |
+| trigger output | 3.1 ns | met in sign-off | met (subset run) | |
+| trigger latency | at most 8 core cycles | 7 cycles; RTL assertion, the fault entry fails at 9 | same RTL | tests/faults |
+| static IR drop | 3% per rail | 1.63 mV (0.14%) on VDD, 1.74 mV (0.15%) on VSS, fed at the chip grid's TopMetal2 crossings | same grid | runs/signoff.rst |
+| outline | at most 7 mm2, height 1.4 x width | 2,236.32 x 3,129.84 um, 6.999 mm2, 1.3995 | same | own checks |
+| utilization | 62% routed (within 1%) | 62.85% routed | 62.91% | own checks, runs/eco.rst |
+| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | 0 router markers; kit DRC and LVS not run | runs/signoff.rst |
+| throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | same RTL | bench run workload |
+| size | about 105,000 cells | 90,320 cells at COMPARATORS = 10, the top of its range | same | runs/synthesis.rst |
 
 ## Using it
 
@@ -64,37 +70,48 @@ It runs the function checks of the sign-off command (lock, design, bench,
 coverage, mutants), synthesis and the layout flow through detailed routing,
 the sign-off command's early check on the placed design, its macro, supply,
 placement and crossing checks on the routed layout, the equivalence proof of
-the routed netlist against the RTL, the floorplan and scan check, and
-the slack of each stage against `signoff/pending`.
+the routed netlist against the RTL, the floorplan and scan check, the cell
+area by class, and the slack of each stage against `signoff/pending`.
+
+`make signoff` rebuilds the base to GDS and its hand-off views, makes the
+whole sign-off run with `--record`, runs the project's own checks, then
+builds the ECO revision on the base's database with its GDS, views, instance
+count and equivalence proof, and makes the ECO's whole sign-off run. It runs
+outside CI and takes about three hours.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the ten testbench runs in Verilator |
+| `make bench` | the eleven testbench runs in Verilator |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place place-picture floorplan-check` | layout through placement, picture and check |
 | `make cts`, `make groute`, `make route`, `make gds views` | later layout stages and the hand-off views |
-| `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline and layer checks |
+| `make area-report`, `make closure-report` | cell area by class after each stage, and the base against the ECO's limits |
+| `make eco eco-gds eco-views eco-count equiv-eco` | the ECO revision, its GDS and views, instances touched, equivalence |
+| `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline, utilization, hold-buffer share and layer checks |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | unit tests of the Python reference model |
+
+Pass no `THREADS` to a make call on an existing layout: the thread count is
+part of every stage's content key, so another value reruns the flow.
 
 ## Documents
 
 - doc/plan.rst: the specification, with clocks, records, transactions, registers, unit interfaces, floorplan, power grid, SRAM clock advance and scan
 - doc/interface.rst: ports, register map and what happens where requests meet
-- doc/integration.rst: notes for the chip team
+- doc/integration.rst: notes for the chip team on both revisions
 - doc/verification.rst: the verification plan
 - doc/models.rst: the Murphi models
 - doc/design_review.rst: review findings and what covers each
-- runs/: synthesis, placement, clock tree, routing and sign-off records
+- runs/: synthesis, placement, clock tree, routing, ECO and sign-off records
 
 ## Open
 
-- Setup after routing (-2.01 ns in sign-off): one-cycle paths from the packet assemblers into capture-buffer registers that the placer puts far from their SRAMs. A region for the capture buffers beside their SRAMs is the next change to try (runs/routing.rst).
-- Slew and capacitance limits after the last fresh route of the repair stage, and the hold-buffer share (2.20%), whose buffers sit where the channel gates' branches meet the free register tree.
-- Routed utilization 64.1% against 62%, with the outline held at the 7 mm2 limit.
-- Mutants: 22 of 30 caught against 26 needed (signoff/pending gives the survivors).
-- The IR figure feeds the straps along their whole length, not at the chip grid's TopMetal2 crossings.
-- The ECO revision.
+- Slew on the constant nets: synthesis ties 11,181 reset and SRAM delay pins to one tie cell, timing-driven placement buffers the net into a tree, and the flow's timer takes that tree as a constant, so no repair sees the slews that sign-off reports. A trial with a tie cell for every eight neighbouring loads is described in runs/signoff.rst. The same nets lead the ECO revision's 2,038 pins over 1.0 ns.
+- 117 ports meet logic with no buffer (run s had none such); the cause among the repair settings changed since is not separated.
+- Three data inputs of the capture SRAMs are over their 0.38 ns limit at the fast corner.
+- Mutants: 23 of 30 caught against 26 needed; the seven survivors show nothing at the ports (signoff/pending).
+- The ECO revision's whole sign-off run, its kit DRC and LVS, and `make signoff` from a clean checkout have not been run, so release 1.0 is not declared.
+- The global routes' estimate reads 1 to 2 ns pessimistic on paths within a region and up to 0.6 ns optimistic on the long crossings between regions (runs/routing.rst).

@@ -208,7 +208,7 @@ check                                                  result
 ====================================================== ===============================================
 ``make eco-count``                                     PASS, exit 0
 ``eco/count.py`` on a copy with one flop added         FAIL, exit 1, as it must
-the sign-off command's early check of the ECO         lock, sdc, constrained and exceptions pass
+the sign-off command's early check of the ECO          lock, sdc, constrained and exceptions pass
 configuration on the base's routed DEF                 (9 min). The effective SDC holds a hold
                                                        uncertainty of 0.060 and
                                                        ``set_max_transition 1.0``

@@ -56,7 +56,12 @@ looks at it, while the sign-off timer gives it the slews of a switching net.
 A trial layout (build/flow_tie, not committed) gave each group of eight
 neighbouring loads a tie cell of its own before placement: 1,793 ties in
 place of the trees, setup +0.66 ns in the flow, and 63.18% routed
-utilization; its electrical figures are below. The ports without a buffer
+utilization. The sign-off command's electrical check on that layout
+(``--only electrical``, ``build/so_tie_elec``) found one pin over 1.5 ns at
+the slow corner (a repair buffer at 1.514 ns) and one capture-SRAM input at
+0.395 ns at the fast corner, in place of 222 and 3, and 115 ports without a
+buffer. The local ties therefore cure the slew misses, at 0.33% of
+utilization, which takes the block over its 63% limit again. The ports without a buffer
 are new since run s, which had none; the repair settings that changed since
 then, the tool's slack spending among them, are the suspects and were not
 separated.

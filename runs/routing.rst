@@ -321,8 +321,11 @@ under 0.02 ns of slack at the fast corner (``make closure-report``,
 62.85%, hold buffers 0.80% of the cell area, outline, TopMetal2, scan shift
 through all 18 chains and the four-state reset simulation.
 
-The CI run from a clean clone rebuilds run z from the synthesis on, at the
-same pinned thread counts, and is compared with it under Sign-off runs.
+The CI run from a clean clone rebuilt run z from the synthesis on, at the
+same pinned thread counts, into a routed DEF identical to run z's byte for
+byte (sha256 47ae1af60f6a...), although run z itself had reused the
+placement of run y. Two runs of the same inputs therefore give the same
+layout and figures.
 
 Floorplan
 ---------

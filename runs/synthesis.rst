@@ -58,7 +58,7 @@ a size.
 The RTL of this release (commit cea5fb2, with a second clock gate per channel
 for the banks) gives 90,320 cells, 24,312 of them registers, with the
 estimate of the layout meeting the 8 ns clock by 0.02 ns
-(``build/synth/synth.log``, FLOW-040). The sign-off command counts 90,300
+(the synthesis log). The sign-off command counts 90,300
 cells in the same netlist.
 
 =========== ======== =========== ========= =========== ========== ============

@@ -317,10 +317,9 @@ slow and fast
 ================================== ============= ===============
 
 Everything else in this document holds for both revisions. The base figures
-are those of the whole sign-off run on run z, and the ECO figures those of a
-sign-off run of its configuration limited to the frozen, equivalence, slack
-and electrical checks, so the ECO's IR, DRC and LVS figures are not yet
-measured. Each revision's hand-off SDC files carry its own arrivals.
+are those of the whole sign-off run on run z, and the ECO figures those of
+the whole sign-off run of its own configuration. Each revision's hand-off
+SDC files carry its own arrivals.
 
 ====================================== ========================= =========================
 figure                                 base (run z)              ECO
@@ -333,7 +332,7 @@ instances added, resized or moved      reference                 188, 101, 0 (0.
 flops added                            reference                 0
 equivalence                            proved against the RTL    proved against the RTL,
                                                                  frozen logic of the base
-static IR drop, typical corner         1.63 mV VDD, 1.74 mV VSS  same grid, not measured
+static IR drop, typical corner         1.63 mV VDD, 1.74 mV VSS  1.63 mV VDD, 1.75 mV VSS
 ``core_clk`` arrival at the reference  2.896 / 3.270 ns          the ECO's SDC files
 register, slow, early / late
 ====================================== ========================= =========================

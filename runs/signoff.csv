@@ -15,3 +15,19 @@ tarazona_usba,setup_slack_ns,0.376147
 tarazona_usba,synth_cells,90300
 tarazona_usba,timed_endpoints,114480
 tarazona_usba,wire_length_um,1.1374e+07
+tarazona_usba_eco,bench_lost_packets,0
+tarazona_usba_eco,bench_offered_packets,2081
+tarazona_usba_eco,cell_area_um2,2.48181e+06
+tarazona_usba_eco,core_area_um2,6.94945e+06
+tarazona_usba_eco,die_area_um2,6.99932e+06
+tarazona_usba_eco,die_aspect,1.39955
+tarazona_usba_eco,excepted_endpoints,702
+tarazona_usba_eco,exceptions,23
+tarazona_usba_eco,hold_slack_ns,0.071049
+tarazona_usba_eco,max_delays_ns,64.667
+tarazona_usba_eco,period_ns,8
+tarazona_usba_eco,power_mw,104.623
+tarazona_usba_eco,setup_slack_ns,0.410477
+tarazona_usba_eco,synth_cells,90300
+tarazona_usba_eco,timed_endpoints,114480
+tarazona_usba_eco,wire_length_um,1.13188e+07

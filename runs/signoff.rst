@@ -66,20 +66,32 @@ are new since run s, which had none; the repair settings that changed since
 then, the tool's slack spending among them, are the suspects and were not
 separated.
 
-The ECO revision was judged by the same command on a subset of checks,
-``--only lock,frozen,equiv,slack,electrical`` (``build/signoff_eco_partial``),
-not by a whole run::
+Whole run on the ECO revision
+-----------------------------
 
-    SIGNOFF FAIL tarazona_usba_eco (not signed off): 4 passed; failed: electrical
-    figures: period_ns=8 setup_slack_ns=0.41048 hold_slack_ns=0.071049
+``signoff run signoff/tarazona_usba_eco.toml --record --out build/signoff_eco``
+judged the ECO revision built on run z (runs/eco.rst). It took 55 minutes,
+beside the clean-clone CI run, and wrote its figures to ``runs/signoff.csv``
+under ``tarazona_usba_eco``::
 
-Frozen (logic, pins, outline and clock tree), equivalence and slack pass,
-setup by +0.410 ns and hold by +0.071 ns with 60 ps of uncertainty. Against
-its 1.0 ns limit 2,038 pins are over at the slow corner, again led by the
-constant reset nets (1.839 ns), with 50 at the typical and 7 at the fast
-corner and the same 117 ports. The ECO's own repair sees none of them,
-because its timer takes the same trees as constants. The equivalence tool
-proved the ECO's netlist equal to the RTL (``make equiv-eco``, exit 0).
+    SIGNOFF FAIL tarazona_usba_eco (not signed off): 29 passed; failed: mutants, electrical;
+             not applicable: rebuilt, levels, record
+    figures: cell_area_um2=2.4818e+06 power_mw=104.62 setup_slack_ns=0.41048 hold_slack_ns=0.071049
+
+Frozen (logic, pins, outline and clock tree against the base), equivalence,
+DRC, LVS, the gate-level simulations and the RTL comparison pass. Setup
+meets by +0.410 ns and hold by +0.071 ns with 60 ps of uncertainty in both
+modes at every corner, and the IR check gives 1.63 mV (0.14%) on VDD and
+1.75 mV (0.15%) on VSS. Against its 1.0 ns limit 2,038 pins are over at the
+slow corner, led by the same constant reset nets (1.839 ns), with 50 at the
+typical and 7 at the fast corner and the same 117 ports without a buffer.
+The ECO's own repair sees none of the constant nets, because its timer takes
+them as constants too. Mutants give 23 of 30, as in the base. Both misses
+fail rather than stay open because no pending row names this configuration;
+the rows are now added. An earlier subset run
+(``--only lock,frozen,equiv,slack,electrical``) gave the same figures. The
+equivalence tool proved the ECO's netlist equal to the RTL
+(``make equiv-eco``, exit 0).
 
 Whole run on run s
 ------------------

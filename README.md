@@ -21,37 +21,39 @@ failed checks fail only on pending rows that the run made stale, which are
 now removed. The project's own checks pass: utilization 62.85%, hold buffers
 0.80% of the cell area, outline, TopMetal2, scan shift and the four-state
 reset simulation. The ECO revision is built on run z by its script and
-touches 289 of 116,990 instances (0.25%) with no flop added; a subset run of
-its sign-off configuration passes frozen, equivalence and slack and fails
-electrical the same way. `make signoff` from a clean checkout has not been
-run; `signoff/pending` lists every known miss with its figure.
+touches 289 of 116,990 instances (0.25%) with no flop added. Its own whole
+sign-off run, also recorded, passes 29 checks, frozen, equivalence, DRC, LVS
+and IR among them, meets setup (+0.410 ns) and hold (+0.071 ns with 60 ps),
+and fails electrical on the same constant nets (2,038 pins over 1.0 ns) and
+mutants. `make signoff` from a clean checkout has not been run as one
+command; `signoff/pending` lists every known miss with its figure.
 
 ## Targets
 
 Layout figures come from run z of the routing record (runs/routing.rst) and
 ECO figures from the ECO revision built on it (runs/eco.rst), both at commit
-bc9054f. Sign-off figures come from the whole sign-off run on run z
-(runs/signoff.rst, recorded in runs/signoff.csv). Timing up to the clock tree
+bc9054f. Sign-off figures come from the whole sign-off runs on run z and on the ECO
+revision (runs/signoff.rst, both recorded in runs/signoff.csv). Timing up to the clock tree
 is a placement estimate.
 
 | target | specification (base / ECO) | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.376 ns in sign-off, +0.47 ns in the flow | +0.410 ns (subset run) | runs/signoff.rst |
-| hold uncertainty, slow and fast | 40 ps / 60 ps | +0.091 ns, every mode and corner | +0.071 ns with 60 ps (subset run) | runs/signoff.rst |
+| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.376 ns in sign-off, +0.47 ns in the flow | +0.410 ns | runs/signoff.rst |
+| hold uncertainty, slow and fast | 40 ps / 60 ps | +0.091 ns, every mode and corner | +0.071 ns with 60 ps | runs/signoff.rst |
 | max transition on data nets | 1.5 ns / 1.0 ns | **222 pins over 1.5 ns** at the slow corner, almost all on constant reset-pin nets (worst 1.87 ns); 3 SRAM inputs over 0.38 ns at the fast corner; **117 ports without a buffer** | **2,038 pins over 1.0 ns** at the slow corner, led by the same constant nets (worst 1.84 ns) | runs/signoff.rst |
 | hold buffers | under 2% of cell area | 0.80% (own checks) | 0.80% (ECO count) | runs/routing.rst, runs/eco.rst |
 | ECO changes | at most 3% of instances, no flop | -- | 289 of 116,990 instances (0.25%), no flop, clock tree untouched | runs/eco.rst |
 | SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.18 to 1.60 ns slow, 0.54 to 0.80 ns fast; SRAM inputs keep 0.48 / 0.31 ns of hold slack | frozen | runs/routing.rst |
-| front-end input delay | 7.5 ns of 16.667 ns | met in sign-off | met (subset run) | constraints/func.sdc |
-| capture stream | 3.8 ns out, 3.8 ns on ready | met in sign-off | met (subset run) | constraints/func.sdc |
-| pass-through | 4.2 ns in and out, 2 cycles | met in sign-off; 2 cycles in the bench | met (subset run) | runs/signoff.rst |
-| register port | 16 ns | met in sign-off | met (subset run) | |
-| trigger output | 3.1 ns | met in sign-off | met (subset run) | |
+| front-end input delay | 7.5 ns of 16.667 ns | met in sign-off | met in sign-off | constraints/func.sdc |
+| capture stream | 3.8 ns out, 3.8 ns on ready | met in sign-off | met in sign-off | constraints/func.sdc |
+| pass-through | 4.2 ns in and out, 2 cycles | met in sign-off; 2 cycles in the bench | met in sign-off | runs/signoff.rst |
+| register port | 16 ns | met in sign-off | met in sign-off | |
+| trigger output | 3.1 ns | met in sign-off | met in sign-off | |
 | trigger latency | at most 8 core cycles | 7 cycles; RTL assertion, the fault entry fails at 9 | same RTL | tests/faults |
-| static IR drop | 3% per rail | 1.63 mV (0.14%) on VDD, 1.74 mV (0.15%) on VSS, fed at the chip grid's TopMetal2 crossings | same grid | runs/signoff.rst |
+| static IR drop | 3% per rail | 1.63 mV (0.14%) on VDD, 1.74 mV (0.15%) on VSS, fed at the chip grid's TopMetal2 crossings | 1.63 mV (0.14%) on VDD, 1.75 mV (0.15%) on VSS | runs/signoff.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2,236.32 x 3,129.84 um, 6.999 mm2, 1.3995 | same | own checks |
 | utilization | 62% routed (within 1%) | 62.85% routed | 62.91% | own checks, runs/eco.rst |
-| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | 0 router markers; kit DRC and LVS not run | runs/signoff.rst |
+| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | 0 router markers; kit DRC and LVS pass | runs/signoff.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | same RTL | bench run workload |
 | size | about 105,000 cells | 90,320 cells at COMPARATORS = 10, the top of its range | same | runs/synthesis.rst |
 
@@ -113,5 +115,5 @@ part of every stage's content key, so another value reruns the flow.
 - 117 ports meet logic with no buffer (run s had none such); the cause among the repair settings changed since is not separated.
 - Three data inputs of the capture SRAMs are over their 0.38 ns limit at the fast corner.
 - Mutants: 23 of 30 caught against 26 needed; the seven survivors show nothing at the ports (signoff/pending).
-- The ECO revision's whole sign-off run, its kit DRC and LVS, and `make signoff` from a clean checkout have not been run, so release 1.0 is not declared.
+- `make signoff` has not been run from a clean checkout as one command, so release 1.0 is not declared; its parts ran from this build (both whole sign-off runs, the ECO, views and own checks).
 - The global routes' estimate reads 1 to 2 ns pessimistic on paths within a region and up to 0.6 ns optimistic on the long crossings between regions (runs/routing.rst).

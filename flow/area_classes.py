@@ -7,6 +7,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from check_floorplan import read_lef_sizes
+
 # Classes by instance name first, since the flow and the repair steps name what they add, then by master
 NAMED = [
     ("clock tree", re.compile(r"^(clkbuf_|clknet_|sram_clock_|bank_clock_|capture_tap_|capture_clock_|register_delay_)")),
@@ -16,17 +18,6 @@ NAMED = [
 ]
 REGISTER = re.compile(r"^sg13g2_(s?df|dl)")
 SKIPPED = re.compile(r"^sg13g2_(fill|decap)")
-
-
-def lef_areas(paths):
-    areas = {}
-    for path in paths:
-        text = Path(path).read_text()
-        for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
-            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
-            if size:
-                areas[match.group(1)] = float(size.group(1)) * float(size.group(2))
-    return areas
 
 
 def classify(name, master):
@@ -48,7 +39,8 @@ def main():
     parser.add_argument("defs", nargs="+", help="STAGE=DEF pairs")
     args = parser.parse_args()
 
-    areas = lef_areas(args.lef)
+    sizes, _ = read_lef_sizes(args.lef)
+    areas = {name: width * height for name, (width, height) in sizes.items()}
     order = ["registers", "logic", "clock tree", "repair buffers", "hold buffers", "reset and scan-enable trees",
              "antenna diodes"]
     for pair in args.defs:

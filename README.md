@@ -114,6 +114,7 @@ part of every stage's content key, so another value reruns the flow.
 - Slew on the constant nets: synthesis ties 11,181 reset and SRAM delay pins to one tie cell, timing-driven placement buffers the net into a tree, and the flow's timer takes that tree as a constant, so no repair sees the slews that sign-off reports. A trial with a tie cell for every eight neighbouring loads left one pin over 1.5 ns in place of 222, at 0.33% more utilization (runs/signoff.rst). The same nets lead the ECO revision's 2,038 pins over 1.0 ns.
 - 117 ports meet logic with no buffer (run s had none such); the cause among the repair settings changed since is not separated.
 - Three data inputs of the capture SRAMs are over their 0.38 ns limit at the fast corner.
-- Mutants: 23 of 30 caught against 26 needed; the seven survivors show nothing at the ports (signoff/pending).
+- Mutants: 23 of 30 caught against 26 needed, in both revisions' runs; the seven survivors show nothing at the ports (signoff/pending).
+- Hold after placement with ideal clocks is -0.28 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.04 ns after the clock tree, +0.11 ns routed); the row stays so that CI's placement slack check passes.
 - `make signoff` has not been run from a clean checkout as one command, so release 1.0 is not declared; its parts ran from this build (both whole sign-off runs, the ECO, views and own checks).
 - The global routes' estimate reads 1 to 2 ns pessimistic on paths within a region and up to 0.6 ns optimistic on the long crossings between regions (runs/routing.rst).

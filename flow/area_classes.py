@@ -16,7 +16,7 @@ NAMED = [
     ("repair buffers", re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split)\d")),
     ("reset and scan-enable trees", re.compile(r"^(scan_)?tree_")),
 ]
-REGISTER = re.compile(r"^sg13g2_(s?df|dl)")
+REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 SKIPPED = re.compile(r"^sg13g2_(fill|decap)")
 
 

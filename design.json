@@ -49,7 +49,8 @@
       "+test=registers",
       "+test=resets",
       "+test=mixed",
-      "+test=power_on"
+      "+test=power_on",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

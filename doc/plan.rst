@@ -432,6 +432,11 @@ at power-on. The block then starts as after a reset of the minimum length
 once its clocks run, because each synchronizer holds its domain in reset for
 its first two edges.
 
+While ``test_mode`` is high the synchronizers are bypassed and each reset
+acts directly on the reset flops of its domain, with or without a running clock.
+A reset asserted and released with the clocks stopped then leaves the block
+in its reset state, and it starts from there at its first clock edge.
+
 SRAMs
 -----
 

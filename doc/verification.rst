@@ -60,10 +60,10 @@ You run the bench with these targets:
 ============================== ======================================================
 target                         what it runs
 ============================== ======================================================
-``make bench``                 the eleven runs in Verilator
-``make bench-random``          the ten runs from random values in every flop and
-                               memory (three seeds) and from all ones, 44 runs
-``make bench-fourstate``       the eleven runs in the four-state simulator
+``make bench``                 the twelve runs in Verilator
+``make bench-random``          the twelve runs from random values in every flop and
+                               memory (three seeds) and from all ones, 48 runs
+``make bench-fourstate``       the twelve runs in the four-state simulator
 ``make bench-run TEST=NAME``   one run with every record printed
 ``make bench-cases``           writes the cases again from the model
 ``make model-check``           unit tests of the reference model
@@ -112,6 +112,9 @@ Runs
    * - ``power_on``
      - stopped clocks, transactions, drain
      - all three resets asserted at time zero and released while every clock is stopped, the clocks started 100 ns later, then the traffic and expected records of the ``transactions`` case
+   * - ``test_mode``
+     - stopped clocks, TIME_HI, FIFO words, ``fe_rst_n`` with ``fe_clk`` stopped, line events
+     - ``test_mode`` high throughout, so that every reset acts directly; all three resets asserted and released with every clock stopped, then TIME_HI must read 0; nine words through the channel 0 FIFO, ``fe_clk`` stopped low while ``fe_rst_n`` is pulsed, a change to RESET in the second ``fe_clk`` cycle after the restart and back to IDLE, which must give two line events with their transaction records and no record on another channel
 
 The ``registers`` run checks bits 7:0 of COND_HI only, the bits that hold
 match bits at ``COMPARATORS`` = 10 (interface description, Register map).
@@ -125,25 +128,45 @@ repository and the models of ``model/murphi/``:
 =============================================== ===================== ==============
 command                                         result                wall time
 =============================================== ===================== ==============
-``make bench``                                  10 passed, 0 failed   50 s with build
-``make bench-random``                           40 passed, 0 failed   95 s with build
-``make bench-fourstate``                        10 passed, 0 failed   17 s
+``make bench``                                  12 passed, 0 failed   23 s, built before
+``make bench-random``                           48 passed, 0 failed   82 s
+``make bench-fourstate``                        12 passed, 0 failed   26 s
 ``make model``                                  both models pass      86 s
 ``make bench-run TEST=trigger`` with the fault  see Fault entries
 =============================================== ===================== ==============
 
 The workload run reports 2,081 packets offered and none lost. The sign-off
 command's coverage check passes with 98.55% of lines and 98.58% of branches.
-Its mutant check catches 23 of 30 mutants over all modules against 26 needed,
-and 18 of 20 in control logic, which passes (run on the RTL of this release,
-with the ``power_on`` run). The ``power_on`` run catches a register of the
-assembler that has lost its reset. The seven survivors are a comparator word
-captured half a cycle early (the interface description allows either word),
-two lost resets on flops whose input is zero through any reset of the minimum
-length, with the clocks running or stopped, two redundant terms of the tracker's close-out
-and the capture buffer's settling test, a busy flag that only feeds a clock
-gate, and a record-length case that no record type reaches. They stay open
-on the pending list, because the design is not changed to remove a mutant.
+Its mutant check catches 25 of 30 mutants over all modules against 26 needed,
+and 18 of 20 in control logic, which passes (``--only mutants`` on the RTL of
+this release, with the ``test_mode`` run). The ``power_on`` run catches a
+register of the assembler that has lost its reset. The ``test_mode`` run
+catches the timestamp counter's carry flag and a FIFO synchronizer's first
+stage when either has lost its reset, since with the synchronizers bypassed
+no clock edge clears them during a reset with stopped clocks.
+
+The five survivors cannot change what the ports show in any sequence that
+the specification allows. They were traced cycle by cycle against the RTL in
+all twelve runs, invalid cycles included, with no difference:
+
+* A comparator word whose clock gate takes the inverted clock is loaded half
+  a cycle early. Only a packet that ends in that same cycle could see it, and
+  the interface description lets such a packet match either word.
+* In the tracker's close-out, an empty queue, an idle tracker, no decision in
+  flight, an empty staging FIFO and a settled buffer already imply that no
+  transaction is pending, so the dropped term never decides.
+* A channel's busy flag feeds only its clock gate. The registers that a
+  stopped clock would leave stale are loaded again before they are read, so
+  the mutant only costs power.
+* The merger's record length is 1 only for a record type outside 1 to 4,
+  which no committed record has.
+* The tracker decides only after the last packet's end has been staged and
+  written, and an opening head waits until the previous transaction is
+  decided, so the capture buffer's open-record term never holds the decision
+  back alone.
+
+They stay open on the pending list, because the design is not changed to
+remove a mutant.
 
 Throughput
 ~~~~~~~~~~

@@ -71,9 +71,12 @@ module tarazona_usba_tb;
   logic fe_clk = 1'b0;
   logic reg_clk = 1'b0;
 
-  // The power-on run holds every clock until its resets have been released. The flag is set in
-  // its declaration so that it is valid before any clock process starts.
-  bit clocks_held = $test$plusargs("test=power_on") != 0;
+  // The power-on and test_mode runs hold every clock until their resets have been released. The
+  // flag is set in its declaration so that it is valid before any clock process starts.
+  bit clocks_held = $test$plusargs("test=power_on") != 0 || $test$plusargs("test=test_mode") != 0;
+
+  // The test_mode run stops fe_clk low while this is set
+  bit fe_clock_held = 1'b0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -85,7 +88,11 @@ module tarazona_usba_tb;
   initial begin
     wait (!clocks_held);
     #(1.3 + (seed % 7));
-    forever #(fe_period / 2.0) fe_clk = ~fe_clk;
+    forever begin
+      #(fe_period / 2.0) fe_clk = ~fe_clk;
+      if (!fe_clk)
+        wait (!fe_clock_held);
+    end
   end
 
   initial begin
@@ -116,7 +123,8 @@ module tarazona_usba_tb;
   logic [31:0] csr_rdata;
   logic trig_out;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  // The test_mode run holds test_mode high throughout, so that every reset bypasses its synchronizer
+  logic test_mode = $test$plusargs("test=test_mode") != 0;
   logic [17:0] scan_in = '0;
   logic [17:0] scan_out;
 
@@ -560,6 +568,29 @@ module tarazona_usba_tb;
     skip_used(channel);
   endfunction
 
+  // Count records by type instead of matching them, for runs that play no case
+  bit tally_on = 1'b0;
+  int tally_events [CHANNELS][4];
+  int tally_others [CHANNELS];
+
+  function automatic void tally_record();
+    int channel = int'(record[0][27:26]);
+    if (verbose)
+      $display("[%0.1f ns] channel %0d record%s", $realtime, channel, show(record, record_length));
+    if (record[0][31:28] == 4'd4)
+      tally_events[channel][record[0][17:16]]++;
+    else
+      tally_others[channel]++;
+  endfunction
+
+  function automatic void clear_tally();
+    for (int c = 0; c < CHANNELS; c++) begin
+      tally_others[c] = 0;
+      for (int s = 0; s < 4; s++)
+        tally_events[c][s] = 0;
+    end
+  endfunction
+
   function automatic void take_beat(logic [127:0] beat);
     beats_seen++;
     if (record_length == 0) begin
@@ -580,7 +611,10 @@ module tarazona_usba_tb;
     end
     if (record_fill == record_length) begin
       records_seen++;
-      match_record();
+      if (tally_on)
+        tally_record();
+      else
+        match_record();
       record_length = 0;
     end
   endfunction
@@ -1124,6 +1158,67 @@ module tarazona_usba_tb;
     endcase
   endtask
 
+  // Resets with test_mode high
+
+  localparam logic [15:0] ADDR_CONTROL = 16'h0002;
+  localparam logic [15:0] ADDR_STATUS = 16'h0003;
+  localparam logic [15:0] ADDR_TIME_HI = 16'h0005;
+  localparam logic [1:0] LINE_IDLE = 2'd0;
+  localparam logic [1:0] LINE_RESET = 2'd2;
+
+  // Nine words bring the FIFO read pointer to 4'b1101 in Gray code. A write-side synchronizer that
+  // kept this value through the reset would make the FIFO look full one word after the restart.
+  localparam int FIFO_WORDS = 9;
+
+  task automatic test_mode_steps();
+    // Rule checked here: with test_mode high every reset acts directly, and the block starts from
+    // its reset state also when the reset was asserted and released with every clock stopped.
+    // TIME_HI must then read 0, because the timestamp counts from the release of core_rst_n.
+    note("TIME_HI after core_rst_n released with every clock stopped");
+    check_read(ADDR_TIME_HI, 32'h0, 32'hFFFF_FFFF, 1'b0, 1'b1);
+
+    // Write the FIFO words of channel 0 while it is disabled: the announce word and eight more
+    poll_register(ADDR_STATUS, 32'h0, 32'h1, 20);
+    note($sformatf("%0d words through the channel 0 FIFO", FIFO_WORDS));
+    repeat (FIFO_WORDS - 1) begin
+      @(negedge fe_clk);
+      fe_valid[0] = 1'b1;
+    end
+    @(negedge fe_clk);
+    fe_valid[0] = 1'b0;
+    write_register(ADDR_CONTROL, 32'h1, 1'b0);
+    repeat (8) @(negedge fe_clk);
+
+    // Stop fe_clk low and pulse fe_rst_n, releasing it away from a core_clk edge
+    note("fe_rst_n pulsed with fe_clk stopped");
+    clear_tally();
+    fe_clock_held = 1'b1;
+    @(negedge fe_clk);
+    fe_rst_n = 1'b0;
+    #(FE_RESET_NS);
+    @(negedge core_clk);
+    fe_rst_n = 1'b1;
+    repeat (16) @(negedge core_clk);
+    fe_clock_held = 1'b0;
+
+    // Change the line state in the second fe_clk cycle, right behind the announce word
+    @(negedge fe_clk);
+    fe_state[0] = LINE_RESET;
+    repeat (12) @(negedge fe_clk);
+    fe_state[0] = LINE_IDLE;
+    #3000;
+
+    // Check both line events of channel 0, each with its transaction record
+    note($sformatf("channel 0: %0d line events into RESET, %0d into IDLE, %0d other records",
+                   tally_events[0][LINE_RESET], tally_events[0][LINE_IDLE], tally_others[0]));
+    if (tally_events[0][LINE_RESET] != 1 || tally_events[0][LINE_IDLE] != 1 || tally_others[0] != 2)
+      fail($sformatf("RESET right after the announce word: %0d, %0d and %0d records, expected 1, 1 and 2",
+                     tally_events[0][LINE_RESET], tally_events[0][LINE_IDLE], tally_others[0]));
+    for (int c = 1; c < CHANNELS; c++)
+      if (tally_others[c] != 0 || tally_events[c][0] + tally_events[c][1] + tally_events[c][2] + tally_events[c][3] != 0)
+        fail($sformatf("channel %0d sent records with no traffic", c));
+  endtask
+
   // Figures of the workload
 
   task automatic figures(int offered);
@@ -1200,8 +1295,19 @@ module tarazona_usba_tb;
     case_name = test_name == "power_on" ? "transactions" : test_name;
     note($sformatf("core_clk %0.3f ns, fe_clk %0.3f ns, reg_clk %0.3f ns, seed %0d",
                    core_period, fe_period, reg_period, seed));
-    load_case();
-    reset_together();
+
+    // Play no case in the test_mode run, whose own steps count its records. Its resets fall after
+    // time 0, because with the synchronizers bypassed an edge at time 0 can pass unseen.
+    if (test_name == "test_mode") begin
+      op_mem[0] = {OP_END, 120'h0};
+      tally_on = 1'b1;
+      #(CLOCK_START_NS);
+      reset_together();
+      test_mode_steps();
+    end else begin
+      load_case();
+      reset_together();
+    end
     for (int index = 0; index < OPERATIONS; index++) begin
       op = op_mem[index];
       code = op[127:120];

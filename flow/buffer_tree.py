@@ -55,13 +55,19 @@ class Tree:
         """A buffer at the points' centroid driving them over the given number of levels."""
         here = centroid(points)
         parent = self.link(parent, parent_xy, here)
-        leaf = levels <= 1 or len(points) <= self.fanout
+        spread = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+        leaf = len(points) == 1 or ((levels <= 1 or len(points) <= self.fanout) and spread <= self.reach)
         name = self.add(here[0], here[1], parent, "leaf" if leaf else "branch")
         if leaf:
             self.sinks += [(point[2], name) for point in points]
             return
-        parts = min(self.fanout, math.ceil(len(points) / self.fanout ** (levels - 1)))
-        for group in split(list(points), parts):
+
+        # Sinks spread wider than the reach get a level more, however few they are
+        if levels > 1:
+            parts = min(self.fanout, math.ceil(len(points) / self.fanout ** (levels - 1)))
+        else:
+            parts = min(self.fanout, len(points))
+        for group in split(list(points), max(2, parts)):
             self.build(group, levels - 1, name, here)
 
 

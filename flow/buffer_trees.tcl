@@ -8,6 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 set tree_master(branch) [[ord::get_db] findMaster $::env(TREE_BUFFER)]
 set tree_master(repeater) $tree_master(branch)
 set tree_master(leaf) [[ord::get_db] findMaster $::env(TREE_LEAF_BUFFER)]
+set static_master(branch) [[ord::get_db] findMaster $::env(STATIC_TREE_BUFFER)]
+set static_master(repeater) $static_master(branch)
+set static_master(leaf) [[ord::get_db] findMaster $::env(STATIC_TREE_LEAF_BUFFER)]
 set build $::env(FLOW_BUILD)
 
 # Net that feeds a pin, above any buffers
@@ -33,6 +36,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Ports that hold one value in each mode
+# The flow's timer takes such a port as a constant and repairs none of its wires, while sign-off times
+# their slews, so each gets a tree, however few its loads. Nothing on them is timed at the core clock,
+# so their trees are built from smaller buffers.
+foreach port $::env(TREE_STATIC_PORTS) {
+    set net [[$block findBTerm $port] getNet]
+    set root_of([$net getName]) $net
+    set static([$net getName]) 1
+}
+
 foreach name [array names pin_net] {
     set root [tree_root $pin_net($name)]
     set tied 0
@@ -68,7 +81,7 @@ foreach name [lsort [array names root_of]] {
             }
         }
     }
-    if {[llength $sinks] < $::env(TREE_MIN_SINKS)} continue
+    if {[llength $sinks] < $::env(TREE_MIN_SINKS) && ![info exists static($name)]} continue
     # Plan the tree from the sinks' places
     set sinks_file $build/reports/tree_${index}_sinks.tsv
     set plan_file $build/reports/tree_${index}_plan.tsv
@@ -101,7 +114,8 @@ foreach name [lsort [array names root_of]] {
         set fields [split $line "\t"]
         if {[lindex $fields 0] eq "buffer"} {
             lassign $fields record buffer parent kind x y
-            set inst [odb::dbInst_create $block $tree_master($kind) $buffer]
+            set master [expr {[info exists static($name)] ? $static_master($kind) : $tree_master($kind)}]
+            set inst [odb::dbInst_create $block $master $buffer]
             $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
             $inst setPlacementStatus PLACED
             set net_of($buffer) [odb::dbNet_create $block "${buffer}_net"]

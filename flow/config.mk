@@ -98,17 +98,28 @@ SCAN_OUT_BUFFER = sg13g2_buf_1
 TREE_BUFFER = sg13g2_buf_8
 TREE_LEAF_BUFFER = sg13g2_buf_2
 TREE_FANOUT = 8
+# Leaves and repeaters stand at most 400 um from what they drive, and a leaf whose sinks spread wider
+# takes a level more.
 TREE_REACH = 400
 TREE_MIN_SINKS = 64
+# Scan enable and test mode: static in each mode and never timed at the core clock
+TREE_STATIC_PORTS = scan_en test_mode
+STATIC_TREE_BUFFER = sg13g2_buf_4
+STATIC_TREE_LEAF_BUFFER = sg13g2_buf_1
 
 # Placement
 ROUTING_LAYERS = Metal2-TopMetal1
 PLACE_DENSITY = 0.62
 SETUP_MARGIN = 0.05
 POWER_ACTIVITY = 0.2
-# Tie cells that SRAM constant inputs share, up to IHP's fanout limit of 8
+# Local tie cells for the wide constant nets, one per 8 loads (IHP's fanout limit) taken along 20 um stripes
 TIE_CELLS = sg13g2_tielo sg13g2_tiehi
 TIE_FANOUT = 8
+TIE_STRIPE = 20
+# Buffers beside the capture SRAMs' write-port pins, 4 um out from the pin edge
+SRAM_INPUT_BUFFER = sg13g2_buf_2
+SRAM_INPUT_PINS = A_MEN A_ADDR A_DIN
+SRAM_INPUT_GAP = 4
 PICTURE_SIZE = 640
 
 # Floorplan check
@@ -145,10 +156,11 @@ REGISTER_DELAY_BUFFER = sg13g2_buf_4
 REGISTER_DELAY_MAX = 20
 
 # Clock tree: repair
-# Hold is repaired to 0.04 ns at every end, which covers the ECO's 20 ps of extra uncertainty with 20 ps
-# to spare. More padding cost setup once the wires were routed (Routing runs, run m), and 0.05 ns left the
-# routed cells 0.03% over the utilization limit (run y).
-HOLD_MARGIN = 0.04
+# Hold is repaired to 0.03 ns at every end. Sign-off read the fast corner's worst end 0.05 to 0.07 ns above
+# the flow's margin (Sign-off runs, runs z and aa), so the ECO's 20 ps of extra uncertainty is still covered
+# at most ends. With 0.04 ns the routed cells ended at 63.03%, just over the utilization limit (Routing
+# runs, run ag), and with 0.05 ns 0.03% over it (run y).
+HOLD_MARGIN = 0.03
 
 # Global routing
 # Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
@@ -170,7 +182,7 @@ ANTENNA_MARGIN = 20
 ROUTE_SETUP_MARGIN = 0.1
 ROUTE_SLEW_MARGIN = 10
 ROUTE_CAP_MARGIN = 10
-ROUTE_HOLD_MARGIN = 0.04
+ROUTE_HOLD_MARGIN = 0.03
 
 # Detailed routing and fill
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -66,8 +66,8 @@ dict for {gate banks} $banks_of {
 puts "cts: [llength $capture_sinks] capture buffer clock pins and [llength [concat {*}[dict values $banks_of]]]\
     bank clock pins behind [dict size $banks_of] bank gates taken off the tree"
 
-# Keep the reset and scan enable trees as built
-set_dont_touch [get_cells tree_*]
+# Keep the reset and scan enable trees and the SRAM input buffers as built
+set_dont_touch [get_cells {tree_* sram_input_*}]
 set_dont_touch [get_nets tree_*]
 
 # Register tree
@@ -92,6 +92,21 @@ foreach clock {core_clk fe_clk reg_clk} {
         puts "cts: $clock had no tree, root buffer added"
     }
 }
+
+# Reset and scan enable trees on the clock gates' new places
+# The tree builder moves each clock gate to its registers, up to 1.7 mm from where placement left it
+# under ideal clocks, so the trees planned at placement would feed those gates over long wires.
+unset_dont_touch [get_cells tree_*]
+unset_dont_touch [get_nets tree_*]
+foreach inst [$block getInsts] {
+    if {[string match tree_* [$inst getName]]} { $inst rename "place_[$inst getName]" }
+}
+foreach net [$block getNets] {
+    if {[string match tree_* [$net getName]]} { $net rename "place_[$net getName]" }
+}
+source $::env(FLOW_DIR)/buffer_trees.tcl
+set_dont_touch [get_cells tree_*]
+set_dont_touch [get_nets tree_*]
 
 # Plan a balanced buffer tree from a net's driver to a list of sinks and build it from the top down
 proc build_branch {sinks root_net root_x root_y prefix} {

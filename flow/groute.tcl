@@ -20,8 +20,8 @@ proc report_slack {stage} {
     }
 }
 
-# Keep the reset, scan enable and SRAM clock branches as built
-set_dont_touch [get_cells {tree_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
+# Keep the reset, scan enable and SRAM clock branches and the SRAM input buffers as built
+set_dont_touch [get_cells {tree_* sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
 set_dont_touch [get_nets tree_*]
 
 # Capacity

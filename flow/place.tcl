@@ -22,11 +22,63 @@ proc report_slack {stage} {
 set_dont_touch [get_cells tree_*]
 set_dont_touch [get_nets tree_*]
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Local tie cells for the wide constant nets
+# Synthesis ties the reset pins of every flop without reset, over 11,000, to one tie cell. Repair would
+# buffer that net into a tree, which the flow's timer takes as a constant and sign-off does not, so its
+# slews go unrepaired. Each group of neighbouring loads gets a tie cell of its own instead.
+set tie_count 0
+set split 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni $::env(TIE_CELLS)} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] <= $::env(TIE_FANOUT)} continue
+    set stripe [expr {round($::env(TIE_STRIPE) * $dbu)}]
+    set placed_loads [lmap iterm $loads {
+        set box [$iterm getBBox]
+        set row [expr {[$box yMin] / $stripe}]
+        set x [$box xMin]
+        list $iterm $row [expr {$row % 2 ? -$x : $x}] [$box xMin] [$box yMin]
+    }]
+    set placed_loads [lsort -integer -index 2 $placed_loads]
+    set placed_loads [lsort -integer -index 1 $placed_loads]
+    for {set first 0} {$first < [llength $placed_loads]} {incr first $::env(TIE_FANOUT)} {
+        set chunk [lrange $placed_loads $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+        set tie [odb::dbInst_create $block $master tie_local_$tie_count]
+        set tie_net [odb::dbNet_create $block tie_local_${tie_count}_net]
+        [lindex [lmap iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] connect $tie_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $chunk {
+            lassign $load iterm row key x y
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+        $tie setPlacementStatus PLACED
+        incr tie_count
+    }
+    if {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    incr split
+}
+connect_supplies
+puts "place: $split wide constant nets split over $tie_count local tie cells"
+
 # Timing-driven placement from the stitched first placement
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 report_slack "global placement"
-set block [ord::get_db_block]
 
 # Reset and scan enable trees on the placed flops
 # The trees of the scan stage were planned on its first placement, and timing-driven placement has moved
@@ -51,11 +103,49 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Buffer every switching port
+# Sign-off wants a buffer between each port and the logic behind it, and the repair settings keep these.
+buffer_ports
+
 # Slew, load and fanout
 repair_design
 detailed_placement
 estimate_parasitics -placement
 report_slack "repair_design"
+
+# Drive the capture SRAMs' write ports from beside their pins
+# The write side is launched from the channel bands, 400 to 600 um away, and repair leaves the last
+# repeater of such a net far up the side of the macro. Sign-off's extraction then puts those pins over
+# their 0.38 ns limit at the fast corner while the flow's estimate still meets it. A buffer just outside
+# the pin edge keeps every last wire short, and later repairs leave these buffers alone.
+set gap [expr {round($::env(SRAM_INPUT_GAP) * $dbu)}]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CAPTURE_MASTER)} continue
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[regsub {\[.*} $pin ""] ni $::env(SRAM_INPUT_PINS)} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+            set y [expr {[$macro_box yMin] - $gap}]
+        } else {
+            set y [expr {[$macro_box yMax] + $gap}]
+        }
+        insert_buffer -buffer_cell $::env(SRAM_INPUT_BUFFER) -load_pins [get_pins "[$inst getName]/$pin"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_input_$pin_buffers -net_name sram_input_${pin_buffers}_net
+        incr pin_buffers
+    }
+}
+puts "place: $pin_buffers capture SRAM write inputs driven from beside their pins"
+set_dont_touch [get_cells sram_input_*]
+detailed_placement
+estimate_parasitics -placement
 
 # Setup at both corners
 # Hold is left to the clock tree stage, since ideal clocks give no useful hold figure.
@@ -69,42 +159,6 @@ detailed_placement
 check_placement -verbose
 connect_supplies
 
-# Share the tie cells of the SRAMs' constant inputs
-# Synthesis gives each tied BIST and delay pin of every SRAM a tie cell of its own, over 3,000 in all. Up to
-# the fanout limit of neighbouring pins on one macro now share the tie of their middle pin.
-set shared 0
-set groups {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni $::env(TIE_CELLS)} continue
-    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
-    set load [lindex $loads 0]
-    if {![[[$load getInst] getMaster] isBlock]} continue
-    dict lappend groups "[[$load getInst] getName] $master" [list [[$load getBBox] xMin] [[$load getBBox] yMin] $inst $load]
-}
-dict for {key members} $groups {
-    set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
-    for {set first 0} {$first < [llength $members]} {incr first $::env(TIE_FANOUT)} {
-        set chunk [lrange $members $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
-        set keeper [lindex $chunk [expr {[llength $chunk] / 2}]]
-        set kept_net [[lindex $keeper 3] getNet]
-        foreach member $chunk {
-            if {$member eq $keeper} continue
-            lassign $member x y tie load
-            set old_net [$load getNet]
-            $load disconnect
-            $load connect $kept_net
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old_net
-            incr shared
-        }
-    }
-}
-puts "place: $shared tie cells of SRAM pins merged into their neighbours'"
 estimate_parasitics -placement
 report_slack "detailed placement"
 

@@ -21,8 +21,8 @@ proc report_slack {stage} {
     }
 }
 
-# Keep the built trees and the SRAM clock branches as they are
-set_dont_touch [get_cells {tree_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
+# Keep the built trees, the SRAM clock branches and the SRAM input buffers as they are
+set_dont_touch [get_cells {tree_* sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
 set_dont_touch [get_nets tree_*]
 
 # Extract the routed wires and time them

@@ -177,10 +177,11 @@ ANTENNA_MARGIN = 20
 
 # Repair after detailed routing
 # The first round is routed again from scratch and later rounds route only the nets they change, so the
-# routes that the last round times are the routes that remain. Its margins are a tenth of each limit and
-# 0.1 ns of setup (Routing runs, run v).
+# routes that the last round times are the routes that remain. Its margins are 0.1 ns of setup (Routing
+# runs, run v), a tenth of each load limit and a fifth of each slew limit, since sign-off's slow corner
+# reads the wires 11% heavier than the flow's extraction (run ah).
 ROUTE_SETUP_MARGIN = 0.1
-ROUTE_SLEW_MARGIN = 10
+ROUTE_SLEW_MARGIN = 20
 ROUTE_CAP_MARGIN = 10
 ROUTE_HOLD_MARGIN = 0.03
 

@@ -54,7 +54,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $build/7_droute.v
 puts "finish: wrote $build/7_droute.def, $build/7_droute.odb and $build/7_droute.v"
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
 write_spef $build/7_droute.spef
 read_spef $build/7_droute.spef
 report_slack "extracted"

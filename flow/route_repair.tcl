@@ -21,13 +21,16 @@ proc report_slack {stage} {
     }
 }
 
-# Keep the built trees, the SRAM clock branches and the SRAM input buffers as they are
-set_dont_touch [get_cells {tree_* sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
+# Keep the SRAM clock branches and the SRAM input buffers as they are, and the trees' wiring
+# The trees' buffers may be sized up, since a leaf whose sinks spread wide can miss the slew limit once routed.
+set_dont_touch [get_cells {sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_*}]
 set_dont_touch [get_nets tree_*]
 
 # Extract the routed wires and time them
+# Resistance comes from the kit's LEF, as sign-off takes it. The extraction rules' own values gave long
+# wires about two thirds of it, and slews on 2 mm nets half of what sign-off read (Routing runs, fourth round).
 proc time_extracted {spef stage} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
     write_spef $spef
     read_spef $spef
     report_slack $stage

@@ -11,10 +11,13 @@ ECO_HOLD_MARGIN ?= 0.02
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_SHARE_MAX ?= 0.03
-export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+# Parasitics of the base from its sign-off run, so make signoff signs the base off before the ECO
+ECO_BASE_PARASITICS ?= build/signoff/parasitics
+export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_BASE_PARASITICS
 
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
-ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE)/7_droute.spef
+ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE_PARASITICS)/slow_1p08V_125C.spef \
+	$(ECO_BASE_PARASITICS)/fast_1p32V_m40C.spef
 ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl \
 	$(PNR_SETTINGS)
 # The key takes the router's command without its thread count, so that a later target run with other
@@ -32,7 +35,7 @@ eco-gds: $(E)/eco.gds
 # The key holds the content hashes of the inputs and the values of the settings, as a flow stage's does.
 # The base's files are hashed, never made from here, so that no base stage runs again for the ECO.
 $(E)/eco.key: FORCE
-	@for file in $(ECO_BASE_FILES); do test -s $$file || { echo "eco: $$file is missing; route the base first" >&2; exit 1; }; done
+	@for file in $(ECO_BASE_FILES); do test -s $$file || { echo "eco: $$file is missing; route the base and sign it off first" >&2; exit 1; }; done
 	@mkdir -p $(E)/logs $(E)/reports
 	@{ sha256sum $(ECO_INPUTS) | cut -c1-64; printf '%s\n' $(foreach name,$(ECO_SETTINGS),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi

@@ -42,9 +42,13 @@ proc report_slew {stage tag} {
     }
 }
 
-# Read the routed base with the ECO constraints and its extracted wires
+# Read the routed base with the ECO constraints and the sign-off run's wires of each corner
+# The flow's own extraction gives long wires far less resistance than sign-off's, so a net that it times
+# at 0.7 ns reaches 1.35 ns at sign-off's slow corner. The first round therefore repairs on the base's
+# sign-off parasitics, the largest wire values at the slow corner and the smallest at the fast one.
 load_design $base/7_droute.def
-read_spef $base/7_droute.spef
+read_spef -corner slow $::env(ECO_BASE_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_BASE_PARASITICS)/fast_1p32V_m40C.spef
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_routing_reserves
 step_done "reading the base"
@@ -242,7 +246,7 @@ proc repair_round {round} {
     puts "eco: $round round, $violations routing violations left"
     step_done "$round round, detailed routing"
 
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
     write_spef $::build/eco_$round.spef
     read_spef $::build/eco_$round.spef
     report_slack "$round round, routed and extracted"
@@ -323,7 +327,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $build/eco.v
 puts "eco: wrote $build/eco.def, $build/eco.odb and $build/eco.v"
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
 write_spef $build/eco.spef
 read_spef $build/eco.spef
 report_slack "ECO, extracted"

@@ -350,7 +350,7 @@ def main():
         far, found = [], 0
         for entry in cells:
             match = re.match(rf"^u_pass_through\.{stage}\[(\d+)\]", unescape(entry["name"]))
-            if not match:
+            if not match or not re.match(r"^sg13g2_s?df", entry["master"]):
                 continue
             found += 1
             pin = design.pins.get(f"{port_base}[{match.group(1)}]")

@@ -24,7 +24,7 @@ ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl $(F
 # THREADS does not repeat the ECO.
 ECO_PNR = $(filter-out -threads $(THREADS),$(PNR))
 ECO_SETTINGS := ECO_PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
-	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN
+	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN TREE_STATIC_PORTS
 E := $(ECO_BUILD)
 
 .PHONY: eco eco-gds eco-views eco-count

@@ -228,7 +228,18 @@ proc drop_changed_wires {} {
 proc repair_round {round} {
     eco_snapshot
     global_route -start_incremental
+
+    # Repair slew with the static ports switching
+    # The timer takes a port under case analysis as a constant and checks no slew behind it, while sign-off
+    # does, and the scan-enable tree's leaves read up to 1.19 ns there. The case analysis is lifted for
+    # this repair alone.
+    foreach port $::env(TREE_STATIC_PORTS) {
+        unset_case_analysis [get_ports $port]
+    }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    foreach port $::env(TREE_STATIC_PORTS) {
+        set_case_analysis 0 [get_ports $port]
+    }
     step_done "$round round, slew and capacitance repair"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_remap
     step_done "$round round, hold repair"
@@ -254,14 +265,16 @@ proc repair_round {round} {
     step_done "$round round, extraction and timing"
 }
 
-# Repair in two rounds
-# Detailed routing detours some of the repaired nets beyond what their global routes showed, so a second
-# round repairs them on their extracted wires.
+# Repair in three rounds
+# Detailed routing detours some of the repaired nets around the SRAMs, beyond what their global routes
+# showed, so later rounds repair them on their extracted wires. Two rounds left five such nets over the
+# limit, up to 1.62 ns.
 remove_fillers
 eco_snapshot
 array set base_inst [array get eco_inst]
 repair_round first
 repair_round second
+repair_round third
 
 # Antennas
 # Rerouted nets can break the ratios again, so diodes go in and the router runs again, two rounds at most.

@@ -877,6 +877,12 @@ band, and each pair of rows back to back is one gap apart. Every pair of
 SRAMs must stand at least both halos (10 um) apart, and every row of SRAMs
 must keep its 100 um channel. The floorplan check verifies both.
 
+A capture buffer's write port is driven from its channel's band, 400 to
+600 um away. Every switching input of that port (``A_MEN``, ``A_ADDR``,
+``A_DIN``) therefore has a ``sg13g2_buf_2`` 4 um outside its pin edge, so
+that its last wire stays short. The pins' Liberty limit is 0.38 ns at the
+fast corner, and repair had left repeaters up to 530 um from them.
+
 Region budgets
 ~~~~~~~~~~~~~~
 
@@ -1255,10 +1261,25 @@ The 16 core chains are kept within 10% of each other (the longest at most
 load takes as long as the longest chain, 1,482 shift cycles.
 
 ``scan_en`` reaches the 24,239 scan flops and the clock gates through a
-balanced buffer tree of fanout 8 or less (3,661 buffers in run l). Every
+balanced buffer tree of fanout 8 or less (3,815 buffers in run aj). Every
 reset net of 64 pins or more gets a tree of the same kind, with repeaters at
 most 400 um apart, because repair otherwise strings such nets into long
-chains that fail recovery. The scan stage builds these trees on its first
-placement. Timing-driven placement then moves the flops, so the placement
-stage builds the trees again on the placed flops, right after global
-placement. Repair and the clock tree stage leave them as built.
+chains that fail recovery. A leaf whose sinks spread over more than 400 um
+takes a level more. ``test_mode`` gets a tree too, whatever its load count,
+because the flow's timer takes a port under case analysis as a constant and
+repairs none of its wires, while sign-off times them. ``scan_en`` and
+``test_mode`` hold one value in each mode, so their trees are built from
+``sg13g2_buf_4`` branches and ``sg13g2_buf_1`` leaves. The reset trees keep
+``sg13g2_buf_8`` branches and ``sg13g2_buf_2`` leaves for their recovery
+paths.
+
+The scan stage builds these trees on its first placement. Timing-driven
+placement then moves the flops, so the placement stage builds them again on
+the placed flops, right after global placement. The tree builder then moves
+each clock gate to its registers, up to 1.7 mm, so the clock tree stage
+builds them a third time. Later repair may size their buffers but leaves
+their wiring as built.
+
+Flops without a reset have their reset pin tied high. The placement stage
+gives each group of 8 neighbouring pins a tie cell of its own, since one tie
+buffered into a tree is a constant net that the flow never repairs.

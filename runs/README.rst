@@ -15,17 +15,18 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.02 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run z    +0.12 / 0      -0.28 (1) --        --      2,363,599 59.9%
-clock tree                Routing runs, run z    +0.50 / 0      +0.04     --        --      2,458,766 62.3%
-global route              Routing runs, run z    +0.40 / 0      +0.09     0         --      2,476,734 62.8%
-detailed route, repaired, Routing runs, run z    +0.47 / 0      +0.11     --        0       2,479,613 62.9%
+placement                 Routing runs, run aj   +0.15 / 0      -0.28 (1) --        --      2,378,989 60.3%
+clock tree                Routing runs, run aj   +0.34 / 0      +0.05     --        --      2,449,144 62.1%
+global route              Routing runs, run aj   +0.00 / 0      +0.06     0         --      2,472,655 62.7%
+detailed route, repaired, Routing runs, run aj   +0.27 / 0      +0.10     --        0       2,477,768 62.8%
 filled and checked
-ECO revision on run z     ECO revision           +0.47 / 0      +0.05 (2) --        0       2,481,807 62.9%
+ECO revision on run aj    ECO revision           see ECO runs   see ECO   --        0       see ECO   --
+                                                                runs                        runs
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) With the ECO revision's 60 ps of hold uncertainty.
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run z) and ``layout.png`` (the
-routed layout of run z, each unit's cells in its own colour).
+reserve, drawn on the clock tree layout of run aj) and ``layout.png`` (the
+routed layout of run aj, each unit's cells in its own colour).

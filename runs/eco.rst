@@ -38,20 +38,29 @@ logic, pins, outline and clock tree.
 How the ECO works
 -----------------
 
-The script reads the base's DEF and SPEF with the ECO's functional
-constraints. It walks each clock from its port through buffers, inverters,
+The script reads the base's DEF with the ECO's functional constraints, and
+the parasitics that the base's whole sign-off run extracted, the slow
+corner's and the fast corner's (``build/signoff/parasitics``), so ``make
+signoff`` signs the base off before it builds the ECO. The flow's own
+extraction gives long wires less resistance than sign-off does, and on the
+first layouts of this round the ECO repaired to its own figures and left up
+to 38 slow pins over 1.0 ns at sign-off. It walks each clock from its port through buffers, inverters,
 clock gates and muxes to the register and SRAM pins, sets those cells, nets
 and sinks dont_touch and locks them in place. Repair would otherwise shift a
 register by a site to make room for a buffer, which moves a clock pin. The
 1.0 ns limit is set on the whole design, clock nets included, because no
 clock pin of the base is over it at either corner.
 
-Two rounds follow. Each repairs slew, capacitance and hold on global routes
-(buffers and sizing only, 10% of each limit in hand and hold to 0.02 ns past
-the new uncertainty), legalizes the new and resized cells alone, drops the
-wires of their nets, routes those nets and extracts. The second round
-repairs the nets that detailed routing made longer than their global routes
-showed. Antennas, fill and a DRC check close the run. The script stops if a
+Three rounds follow. Each repairs slew, capacitance and hold on global
+routes (buffers and sizing only, a tenth of each limit in hand, and hold to
+0.02 ns past the new uncertainty),
+legalizes the new and resized cells alone, drops the wires of their nets,
+routes those nets and extracts them with the kit's LEF resistance. The slew
+repair lifts the case analysis of ``scan_en`` and ``test_mode`` while it
+runs, because the timer checks no slew behind a constant port and sign-off
+does. The later rounds repair the nets that detailed routing made longer
+than their global routes showed, most of them hops over an SRAM row that
+no buffer can split. Antennas, fill and a DRC check close the run. The script stops if a
 flip-flop, latch or clock gate is added, or if any cell, net or sink of the
 clock tree changes.
 

@@ -327,6 +327,114 @@ byte (sha256 47ae1af60f6a...), although run z itself had reused the
 placement of run y. Two runs of the same inputs therefore give the same
 layout and figures.
 
+Fourth round (runs aa to aj)
+----------------------------
+
+The whole sign-off run on run z passed setup and hold but failed the
+electrical check: 222 slow-corner pins over 1.5 ns on the constant nets that
+tie the reset pins of flops without reset, two or three capture-SRAM data
+inputs over their Liberty limit at the typical and fast corners, and 117
+ports that met logic with no buffer. Runs aa to ah were routed to the end
+from the floorplan on, and runs ai and aj from the repair stage on. Those
+that decided something were also given ``signoff run --only
+slack,electrical``.
+
+Constant nets. Synthesis ties the reset pins of the 11,181 flops without
+reset to one tie cell. Placement repair buffered that net into a chain of
+inverters, which the flow's timer took as a constant and never repaired,
+while sign-off times every net. The placement stage now gives each group of
+8 neighbouring loads a tie cell of its own (1,793 ties), and repair splits
+the widest groups again. None of these pins is over its limit on run aa.
+
+Ports. Slack spending let repair take out buffers that stood alone behind
+an input. ``buffer_ports`` now buffers every switching port, and the repair
+settings keep port buffers (``tools/``). The port-buffer item passes on run
+aa.
+
+Capture SRAM inputs. The write side of each capture buffer is launched from
+its band, 400 to 600 um away, and repair left the last repeater up to 530 um
+from the pin::
+
+    net11032  load_slew240/X (sg13g2_buf_16) at (2067, 781) -> u_memory.u_macro/A_DIN[27] at (2049, 314), 0.39 pF of wire
+    sign-off, fast corner: 0.54 ns (at most 0.38)
+
+Runs aa to af put a buffer beside each pin whose driver stood over 150 um
+away after placement repair (108 to 119 pins). Later repair moved other
+drivers away, and run ab's flow still read 0.42 ns at one pin. From run ag on
+every write-port input (``A_MEN``, ``A_ADDR``, ``A_DIN``) gets a buffer 4 um
+outside its pin edge, 168 in all.
+
+Scan enables of clock gates. Run aa's sign-off found 9 slow pins at 1.75 ns,
+the scan enables of five clock gates in the capture merger and three flops.
+A leaf of the scan-enable tree drove them from 1.6 mm away: the placement
+stage had planned the tree with the gate at x = 2,154 um, and the tree
+builder then moved the gate to its registers at x = 489 um. The clock tree
+stage now plans the reset and scan-enable trees again once the tree is built.
+A leaf whose sinks spread over more than 400 um takes a level more, and
+``test_mode``, whose seven loads lie up to 3 mm from its pin and read
+1.37 ns at the typical corner in run z's ECO revision, gets a tree too.
+
+Area. The runs ended between 62.56% and 63.04% utilization. Runs with the
+same settings differ by up to 15,000 um2 in the clock tree and 17,000 um2 in
+hold buffers, so one run decides little alone:
+
+=== ================================================ ====== ========= ========= ======== ======== =====
+run change                                           util   clock     hold      setup    recovery hold
+                                                            tree      buffers   (ns)     (ns)     (ns)
+                                                            (um2)     (um2)
+=== ================================================ ====== ========= ========= ======== ======== =====
+aa  z, with local ties, port buffers, buffers        63.03% 83,520    25,295    +0.31    +1.04    +0.10
+    beside far capture SRAM inputs
+ab  aa, reset and scan-enable tree branches buf_4    62.56% 93,741    15,981    +0.14    +0.26    +0.10
+ac  ab, clock tree of buf_4 and buf_8 only           63.04% 91,462    32,692    +0.11    +0.41    +0.10
+ad  aa, trees planned again after the clock tree,    62.79% 78,647    32,979    +0.22    +0.69    +0.10
+    clock tree aimed at 160 ps of slew
+ae  ad, tree branches buf_4                          62.65% 84,858    26,015    +0.45    +0.45    +0.10
+af  ae, clock tree aimed as in aa                    62.84% 84,402    31,306    +0.20    +0.43    +0.10
+ag  aa, trees planned again, wide leaves split,      63.03% 91,471    26,545    +0.10    +1.58    +0.11
+    test_mode tree, static trees of buf_4 and buf_1,
+    every capture write input buffered
+ah  ag, hold repaired to 0.03 ns                     62.71% 91,471    24,220    +0.17    +1.29    +0.10
+ai  ah, repair after routing keeps a fifth of each   62.81% 91,471    24,236    +0.17    +1.29    +0.10
+    slew limit in hand
+aj  ai, extraction with the LEF resistance after     62.80% 91,471    24,338    +0.27    +1.29    +0.10
+    routing, tree buffers sized by repair
+=== ================================================ ====== ========= ========= ======== ======== =====
+
+Smaller branches in the reset trees (runs ab, ae, af) cost 0.6 to 0.8 ns of
+recovery slack, and the router's estimate named more reset nets that a
+switching neighbour could disturb (17 to 24 against 5 to 12), so the reset
+trees keep ``sg13g2_buf_8`` branches. The scan enable and ``test_mode`` hold
+one value in each mode and are never timed at the core clock, so their trees
+take ``sg13g2_buf_4`` branches and ``sg13g2_buf_1`` leaves (10,000 um2 less
+than run aa's trees). Aiming the clock tree at 160 ps of slew (runs ad, ae)
+saved about 5,000 um2 of clock tree but both times added 8,000 to 10,000 um2
+of hold buffers, so it was dropped. Hold is now repaired to 0.03 ns: sign-off
+read the fast corner's worst end 0.05 to 0.07 ns above the flow's margin on
+runs z and aa.
+
+Sign-off subsets (``--only slack,electrical``) decided the last three runs:
+
+=== ============ =========== ===================================================
+run setup (ns)   hold (ns)   electrical
+=== ============ =========== ===================================================
+aa  +0.316       +0.105      9 slow pins over 1.5 ns, scan enables of moved gates
+ah  +0.082       +0.099      2 slow pins over 1.5 ns by 12 and 31 ps
+ai  +0.147       +0.111      9 slow pins over 1.5 ns, scan-enable leaves
+aj  +0.219       +0.110      passes, every item
+=== ============ =========== ===================================================
+
+Run ah's two pins sat on 0.4 pF nets of 800 to 1,000 um that the flow had
+timed at 1.31 and 1.23 ns. Run ai kept a fifth of each slew limit in hand
+after routing, which mended them, but its full reroute gave nine scan-enable
+leaves of ``sg13g2_buf_1`` longer wires (1.62 ns). The flow's extraction
+rules give long wires about two thirds of the resistance that the kit's LEF
+gives, which sign-off uses: a 2.2 mm net read 0.71 ns with the rules,
+1.03 ns with the LEF's resistance, and 1.35 ns at sign-off's slow corner,
+whose wires are 11% heavier. Run aj extracts with the LEF's resistance after
+routing and lets repair size the trees' buffers, whose wiring stays as
+built.
+
 Floorplan
 ---------
 

@@ -8,7 +8,9 @@ DR-09 to DR-14 come from a second reading of the plan and were entered while
 the first RTL was written, so each was built into the specification before
 the unit that it concerns. Rows DR-19 to DR-21 come from the whole sign-off
 run on run s and the routing runs that followed it, and changed the
-floorplan, the clock structure and the power grid.
+floorplan, the clock structure and the power grid. Row DR-22 comes from the
+whole sign-off run on run z and changed how constant nets, trees and the
+capture SRAMs' write pins are built.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in
 the verification plan.
@@ -97,7 +99,7 @@ the verification plan.
      - The advance is derived from the Liberty with 5% OCV and 60 ps hold
        uncertainty, about 1.1 ns at the slow corner and 0.5 ns at the fast
        one, and built in the base revision. The enable setup is stated.
-     - clock tree runs 1 to 4 and the clock report of each stage; on the final layout (run z, after the last repair round) the advance is 1.18 to 1.60 ns at the slow corner and 0.54 to 0.80 ns at the fast one, and the worst hold slack at the SRAM inputs 0.48 ns (slow) and 0.31 ns (fast) with 40 ps, so 0.29 ns at the fast corner with 60 ps; the ECO's own sign-off configuration judges them with 60 ps
+     - clock tree runs 1 to 4 and the clock report of each stage; on the final layout (run aj, after the last repair round) the advance is 1.09 to 1.56 ns at the slow corner and 0.52 to 0.77 ns at the fast one, and the worst hold slack at the SRAM inputs 0.36 ns (slow) and 0.26 ns (fast) with 40 ps, so 0.24 ns at the fast corner with 60 ps; the ECO's own sign-off configuration judges them with 60 ps
    * - DR-09
      - Channel 0 is disabled with 400 committed words and ``cap_ready`` low.
        The sweep ends, the channel clock stops, and the capture buffer can
@@ -197,7 +199,7 @@ the verification plan.
        between them starts at a register (SRAM port A, the commit and
        release pointers), and the trigger sequencer with its match-bit
        registers has a region of its own in the north strip.
-     - routing runs t to z and the floorplan check (capture and sequencer regions); setup after routing +0.47 ns in the flow (run z), +0.376 ns in the whole sign-off run
+     - routing runs t to aj and the floorplan check (capture and sequencer regions); setup after routing +0.27 ns in the flow and +0.219 ns in the whole sign-off run (run aj), +0.47 and +0.376 ns on run z
    * - DR-20
      - One gate per channel clocked both the banks, early, and the gated
        registers, through delay buffers that matched the free registers at
@@ -209,7 +211,7 @@ the verification plan.
        banks, which hangs on the early branch, while the channel gate stays
        in the register tree and is balanced with the free registers. The
        advance is set at the tree's root.
-     - routing runs u to z; hold buffers 0.80% of the cell area (run z)
+     - routing runs u to aj; hold buffers 1.12% of the cell area (run aj, hold repaired to 0.03 ns), 0.80% on run z (0.04 ns)
    * - DR-21
      - Rows in the shelf channels reached a strap only at one end, over up
        to 85 um, and the drop analysis fed the straps along their whole
@@ -219,4 +221,19 @@ the verification plan.
        off, and one at the centre of a channel narrower than the pitch. The
        drop analysis feeds the straps at the crossings of a 200 um TopMetal2
        grid per net.
-     - the sign-off IR check on run z fed at those crossings: 1.63 mV (0.14%) on VDD and 1.74 mV (0.15%) on VSS
+     - the sign-off IR check on run aj fed at those crossings: 1.50 mV (0.12%) on VDD and 1.53 mV (0.13%) on VSS (run z: 1.63 and 1.74 mV)
+   * - DR-22
+     - The reset pins of 11,181 flops without reset hung on one tie cell,
+       which placement buffered into a tree that the flow's timer took as a
+       constant and never repaired: 222 pins read 1.87 ns at sign-off's slow
+       corner. Scan enables of clock gates that the tree builder had moved by
+       1.7 mm kept leaves planned for the old places (1.75 ns), and the
+       capture SRAMs' write pins read 0.54 ns against 0.38 ns at the fast
+       corner.
+     - medium
+     - Local tie cells, one per 8 neighbouring reset pins. The reset and
+       scan-enable trees are planned again after the clock tree, with
+       ``test_mode`` given a tree too. A buffer stands beside each capture
+       SRAM write pin. Repair after routing extracts with the kit's LEF
+       resistance, as sign-off does.
+     - routing runs aa to aj; the electrical check of the release run on run aj passes all 19 items

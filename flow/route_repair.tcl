@@ -27,8 +27,8 @@ set_dont_touch [get_cells {sram_input_* sram_clock_* bank_clock_* capture_tap_* 
 set_dont_touch [get_nets tree_*]
 
 # Extract the routed wires and time them
-# Resistance comes from the kit's LEF, as sign-off takes it. The extraction rules' own values gave long
-# wires about two thirds of it, and slews on 2 mm nets half of what sign-off read (Routing runs, fourth round).
+# Resistance comes from the kit's LEF. With the extraction rules' own values a 2.2 mm net read half the
+# slew that sign-off reads, and with the LEF's three quarters (Routing runs, fourth round).
 proc time_extracted {spef stage} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
     write_spef $spef

@@ -64,6 +64,45 @@ no buffer can split. Antennas, fill and a DRC check close the run. The script st
 flip-flop, latch or clock gate is added, or if any cell, net or sink of the
 clock tree changes.
 
+ECO on run aj
+-------------
+
+Run aj (Routing runs) is the base layout of release 1.0. ``make signoff``
+built the ECO on it from a clean clone, after the base's whole sign-off run
+had written its parasitics. Under the ECO's constraints and sign-off's
+parasitics the base had 401 slew and capacitance misses at the slow corner
+and none at the fast corner, and no hold miss with 0.06 ns of uncertainty.
+The three rounds changed 562, 25 and 14 cells, and the router left no
+violation in any round::
+
+    eco-count: base: 117989 instances, fillers left out
+    eco-count: added: 365 (0.309%)
+    eco-count: removed: 0 (0.000%)
+    eco-count: resized: 213 (0.181%)
+    eco-count: moved: 5 (0.004%)
+    eco-count: PASS touched: 583 (0.494%, at most 3%)
+    eco-count: PASS flip-flops, latches and clock gates added: 0
+    eco-count: PASS clock tree cells, nets and sinks touched: 0
+
+================================================ ================== ==================
+figure                                           base (run aj)      ECO revision
+================================================ ================== ==================
+setup WNS, slow corner, flow (ns)                +0.08 (1)          +0.29
+hold WNS, fast corner, flow (ns)                 +0.06 (60 ps)      +0.08 (60 ps)
+slew and load misses under 1.0 ns, slow, flow    401 (1)            1
+instances added, resized, moved                  --                 365, 213, 5
+                                                                    (0.49% touched)
+flops added                                      --                 0
+hold buffers, share of cell area                 1.118%             1.116%
+cells (um2, utilization)                         2,477,768 (62.80%) 2,482,139 (62.92%)
+equivalence (``make equiv-eco``)                 --                 proved against the RTL
+================================================ ================== ==================
+
+(1) On sign-off's parasitics of the base, slow corner. The ECO's own column
+is timed on its own extraction with the LEF's resistance.
+
+The sign-off figures of the revision are under Sign-off runs.
+
 ECO on run z
 ------------
 

@@ -428,12 +428,13 @@ Run ah's two pins sat on 0.4 pF nets of 800 to 1,000 um that the flow had
 timed at 1.31 and 1.23 ns. Run ai kept a fifth of each slew limit in hand
 after routing, which mended them, but its full reroute gave nine scan-enable
 leaves of ``sg13g2_buf_1`` longer wires (1.62 ns). The flow's extraction
-rules give long wires about two thirds of the resistance that the kit's LEF
-gives, which sign-off uses: a 2.2 mm net read 0.71 ns with the rules,
-1.03 ns with the LEF's resistance, and 1.35 ns at sign-off's slow corner,
-whose wires are 11% heavier. Run aj extracts with the LEF's resistance after
-routing and lets repair size the trees' buffers, whose wiring stays as
-built.
+rules give long wires less resistance than the kit's LEF does. A 2.2 mm net
+of the ECO revision read 0.71 ns with the rules, 1.03 ns with the LEF's
+resistance, and 1.35 ns at sign-off's slow corner, whose wires are about 11%
+heavier. With sign-off's own parasitics read into the flow's timer it read
+1.35 ns too, so the difference lies in the wires and not in the timer. Run
+aj extracts with the LEF's resistance after routing and lets repair size
+the trees' buffers, whose wiring stays as built.
 
 Floorplan
 ---------

@@ -164,7 +164,7 @@ hierarchy the drops of the levels add, so the budget is shared between them.
 The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
 derived for at most half of the 3% (18 mV). The sign-off analysis of the
-routed base layout (run z) gives 1.63 mV (0.14%) on VDD and 1.74 mV (0.15%) on
+routed base layout (run aj) gives 1.50 mV (0.12%) on VDD and 1.53 mV (0.13%) on
 VSS, fed at the crossings. The ECO revision changes no strap, and its own figure is listed
 under Revisions.
 
@@ -271,18 +271,18 @@ output ``-min``  down    late
 The early and late arrivals are those of the timer at that corner, with the
 5% on-chip variation of the block, so each corner has its own file. For
 example, ``cap_ready`` has a budget of 3.8 ns, which becomes
-``-max 7.0696`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
+``-max 7.2544`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
 become negative.
 
 ============ ========================= =========================
 clock        slow, early / late (ns)   fast, early / late (ns)
 ============ ========================= =========================
-``core_clk`` 2.896 / 3.270             1.365 / 1.551
-``fe_clk``   0.728 / 0.835             0.317 / 0.367
-``reg_clk``  0.614 / 0.699             0.267 / 0.307
+``core_clk`` 3.052 / 3.454             1.430 / 1.631
+``fe_clk``   0.815 / 0.928             0.374 / 0.431
+``reg_clk``  0.553 / 0.634             0.259 / 0.301
 ============ ========================= =========================
 
-The table gives the arrivals of the base revision (run z), which are the
+The table gives the arrivals of the base revision (run aj), which are the
 same in both modes. Timed on the routed netlist, the hand-off
 files give the same input slack as the block's own constraints, within
 0.1 ps. Output slack is lower by the reconvergence credit that the block's
@@ -316,27 +316,28 @@ maximum transition on data nets,   1.5 ns        1.0 ns
 slow and fast
 ================================== ============= ===============
 
-Everything else in this document holds for both revisions. The base figures
-are those of the whole sign-off run on run z, and the ECO figures those of
-the whole sign-off run of its own configuration. Each revision's hand-off
-SDC files carry its own arrivals.
+Everything else in this document holds for both revisions. The figures are
+those of the release run's whole sign-off runs, on run aj and on the ECO
+revision built on it. Each revision's hand-off SDC files carry its own
+arrivals.
 
 ====================================== ========================= =========================
-figure                                 base (run z)              ECO
+figure                                 base (run aj)             ECO
 ====================================== ========================= =========================
-worst setup slack, slow corner         +0.376 ns                 +0.410 ns
-worst hold slack, every corner         +0.091 ns (40 ps)         +0.071 ns (60 ps)
-pins over the maximum transition,      222 over 1.5 ns           2,038 over 1.0 ns
-slow corner                            (worst 1.87 ns)           (worst 1.84 ns)
-instances added, resized or moved      reference                 188, 101, 0 (0.25%)
+worst setup slack, slow corner         +0.219 ns                 +0.244 ns
+worst hold slack, every corner         +0.110 ns (40 ps)         +0.086 ns (60 ps)
+pins over the maximum transition       none over 1.5 ns          3 over 1.0 ns at the slow
+                                                                 corner (worst 1.41 ns),
+                                                                 2 at the typical corner
+instances added, resized or moved      reference                 365, 213, 5 (0.49%)
 flops added                            reference                 0
 equivalence                            proved against the RTL    proved against the RTL,
                                                                  frozen logic of the base
-static IR drop, typical corner         1.63 mV VDD, 1.74 mV VSS  1.63 mV VDD, 1.75 mV VSS
-``core_clk`` arrival at the reference  2.896 / 3.270 ns          the ECO's SDC files
+static IR drop, typical corner         1.50 mV VDD, 1.53 mV VSS  1.50 mV VDD, 1.51 mV VSS
+``core_clk`` arrival at the reference  3.052 / 3.454 ns          the ECO's SDC files
 register, slow, early / late
 ====================================== ========================= =========================
 
-Most pins over the limit in both revisions lie on the constant nets that tie
-the reset pins of flops without reset. They carry no transition in operation,
-but the sign-off check counts them, and they are open for both revisions.
+The ECO revision's five pins over 1.0 ns are the inputs of buffers that its
+repair placed on either side of an SRAM row. They are open for the ECO
+revision.

@@ -724,20 +724,19 @@ core                       2,225.76 x 3,122.28 um
 core outside the SRAMs     3,945,207 um2
 utilization, scan netlist  55.2%
 utilization, projected     62.35% (A_c)
-utilization, routed        64.1% (run s)
+utilization, routed        62.80% (run aj)
 ========================== ========================================
 
-The routed layout misses the 62% target. After routing, repair and fill its
-cells cover 2,529,687 um2, 64.1% of the core outside the SRAMs (run s,
-Routing runs). The miss follows from the outline being held at the 7 mm2
-limit, which leaves no room even for the assumed growth. The repairs at
-global and detailed routing add another 3% of the scan netlist, which the
-sizing did not allow for, so the routed cells are 16% above the scan netlist
-rather than 13%.
+The routed layout of run aj has 2,477,768 um2 of cells, 62.80% of the core
+outside the SRAMs (Routing runs), within a point of the target. With the
+outline at the 7 mm2 limit there is no room for the assumed growth, so the
+growth is held down instead: the first routed layouts reached 64.1% (run s),
+and hold buffers, repair margins, tie cells and the static trees were cut
+back until the routed cells came to 14% above the scan netlist.
 
 The floorplan check runs on the placed layout. It adds 3% to the placed cell
 area for the clock tree and hold buffers and accepts 62% +/- 1%. The placed
-layout of run s has 2,379,391 um2 of cells, 60.3% of the free core, and
+layout of run aj has 2,378,989 um2 of cells, 60.3% of the free core, and
 projects 62.1%.
 
 RTL freeze and final outline

@@ -1,6 +1,87 @@
 Sign-off runs
 =============
 
+Release run on run aj
+---------------------
+
+``make signoff`` ran from a clean clone of the repository at commit c72b00c,
+with ``CORES=4-7 ROUTE_CORES=4-11`` (core pinning only; the thread counts
+are the pinned defaults). It synthesized the RTL and rebuilt the layout from
+the floorplan on into run aj: its routed DEF is identical byte for byte to
+the one built in the working area (sha256 d3a976f6490737de...). While the
+base's sign-off run was going, the clone was brought to commit 572e948,
+which changes only the pending list, the floorplan check (not part of this
+target) and the ECO script, before the ECO stage began. The base's layout
+and views therefore come from c72b00c, and everything from the ECO stage on
+from 572e948.
+
+Base revision::
+
+    SIGNOFF OPEN tarazona_usba (not signed off): 28 passed; open: mutants;
+             not applicable: lock, frozen, rebuilt, levels, record
+    figures: synth_cells=90300 die_area_um2=6.9993e+06 cell_area_um2=2.4778e+06 power_mw=105.09
+             setup_slack_ns=0.21937 hold_slack_ns=0.10997 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          OPEN    25 of 30 caught over all modules (26 needed), control
+                         draw 18 of 20, which passes; listed as pending
+electrical       PASS    19 of 19: slew, capacitance and fanout at every corner
+                         in both modes, and a buffer at every switching port
+slack            PASS    36 of 36: setup +0.219 ns, hold +0.110 ns, recovery,
+                         removal and pulse width in both modes at every corner
+drc, lvs         PASS    the kit's decks without the extra rules, SRAMs as
+                         black boxes
+ir               PASS    fed at the 272 VDD and 255 VSS points of the chip
+                         grid's TopMetal2 crossings
+others           PASS    design, bench, size, placement, coverage, structure,
+                         grid, antenna, macros, crossings, equiv, parasitics,
+                         gatesim, corners, exceptions, constrained, clocks,
+                         sdc, power (105.09 mW), rtl, routing, goals, faults
+lock             N/A     the clone's folder has no locked limits beside it;
+                         the limits file is the committed copy of the lock
+record           N/A     16 figures written to runs/signoff.csv, not compared
+================ ======= ==========================================================
+
+The project's own checks passed on the same layout: utilization 62.80%,
+hold buffers 1.12% of the cell area, outline (6.9993 mm2, aspect 1.3995),
+TopMetal2 and TM2.bR, the scan shift through all 18 chains and the
+four-state reset simulation.
+
+ECO revision, from the same clone after the base's run::
+
+    SIGNOFF FAIL tarazona_usba_eco (not signed off): 27 passed; failed: faults; open: mutants, electrical;
+             not applicable: lock, rebuilt, levels, record
+    figures: synth_cells=90300 cell_area_um2=2.4821e+06 power_mw=104.94
+             setup_slack_ns=0.24418 hold_slack_ns=0.085525 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+faults           ERROR   the run could not copy the project for the trigger
+                         latency entry: the disk was full. Run again alone
+                         (``--only faults``) once space was freed: PASS
+electrical       OPEN    15 of 19: 3 slow pins over 1.0 ns (worst 1.41 ns,
+                         ``load_slew746/A``) and 2 at the typical corner, all
+                         at the inputs of buffers that the ECO added on either
+                         side of an SRAM row; none at the fast corner, every
+                         port buffered; listed as pending
+mutants          OPEN    25 of 30, the base's RTL and bench; listed as pending
+frozen           PASS    no change to logic, pins, outline or clock tree
+slack            PASS    setup +0.244 ns, hold +0.086 ns with 60 ps of
+                         uncertainty, in both modes at every corner
+drc, lvs, ir     PASS    as for the base; IR 1.50 mV (0.12%) on VDD and
+                         1.51 mV (0.13%) on VSS
+others           PASS    design, bench, size, placement, structure, grid,
+                         antenna, macros, parasitics, crossings, corners,
+                         coverage, equiv, gatesim, constrained, exceptions,
+                         clocks, sdc, power (104.94 mW), rtl, routing, goals
+================ ======= ==========================================================
+
+The equivalence tool proved the ECO's netlist equal to the RTL (``make
+equiv-eco``, exit 0), and the instance count passed (runs/eco.rst).
+
 Whole run on run z
 ------------------
 

@@ -10,50 +10,60 @@ records to the trace-memory controller. It is one flat level,
 
 ![routed block, each unit's cells in its own colour](runs/layout.png)
 
-The block is **not signed off**, and release 1.0 is not declared. The
-whole sign-off run on the base layout (run z, commit bc9054f) passes DRC,
-LVS, the gate-level simulations, the RTL comparison, equivalence, the IR and
-power checks, and meets setup (+0.376 ns) and hold (+0.091 ns) in both modes
-at every corner. It stays open on slew at 222 pins, almost all on the
-constant nets that tie the reset pins of flops without reset, on 117 ports
-without a buffer, and on the mutant score (23 of 30 against 26). Its two
-failed checks fail only on pending rows that the run made stale, which are
-now removed. The project's own checks pass: utilization 62.85%, hold buffers
-0.80% of the cell area, outline, TopMetal2, scan shift and the four-state
-reset simulation. The ECO revision is built on run z by its script and
-touches 289 of 116,990 instances (0.25%) with no flop added. Its own whole
-sign-off run, also recorded, passes 29 checks, frozen, equivalence, DRC, LVS
-and IR among them, meets setup (+0.410 ns) and hold (+0.071 ns with 60 ps),
-and fails electrical on the same constant nets (2,038 pins over 1.0 ns) and
-mutants. `make signoff` from a clean checkout has not been run as one
-command; `signoff/pending` lists every known miss with its figure.
+Release 1.0 is declared at commit 572e948. `make signoff` rebuilt both
+revisions from a clean clone and signed them off with `--record`: the base's
+layout, views and sign-off run at commit c72b00c, whose flow and
+constraints 572e948 keeps, and the ECO stage on at 572e948 (runs/signoff.rst).
+Later commits change only documents, records and one script comment. The
+block is **not signed off**, because neither whole sign-off run ends in
+SIGNOFF PASS:
+
+- Base revision (run aj): SIGNOFF OPEN with 28 checks passed, DRC, LVS,
+  electrical, slack, IR, gate-level simulation, RTL comparison and
+  equivalence among them. Setup meets by +0.219 ns and hold by +0.110 ns in
+  both modes at every corner. The one open check is the mutant score, 25 of
+  30 against 26, after three sets of better tests; the five survivors change
+  nothing that the ports show (signoff/pending).
+- ECO revision: built on run aj by its script, 583 of 117,989 instances
+  touched (0.49%), no flop added, the clock tree untouched, proved equivalent
+  to the RTL. Its whole sign-off run ends in SIGNOFF FAIL with 27 checks
+  passed, frozen, equivalence, DRC, LVS and IR among them, setup +0.244 ns and
+  hold +0.086 ns with 60 ps. Electrical stays open on 3 slow-corner and 2
+  typical-corner pins over 1.0 ns (worst 1.41 ns), all at buffers that the
+  ECO added on either side of an SRAM row, and mutants as for the base. Its
+  faults check could not run because the disk was full, and passed when run
+  alone afterwards.
+- The project's own checks pass on the base: utilization 62.80%, hold
+  buffers 1.12% of the cell area, outline, TopMetal2, scan shift through all
+  18 chains and the four-state reset simulation.
 
 ## Targets
 
-Layout figures come from run z of the routing record (runs/routing.rst) and
-ECO figures from the ECO revision built on it (runs/eco.rst), both at commit
-bc9054f. Sign-off figures come from the whole sign-off runs on run z and on the ECO
-revision (runs/signoff.rst, both recorded in runs/signoff.csv). Timing up to the clock tree
-is a placement estimate.
+Layout figures come from run aj of the routing record (runs/routing.rst) and
+ECO figures from the ECO revision built on it (runs/eco.rst). Sign-off
+figures come from the release run's two whole sign-off runs (runs/signoff.rst,
+recorded in runs/signoff.csv). Timing up to the clock tree is a placement
+estimate.
 
 | target | specification (base / ECO) | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.376 ns in sign-off, +0.47 ns in the flow | +0.410 ns | runs/signoff.rst |
-| hold uncertainty, slow and fast | 40 ps / 60 ps | +0.091 ns, every mode and corner | +0.071 ns with 60 ps | runs/signoff.rst |
-| max transition on data nets | 1.5 ns / 1.0 ns | **222 pins over 1.5 ns** at the slow corner, almost all on constant reset-pin nets (worst 1.87 ns); 3 SRAM inputs over 0.38 ns at the fast corner; **117 ports without a buffer** | **2,038 pins over 1.0 ns** at the slow corner, led by the same constant nets (worst 1.84 ns) | runs/signoff.rst |
-| hold buffers | under 2% of cell area | 0.80% (own checks) | 0.80% (ECO count) | runs/routing.rst, runs/eco.rst |
-| ECO changes | at most 3% of instances, no flop | -- | 289 of 116,990 instances (0.25%), no flop, clock tree untouched | runs/eco.rst |
-| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.18 to 1.60 ns slow, 0.54 to 0.80 ns fast; SRAM inputs keep 0.48 / 0.31 ns of hold slack | frozen | runs/routing.rst |
+| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.219 ns in sign-off, +0.27 ns in the flow | +0.244 ns in sign-off | runs/signoff.rst |
+| hold uncertainty, slow and fast | 40 ps / 60 ps | +0.110 ns, every mode and corner | +0.086 ns with 60 ps | runs/signoff.rst |
+| max transition on data nets | 1.5 ns / 1.0 ns | met at every pin and corner; a buffer at every port | **3 pins over 1.0 ns** at the slow corner (worst 1.41 ns), 2 at the typical, none at the fast; every port buffered | runs/signoff.rst |
+| hold buffers | under 2% of cell area | 1.12% (own checks) | 1.12% (ECO count) | runs/routing.rst, runs/eco.rst |
+| ECO changes | at most 3% of instances, no flop | -- | 583 of 117,989 instances (0.49%), no flop, clock tree untouched | runs/eco.rst |
+| SRAM clock advance | about 1.1 ns slow, 0.5 ns fast | 1.09 to 1.56 ns slow, 0.52 to 0.77 ns fast; SRAM inputs keep 0.36 / 0.26 ns of hold slack | frozen | runs/routing.rst |
 | front-end input delay | 7.5 ns of 16.667 ns | met in sign-off | met in sign-off | constraints/func.sdc |
 | capture stream | 3.8 ns out, 3.8 ns on ready | met in sign-off | met in sign-off | constraints/func.sdc |
 | pass-through | 4.2 ns in and out, 2 cycles | met in sign-off; 2 cycles in the bench | met in sign-off | runs/signoff.rst |
 | register port | 16 ns | met in sign-off | met in sign-off | |
 | trigger output | 3.1 ns | met in sign-off | met in sign-off | |
 | trigger latency | at most 8 core cycles | 7 cycles; RTL assertion, the fault entry fails at 9 | same RTL | tests/faults |
-| static IR drop | 3% per rail | 1.63 mV (0.14%) on VDD, 1.74 mV (0.15%) on VSS, fed at the chip grid's TopMetal2 crossings | 1.63 mV (0.14%) on VDD, 1.75 mV (0.15%) on VSS | runs/signoff.rst |
+| static IR drop | 3% per rail | 1.50 mV (0.12%) on VDD, 1.53 mV (0.13%) on VSS, fed at the chip grid's TopMetal2 crossings | 1.50 mV (0.12%) on VDD, 1.51 mV (0.13%) on VSS | runs/signoff.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2,236.32 x 3,129.84 um, 6.999 mm2, 1.3995 | same | own checks |
-| utilization | 62% routed (within 1%) | 62.85% routed | 62.91% | own checks, runs/eco.rst |
+| utilization | 62% routed (within 1%) | 62.80% routed | 62.92% | own checks, runs/eco.rst |
 | routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | 0 router markers; kit DRC and LVS pass | runs/signoff.rst |
+| mutants | 26 of 30 over all modules | **25 of 30** (control draw 18 of 20 passes) | same RTL and bench | runs/signoff.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | same RTL | bench run workload |
 | size | about 105,000 cells | 90,320 cells at COMPARATORS = 10, the top of its range | same | runs/synthesis.rst |
 
@@ -79,13 +89,13 @@ area by class, and the slack of each stage against `signoff/pending`.
 whole sign-off run with `--record`, runs the project's own checks, then
 builds the ECO revision on the base's database with its GDS, views, instance
 count and equivalence proof, and makes the ECO's whole sign-off run. It runs
-outside CI and takes about three hours.
+outside CI and took 2 hours on this machine for the release.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the eleven testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make bench-fourstate` | the same runs in the four-state simulator |
 | `make synth`, `make equiv` | synthesis and its equivalence proof |
 | `make place place-picture floorplan-check` | layout through placement, picture and check |
@@ -111,10 +121,9 @@ part of every stage's content key, so another value reruns the flow.
 
 ## Open
 
-- Slew on the constant nets: synthesis ties 11,181 reset and SRAM delay pins to one tie cell, timing-driven placement buffers the net into a tree, and the flow's timer takes that tree as a constant, so no repair sees the slews that sign-off reports. A trial with a tie cell for every eight neighbouring loads left one pin over 1.5 ns in place of 222, at 0.33% more utilization (runs/signoff.rst). The same nets lead the ECO revision's 2,038 pins over 1.0 ns.
-- 117 ports meet logic with no buffer (run s had none such); the cause among the repair settings changed since is not separated.
-- Three data inputs of the capture SRAMs are over their 0.38 ns limit at the fast corner.
-- Mutants: 23 of 30 caught against 26 needed, in both revisions' runs; the seven survivors show nothing at the ports (signoff/pending).
-- Hold after placement with ideal clocks is -0.28 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.04 ns after the clock tree, +0.11 ns routed); the row stays so that CI's placement slack check passes.
-- `make signoff` has not been run from a clean checkout as one command, so release 1.0 is not declared; its parts ran from this build (both whole sign-off runs, the ECO, views and own checks).
+- Mutants: 25 of 30 caught against 26 needed, in both revisions' runs. Three looks at the survivors (the power_on run, the test_mode run, and traces of every output in every cycle of all runs) caught 3 of the 8 earlier survivors; the five left change nothing that the ports show in any sequence that the specification allows (doc/verification.rst, signoff/pending).
+- ECO revision, slew: 3 pins over 1.0 ns at the slow corner and 2 at the typical corner, at the inputs of buffers that the ECO adds on either side of an SRAM row; the routed hop over the macro is longer than the global route that repair timed. Repair on the base's sign-off parasitics, a third round and a fifth of each limit in hand each moved the misses to new hops (runs/eco.rst, signoff/pending).
+- The ECO's whole sign-off run could not run its faults check, because the disk was full; run alone afterwards it passed (runs/signoff.rst).
+- Hold after placement with ideal clocks is -0.28 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.05 ns after the clock tree, +0.10 ns routed); the row stays so that CI's placement slack check passes.
 - The global routes' estimate reads 1 to 2 ns pessimistic on paths within a region and up to 0.6 ns optimistic on the long crossings between regions (runs/routing.rst).
+- The router's estimate names 5 to 24 reset-tree nets, depending on the run, that a switching neighbour could disturb by about 0.7 of the supply. No sign-off check covers crosstalk, and the trees' wiring is kept as built, so these stand as reported (runs/routing.rst).

@@ -20,8 +20,7 @@ clock tree                Routing runs, run aj   +0.34 / 0      +0.05     --    
 global route              Routing runs, run aj   +0.00 / 0      +0.06     0         --      2,472,655 62.7%
 detailed route, repaired, Routing runs, run aj   +0.27 / 0      +0.10     --        0       2,477,768 62.8%
 filled and checked
-ECO revision on run aj    ECO revision           see ECO runs   see ECO   --        0       see ECO   --
-                                                                runs                        runs
+ECO revision on run aj    ECO runs               +0.29 / 0      +0.08 (2) --        0       2,482,139 62.9%
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) With the ECO revision's 60 ps of hold uncertainty.

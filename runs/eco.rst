@@ -106,7 +106,7 @@ The sign-off figures of the revision are under Sign-off runs.
 ECO on run z
 ------------
 
-Run z (Routing runs) is the base layout of this release. The ECO on it
+Run z (Routing runs) was the base layout before run aj. The ECO on it
 (``make eco eco-gds eco-count ROUTE_CORES=8-11``, 228 s) found 250 slew and
 capacitance misses at the slow corner under the 1.0 ns limit and none at the
 fast corner, and no hold miss with 0.06 ns of uncertainty, since the base

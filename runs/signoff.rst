@@ -147,8 +147,8 @@ are new since run s, which had none; the repair settings that changed since
 then, the tool's slack spending among them, are the suspects and were not
 separated.
 
-Whole run on the ECO revision
------------------------------
+Whole run on the ECO revision of run z
+--------------------------------------
 
 ``signoff run signoff/tarazona_usba_eco.toml --record --out build/signoff_eco``
 judged the ECO revision built on run z (runs/eco.rst). It took 55 minutes,

@@ -47,7 +47,8 @@ record           N/A     16 figures written to runs/signoff.csv, not compared
 The project's own checks passed on the same layout: utilization 62.80%,
 hold buffers 1.12% of the cell area, outline (6.9993 mm2, aspect 1.3995),
 TopMetal2 and TM2.bR, the scan shift through all 18 chains and the
-four-state reset simulation.
+four-state reset simulation. A CI run (``.ci/run``) from another clean clone, at commit 2e60e8a with an
+empty home folder, passed in 30 minutes and rebuilt the same routed DEF.
 
 ECO revision, from the same clone after the base's run::
 

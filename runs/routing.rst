@@ -436,6 +436,21 @@ heavier. With sign-off's own parasitics read into the flow's timer it read
 aj extracts with the LEF's resistance after routing and lets repair size
 the trees' buffers, whose wiring stays as built.
 
+Against the ECO revision's tighter limits, run aj has 187 pins over 1.0 ns of
+transition at the slow corner and one at the fast corner in the flow's own
+timing, and no hold endpoint under 0.02 ns of slack at the fast corner
+(``make closure-report``, ``reports/closure.rpt`` of the release run). Cell
+area by class of run aj (``reports/area_classes.rpt``)::
+
+    stage route: 2477768 um2 of cells, 62.80% of 3945207 um2
+      registers                      24312 cells    1545836 um2  62.4%
+      logic                          67366 cells     650718 um2  26.3%
+      clock tree                      4536 cells      91471 um2   3.7%
+      repair buffers                 12819 cells     102263 um2   4.1%
+      hold buffers                    2675 cells      27697 um2   1.1%
+      reset and scan-enable trees     6224 cells      59581 um2   2.4%
+      antenna diodes                    37 cells        201 um2   0.0%
+
 Floorplan
 ---------
 

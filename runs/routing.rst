@@ -398,7 +398,7 @@ ah  ag, hold repaired to 0.03 ns                     62.71% 91,471    24,220    
 ai  ah, repair after routing keeps a fifth of each   62.81% 91,471    24,236    +0.17    +1.29    +0.10
     slew limit in hand
 aj  ai, extraction with the LEF resistance after     62.80% 91,471    24,338    +0.27    +1.29    +0.10
-    routing, tree buffers sized by repair
+    routing, tree buffers free to be sized (none was)
 === ================================================ ====== ========= ========= ======== ======== =====
 
 Smaller branches in the reset trees (runs ab, ae, af) cost 0.6 to 0.8 ns of
@@ -433,8 +433,13 @@ of the ECO revision read 0.71 ns with the rules, 1.03 ns with the LEF's
 resistance, and 1.35 ns at sign-off's slow corner, whose wires are about 11%
 heavier. With sign-off's own parasitics read into the flow's timer it read
 1.35 ns too, so the difference lies in the wires and not in the timer. Run
-aj extracts with the LEF's resistance after routing and lets repair size
-the trees' buffers, whose wiring stays as built.
+aj extracts with the LEF's resistance after routing. It also leaves the
+trees' buffers free to be sized, but repair resized none of them: the scan
+enable is a constant to the flow's timer, which therefore never sees its
+slews, and the reset trees met their limits. Run aj's scan-enable leaves
+meet 1.5 ns at sign-off on the routes of that run, so their margin rests on
+how the tree is built and is not checked by the flow. The ECO lifts the case
+analysis for its slew repair; the base's repair after routing does not.
 
 Against the ECO revision's tighter limits, run aj has 187 pins over 1.0 ns of
 transition at the slow corner and one at the fast corner in the flow's own

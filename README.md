@@ -126,4 +126,5 @@ part of every stage's content key, so another value reruns the flow.
 - The ECO's whole sign-off run could not run its faults check, because the disk was full; run alone afterwards it passed (runs/signoff.rst).
 - Hold after placement with ideal clocks is -0.28 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.05 ns after the clock tree, +0.10 ns routed); the row stays so that CI's placement slack check passes.
 - The global routes' estimate reads 1 to 2 ns pessimistic on paths within a region and up to 0.6 ns optimistic on the long crossings between regions (runs/routing.rst).
+- The base flow's timer takes `scan_en` and `test_mode` as constants, so no repair sees the slews of their trees. Run aj's leaves meet 1.5 ns at sign-off, but that margin rests on how the trees are built; the ECO lifts the case analysis for its slew repair, the base's repair after routing does not yet (runs/routing.rst).
 - The router's estimate names 5 to 24 reset-tree nets, depending on the run, that a switching neighbour could disturb by about 0.7 of the supply. No sign-off check covers crosstalk, and the trees' wiring is kept as built, so these stand as reported (runs/routing.rst).

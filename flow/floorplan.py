@@ -65,6 +65,12 @@ def read_netlist(netlist):
     return instances, nets
 
 
+def pin_stretch(zone):
+    """Edge and end points of a pin zone, rounded as the floorplan stage takes them."""
+    edge, start, end = zone
+    return edge, round(start, 3), round(end, 3)
+
+
 def solve_width(core_area, aspect, margin_x, margin_y):
     """Die width whose outline, at this aspect and with these margins, holds core_area."""
     # (width - 2 mx) (aspect width - 2 my) = core_area
@@ -369,7 +375,8 @@ def main():
         out.write(f"set fp_halo {halo}\n")
         out.write("array set fp_pins {\n")
         for name, zone in zones.items():
-            out.write(f"  {name} {{{zone[0]} {round(zone[1], 3)} {round(zone[2], 3)}}}\n")
+            edge, start, end = pin_stretch(zone)
+            out.write(f"  {name} {{{edge} {start} {end}}}\n")
         out.write("}\n")
     print(f"floorplan: wrote {args.tcl}, {args.json} and {args.members}")
 

@@ -29,7 +29,20 @@ puts "floorplan: placed [llength $fp_macros] SRAMs"
 cut_rows -halo_width_x $fp_halo -halo_width_y $fp_halo
 
 # Ports
-source $::env(FLOW_DIR)/pins.tcl
+source $build/pins.tcl
+
+# Check that every port has its place
+set total [llength [get_ports *]]
+set placed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[llength [$bterm getBPins]] > 0} {
+        incr placed
+    }
+}
+puts "floorplan: placed $placed of $total ports"
+if {$placed != $total} {
+    error "floorplan: [expr {$total - $placed}] ports have no place on the edges"
+}
 
 # Scan flops
 # Swap them before the power grid is built, since scan replacement on this kit fails once the grid exists.

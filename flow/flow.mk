@@ -15,7 +15,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 COMMON := $(FLOW_DIR)/load.tcl $(CONSTRAINTS) $(PNR_SETTINGS)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/channels.py $(FLOW_DIR)/floorplan.py \
-	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(LIMITS_FILE)
+	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.py $(FLOW_DIR)/scan_swap.tcl $(LIMITS_FILE)
 FLOORPLAN_SETTINGS := PNR PLATFORM_LIBS SITE BANK_MASTER CAPTURE_MASTER UTIL_ROUTED AREA_GROWTH ASPECT DIE_WIDTH \
 	CORE_MARGIN_X CORE_MARGIN_Y WEST_COLUMN_MIN SHELF_CHANNEL REGION_BUDGET TRACKER_STRIP_MIN SOUTH_LOGIC_STRIP \
 	MERGER_CHANNEL_MIN NORTH_STRIP_MIN NORTH_SHARE MACRO_HALO PASS_THROUGH_ROWS SEQUENCER_REGION_MIN CHANNEL_PATTERN \
@@ -93,6 +93,7 @@ $(B)/1_floorplan.def: $(B)/floorplan.key
 	@test -n "$(PNR)" || { echo "flow: PNR is empty; set it to the place-and-route command (tools/tools.mk)" >&2; exit 1; }
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(NETLIST) --tcl $(B)/geometry.tcl --json $(B)/geometry.json \
 		--members $(B)/channels.tsv
+	$(PYTHON) $(FLOW_DIR)/pins.py --netlist $(NETLIST) --geometry $(B)/geometry.json --tcl $(B)/pins.tcl
 	$(call run_stage,floorplan)
 
 $(B)/pdn.key: $(PDN_INPUTS) FORCE

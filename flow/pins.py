@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# Port placement
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+import floorplan
+import settings as flow_settings
+
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);")
+
+
+def read_ports(netlist):
+    """Top-level ports of a flat netlist, one (name, bit) pair per bit, with bit -1 for a scalar port."""
+    ports = []
+    header = None
+    text = []
+    with open(netlist) as handle:
+        for line in handle:
+            if line.lstrip().startswith("endmodule"):
+                break
+            if header is None:
+                text.append(line)
+                match = re.search(r"\bmodule\s+\w+\s*\(([^;]*)\);", "".join(text), re.S)
+                if match:
+                    header = [name.strip() for name in match.group(1).split(",") if name.strip()]
+                continue
+            match = DECLARATION.match(line)
+            if not match:
+                continue
+            _, msb, lsb, names = match.groups()
+            for name in (name.strip() for name in names.split(",")):
+                if msb is None:
+                    ports.append((name, -1))
+                else:
+                    low, high = sorted((int(msb), int(lsb)))
+                    ports.extend((name, bit) for bit in range(low, high + 1))
+    if header is None:
+        sys.exit(f"pins: no module header in {netlist}")
+    declared = {name for name, _ in ports}
+    if declared != set(header):
+        sys.exit(f"pins: header and declarations of {netlist} differ in {' '.join(sorted(declared ^ set(header)))}")
+    return ports
+
+
+def full_name(port):
+    name, bit = port
+    return name if bit < 0 else f"{name}[{bit}]"
+
+
+def ports_of(ports, patterns):
+    """Ports that match any glob pattern, sorted by name and then by bit.
+
+    A pattern without a subscript takes every bit of a bus, and one ending in [*] takes only buses.
+    """
+    chosen = set()
+    for pattern in patterns:
+        bus_only = pattern.endswith("[*]")
+        base = pattern[:-3] if bus_only else pattern
+        regex = re.compile(re.escape(base).replace(r"\*", ".*").replace(r"\?", "."))
+        chosen.update(port for port in ports if regex.fullmatch(port[0]) and (port[1] >= 0 or not bus_only))
+    return [full_name(port) for port in sorted(chosen)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spread the top-level ports along the floorplan's pin stretches.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--geometry", required=True, help="geometry.json of the floorplan")
+    parser.add_argument("--tcl", required=True, help="place_pin commands for the floorplan stage")
+    args = parser.parse_args()
+
+    config = flow_settings.read()
+    vertical, horizontal = config["PIN_LAYER_VERTICAL"], config["PIN_LAYER_HORIZONTAL"]
+    geometry = json.loads(Path(args.geometry).read_text())
+    die_w, die_h = geometry["die"][2], geometry["die"][3]
+
+    # Read the ports
+    ports = read_ports(args.netlist)
+    names = {full_name(port) for port in ports}
+    print(f"pins: {len(ports)} ports in {args.netlist}")
+
+    # Group the ports by stretch
+    groups = []
+    for channel in range(4):
+        groups.append((f"fe_ch{channel}", ports_of(ports, [f"fe_ch{channel}_*"])))
+    groups.append(("fe_clock", ports_of(ports, ["fe_clk", "fe_rst_n"])))
+    groups.append(("cap", ports_of(ports, ["cap_data[*]", "cap_valid", "cap_ready"])))
+    groups.append(("core", ports_of(ports, ["core_clk", "core_rst_n"])))
+    groups.append(("pt_in", ports_of(ports, ["pt_in[*]"])))
+    groups.append(("pt_out", ports_of(ports, ["pt_out[*]"])))
+    groups.append(("register", ports_of(ports, ["csr_*", "reg_clk", "reg_rst_n", "trig_out"])))
+
+    # Interleave each scan chain's input and output, four core chains to a tracker strip
+    for band in range(4):
+        chains = range(4 * band, 4 * band + 4)
+        groups.append((f"scan_band{band}", [f"scan_{side}[{chain}]" for chain in chains for side in ("in", "out")]))
+    groups.append(("scan_north", ["scan_in[16]", "scan_out[16]", "scan_in[17]", "scan_out[17]"]))
+    groups.append(("scan_control", ["scan_en", "test_mode"]))
+
+    # Check that every port is placed exactly once
+    listed = [port for _, group in groups for port in group]
+    unknown = sorted(set(listed) - names)
+    if unknown:
+        sys.exit(f"pins: no such ports in the netlist: {' '.join(unknown)}")
+    twice = sorted(port for port, count in Counter(listed).items() if count > 1)
+    if twice:
+        sys.exit(f"pins: ports in more than one stretch: {' '.join(twice)}")
+    missing = sorted(names - set(listed))
+    if missing:
+        sys.exit(f"pins: {len(missing)} ports have no stretch: {' '.join(missing)}")
+
+    # Spread each group evenly along its stretch
+    # Locations are written with repr, so that place_pin gets exactly the double that the step arithmetic gives.
+    lines = ["# Generated by flow/pins.py from the netlist's ports and the pin stretches of geometry.json"]
+    for stretch, group in groups:
+        edge, start, end = floorplan.pin_stretch(geometry["pin_zones"][stretch])
+        if not group:
+            sys.exit(f"pins: no ports for the {stretch} stretch")
+        step = (end - start) / len(group)
+        lines.append("")
+        lines.append(f"# {stretch}, {len(group)} ports on the {edge} edge")
+        for index, port in enumerate(group):
+            along = repr(start + (index + 0.5) * step)
+            location, layer = {
+                "bottom": (f"{along} 0", vertical),
+                "top": (f"{along} {die_h!r}", vertical),
+                "left": (f"0 {along}", horizontal),
+                "right": (f"{die_w!r} {along}", horizontal),
+            }[edge]
+            lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{location}}}"
+                         " -force_to_die_boundary")
+
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    print(f"pins: wrote {len(listed)} ports on {len(groups)} stretches to {args.tcl}")
+
+
+if __name__ == "__main__":
+    main()

@@ -78,14 +78,34 @@ ci:
 	python3 -B flow/check_slack.py --stage cts --reports $(FLOW_BUILD)/reports --pending signoff/pending
 	python3 -B flow/check_slack.py --stage droute --reports $(FLOW_BUILD)/reports --pending signoff/pending
 
+# Free space on the file system that holds build/, since a whole sign-off run writes about 25 GB per revision
+# and a full disk ends the run in errors. Nothing is deleted from here.
+DISK_FREE_MIN_GB := 60
+
+.PHONY: disk-check
+
+disk-check:
+	@build=$$(realpath -e build 2>/dev/null || realpath .); \
+	free=$$(df -BM --output=avail "$$build" | tail -n 1 | tr -d ' M'); \
+	mount=$$(df --output=target "$$build" | tail -n 1); \
+	[[ "$$free" =~ ^[0-9]+$$ ]] || { echo "disk: FAIL, no free space read for $$build"; exit 1; }; \
+	echo "disk: $$(( free / 1024 )) GB free on $$mount, which holds $$build (at least $(DISK_FREE_MIN_GB) GB needed)"; \
+	if [ "$$free" -lt $$(( $(DISK_FREE_MIN_GB) * 1024 )) ]; then \
+		short=$$(( ($(DISK_FREE_MIN_GB) * 1024 - free + 1023) / 1024 )); \
+		echo "disk: FAIL, free $$short GB more on $$mount before make signoff"; \
+		exit 1; \
+	fi; \
+	echo "disk: PASS"
+
 # Sign-off: the base from a clean checkout to GDS and views, its whole sign-off run and the project's own
-# checks, then the ECO revision on the base's database and its own sign-off run; every step runs even after a
-# failure, and the target fails if any step did. Outside CI.
-signoff:
+# checks, then the ECO revision on the base's database, its own checks and its own sign-off run; every step
+# runs even after a failure, and the target fails if any step did. Outside CI.
+signoff: disk-check
 	$(MAKE) route gds views area-report closure-report
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out build/signoff || status=1; \
-	$(MAKE) scan-sim xprop-sim own-checks || status=1; \
-	$(MAKE) eco eco-gds eco-views eco-count equiv-eco || status=1; \
+	$(MAKE) -j1 -k scan-sim xprop-sim own-checks || status=1; \
+	$(MAKE) -k eco eco-gds eco-views eco-count equiv-eco || status=1; \
+	$(MAKE) -j1 -k eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --record --out build/signoff_eco || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Project checks
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 # Netlist and layout under check; point them at the routed results once the flow writes them
 SCAN_NETLIST ?= $(FLOW_BUILD)/7_droute.v
@@ -20,10 +20,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: own-checks scan-lengths
 
-# The layouts are read where they lie and never made from here, since the flow's rules would rerun its stages
+# The layouts are read where they lie and never made from here, since the flow's rules would rerun its stages.
+# The netlist's chains are traced as well, so that a netlist stitched apart from the order fails here.
 scan-lengths:
 	@mkdir -p $(CHECKS_DIR)/scan
-	python3 -B checks/scan_lengths.py --chains $(SCAN_ORDER) --out $(CHECKS_DIR)/scan/lengths.f
+	python3 -B checks/scan_lengths.py --chains $(SCAN_ORDER) --netlist $(SCAN_NETLIST) $(addprefix --lef ,$(KIT_LEFS)) \
+		--out $(CHECKS_DIR)/scan/lengths.f
 
 # Outline, utilization and hold share of a DEF, then TopMetal2 of the GDS
 own-checks:

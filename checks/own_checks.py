@@ -42,6 +42,50 @@ def read_lef(paths):
     return masters
 
 
+def left_out(master, kind):
+    """Fill, decap and spacer cells, which no area figure counts."""
+    return kind == "CORE SPACER" or re.search(r"fill|decap", master) is not None
+
+
+class CellAreas:
+    """Standard-cell, SRAM and hold-buffer area of a layout's instances.
+
+    The ECO count takes the hold-buffer share from here too, so that both revisions are judged by one rule.
+    """
+
+    def __init__(self, instances, sizes, hold_pattern):
+        self.cells = 0
+        self.cell_area = 0.0
+        self.macro_area = 0.0
+        self.excluded = 0
+        self.hold_count = 0
+        self.hold_area = 0.0
+        self.unknown = set()
+        self.hold_pattern = hold_pattern
+        hold_name = re.compile(hold_pattern)
+        for name, master in instances:
+            if master not in sizes:
+                self.unknown.add(master)
+                continue
+            area, kind = sizes[master]
+            if kind.startswith("BLOCK"):
+                self.macro_area += area
+            elif left_out(master, kind):
+                self.excluded += 1
+            else:
+                self.cells += 1
+                self.cell_area += area
+                if hold_name.match(name.replace("\\", "")):
+                    self.hold_count += 1
+                    self.hold_area += area
+
+    def hold_check(self, limit):
+        """Verdict and text of the hold-buffer share against its limit."""
+        share = self.hold_area / self.cell_area
+        return share < limit, (f"{self.hold_count} cells named {self.hold_pattern}, {self.hold_area:.0f} um2 = "
+                               f"{share:.2%} of the cell area (below {limit:.0%})")
+
+
 def section(text, name):
     match = re.search(rf"^{name} \d+ ;\s*$(.*?)^END {name}\s*$", text, re.M | re.S)
     return match.group(1) if match else None
@@ -52,6 +96,10 @@ def check_def(args, results):
     path = Path(args.def_file)
     if not path.is_file():
         results.report("DEF", False, f"{path} does not exist")
+        return
+    missing = [name for name in args.lef + [args.limits] if not Path(name).is_file()]
+    if missing:
+        results.report("inputs", False, f"{len(missing)} LEF or limits files do not exist, first {missing[0]}")
         return
     text = path.read_text()
     masters = read_lef(args.lef)
@@ -77,32 +125,14 @@ def check_def(args, results):
                    f"height / width = {height / width:.4f} ({aspect['min']} to {aspect['max']})")
 
     # Cells by kind
-    cell_area = 0.0
-    macro_area = 0.0
-    hold_area = 0.0
-    hold_count = 0
-    cells = 0
-    excluded = 0
-    unknown = set()
-    hold_name = re.compile(args.hold_pattern)
-    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M):
-        if master not in masters:
-            unknown.add(master)
-            continue
-        w, h, kind = masters[master]
-        if kind.startswith("BLOCK"):
-            macro_area += w * h
-        elif kind == "CORE SPACER" or re.search(r"fill|decap", master):
-            excluded += 1
-        else:
-            cells += 1
-            cell_area += w * h
-            if hold_name.match(name.replace("\\", "")):
-                hold_count += 1
-                hold_area += w * h
-    if unknown:
-        results.report("cell masters", False, f"{len(unknown)} masters have no LEF size, first {sorted(unknown)[0]}")
+    sizes = {name: (w * h, kind) for name, (w, h, kind) in masters.items()}
+    areas = CellAreas(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", components, re.M), sizes, args.hold_pattern)
+    if areas.unknown:
+        results.report("cell masters", False,
+                       f"{len(areas.unknown)} masters have no LEF size, first {sorted(areas.unknown)[0]}")
         return
+    cell_area = areas.cell_area
+    macro_area = areas.macro_area
 
     # Core from the rows, which keep the core's extent where they are cut around the SRAMs
     rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
@@ -124,17 +154,15 @@ def check_def(args, results):
     growth = 0.0 if routed else args.place_growth
     utilization = cell_area / free_area
     projected = utilization * (1 + growth)
-    print(f"own-checks: {cells} standard cells ({cell_area:.0f} um2), {excluded} fill and decap cells left out, "
-          f"SRAMs {macro_area:.0f} um2, core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um", flush=True)
+    print(f"own-checks: {areas.cells} standard cells ({cell_area:.0f} um2), {areas.excluded} fill and decap cells "
+          f"left out, SRAMs {macro_area:.0f} um2, core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um",
+          flush=True)
     stage = "routed" if routed else f"placed, {growth:.0%} added for the clock tree and hold buffers"
     results.report("utilization", abs(projected - args.util_target) <= args.util_tolerance,
                    f"{cell_area:.0f} / {free_area:.0f} um2 = {utilization:.2%}, {projected:.2%} as {stage} "
                    f"(target {args.util_target:.0%} +/- {args.util_tolerance:.0%})")
 
-    share = hold_area / cell_area
-    results.report("hold buffers", share < args.hold_max,
-                   f"{hold_count} cells named {args.hold_pattern}, {hold_area:.0f} um2 = {share:.2%} of the cell area "
-                   f"(below {args.hold_max:.0%})")
+    results.report("hold buffers", *areas.hold_check(args.hold_max))
 
 
 def check_gds(args, results):

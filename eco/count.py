@@ -8,9 +8,11 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from own_checks import CellAreas, left_out  # noqa: E402
+
 CLOCKS = ("core_clk", "fe_clk", "reg_clk")
 TREE_MASTER = re.compile(r"^sg13g2_(buf|inv|dlygate4sd\d|s?lgcp|mux[24])_")
-HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
 
 
@@ -117,14 +119,7 @@ def clock_tree(instances, nets, masters):
 
 
 def is_filler(master, masters):
-    return masters.get(master, {}).get("class", "") == "CORE SPACER" or re.search(r"fill|decap", master)
-
-
-def cell_area(instances, masters, select):
-    total = sum(masters[m]["area"] for n, (m, *_) in instances.items()
-                if m in masters and not masters[m]["class"].startswith("BLOCK") and not is_filler(m, masters))
-    chosen = [(n, m) for n, (m, *_) in instances.items() if select(n, m)]
-    return len(chosen), sum(masters[m]["area"] for _, m in chosen if m in masters), total
+    return left_out(master, masters.get(master, {}).get("class", ""))
 
 
 def region(x_um, y_um, geometry):
@@ -172,6 +167,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--geometry", help="floorplan geometry of the base, for the regions of the changes")
     parser.add_argument("--max-share", type=float, default=0.03)
+    parser.add_argument("--hold-pattern", default=r"^hold\d+$", help="names of the hold buffers")
+    parser.add_argument("--hold-max", type=float, required=True, help="hold-buffer share of the cell area")
     parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
 
@@ -181,6 +178,11 @@ def main():
         print(f"eco-count: {text}", flush=True)
         lines.append(text)
 
+    inputs = [args.base, args.eco] + args.lef + args.liberty + ([args.geometry] if args.geometry else [])
+    missing = [name for name in inputs if not Path(name).is_file()]
+    if missing:
+        say(f"FAIL {len(missing)} inputs do not exist, first {missing[0]}")
+        return 1
     masters = read_lef(args.lef)
     sequential = read_sequential(args.liberty) if args.liberty else \
         {m for m in masters if re.match(r"^sg13g2_(s?df|dl[hl]|s?lgcp)", m)}
@@ -231,13 +233,21 @@ def main():
     say(f"{'PASS' if not changes else 'FAIL'} clock tree cells, nets and sinks touched: {len(changes)}"
         + (f", first {changes[0]}" if changes else ""))
 
-    # Hold buffers as the project's own check counts them, and delay cells of any name
+    # Hold buffers by the rule of the own checks, judged on the ECO only, and delay cells of any name
+    sizes = {name: (master["area"], master["class"]) for name, master in masters.items()}
+    areas = {label: CellAreas(((name, master) for name, (master, *_) in cells.items()), sizes, args.hold_pattern)
+             for label, cells in (("base", base), ("ECO", eco))}
+    say(f"base hold buffers: {areas['base'].hold_check(args.hold_max)[1]}")
+    hold_ok, detail = areas["ECO"].hold_check(args.hold_max)
+    say(f"{'PASS' if hold_ok else 'FAIL'} ECO hold buffers: {detail}")
+    hold_name = re.compile(args.hold_pattern)
     for label, cells in (("base", base), ("ECO", eco)):
-        held, held_area, total = cell_area(cells, masters, lambda n, m: HOLD_NAME.match(n))
-        delay, delay_area, _ = cell_area(cells, masters, lambda n, m: DELAY_MASTER.match(m) or HOLD_NAME.match(n))
-        say(f"{label}: {held} hold buffers named hold<N>, {held_area:.0f} um2 = {held_area / total:.3%} of "
-            f"{total:.0f} um2 of standard cells; {delay} delay cells or hold buffers, {delay_area:.0f} um2 = "
-            f"{delay_area / total:.3%}")
+        delay = [master for name, (master, *_) in cells.items()
+                 if not is_filler(master, masters) and (DELAY_MASTER.match(master) or hold_name.match(name))]
+        delay_area = sum(masters[master]["area"] for master in delay)
+        total = areas[label].cell_area
+        say(f"{label}: {len(delay)} delay cells or hold buffers, {delay_area:.0f} um2 = {delay_area / total:.3%} "
+            f"of {total:.0f} um2 of standard cells")
 
     # Where the changes went
     geometry = json.loads(Path(args.geometry).read_text()) if args.geometry else None
@@ -263,7 +273,7 @@ def main():
             say(f"by {title}: {key}: added {table[(key, 'added')]}, resized {table[(key, 'resized')]}, "
                 f"moved {table[(key, 'moved')]}")
 
-    failed = share > args.max_share or flops or changes
+    failed = share > args.max_share or flops or changes or not hold_ok
     say("FAIL" if failed else "PASS")
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

@@ -63,12 +63,40 @@ $(E)/eco.gds: $(E)/eco.def $(FLOW_DIR)/gds.py
 		--top tarazona_usba --out eco.gds.new 2>&1 | tee logs/gds.log
 	mv $@.new $@
 
-# Instances added, removed, resized and moved against the base, flops added and clock cells touched
+# Instances added, removed, resized and moved against the base, flops added, clock cells touched and the
+# hold-buffer share by the own checks' rule
+ECO_COUNT_REPORT ?= $(E)/reports/eco_count.txt
+
 eco-count: $(E)/eco.def
 	$(PYTHON) -B $(ECO_DIR)/count.py --base $(ECO_BASE)/7_droute.def --eco $(E)/eco.def \
 		$(addprefix --lef ,$(filter-out %_tech.lef,$(KIT_LEF))) \
 		--liberty $(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--geometry $(ECO_BASE)/geometry.json --max-share $(ECO_SHARE_MAX) --report $(E)/reports/eco_count.txt
+		--geometry $(ECO_BASE)/geometry.json --max-share $(ECO_SHARE_MAX) \
+		--hold-pattern '$(HOLD_PATTERN)' --hold-max $(HOLD_SHARE_MAX) --report $(ECO_COUNT_REPORT)
+
+# Own checks of the ECO revision, run on its files where they lie as the base's are. The ECO adds no flop, so
+# the base's stitch order stands, and scan-lengths traces the ECO's netlist against it.
+ECO_CHECKS_DIR ?= $(E)/checks
+ECO_GDS ?= $(E)/eco.gds
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) SCAN_NETLIST=$(E)/eco.v \
+	SCAN_ORDER=$(ECO_BASE)/reports/scan_chains.tsv OWN_DEF=$(E)/eco.def OWN_GDS=$(ECO_GDS)
+
+.PHONY: eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout
+
+eco-scan-sim:
+	$(MAKE) scan-sim $(ECO_CHECK_SETTINGS)
+
+eco-xprop-sim:
+	$(MAKE) xprop-sim $(ECO_CHECK_SETTINGS) XPROP_NETLIST=$(E)/eco.v
+
+eco-own-checks:
+	$(MAKE) own-checks $(ECO_CHECK_SETTINGS)
+
+# SRAM placements and the supply grid against the base, which the sign-off run's frozen table cannot name
+eco-compare-layout:
+	@mkdir -p $(ECO_CHECKS_DIR)
+	python3 -B checks/compare_layout.py --base $(ECO_BASE)/7_droute.def --eco $(E)/eco.def \
+		--macro $(BANK_MASTER) --macro $(CAPTURE_MASTER) 2>&1 | tee $(ECO_CHECKS_DIR)/compare_layout.log
 
 # Hand-off views by the flow's own rules, pointed at the ECO's layout and constraints
 # FLOW_BUILD moves the views' logs into the ECO folder. ECO_BASE is passed on, or it would follow FLOW_BUILD.

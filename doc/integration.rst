@@ -200,9 +200,18 @@ To shift, hold ``test_mode`` and ``scan_en`` high and run all three clocks at
 40 ns (25 MHz). While ``scan_en`` is high every clock gate is open and the
 SRAMs are disabled. Hold the three resets high during shift and capture.
 Capture cycles run at the same 40 ns, slower than functional timing. The
-chains are 16 of 1,482 flops on ``core_clk``, 432 on ``fe_clk`` and 95 on
-``reg_clk`` (specification, Scan). The order of the flops in each chain can
-be read from the delivered netlist.
+chains and their lengths in the stitched netlist are listed below, 24,312
+flops in all. The order of the flops in each chain can be read from the
+delivered netlist.
+
+========================================= ============ ==========
+chain (``scan_in[n]`` to ``scan_out[n]``) clock        flops
+========================================= ============ ==========
+0, 2, 4, 6, 8, 9, 11, 13, 15              ``core_clk`` 1,487 each
+1, 3, 5, 7, 10, 12, 14                    ``core_clk`` 1,486 each
+16                                        ``fe_clk``   432
+17                                        ``reg_clk``  95
+========================================= ============ ==========
 
 In functional operation tie ``scan_en`` and ``test_mode`` low and
 ``scan_in`` to any fixed value. ``scan_out`` then carries no meaning.
@@ -210,10 +219,9 @@ In functional operation tie ``scan_en`` and ``test_mode`` low and
 Hand-off views
 --------------
 
-The views below are delivered with the signed-off layout of each revision.
-The flow builds all of them from the routed layout, but the base layout has
-not passed sign-off, since it misses setup at the slow corner. Treat the
-current views as previews.
+The views below are delivered with the layout of each revision. The flow
+builds all of them from the routed layout that the sign-off run judges. The
+README gives each revision's sign-off verdict and the commit it comes from.
 
 ============= ====================================== ========================================
 view          content                                 per
@@ -226,8 +234,8 @@ Liberty       timing model of the ports              corner: slow (1.08 V, 125 C
                                                      (1.2 V, 25 C), fast (1.32 V, -40 C)
 netlist       final Verilog netlist, scan chains     one
               stitched, SRAMs as macros
-SPEF          parasitics of the final layout         corner: maximum RC at slow, nominal at
-                                                     typical, minimum RC at fast
+SPEF          parasitics of the final layout         corner: capacitance times 1.12 at slow,
+                                                     nominal at typical, times 0.88 at fast
 SDC           the block's constraints against its    mode and corner: functional (``func``)
               clock pins                             and scan shift (``shift``), each at slow
                                                      and fast
@@ -241,9 +249,12 @@ corner, because the flow loads only the slow and fast corners.
 Each Liberty view contains the clock insertion delay to the port registers
 and no driving cell at the inputs, so your own drivers apply. The kit's SRAM
 views at the fast corner are characterized at -55 C, and the block's fast
-views combine them with the cells at -40 C. The kit's flow carries one
-extraction model, so the SPEF of every corner is at present the same nominal
-extraction.
+views combine them with the cells at -40 C. The kit carries one extraction
+model, so every corner's SPEF holds the same nominal extraction and the
+corners differ only in the capacitance unit (``*C_UNIT``), 1.12 pF at slow
+and 0.88 pF at fast, which is how the sign-off run scales its corners.
+Resistance is nominal at every corner. Each corner's Liberty view is timed on
+that corner's SPEF.
 
 Both revisions are built by ``make views``. For the ECO revision the
 variables ``VIEW_DEF``, ``VIEW_SPEF``, ``VIEW_NETLIST`` and ``VIEW_GDS`` name

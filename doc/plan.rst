@@ -702,7 +702,8 @@ The SRAMs take
   = 2,401,638 + 602,601 = 3,004,239 um2.
 
 The synthesized netlist has 1,825,143 um2 of cells. The swap to scan flops
-adds 14.5 um2 for each of the 24,239 flops (``sg13g2_sdfrbpq_1`` at
+adds 14.5 um2 for each of the 24,239 flops of the netlist that the outline
+was sized from (``sg13g2_sdfrbpq_1`` at
 63.50 um2 against ``sg13g2_dfrbpq_1`` at 48.99 um2), which gives
 2,177,013 um2. Repair at placement adds about 10% and the clock tree and hold
 buffers about 3%, so the routed cell area is taken as
@@ -1250,16 +1251,18 @@ chain, and no chain ends on the first stage of a synchronizer.
 ================ ======= =============== ======== =====================
 domain           flops   chains          length   one load at 25 MHz
 ================ ======= =============== ======== =====================
-``core_clk``     23,712  16 (0 to 15)    1,482    59.3 us
+``core_clk``     23,785  16 (0 to 15)    1,487    59.5 us
 ``fe_clk``       432     1 (16)          432      17.3 us
 ``reg_clk``      95      1 (17)          95       3.8 us
 ================ ======= =============== ======== =====================
 
 The 16 core chains are kept within 10% of each other (the longest at most
-1.1 times the shortest), and the stitched netlist has them equal. A pattern
-load takes as long as the longest chain, 1,482 shift cycles.
+1.1 times the shortest), and the stitched netlist has them within one flop
+of each other. The length column gives the longest chain of each domain, and
+the integration notes give every chain's length. A pattern load takes as long
+as the longest chain, 1,487 shift cycles.
 
-``scan_en`` reaches the 24,239 scan flops and the clock gates through a
+``scan_en`` reaches the 24,312 scan flops and the clock gates through a
 balanced buffer tree of fanout 8 or less (3,815 buffers in run aj). Every
 reset net of 64 pins or more gets a tree of the same kind, with repeaters at
 most 400 um apart, because repair otherwise strings such nets into long

@@ -42,13 +42,18 @@ or random, drains, resets and the timed tasks of the resets run.
 
 Records are compared per channel, since the merger interleaves channels by
 whole records. Every word but the timestamps must equal the model's. A
-timestamp must be larger than the one before it on the same channel and must
-lie between 16 cycles before and 32 cycles after the ``core_clk`` cycle in
-which the packet's first word was sampled. The bench also checks that
-``cap_data`` holds while ``cap_valid`` waits, that ``pt_out`` equals
-``pt_in`` of two cycles before, and that every expected ``trig_out`` pulse
-comes within 121 ns of the ``fe_clk`` edge that samples the packet's last
-word (Targets the sign-off command does not measure).
+timestamp must be larger than the one before it on the same channel. A packet
+must be stamped 3 or 4 cycles after the ``fe_clk`` edge that samples the word
+in which its SYNC ends, and packets of different channels whose SYNC ends in
+the same ``fe_clk`` cycle must carry equal stamps (Timestamps). A line event
+must be stamped between 16 cycles before and 32 cycles after the edge that
+samples the word that changed the line state. In the Verilator builds of the
+``make`` targets the bench also checks each channel's gated clock (Clock
+gating). The bench also checks that ``cap_data`` holds while ``cap_valid``
+waits, that ``pt_out`` equals ``pt_in`` of two cycles before, and that every
+expected ``trig_out`` pulse comes within 121 ns of the ``fe_clk`` edge that
+samples the packet's last word (Targets the sign-off command does not
+measure).
 
 The bench prints a line for every phase it enters, so a hang or a miss shows
 where it happened. A run passes when its last line is ``BENCH PASS`` and no
@@ -139,7 +144,10 @@ The workload run reports 2,081 packets offered and none lost. The sign-off
 command's coverage check passes with 98.55% of lines and 98.58% of branches.
 Its mutant check catches 25 of 30 mutants over all modules against 26 needed,
 and 18 of 20 in control logic, which passes (``--only mutants`` on the RTL of
-this release, with the ``test_mode`` run). The ``power_on`` run catches a
+this release, with the ``test_mode`` run). With the packet stamp window and
+the equal-stamp rule of Timestamps the counts stay at 25 of 30 and 18 of 20,
+and mutant 28 (the busy flag below) still survives, because the sign-off runs
+cannot carry the clock-gating check. The ``power_on`` run catches a
 register of the assembler that has lost its reset. The ``test_mode`` run
 catches the timestamp counter's carry flag and a FIFO synchronizer's first
 stage when either has lost its reset, since with the synchronizers bypassed
@@ -157,7 +165,9 @@ all twelve runs, invalid cycles included, with no difference:
   transaction is pending, so the dropped term never decides.
 * A channel's busy flag feeds only its clock gate. The registers that a
   stopped clock would leave stale are loaded again before they are read, so
-  the mutant only costs power.
+  the mutant only costs power. The clock-gating check catches it in every run
+  of ``make bench`` (Clock gating), but the sign-off command's runs cannot
+  carry that check.
 * The merger's record length is 1 only for a record type outside 1 to 4,
   which no committed record has.
 * The tracker decides only after the last packet's end has been staged and
@@ -167,6 +177,157 @@ all twelve runs, invalid cycles included, with no difference:
 
 They stay open on the pending list, because the design is not changed to
 remove a mutant.
+
+Timestamps
+~~~~~~~~~~
+
+The bench counts ``core_clk`` edges from the release of ``core_rst_n`` and
+notes the count c at the ``fe_clk`` edge that samples the word in which a
+packet's SYNC ends. The stamp then follows from the pipeline that the
+specification states (Front end and FIFO, Resets, Unit interfaces):
+
+================================================== ==========================
+step                                               ``core_clk`` edge or cycle
+================================================== ==========================
+write pointer changes at the ``fe_clk`` edge       after edge c
+first synchronizer stage takes it                  edge c + 1
+second stage shows the word to the read side       edge c + 2
+pop (``word_valid``, registered at its source)     cycle c + 3
+SYNC ends (``dec_sync``, three decoder stages)     cycle c + 6
+stamp: ``time_ch`` in that cycle                   c + 6 - 3 = c + 3
+================================================== ==========================
+
+``time_now`` counts from the third edge after the release, because the reset
+synchronizer holds the counter for two edges, so after edge n it holds n - 2.
+``time_ch`` is one register behind and holds n - 3.
+
+The FIFO never builds a backlog. An ``fe_clk`` cycle (16.667 ns) is longer
+than two ``core_clk`` cycles, so the synchronized write pointer moves by at
+most one word per ``core_clk`` cycle, and the read side pops in every cycle in
+which the FIFO is not empty. Every word is therefore popped in the cycle
+after the second stage shows it, and no word waits behind another, whatever
+the traffic. The bench can keep the sampling edge as its reference and need
+not track the pop.
+
+The window is c + 3 to c + 4. The extra cycle covers an ``fe_clk`` edge at
+the same simulated time as a ``core_clk`` edge. The synchronizer then takes
+the old pointer at that edge, and the bench may count the edge before or after
+it reads the count. With ``test_mode`` high the reset synchronizer is
+bypassed and the counter starts two edges earlier. The ``test_mode`` run
+counts records and checks no stamps.
+
+For the equal-stamp rule, the bench keeps the stamp of the first packet
+record that it receives for each ``fe_clk`` cycle in which SYNC ends, taken
+from the expected record, and compares the packets of every other channel
+from the same cycle with it. The cases already drive such packets, most of
+them on all four channels from one ``fe_clk`` edge, so no run was added:
+
+================ ===================== =================== =================
+run              cycles with packets   on all four         comparisons
+                 of several channels   channels            in the run
+================ ===================== =================== =================
+``workload``     8                     0                   8
+``transactions`` 2                     1                   4
+``split``        6                     5                   17
+``trigger``      1 (same cycle phase)  0                   1
+``overflow``     9                     4                   19
+``enable``       7                     4                   15
+``resets``       15                    6                   29
+``power_on``     as ``transactions``                       4
+================ ===================== =================== =================
+
+Every packet stamp of all twelve runs lies exactly c + 3 cycles after its
+sampling edge. Line events keep the old window of 16 cycles before to 32
+after. The specification stamps an event at the pop of its word, which by
+the count above gives c, while the RTL stamps it at the decoder's event, 3
+cycles after the pop, as it does a packet. Every event in the runs carries
+c + 3. The window for events stays wide until the specification settles which
+cycle it means.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock-gating check holds each channel's gated clock to the specification
+(Clock gating). It counts the rising edges of the channel clock
+(``g_channel[c].channel_clk``) and of the bank clock
+(``g_channel[c].bank_clk``), and judges every ``core_clk`` cycle after the
+first reset. The conditions come from the unit interfaces and never from
+``channel_busy``, since that flag is what the check tests.
+
+==================== ================================================ ==============================================
+condition            holds in cycle k when                            from the specification
+==================== ================================================ ==============================================
+core_rst_n asserted  ``core_rst_n`` is low in cycle k, or in one of   the gate is open while the reset is asserted,
+                     the two cycles before while ``test_mode`` is low and the reset synchronizer keeps the channel
+                                                                      in reset for two edges after the release
+enable               ``channel_enable[c]`` is high                    CONTROL bit c as stored
+held cycle           ``channel_enable[c]`` was high in cycle k - 1    held one cycle after the enable falls
+                     and is low in cycle k
+clear                ``clear_busy[c]`` is high                        the bank clear after ``core_rst_n``
+close-out or sweep   ``sweep_busy[c]`` is high                        STATUS bits 7:4
+packet               from ``dec_sync`` to ``dec_end``, and for 4      the assembler's delay line carries each
+                     cycles after any decoder output (``dec_sync``,   decoder output to the tracker in 4 cycles
+                     ``dec_byte_valid``, ``dec_end``, ``dec_event``)
+staged record        ``stage_valid`` is high                          an entry waits in the staging FIFO
+decision             from ``decision_valid`` to ``decision_done``     the tracker waits for ``decision_done``
+==================== ================================================ ==============================================
+
+The rules are:
+
+* When any condition holds in cycle k, the channel clock must rise at the
+  end of cycle k.
+* When no condition has held for 4 cycles in a row, the channel clock must
+  not rise. ``channel_busy`` is not registered, but the specification does
+  not tie its fall to any of the signals above. The bound allows the tracker
+  to finish one read-modify-write slot of 4 cycles after they go quiet. The
+  RTL stops the clock in the first quiet cycle in every run (the bench prints
+  the longest quiet stretch in which the clock still ran, 0 throughout), so
+  the bound can be cut to 1 if the specification says so.
+* The bank clock rises in exactly the cycles in which the channel clock
+  rises.
+
+The check reads signals inside the design, which the sign-off command does
+not allow in its bench and which a netlist does not have, so it is compiled
+only where the define ``GATE_CHECK`` is given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - build
+     - carries the check
+   * - ``make bench``, ``make bench-random``, ``make bench-run``
+     - yes, built with ``GATE_CHECK``, and every run is given ``+gate_check``
+   * - ``make bench-fourstate``
+     - no, its rules give neither, and each run prints that the clock gating was not checked
+   * - sign-off bench, coverage and mutants
+     - no, the sign-off command's bench must not reach inside the design, and its mutant runs simulate a flattened copy of the RTL
+   * - sign-off gate-level runs
+     - no, the netlists do not have the hierarchy
+
+A run given ``+gate_check`` fails when the bench was built without
+``GATE_CHECK``, and a build with ``GATE_CHECK`` against a netlist fails to
+compile, so neither can pass unchecked. Every run checks stopped cycles on
+every channel, at least the 61 cycles between the end of the bank clear and
+the first enable. Every run also checks the reset, enable, clear, packet,
+staged record and decision conditions on the channels that it uses. The held
+cycle and the close-out or sweep come from the ``enable``, ``registers`` and
+``resets`` runs (the ``resets`` run has held cycles only).
+
+Two bad copies of the RTL show that the check works:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - copy of the RTL
+     - result with the check
+   * - ``channel_busy`` of channel 3 stuck at 1 (the sign-off command's mutant 28)
+     - all twelve runs fail (``channel 3: clock runs 4 cycles after the channel went quiet``), and without the check all twelve pass
+   * - gate enable without the held cycle
+     - ``enable`` and ``registers`` fail (``channel 0: clock stopped during held cycle``), and the other ten pass
+   * - ``time_ch3`` one cycle behind the other channels
+     - ten runs fail on the window (``2 cycles after the sampling edge``), and those with packets of several channels from one cycle also on equal stamps. ``registers`` and ``test_mode`` check no packet stamp of channel 3.
 
 Throughput
 ~~~~~~~~~~

@@ -19,7 +19,12 @@ BENCH_MODELS := $(KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist
 	$(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -j $(THREADS) \
+# The clock-gating check probes the RTL hierarchy, so only these RTL builds compile it, and their
+# runs pass +gate_check so that a build without it fails instead of passing unchecked
+GATE_CHECK_DEFINE := -DGATE_CHECK
+GATE_CHECK_PLUSARG := +gate_check
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -DFUNCTIONAL $(GATE_CHECK_DEFINE) -j $(THREADS) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
 
 .PHONY: bench bench-random bench-run bench-cases model-check
@@ -37,7 +42,7 @@ bench: $(BENCH_BIN) $(BENCH_CASES)
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$run.log; \
 		start=$$(date +%s.%N); \
-		$(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+		$(BENCH_BIN) +test=$$run +period_ns=$(BENCH_PERIOD) $(GATE_CHECK_PLUSARG) > $$log 2>&1 || true; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		last=$$(grep '^BENCH' $$log | tail -1 || true); \
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
@@ -71,7 +76,7 @@ bench-random: $(BENCH_RANDOM_BIN) $(BENCH_CASES)
 				*) options="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; \
 			esac; \
 			log=$(BENCH_DIR)/random/$$run.$$start.log; \
-			$(BENCH_RANDOM_BIN) $$options +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || true; \
+			$(BENCH_RANDOM_BIN) $$options +test=$$run +period_ns=$(BENCH_PERIOD) $(GATE_CHECK_PLUSARG) > $$log 2>&1 || true; \
 			last=$$(grep '^BENCH' $$log | tail -1 || true); \
 			if [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 				passed=$$((passed + 1)); printf "bench-random: %-13s %-6s pass\n" $$run $$start; \
@@ -86,7 +91,7 @@ bench-random: $(BENCH_RANDOM_BIN) $(BENCH_CASES)
 
 # One case with every record printed: make bench-run TEST=split
 bench-run: $(BENCH_BIN)
-	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD) +verbose
+	$(BENCH_BIN) +test=$(TEST) +period_ns=$(BENCH_PERIOD) $(GATE_CHECK_PLUSARG) +verbose
 
 # Write the cases again from the model
 bench-cases:

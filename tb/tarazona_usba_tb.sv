@@ -47,7 +47,14 @@ module tarazona_usba_tb;
   // the FIFO crossing, 8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns.
   localparam real TRIGGER_BOUND_NS = 121.0;
 
-  // Plausible timestamps, in core cycles around the edge that samples the word ending SYNC
+  // Packet stamps, in core cycles after the fe_clk edge that samples the word ending SYNC: two
+  // synchronizer stages and the pop register, three decoder stages, less the three cycles by which
+  // time_ch trails the release of core_rst_n. One more cycle covers an fe_clk edge that coincides
+  // with a core_clk edge, which the synchronizer then takes one edge later.
+  localparam int STAMP_LEAD = 3;
+  localparam int STAMP_LEAD_LATEST = 4;
+
+  // Line event stamps keep the plausibility window around the sampling edge
   localparam int STAMP_EARLY = 16;
   localparam int STAMP_LATE = 32;
 
@@ -476,6 +483,12 @@ module tarazona_usba_tb;
     return show(words, length);
   endfunction
 
+  // Stamps of packets that end SYNC in one fe_clk cycle, by that cycle, and their comparisons
+  longint stamp_by_start [int];
+  int channel_by_start [int];
+  int stamps_compared = 0;
+  int stamps_windowed = 0;
+
   function automatic void check_stamp(int channel, int d);
     longint stamp;
     int reference;
@@ -490,9 +503,31 @@ module tarazona_usba_tb;
     if (reference < 0 || reference >= FE_CYCLES)
       return;
     edge_cycles = fe_stamp[reference];
-    if (stamp < edge_cycles - STAMP_EARLY || stamp > edge_cycles + STAMP_LATE)
-      fail($sformatf("channel %0d: timestamp %0d, the packet's word was sampled at core cycle %0d",
-                     channel, stamp, edge_cycles));
+
+    // Check a line event against the plausibility window
+    if (record[0][31:28] != 4'd1) begin
+      if (stamp < edge_cycles - STAMP_EARLY || stamp > edge_cycles + STAMP_LATE)
+        fail($sformatf("channel %0d: line event stamped %0d, its word was sampled at core cycle %0d",
+                       channel, stamp, edge_cycles));
+      return;
+    end
+
+    // Check a packet against the crossing and decoder pipeline
+    stamps_windowed++;
+    if (stamp < edge_cycles + STAMP_LEAD || stamp > edge_cycles + STAMP_LEAD_LATEST)
+      fail($sformatf("channel %0d: packet stamped %0d, %0d cycles after the sampling edge, expected %0d to %0d",
+                     channel, stamp, stamp - edge_cycles, STAMP_LEAD, STAMP_LEAD_LATEST));
+
+    // Compare with a packet of another channel that ended SYNC in the same fe_clk cycle
+    if (!stamp_by_start.exists(reference)) begin
+      stamp_by_start[reference] = stamp;
+      channel_by_start[reference] = channel;
+    end else if (channel_by_start[reference] != channel) begin
+      stamps_compared++;
+      if (stamp != stamp_by_start[reference])
+        fail($sformatf("channel %0d: packet stamped %0d, the packet of channel %0d from the same cycle %0d",
+                       channel, stamp, channel_by_start[reference], stamp_by_start[reference]));
+    end
   endfunction
 
   // Barriers stay in place until a drain passes them
@@ -711,6 +746,126 @@ module tarazona_usba_tb;
       fail($sformatf("csr_ack is %b while reg_rst_n is asserted", csr_ack));
     reg_reset_held = reg_rst_n !== 1'b1;
   end
+
+  // Channel clock gating
+
+  // The check probes the channel clock gates inside the design, so only the project's own RTL
+  // builds compile it (GATE_CHECK). A run given +gate_check fails when the check is missing.
+  localparam int GATE_CONDITIONS = 8;
+  localparam int GATE_RESET = 0;
+  localparam int GATE_ENABLE = 1;
+  localparam int GATE_HELD = 2;
+  localparam int GATE_CLEAR = 3;
+  localparam int GATE_SWEEP = 4;
+  localparam int GATE_PACKET = 5;
+  localparam int GATE_STAGED = 6;
+  localparam int GATE_DECISION = 7;
+  localparam string GATE_NAMES [GATE_CONDITIONS] = '{"core_rst_n asserted", "enable", "held cycle",
+      "clear", "close-out or sweep", "packet", "staged record", "decision"};
+
+  bit gate_expected = $test$plusargs("gate_check") != 0;
+  bit gate_compiled = 1'b0;
+  int gate_quiet_checked [CHANNELS];
+  int gate_runs_checked [CHANNELS][GATE_CONDITIONS];
+  int gate_longest_run [CHANNELS];
+
+`ifdef GATE_CHECK
+  // Quiet cycles after which the gated clock must be stopped: one tracker slot
+  localparam int GATE_SETTLE = 4;
+
+  // Cycles for which the decoder outputs of a packet travel through the assembler's delay line
+  localparam int ALIGN_CYCLES = 4;
+
+  // Stages of the reset synchronizer, which keep the channel in reset after core_rst_n rises
+  localparam int RESET_STAGES = 2;
+
+  initial gate_compiled = 1'b1;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_gate_check
+    int edges = 0;
+    int bank_edges = 0;
+    int edges_before = 0;
+    int bank_edges_before = 0;
+    bit [GATE_CONDITIONS-1:0] reasons = '0;
+    bit enable_before = 1'b0;
+    bit packet_open = 1'b0;
+    bit decision_open = 1'b0;
+    int since_decoder = ALIGN_CYCLES + 1;
+    int since_reset = RESET_STAGES + 1;
+    int quiet = 0;
+    bit ran;
+    bit bank_ran;
+
+    always @(posedge dut.g_channel[c].channel_clk) edges++;
+    always @(posedge dut.g_channel[c].bank_clk) bank_edges++;
+
+    always @(negedge core_clk) begin
+      ran = edges != edges_before;
+      bank_ran = bank_edges != bank_edges_before;
+      edges_before = edges;
+      bank_edges_before = bank_edges;
+
+      // Judge the rising edge just past against the conditions of the cycle before it
+      if (reset_acted) begin
+        if (bank_ran != ran)
+          fail($sformatf("channel %0d: the bank clock %s while the channel clock %s", c,
+                         bank_ran ? "ran" : "stopped", ran ? "ran" : "stopped"));
+        if (reasons != '0) begin
+          for (int k = 0; k < GATE_CONDITIONS; k++)
+            if (reasons[k])
+              gate_runs_checked[c][k]++;
+          if (!ran)
+            for (int k = 0; k < GATE_CONDITIONS; k++)
+              if (reasons[k]) begin
+                fail($sformatf("channel %0d: clock stopped during %s", c, GATE_NAMES[k]));
+                break;
+              end
+        end else if (quiet >= GATE_SETTLE) begin
+          gate_quiet_checked[c]++;
+          if (ran)
+            fail($sformatf("channel %0d: clock runs %0d cycles after the channel went quiet", c, quiet));
+        end
+        if (reasons == '0 && ran && quiet > gate_longest_run[c])
+          gate_longest_run[c] = quiet;
+      end
+
+      // Track the packet, its trip through the delay line and the open decision
+      if (dut.g_channel[c].dec_sync === 1'b1)
+        packet_open = 1'b1;
+      if (dut.dec_end[c] === 1'b1)
+        packet_open = 1'b0;
+      if (dut.g_channel[c].dec_sync === 1'b1 || dut.g_channel[c].dec_byte_valid === 1'b1
+          || dut.dec_end[c] === 1'b1 || dut.g_channel[c].dec_event === 1'b1)
+        since_decoder = 0;
+      else if (since_decoder <= ALIGN_CYCLES)
+        since_decoder++;
+      if (dut.g_channel[c].decision_valid === 1'b1)
+        decision_open = 1'b1;
+      if (core_rst_n !== 1'b1) begin
+        since_reset = 0;
+        packet_open = 1'b0;
+        decision_open = 1'b0;
+      end else if (since_reset <= RESET_STAGES) begin
+        since_reset++;
+      end
+
+      // Collect the conditions that must run the next rising edge
+      reasons = '0;
+      reasons[GATE_RESET] = since_reset == 0 || (!test_mode && since_reset <= RESET_STAGES);
+      reasons[GATE_ENABLE] = dut.channel_enable[c] === 1'b1;
+      reasons[GATE_HELD] = enable_before && dut.channel_enable[c] !== 1'b1;
+      reasons[GATE_CLEAR] = dut.clear_busy[c] === 1'b1;
+      reasons[GATE_SWEEP] = dut.sweep_busy[c] === 1'b1;
+      reasons[GATE_PACKET] = packet_open || since_decoder <= ALIGN_CYCLES;
+      reasons[GATE_STAGED] = dut.g_channel[c].stage_valid === 1'b1;
+      reasons[GATE_DECISION] = decision_open;
+      enable_before = dut.channel_enable[c] === 1'b1;
+      if (dut.g_channel[c].decision_done === 1'b1)
+        decision_open = 1'b0;
+      quiet = reasons == '0 ? quiet + 1 : 0;
+    end
+  end
+`endif
 
   // Register port
 
@@ -1238,6 +1393,26 @@ module tarazona_usba_tb;
     $display("FIGURE lost_packets %0d", missing_packets > lost_registers ? missing_packets : lost_registers);
   endtask
 
+  // Clock gating summary
+
+  function automatic void gate_summary();
+    string text;
+    if (!gate_compiled) begin
+      if (gate_expected)
+        fail("clock gating check asked for with +gate_check, but the bench was built without GATE_CHECK");
+      else
+        note("clock gating not checked: this build has no probes inside the design");
+      return;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      text = $sformatf("channel %0d clock stopped in %0d quiet cycles, ran %0d %s", c, gate_quiet_checked[c],
+                       gate_runs_checked[c][0], GATE_NAMES[0]);
+      for (int k = 1; k < GATE_CONDITIONS; k++)
+        text = {text, $sformatf(", %0d %s", gate_runs_checked[c][k], GATE_NAMES[k])};
+      note({text, $sformatf(" (longest quiet run %0d)", gate_longest_run[c])});
+    end
+  endfunction
+
   // End of the run
 
   task automatic finish_run();
@@ -1252,6 +1427,9 @@ module tarazona_usba_tb;
     note($sformatf("%0d records in %0d beats, %0d trigger pulses (latency at most %0.1f ns)",
                    records_seen, beats_seen, trigger_seen, trigger_worst));
     note($sformatf("outputs quiet in %0d core cycles of reset and bank clear", quiet_cycles));
+    note($sformatf("%0d packet stamps within %0d to %0d cycles of their sampling edge, %0d equal to another channel's",
+                   stamps_windowed, STAMP_LEAD, STAMP_LEAD_LATEST, stamps_compared));
+    gate_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -5,7 +5,8 @@ POPPY_FILES := $(POPPY_DIR)/files.f
 POPPY_SEED ?= 1
 
 # Timing checks of the kit's SRAM views are off: the RTL has no delays
-POPPY_FLAGS := --top $(BENCH_TOP) --threads $(THREADS) -nospecify
+# The RTL runs carry the clock-gating check, as the Verilator builds do.
+POPPY_FLAGS := --top $(BENCH_TOP) --threads $(THREADS) -nospecify -D GATE_CHECK
 
 .PHONY: bench-fourstate bench-fourstate-random
 
@@ -21,7 +22,7 @@ bench-fourstate: $(POPPY_FILES)
 		log=$(POPPY_DIR)/$$run.log; \
 		code=0; \
 		poppy sim -f $(POPPY_FILES) $(POPPY_FLAGS) --seed $(POPPY_SEED) \
-			+test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || code=$$?; \
+			+test=$$run +period_ns=$(BENCH_PERIOD) $(GATE_CHECK_PLUSARG) > $$log 2>&1 || code=$$?; \
 		last=$$(grep '^BENCH' $$log | tail -1 || true); \
 		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
 			passed=$$((passed + 1)); echo "bench-fourstate: $$run pass"; \

@@ -9,8 +9,10 @@ set ::clock_tree_built 1
 # Each mode has a session of its own, because constraints that name no clock would stay on from an earlier
 # mode. The constraints are read after the parasitics, so that the port budgets follow the extracted tree.
 read_def $::env(VIEW_DEF)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+source $::env(LAYER_RC)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(VIEW_SPEF_$corner)
+}
 read_sdc $::env(VIEW_CONSTRAINTS)/$mode.sdc
 
 # Abstract of the routed block, once from the functional session

@@ -5,7 +5,9 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 set ::clock_tree_built 1
 load_design $build/7_droute.def
-read_spef $build/7_droute.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/7_droute_$corner.spef
+}
 
 # Count the lines of a report that end in VIOLATED
 proc violations {text} {

@@ -12,7 +12,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 B := $(FLOW_BUILD)
 PIN_CORES = $(if $(CORES),taskset -c $(CORES))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-COMMON := $(FLOW_DIR)/load.tcl $(CONSTRAINTS) $(PNR_SETTINGS)
+COMMON := $(FLOW_DIR)/load.tcl $(LAYER_RC) $(CONSTRAINTS) $(PNR_SETTINGS)
 
 FLOORPLAN_INPUTS := $(NETLIST) $(COMMON) $(FLOW_DIR)/settings.py $(FLOW_DIR)/channels.py $(FLOW_DIR)/floorplan.py \
 	$(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.py $(FLOW_DIR)/scan_swap.tcl $(LIMITS_FILE)
@@ -40,15 +40,16 @@ CTS_SETTINGS := PNR ROUTING_LAYERS \
 	SRAM_ADVANCE_STEP SRAM_TAP_DELAY REGISTER_DELAY_BUFFER REGISTER_DELAY_MAX SETUP_MARGIN HOLD_MARGIN
 GROUTE_INPUTS := $(B)/5_cts.def $(COMMON) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/clock_report.tcl
 GROUTE_SETTINGS := PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS GROUTE_SETUP_MARGIN GROUTE_SLEW_MARGIN GROUTE_CAP_MARGIN \
-	HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN
+	HOLD_MARGIN ANTENNA_DIODE ANTENNA_MARGIN TREE_STATIC_PORTS TREE_NDR_SPACING
 DROUTE_INPUTS := $(B)/6_groute.def $(B)/6_groute.guide $(COMMON) $(FLOW_DIR)/droute.tcl
 DROUTE_SETTINGS := PNR ROUTING_LAYERS
-REPAIR_INPUTS := $(B)/7_1_droute.def $(COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco.tcl
+REPAIR_INPUTS := $(B)/7_1_droute.def $(COMMON) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl
 REPAIR_SETTINGS := PNR ROUTING_LAYERS ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_HOLD_MARGIN \
-	GROUTE_ADJUSTMENTS
+	GROUTE_ADJUSTMENTS TREE_STATIC_PORTS EXTRACT_COMMAND EXTRACT_RULES SLOW_CAP_SCALE FAST_CAP_SCALE
 ROUTE_FINISH_INPUTS := $(B)/7_2_repair.def $(COMMON) $(FLOW_DIR)/route_finish.tcl $(FLOW_DIR)/clock_report.tcl \
-	$(FLOW_DIR)/eco.tcl
-ROUTE_FINISH_SETTINGS := PNR ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS
+	$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl
+ROUTE_FINISH_SETTINGS := PNR ROUTING_LAYERS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS EXTRACT_COMMAND EXTRACT_RULES \
+	SLOW_CAP_SCALE FAST_CAP_SCALE TREE_STATIC_PORTS
 FINISH_INPUTS := $(B)/7_droute.def $(FLOW_DIR)/gds.py
 FINISH_SETTINGS := PLATFORM_LIBS BANK_MASTER CAPTURE_MASTER
 
@@ -157,7 +158,7 @@ $(B)/7_droute.def: private CORES = $(ROUTE_CORES)
 $(B)/7_droute.def: $(B)/route_finish.key
 	$(call run_stage,route_finish)
 
-$(B)/7_droute.v $(B)/7_droute.odb $(B)/7_droute.spef: $(B)/7_droute.def
+$(B)/7_droute.v $(B)/7_droute.odb $(B)/7_droute.spef $(B)/7_droute_slow.spef $(B)/7_droute_fast.spef: $(B)/7_droute.def
 	@test -s $@ || { echo "flow: $@ is missing" >&2; exit 1; }
 
 # GDS: the routed DEF streamed from its own folder, since the platform's layer setup finds files relative
@@ -228,20 +229,27 @@ $(VIEWS_DIR)/tarazona_usba.v: $(VIEW_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# The kit's flow carries one extraction model, so every corner's SPEF is the same nominal extraction
-$(VIEWS_DIR)/tarazona_usba_%.spef: $(VIEW_SPEF)
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# Each corner's SPEF is the nominal extraction with sign-off's capacitance scale of that corner, and the
+# typical corner takes the nominal one
+VIEW_SPEF_slow := $(VIEW_SPEF:.spef=_slow.spef)
+VIEW_SPEF_fast := $(VIEW_SPEF:.spef=_fast.spef)
+VIEW_SPEF_typ := $(VIEW_SPEF)
+export VIEW_SPEF_slow VIEW_SPEF_fast VIEW_SPEF_typ
 
-$(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC) &: $(VIEW_DEF) $(VIEW_SPEF) $(VIEW_SDC_FILES) $(FLOW_DIR)/load.tcl \
-		$(FLOW_DIR)/abstract.tcl
+$(VIEWS_DIR)/tarazona_usba_%.spef: $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SPEF_typ)
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEW_SPEF_$*) $@
+
+$(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC) &: $(VIEW_DEF) $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SDC_FILES) \
+		$(FLOW_DIR)/load.tcl $(LAYER_RC) $(FLOW_DIR)/abstract.tcl
 	@rm -f $(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC)
 	$(call run_view,abstract,abstract_func,VIEW_MODE=func)
 	$(call run_view,abstract,abstract_shift,VIEW_MODE=shift)
 	@for view in $(VIEWS_DIR)/tarazona_usba.lef $(HANDOFF_SDC); do \
 		test -s $$view || { echo "views: $$view is missing" >&2; exit 1; }; done
 
-$(VIEWS_DIR)/tarazona_usba_%.lib: $(VIEW_DEF) $(VIEW_SPEF) $(VIEW_SDC_FILES) $(FLOW_DIR)/timing_model.tcl
+$(VIEWS_DIR)/tarazona_usba_%.lib: $(VIEW_DEF) $(VIEW_SPEF_slow) $(VIEW_SPEF_fast) $(VIEW_SPEF_typ) $(VIEW_SDC_FILES) \
+		$(FLOW_DIR)/timing_model.tcl
 	@rm -f $@
 	$(call run_view,timing_model,timing_model_$*,VIEW_CORNER=$*)
 	@test -s $@ || { echo "views: $@ is missing" >&2; exit 1; }
@@ -261,9 +269,33 @@ area-report: $(B)/7_droute.def
 		$(AREA_STAGES) | tee $(B)/reports/area_classes.rpt
 
 # Transition and hold figures of the routed block against the ECO revision's tighter limits
-closure-report: $(B)/7_droute.def $(B)/7_droute.spef
+closure-report: $(B)/7_droute.def $(B)/7_droute_slow.spef $(B)/7_droute_fast.spef
 	$(PIN_CORES) $(PNR) $(FLOW_DIR)/closure_report.tcl 2>&1 | tee $(B)/logs/closure_report.log
 	@grep -E '^(pins|hold endpoints)' $(B)/reports/closure.rpt
+
+# Parasitics of the flow against the sign-off run's, on the routed layout of both, and the fit of the
+# estimates' wire values from the sign-off run's extraction (written to LAYER_RC, committed with its run)
+RC_SIGNOFF ?= build/signoff/parasitics
+RC_REPORT ?= $(B)/reports/rc_correlation
+RC_RUN ?= unnamed
+RC_INPUTS = --def $(B)/7_droute.def $(addprefix --lef ,$(KIT_LEF))
+RC_LIBERTY = $(addprefix --liberty-slow ,$(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach master,$(BANK_MASTER) $(CAPTURE_MASTER),$(PLATFORM_LIBS)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)) \
+	$(addprefix --liberty-fast ,$(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach master,$(BANK_MASTER) $(CAPTURE_MASTER),$(PLATFORM_LIBS)/sg13g2_sram/lib/$(master)_fast_1p32V_m55C.lib))
+
+.PHONY: rc-correlation rc-fit
+
+rc-correlation: $(B)/7_droute_slow.spef $(B)/7_droute_fast.spef
+	$(PIN_CORES) $(PYTHON) $(FLOW_DIR)/rc_correlation.py $(RC_INPUTS) $(RC_LIBERTY) --sdc $(FLOW_SDC) \
+		--timer "$(OPENROAD) -no_init -no_splash -exit" --threads 1 --jobs $(THREADS) \
+		--a-slow $(B)/7_droute_slow.spef --a-fast $(B)/7_droute_fast.spef --label-a "flow extraction" \
+		--b-slow $(RC_SIGNOFF)/slow_1p08V_125C.spef --b-fast $(RC_SIGNOFF)/fast_1p32V_m40C.spef \
+		--label-b "sign-off extraction" --out $(RC_REPORT)
+
+rc-fit:
+	$(PYTHON) $(FLOW_DIR)/rc_correlation.py --fit --run $(RC_RUN) $(RC_INPUTS) \
+		--spef-slow $(RC_SIGNOFF)/slow_1p08V_125C.spef --spef-fast $(RC_SIGNOFF)/fast_1p32V_m40C.spef --out $(LAYER_RC)
 
 floorplan-check: $(B)/4_place.def
 	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --def $(B)/4_place.def

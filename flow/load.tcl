@@ -52,7 +52,65 @@ proc apply_tool_settings {} {
     }
 }
 
+# Constraints and the wire values of the estimates, per corner
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $::env(LAYER_RC)
+}
+
+# Lift the case analysis of ports and return their values
+proc lift_case_analysis {ports} {
+    set held {}
+    foreach port $ports {
+        set value [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+        if {$value ni {0 1}} {
+            error "load: $port has no case analysis to lift"
+        }
+        unset_case_analysis [get_ports $port]
+        lappend held $port $value
+    }
+    return $held
+}
+
+# Put back the case analysis that lift_case_analysis took
+proc restore_case_analysis {held} {
+    foreach {port value} $held {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
+# Extract the routed wires as sign-off does and read them into both corners
+# The router's own extractor read up to 7% more capacitance than sign-off on run aj's long nets, so the open
+# tool extracts here, with the kit's rules and via resistances, from the DEF written just before. The nominal
+# SPEF serves the typical corner; the slow and fast copies take its capacitance times the corner's scale.
+proc extract_corners {def stem} {
+    set log [file dirname $stem]/logs/extract_[file tail $stem].log
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $stem.spef
+    file delete -force $stem.spef
+    puts "extract: $def into $stem.spef"
+    exec {*}$::env(EXTRACT_COMMAND) $::env(FLOW_DIR)/extract.tcl >& $log
+    if {![file exists $stem.spef] || [file size $stem.spef] == 0} {
+        error "extract: no SPEF from $def, see $log"
+    }
+    foreach corner {slow fast} {
+        set scale $::env([string toupper $corner]_CAP_SCALE)
+        set in [open $stem.spef]
+        set out [open ${stem}_$corner.spef w]
+        set scaled 0
+        while {[gets $in line] >= 0} {
+            if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+                set line "*C_UNIT $scale PF"
+                set scaled 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$scaled} {
+            error "extract: no *C_UNIT 1 PF line in $stem.spef"
+        }
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+    puts "extract: read ${stem}_slow.spef and ${stem}_fast.spef"
 }

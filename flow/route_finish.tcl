@@ -54,9 +54,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $build/7_droute.v
 puts "finish: wrote $build/7_droute.def, $build/7_droute.odb and $build/7_droute.v"
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
-write_spef $build/7_droute.spef
-read_spef $build/7_droute.spef
+extract_corners $build/7_droute.def $build/7_droute
 report_slack "extracted"
 
 # Reports
@@ -64,7 +62,9 @@ report_clock_tree "droute" $reports/droute_clock.rpt
 report_clock_skew > $reports/droute_skew.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/droute_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/droute_hold.rpt
+set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/droute_limits.rpt
+restore_case_analysis $held
 report_design_area > $reports/droute_area.rpt
 report_cell_usage > $reports/droute_cells.rpt
 

@@ -27,12 +27,9 @@ set_dont_touch [get_cells {sram_input_* sram_clock_* bank_clock_* capture_tap_* 
 set_dont_touch [get_nets tree_*]
 
 # Extract the routed wires and time them
-# Resistance comes from the kit's LEF. With the extraction rules' own values a 2.2 mm net read half the
-# slew that sign-off reads, and with the LEF's three quarters (Routing runs, fourth round).
-proc time_extracted {spef stage} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
-    write_spef $spef
-    read_spef $spef
+proc time_extracted {stem stage} {
+    write_def $stem.def
+    extract_corners $stem.def $stem
     report_slack $stage
 }
 
@@ -41,7 +38,13 @@ proc time_extracted {spef stage} {
 proc repair_routed {stage} {
     eco_snapshot
     global_route -start_incremental
+
+    # Repair slew and load with the static ports switching
+    # The timer takes a port under case analysis as a constant and checks no slew behind it, while sign-off
+    # does, so the case analysis is lifted for this repair alone.
+    set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    restore_case_analysis $held
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
     report_slack $stage
@@ -49,7 +52,7 @@ proc repair_routed {stage} {
     connect_supplies
 }
 
-time_extracted $build/7_1_droute.spef "detailed route, extracted"
+time_extracted $build/7_1_extracted "detailed route, extracted"
 
 # Compare the global routes' estimate with the extracted wires, endpoint by endpoint
 proc slack_of {text} {
@@ -100,7 +103,7 @@ global_route -end_incremental
 drop_wires
 global_route -congestion_report_file $reports/repair_congestion_first.rpt
 route_eco $reports/repair_drc_first.rpt 2
-time_extracted $build/7_2_repair.spef "first repair, routed, extracted"
+time_extracted $build/7_2_extracted "first repair, routed, extracted"
 
 # Later rounds: repair on the extracted routes and route only the nets that changed
 # The fresh routes of the first round detour some nets that its repair never saw. These rounds keep every
@@ -162,13 +165,93 @@ foreach round {second third} {
             error "repair: routing the block again in the $round round left violations"
         }
     }
-    time_extracted $build/7_2_repair.spef "$round repair, routed, extracted"
+    time_extracted $build/7_2_extracted "$round repair, routed, extracted"
+}
+
+# Drivers of the pins over a slew or load limit at either corner, with the static ports switching
+proc drivers_over_limits {} {
+    set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
+    set drivers [dict create]
+    foreach corner {slow fast} {
+        with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $corner }
+        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+            if {[llength $net] == 0} continue
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    restore_case_analysis $held
+    return [dict keys $drivers]
+}
+
+# Give each driver the next drive strength of its cell family
+proc size_up {names} {
+    set block [ord::get_db_block]
+    set sized 0
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            puts "repair: $name is kept as it is"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $master -> family strength]} continue
+        set larger ""
+        foreach step {2 4 8 16} {
+            if {$step > $strength && [[ord::get_db] findMaster $family$step] ne "NULL"} {
+                set larger $family$step
+                break
+            }
+        }
+        if {$larger eq ""} {
+            puts "repair: $name ($master) has no larger size"
+            continue
+        }
+        replace_cell [get_cells $name] $larger
+        incr sized
+    }
+    return $sized
+}
+
+# Last rounds: size only
+# A round's new buffers are timed on their global routes, and a routed hop can come out longer than its
+# estimate (load_slew572 of run ba read 1.83 ns against 1.5 ns). The last rounds therefore change no
+# topology. They size up the drivers of the nets still over a limit and route only those nets.
+foreach round {first second} {
+    set drivers [drivers_over_limits]
+    if {[llength $drivers] == 0} {
+        puts "repair: no pin over a limit before the $round sizing round"
+        break
+    }
+    eco_snapshot
+    global_route -start_incremental
+    set sized [size_up $drivers]
+    puts "repair: $round sizing round, $sized of [llength $drivers] drivers of nets over a limit sized up"
+    eco_legalize
+    connect_supplies
+    if {[route_changed] == 0} {
+        break
+    }
+    set violations [route_eco $reports/repair_drc_sizing_$round.rpt 2]
+    for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+        drop_violating $reports/repair_drc_sizing_$round.rpt
+        set violations [route_eco $reports/repair_drc_sizing_$round.rpt 2]
+    }
+    if {$violations > 0} {
+        error "repair: the $round sizing round left $violations routing violations"
+    }
+    time_extracted $build/7_2_extracted "$round sizing round, routed, extracted"
 }
 
 # Reports
+# The limits are reported with the static ports switching, as sign-off checks them.
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/repair_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/repair_hold.rpt
+set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_limits.rpt
+restore_case_analysis $held
 report_design_area > $reports/repair_area.rpt
 
 write_def $build/7_2_repair.def

@@ -21,7 +21,7 @@ foreach master [list $::env(BANK_MASTER) $::env(CAPTURE_MASTER)] {
     read_liberty $libs/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
 read_def $::env(VIEW_DEF)
-read_spef $::env(VIEW_SPEF)
+read_spef $::env(VIEW_SPEF_$corner)
 
 # Functional constraints without the input driving cell, so that the user's own drivers apply
 # The command is stubbed out while the constraints are read, since the files source one another and an

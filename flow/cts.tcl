@@ -96,17 +96,8 @@ foreach clock {core_clk fe_clk reg_clk} {
 # Reset and scan enable trees on the clock gates' new places
 # The tree builder moves each clock gate to its registers, up to 1.7 mm from where placement left it
 # under ideal clocks, so the trees planned at placement would feed those gates over long wires.
-unset_dont_touch [get_cells tree_*]
-unset_dont_touch [get_nets tree_*]
-foreach inst [$block getInsts] {
-    if {[string match tree_* [$inst getName]]} { $inst rename "place_[$inst getName]" }
-}
-foreach net [$block getNets] {
-    if {[string match tree_* [$net getName]]} { $net rename "place_[$net getName]" }
-}
 source $::env(FLOW_DIR)/buffer_trees.tcl
-set_dont_touch [get_cells tree_*]
-set_dont_touch [get_nets tree_*]
+replan_buffer_trees place
 
 # Plan a balanced buffer tree from a net's driver to a list of sinks and build it from the top down
 proc build_branch {sinks root_net root_x root_y prefix} {

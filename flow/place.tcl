@@ -83,17 +83,8 @@ report_slack "global placement"
 # Reset and scan enable trees on the placed flops
 # The trees of the scan stage were planned on its first placement, and timing-driven placement has moved
 # the flops since. Plan them again here, so that repair and the clock tree stage time the final trees.
-unset_dont_touch [get_cells tree_*]
-unset_dont_touch [get_nets tree_*]
-foreach inst [$block getInsts] {
-    if {[string match tree_* [$inst getName]]} { $inst rename "scan_[$inst getName]" }
-}
-foreach net [$block getNets] {
-    if {[string match tree_* [$net getName]]} { $net rename "scan_[$net getName]" }
-}
 source $::env(FLOW_DIR)/buffer_trees.tcl
-set_dont_touch [get_cells tree_*]
-set_dont_touch [get_nets tree_*]
+replan_buffer_trees scan
 estimate_parasitics -placement
 report_slack "reset and scan enable trees"
 

@@ -129,6 +129,7 @@ puts "scan: removed $removed unused tie cells"
 
 # Balanced trees for the resets and the scan enable
 source $::env(FLOW_DIR)/buffer_trees.tcl
+build_buffer_trees
 connect_supplies
 
 write_def $build/3_scan.def

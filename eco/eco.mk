@@ -11,20 +11,23 @@ ECO_HOLD_MARGIN ?= 0.02
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_SHARE_MAX ?= 0.03
-# Parasitics of the base from its sign-off run, so make signoff signs the base off before the ECO
-ECO_BASE_PARASITICS ?= build/signoff/parasitics
-export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_BASE_PARASITICS
+# Rerouted nets that run straight over SRAMs for this many microns are kept on the top layers (eco/eco.tcl)
+ECO_HOP_LENGTH ?= 150
+ECO_HOP_LAYERS ?= Metal5-TopMetal1
+ECO_LAYER_HOOK ?= tools/eco_layers.tcl
+export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOP_LENGTH ECO_HOP_LAYERS ECO_LAYER_HOOK
 
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
-ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE_PARASITICS)/slow_1p08V_125C.spef \
-	$(ECO_BASE_PARASITICS)/fast_1p32V_m40C.spef
-ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl \
-	$(PNR_SETTINGS)
+ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE)/7_droute_slow.spef $(ECO_BASE)/7_droute_fast.spef
+ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_BASE)/geometry.json $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl \
+	$(ECO_DIR)/changes.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(LAYER_RC) \
+	$(PNR_SETTINGS) $(ECO_LAYER_HOOK)
 # The key takes the router's command without its thread count, so that a later target run with other
 # THREADS does not repeat the ECO.
 ECO_PNR = $(filter-out -threads $(THREADS),$(PNR))
 ECO_SETTINGS := ECO_PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
-	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN TREE_STATIC_PORTS
+	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN TREE_STATIC_PORTS EXTRACT_COMMAND EXTRACT_RULES SLOW_CAP_SCALE \
+	FAST_CAP_SCALE ECO_HOP_LENGTH ECO_HOP_LAYERS
 E := $(ECO_BUILD)
 
 .PHONY: eco eco-gds eco-views eco-count
@@ -35,7 +38,7 @@ eco-gds: $(E)/eco.gds
 # The key holds the content hashes of the inputs and the values of the settings, as a flow stage's does.
 # The base's files are hashed, never made from here, so that no base stage runs again for the ECO.
 $(E)/eco.key: FORCE
-	@for file in $(ECO_BASE_FILES); do test -s $$file || { echo "eco: $$file is missing; route the base and sign it off first" >&2; exit 1; }; done
+	@for file in $(ECO_BASE_FILES); do test -s $$file || { echo "eco: $$file is missing; route the base first" >&2; exit 1; }; done
 	@mkdir -p $(E)/logs $(E)/reports
 	@{ sha256sum $(ECO_INPUTS) | cut -c1-64; printf '%s\n' $(foreach name,$(ECO_SETTINGS),'$(name)=$($(name))'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
@@ -45,13 +48,13 @@ $(E)/eco.def: private CORES = $(ROUTE_CORES)
 $(E)/eco.def: $(E)/eco.key
 	@test -n "$(PNR)" || { echo "eco: PNR is empty; set it to the place-and-route command (tools/tools.mk)" >&2; exit 1; }
 	@echo "eco: repairing $(ECO_BASE)/7_droute.def into $(E)"
-	@rm -f $(E)/eco.spef
+	@rm -f $(E)/eco.spef $(E)/eco_slow.spef $(E)/eco_fast.spef
 	@{ FLOW_SDC=$(ECO_DIR)/func.sdc $(PIN_CORES) $(PNR) $(ECO_DIR)/eco.tcl 2>&1 && echo 0 > $(E)/logs/eco.status \
 		|| echo $$? > $(E)/logs/eco.status; } | tee $(E)/logs/eco.log
-	@test "$$(cat $(E)/logs/eco.status)" = 0 && test -s $@ && test -s $(E)/eco.spef \
+	@test "$$(cat $(E)/logs/eco.status)" = 0 && test -s $@ && test -s $(E)/eco_slow.spef \
 		|| { rm -f $@; echo "eco: failed, see $(E)/logs/eco.log" >&2; exit 1; }
 
-$(E)/eco.v $(E)/eco.odb $(E)/eco.spef $(E)/eco_touched.tsv: $(E)/eco.def
+$(E)/eco.v $(E)/eco.odb $(E)/eco.spef $(E)/eco_slow.spef $(E)/eco_fast.spef $(E)/eco_touched.tsv: $(E)/eco.def
 	@test -s $@ || { echo "eco: $@ is missing" >&2; exit 1; }
 
 # GDS streamed from the ECO folder, as the base's finish stage does, since the layer setup finds files

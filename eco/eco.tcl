@@ -2,6 +2,13 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco.tcl
+set eco_dir [file dirname [info script]]
+
+# Per-net layers of the planned hops
+if {![info exists ::env(ECO_LAYER_HOOK)] || ![file exists $::env(ECO_LAYER_HOOK)]} {
+    error "eco: ECO_LAYER_HOOK must name the file with the per-net layer command of the planned hops"
+}
+source $::env(ECO_LAYER_HOOK)
 set base $::env(ECO_BASE)
 set build $::env(ECO_BUILD)
 set reports $build/reports
@@ -42,15 +49,14 @@ proc report_slew {stage tag} {
     }
 }
 
-# Read the routed base with the ECO constraints and the sign-off run's wires of each corner
-# The flow's own extraction gives long wires far less resistance than sign-off's, so a net that it times
-# at 0.7 ns reaches 1.35 ns at sign-off's slow corner. The first round therefore repairs on the base's
-# sign-off parasitics, the largest wire values at the slow corner and the smallest at the fast one.
+# Read the routed base with the ECO constraints and its extracted wires of each corner
 load_design $base/7_droute.def
-read_spef -corner slow $::env(ECO_BASE_PARASITICS)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(ECO_BASE_PARASITICS)/fast_1p32V_m40C.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $base/7_droute_$corner.spef
+}
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_routing_reserves
+puts "eco: [eco_find_srams] SRAMs"
 step_done "reading the base"
 
 report_slack "base under the ECO constraints"
@@ -210,7 +216,8 @@ proc route_changed {report} {
 # Drop the wires of every net whose pins changed or moved since the last snapshot, or lost a removed cell
 proc drop_changed_wires {} {
     set dropped 0
-    foreach net [eco_changed_nets] {
+    set nets [eco_changed_nets]
+    foreach net $nets {
         if {[dict exists $::tree_nets [$net getName]]} {
             error "eco: the clock net [$net getName] has a changed cell"
         }
@@ -220,6 +227,19 @@ proc drop_changed_wires {} {
         }
     }
     puts "eco: wires of $dropped nets dropped around [llength [eco_changed_insts]] changed cells"
+    return $nets
+}
+
+# Plan the hops over the SRAMs on the top layers
+# Metal1 to Metal4 are blocked over the SRAMs, so a net whose straight line from driver to load runs over them
+# for ECO_HOP_LENGTH (150 um) or more can go straight only on Metal5 and TopMetal1. Every crossing of a bank or
+# capture row is longer than that. Left to all layers, the router took the hop from load_slew758 to
+# load_slew746 of the ECO on run aj round the rows, 2.48 mm of wire against 0.45 mm straight, and its load
+# read 1.41 ns at sign-off.
+proc plan_hops {nets} {
+    set hops [eco_hop_nets $nets $::env(ECO_HOP_LENGTH)]
+    route_hops_on $::env(ECO_HOP_LAYERS) $hops
+    puts "eco: [llength $hops] of [llength $nets] rerouted nets planned on $::env(ECO_HOP_LAYERS)"
 }
 
 # Repair, legalize, route and extract once
@@ -233,23 +253,20 @@ proc repair_round {round} {
     # The timer takes a port under case analysis as a constant and checks no slew behind it, while sign-off
     # does, and the scan-enable tree's leaves read up to 1.19 ns there. The case analysis is lifted for
     # this repair alone.
-    foreach port $::env(TREE_STATIC_PORTS) {
-        unset_case_analysis [get_ports $port]
-    }
+    set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-    foreach port $::env(TREE_STATIC_PORTS) {
-        set_case_analysis 0 [get_ports $port]
-    }
+    restore_case_analysis $held
     step_done "$round round, slew and capacitance repair"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_remap
     step_done "$round round, hold repair"
     report_slack "$round round, repaired on global routes"
     check_frozen "$round round, after repair"
 
+    eco_write_changes $::build/eco_changes_$round.tsv
     eco_legalize
     lock_tree LOCKED
     connect_supplies
-    drop_changed_wires
+    plan_hops [drop_changed_wires]
     global_route -end_incremental -congestion_report_file $::reports/eco_congestion_$round.rpt
     step_done "$round round, legalization and global routing"
 
@@ -257,24 +274,76 @@ proc repair_round {round} {
     puts "eco: $round round, $violations routing violations left"
     step_done "$round round, detailed routing"
 
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
-    write_spef $::build/eco_$round.spef
-    read_spef $::build/eco_$round.spef
+    write_def $::build/eco_$round.def
+    extract_corners $::build/eco_$round.def $::build/eco_$round
     report_slack "$round round, routed and extracted"
     report_slew "$round round, routed and extracted" $round
+    set ::routed_round $round
     step_done "$round round, extraction and timing"
 }
 
-# Repair in three rounds
-# Detailed routing detours some of the repaired nets around the SRAMs, beyond what their global routes
-# showed, so later rounds repair them on their extracted wires. Two rounds left five such nets over the
-# limit, up to 1.62 ns.
+# Apply the change list written from the last round's extracted timing, then legalize, route and extract
+# A sizing round changes masters alone and routes only the resized cells' nets.
+proc change_round {round sizing} {
+    set nets_file $::build/eco_nets_$round.tsv
+    set changes $::build/eco_changes_$round.tsv
+    set last $::routed_round
+    eco_write_nets [eco_pins_over [list slow $::reports/eco_slew_${last}_slow.rpt fast $::reports/eco_slew_${last}_fast.rpt]] \
+        $nets_file
+    set command [list $::env(PYTHON) -B $::eco_dir/changes.py --nets $nets_file --geometry $::base/geometry.json \
+        --liberty $::env(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        --margin $::env(ECO_SLEW_MARGIN) --out $changes]
+    if {$sizing} { lappend command --sizing-only }
+    exec {*}$command >@ stdout 2>@ stderr
+    step_done "$round round, change list"
+    set in [open $changes]
+    set count [expr {[llength [split [string trim [read $in]] \n]] - 1}]
+    close $in
+    if {$count == 0} {
+        puts "eco: $round round, nothing to change"
+        return
+    }
+
+    eco_snapshot
+    global_route -start_incremental
+    eco_apply_changes $changes
+    if {$sizing} {
+        foreach inst [eco_changed_insts] {
+            set name [$inst getName]
+            if {![info exists ::eco_inst($name)] || [lindex $::eco_inst($name) 0] eq [[$inst getMaster] getName]} {
+                error "eco: $round round: $name is new or moved in a sizing round"
+            }
+        }
+    }
+    check_frozen "$round round, after the change list"
+    eco_legalize
+    lock_tree LOCKED
+    connect_supplies
+    plan_hops [drop_changed_wires]
+    global_route -end_incremental -congestion_report_file $::reports/eco_congestion_$round.rpt
+    step_done "$round round, legalization and global routing"
+
+    set violations [route_changed $::reports/eco_drc_$round.rpt]
+    puts "eco: $round round, $violations routing violations left"
+    step_done "$round round, detailed routing"
+
+    write_def $::build/eco_$round.def
+    extract_corners $::build/eco_$round.def $::build/eco_$round
+    report_slack "$round round, routed and extracted"
+    report_slew "$round round, routed and extracted" $round
+    set ::routed_round $round
+    step_done "$round round, extraction and timing"
+}
+
+# Repair once, then converge on change lists
+# The first round repairs on global routes and plans the hops over the SRAMs. The second applies buffers and
+# sizes to the nets still over the limit on their extracted wires, and the last only sizes their drivers.
 remove_fillers
 eco_snapshot
 array set base_inst [array get eco_inst]
 repair_round first
-repair_round second
-repair_round third
+change_round second 0
+change_round third 1
 
 # Antennas
 # Rerouted nets can break the ratios again, so diodes go in and the router runs again, two rounds at most.
@@ -340,9 +409,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $build/eco.v
 puts "eco: wrote $build/eco.def, $build/eco.odb and $build/eco.v"
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -lef_res
-write_spef $build/eco.spef
-read_spef $build/eco.spef
+extract_corners $build/eco.def $build/eco
 report_slack "ECO, extracted"
 report_slew "ECO, extracted" eco
 step_done "extraction and timing"

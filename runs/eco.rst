@@ -295,3 +295,133 @@ DRC, LVS, drop and the other layout checks of the ECO layout are not judged
 yet. The slew and hold figures above are the script's own. The script
 repairs and times the functional mode only. The shift mode is judged by the
 sign-off command, and its hold slack in the base equals the functional one.
+
+Convergence of the slew misses
+------------------------------
+
+On run aj the sign-off run of the ECO found three slow-corner pins and two
+typical-corner pins over 1.0 ns (worst ``load_slew746/A``, 1.41 ns). Each was
+the input of a buffer that the ECO's repair had placed on one side of an SRAM
+row, driven from the other side. Metal1 to Metal4 are blocked over the SRAMs,
+and the router took these hops round the rows instead of over them. The hop
+from ``load_slew758`` to ``load_slew746`` runs 0.45 mm straight and was
+routed with 2.48 mm of wire, through the west column and the north strip.
+The repair had timed it on a much shorter global route. More margin, other
+parasitics and more rounds each moved the misses to other hops.
+
+The ECO now extracts every routed round as sign-off does (the kit's rules,
+slow capacitance times 1.12, fast times 0.88), so its own slew figures equal
+sign-off's on the same layout. It then converges in three rounds:
+
+1. The repair round repairs slew, load and hold on global routes, as before.
+   Before the changed nets are routed, every one whose straight line from
+   driver to a load runs over SRAMs for 150 um or more
+   (``ECO_HOP_LENGTH``) is kept on Metal5 and TopMetal1
+   (``ECO_HOP_LAYERS``), the only layers that cross an SRAM straight. Every
+   crossing of a bank or capture row is longer than 150 um, and shorter
+   stretches over an SRAM corner are left to all layers. The per-net layer
+   command of the router is in the hook that ``ECO_LAYER_HOOK`` names
+   (``tools/``).
+2. The second round reads the pins over the limits from the extracted
+   reports of both corners. ``eco/eco.tcl`` writes each such net's driver,
+   worst load, input slew, load, routed length and length over SRAMs to
+   ``eco_nets_second.tsv``, and ``eco/changes.py`` turns it into a change
+   list. A hop that passes the shelf channel gets a buffer there, and
+   otherwise the driver is sized up to the smallest size whose Liberty
+   transition, combined with the wire's share of the measured slew, meets
+   the limit less ``ECO_SLEW_MARGIN``. A driver that can't be sized gets a
+   buffer before the worst load, placed at the driver.
+3. The last round only sizes the drivers of the nets still over the limit,
+   by the same rule, or by one size step where no size meets. It never sizes
+   a clock-tree cell, flop, tree buffer (``tree_*``), SRAM input buffer
+   (``sram_input_*``) or dont_touch cell, and lists such a net as left
+   instead.
+
+Only the changed cells are legalized, and only their nets are routed again.
+Each round's list is kept in the ECO folder as ``eco_changes_<round>.tsv``
+(the repair round's list records what the repair did):
+
+============ ================================================================
+column       content
+============ ================================================================
+instance     cell that changes; for ``add``, the load pin the new buffer drives
+change       ``resize``, ``add`` or ``move``
+master       new master, or the added buffer's
+x_um, y_um   place of the cell or of the new buffer
+============ ================================================================
+
+A round with an empty list is skipped. The script still stops on an added
+register or any change to the clock tree, after every list as after repair.
+
+Results on run aj
+~~~~~~~~~~~~~~~~~
+
+Each try ran from run aj's routed DEF with its correlated corner SPEFs
+(``ECO_BASE`` pointed at a copy), two threads on two cores::
+
+    make eco ECO_BASE=<base> ECO_BUILD=<folder> THREADS=2 CORES=6,7 ROUTE_CORES=6,7 ROUTE_THREADS=2
+
+Pins over 1.0 ns are counted in the ECO's own extracted reports at the slow
+and fast corners. The typical corner, which the ECO doesn't time, was timed
+on the ECO's nominal SPEF with the typical Liberty.
+
+=================================== ============ ============ ============ ============
+figure                              release ECO  repair only  hops planned hops off
+=================================== ============ ============ ============ ============
+pins over 1.0 ns, slow              3 (1)        2            0            3
+pins over 1.0 ns, typical           2 (1)        1            0            0
+pins over 1.0 ns, fast              0 (1)        0            0            0
+worst slew, slow (ns)               1.41 (1)     1.22         0.99         1.16
+instances touched                   583 (0.49%)  582 (0.49%)  565 (0.48%)  561 (0.48%)
+hold WNS, fast (ns)                 +0.08        +0.05        +0.05        +0.05
+=================================== ============ ============ ============ ============
+
+(1) The sign-off run of release 1.0, on the ECO's layout of then.
+
+*Release ECO* is the layout of release 1.0. *Repair only* is the three
+repair rounds of that release with the correlated extraction. *Hops
+planned* is the flow above. *Hops off* is the same flow with
+``ECO_HOP_LENGTH=100000``, which plans no hop. Its second round sized eight
+drivers and cured all eight nets, four of them with one size step where the
+Liberty estimate met no size on the detoured wire. The ninth net, driven by
+the flop ``u_trigger_sequencer.mark[0]``, stayed at 1.16 ns, because that
+try ran before a driver that can't be sized got a buffer in the second
+round.
+
+With the hops planned, the repair round left no pin over the limit, 240 of
+the 1,034 rerouted nets went on Metal5 and TopMetal1, and both change lists
+came out empty::
+
+    eco: 240 of 1034 rerouted nets planned on Metal5-TopMetal1
+    eco: first round, routed and extracted, 0 slew and capacitance violations at the slow corner
+    eco-changes: 0 nets over their limits, 10% of each kept in hand, sizing and planned hops
+
+The same layout came out byte for byte from three runs, the last with the
+final scripts. The sign-off command judged it with ``--only slack,electrical``
+and ``-D layout`` pointed at its DEF. Every slew, capacitance and fanout item
+of both modes at the three corners passed, and so did all 36 slack items
+(setup +0.238 ns, hold +0.078 ns). The worst slews agree with the ECO's own
+figures:
+
+========= ================================================ ========= ==========
+corner    worst pin                                        slew (ns) limit (ns)
+========= ================================================ ========= ==========
+slow      ``rebuffer23404/A``                              0.983     1.0
+typical   ``u_reg_block.channel_enable[1]$_DFF_PP0_/D``    0.736     1.0
+fast      an SRAM data input                               0.145     0.38
+========= ================================================ ========= ==========
+
+The electrical check's only failing item is the pending row
+``tarazona_usba_eco:electrical:*``, under which nothing fails any more, so
+that row must be removed. Note that the slow corner keeps only 17 ps in hand
+at ``rebuffer23404/A``. Because the ECO's extraction equals sign-off's, the
+ECO's own report shows such a pin before sign-off does, and a pin over the
+limit goes into the next round's change list. The rule of ``make equiv-eco`` proved the
+netlist equivalent to the RTL (exit 0), and ``eco/count.py`` passed
+(565 touched, no register added, no clock-tree cell, net or sink touched).
+
+The whole sign-off run of this layout, ``make eco-gds``, ``make eco-views``
+and the own checks were not run. The shelf-channel buffer and the buffer
+for a driver that can't be sized were applied in a trial of the commands on
+run aj's base, but no routed try has needed them, so they are unproven in a
+full run.

@@ -18,8 +18,10 @@ key, and a second one can race it.
 ========================== ============================== =============================================
 make target                script                         written to ``build/eco/``
 ========================== ============================== =============================================
-``eco``                    ``eco/eco.tcl``                ``eco.def``, ``eco.odb``, ``eco.v``,
-                                                          ``eco.spef``, ``eco_touched.tsv``, reports
+``eco``                    ``eco/eco.tcl``,               ``eco.def``, ``eco.odb``, ``eco.v``,
+                           ``eco/changes.py``             ``eco.spef`` with ``eco_slow.spef`` and
+                                                          ``eco_fast.spef``, ``eco_touched.tsv``,
+                                                          change lists, reports
 ``eco-count``              ``eco/count.py``               ``reports/eco_count.txt``
 ``eco-gds``                ``flow/gds.py``                ``eco.gds``
 ``eco-views``              the flow's ``views`` rules     ``views/``
@@ -38,31 +40,34 @@ logic, pins, outline and clock tree.
 How the ECO works
 -----------------
 
-The script reads the base's DEF with the ECO's functional constraints, and
-the parasitics that the base's whole sign-off run extracted, the slow
-corner's and the fast corner's (``build/signoff/parasitics``), so ``make
-signoff`` signs the base off before it builds the ECO. The flow's own
-extraction gives long wires less resistance than sign-off does, and on the
-first layouts of this round the ECO repaired to its own figures and left up
-to 38 slow pins over 1.0 ns at sign-off. It walks each clock from its port through buffers, inverters,
-clock gates and muxes to the register and SRAM pins, sets those cells, nets
-and sinks dont_touch and locks them in place. Repair would otherwise shift a
-register by a site to make room for a buffer, which moves a clock pin. The
-1.0 ns limit is set on the whole design, clock nets included, because no
-clock pin of the base is over it at either corner.
+The script reads the base's DEF with the ECO's functional constraints and
+the base's own slow and fast SPEF files, which the flow extracts as sign-off
+does (Routing runs, fifth round). It walks each clock from its port through
+buffers, inverters, clock gates and muxes to the register and SRAM pins, sets
+those cells, nets and sinks dont_touch and locks them in place. Repair would
+otherwise shift a register by a site to make room for a buffer, which moves a
+clock pin. The 1.0 ns limit is set on the whole design, clock nets included,
+because no clock pin of the base is over it at either corner.
 
-Three rounds follow. Each repairs slew, capacitance and hold on global
-routes (buffers and sizing only, a tenth of each limit in hand, and hold to
-0.02 ns past the new uncertainty),
-legalizes the new and resized cells alone, drops the wires of their nets,
-routes those nets and extracts them with the kit's LEF resistance. The slew
-repair lifts the case analysis of ``scan_en`` and ``test_mode`` while it
-runs, because the timer checks no slew behind a constant port and sign-off
-does. The later rounds repair the nets that detailed routing made longer
-than their global routes showed, most of them hops over an SRAM row that
-no buffer can split. Antennas, fill and a DRC check close the run. The script stops if a
-flip-flop, latch or clock gate is added, or if any cell, net or sink of the
-clock tree changes.
+The first round repairs slew, capacitance and hold on global routes (buffers
+and sizing, a tenth of each limit in hand, hold to 0.02 ns past the new
+uncertainty), with the case analysis of ``scan_en`` and ``test_mode`` lifted
+for the slew repair, because the timer checks no slew behind a constant port
+and sign-off does. Every rerouted net whose straight line from driver to load
+runs 150 um or more over SRAMs is kept on Metal5 to TopMetal1
+(``ECO_HOP_LENGTH``, ``ECO_HOP_LAYERS``), since the lower layers can only
+detour round the banks. The round legalizes the new and resized cells alone,
+drops and routes their nets and extracts the block.
+
+The second and third rounds work from the extracted wires. The script writes
+each net still over a limit, with its driver, loads, length and stretch over
+SRAMs, to ``eco_nets_<round>.tsv``, and ``eco/changes.py`` turns it into a
+change list, ``eco_changes_<round>.tsv`` (instance, change, master, place).
+The second round may add a buffer in the shelf channel where a hop crosses
+it, and the third only sizes up existing drivers, so the last round changes
+no topology. Both lists stay with the run. Antennas, fill and a DRC check
+close the run. The script stops if a flip-flop, latch or clock gate is added,
+or if any cell, net or sink of the clock tree changes.
 
 ECO on run aj
 -------------

@@ -10,7 +10,9 @@ the unit that it concerns. Rows DR-19 to DR-21 come from the whole sign-off
 run on run s and the routing runs that followed it, and changed the
 floorplan, the clock structure and the power grid. Row DR-22 comes from the
 whole sign-off run on run z and changed how constant nets, trees and the
-capture SRAMs' write pins are built.
+capture SRAMs' write pins are built. Rows DR-23 to DR-29 come from a review
+of release 1.0 and changed the parasitics, the ECO, the checks of the ECO
+revision, the crossing bounds and the testbench.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in
 the verification plan.
@@ -237,3 +239,77 @@ the verification plan.
        SRAM write pin. Repair after routing extracts with the kit's LEF
        resistance, as sign-off does.
      - routing runs aa to aj; the electrical check of the release run on run aj passes all 19 items
+   * - DR-23
+     - The flow timed lighter wires than sign-off: its resistance was 0.84
+       and its capacitance 0.90 of sign-off's over run aj's 5,046 nets longer
+       than 500 um, and only 13% of their load pins had a slew within 5% of
+       sign-off's. A 2.2 mm net read 0.71 ns in the flow and 1.35 ns at
+       sign-off, so every repair margin was a guess.
+     - medium
+     - The flow extracts as sign-off does (the open tool, the kit's rules and
+       via resistances, capacitance times 1.12 at slow and 0.88 at fast), and
+       the estimates' layer values per corner are fitted to sign-off's
+       extraction. The margins that stood in for the gap are given back.
+     - correlation report on run aj: every net and load pin equal to sign-off's; run ba: the flow's and sign-off's slews equal (1.83 ns at ``load_slew572/A``), setup 0.18 ns apart from the cells' Liberty revisions (Routing runs, fifth round)
+   * - DR-24
+     - The ECO's repair put buffers on either side of an SRAM row and timed
+       the hop between them on its global route; routed round the banks,
+       the hop from ``load_slew758`` to ``load_slew746`` ran 2.48 mm for
+       0.45 mm of straight line and read 1.41 ns against 1.0 ns.
+     - medium
+     - Rerouted nets whose straight line runs 150 um or more over SRAMs are
+       kept on Metal5 to TopMetal1. Later rounds work from a change list that
+       a Python step writes from the extracted wires, and the last only
+       sizes.
+     - ECO on run aj: no pin over 1.0 ns in the ECO's reports and in sign-off's slack and electrical subset (worst 0.983 ns); the release run's ECO revision (Sign-off runs)
+   * - DR-25
+     - The ECO's slew repair lifts the case analysis of ``scan_en`` and may
+       resize scan-enable tree buffers, while its equivalence proof holds
+       ``scan_en`` at 0, and the project's own checks ran on the base alone.
+       A broken scan path or a moved SRAM in the ECO revision would pass.
+     - medium
+     - The own checks run on the ECO's DEF, netlist and GDS too (scan shift
+       through every chain, four-state reset, utilization, hold share,
+       TopMetal2), and a comparison holds its SRAM places and supply wires
+       to the base's.
+     - ``make signoff`` of the release; each new check seen to fail on an edited input (Verification plan, own checks)
+   * - DR-26
+     - The router's noise estimate named 5 to 24 reset-tree nets that a
+       switching neighbour could move by about 0.7 of the supply. A glitch
+       of that size on an asynchronous reset clears live state, which no
+       timing check shows.
+     - medium
+     - The trees' branch and root nets and the reset nets too small for a
+       tree are routed at twice the spacing. The estimate still names 14
+       nets (worst 0.80 of the supply) and 5 tree nets (0.69) on run bd. The
+       kit's Liberty files hold no noise margins to judge them by.
+     - route repair logs of runs bb and bd; open, listed in the README
+   * - DR-27
+     - The Gray read pointers from ``core_clk`` to ``fe_clk`` were bounded by
+       one ``fe_clk`` period (16.7 ns), but the pointer can step in every
+       8 ns ``core_clk`` cycle. One bit could then arrive after the next
+       step's bit, and the synchronizer could take a value that the pointer
+       never held.
+     - medium
+     - Every crossing between two clocks is bounded by the shorter of their
+       periods, 8 ns both ways, the register bridge's too.
+     - the sign-off crossings and slack checks of the release run (path delay group)
+   * - DR-28
+     - No test checked the clock gating that the specification states, so a
+       busy flag stuck at 1 (mutant 28) survived, and a gate that ignores the
+       held cycle would too.
+     - low
+     - The bench checks each channel's gated and bank clocks against the
+       specification's conditions in every cycle. The check probes the
+       design's hierarchy, so it runs in the project's own RTL builds and
+       not in the sign-off command's runs.
+     - ``make bench`` and ``make bench-fourstate``; fails on the busy-flag mutant and on a gate without its held cycle
+   * - DR-29
+     - The bench accepted a packet's timestamp from 16 cycles before to 32
+       after its sampling edge and never compared channels, so a channel
+       stamped one cycle late would pass.
+     - low
+     - The window is derived from the crossing and the FIFO (3 or 4 cycles
+       after the sampling edge), and packets whose SYNC ends in the same
+       ``fe_clk`` cycle on different channels must carry equal stamps.
+     - every bench run; fails with ``time_ch3`` one cycle behind

@@ -455,6 +455,18 @@ an unread report line, a crash or a time-out, fails.
    * - ``make own-checks``
      - Reads a DEF for the outline, the utilization with 3% added and the area of the hold buffers (cells named ``hold<N>``), then reads the final GDS with the SRAM layouts for shapes on TopMetal2 (layer 134) and TopVia2 (layer 133) and for pairs of wide TopMetal2 lines that break TM2.bR.
      - outline and utilization within their limits, hold buffers below 2% of the cell area, no TopMetal2 or TopVia2 shape
+   * - ``make eco-scan-sim``, ``eco-xprop-sim``, ``eco-own-checks``
+     - Run the three checks above on the ECO revision's netlist, DEF and GDS. The scan shift first traces every chain of the ECO's netlist against the base's stitch order, since the ECO adds no flop.
+     - as above, on the ECO revision
+   * - ``make eco-count``
+     - Counts the instances that the ECO added, removed, resized or moved against the base, the flops it added, the clock cells it touched, and the hold-buffer share of both revisions by the rule of ``make own-checks``.
+     - at most 3% of the instances, no flop, no clock cell, ECO hold buffers below 2% of the cell area
+   * - ``make eco-compare-layout``
+     - Compares the ECO revision's SRAM placements (name, master, place, orientation, status) and its supply wires and vias with the base's DEF, which the sign-off command's frozen table cannot name.
+     - every SRAM and every supply wire and via equal
+   * - ``make disk-check``
+     - Reads the free space of the file system that holds ``build/`` before ``make signoff``.
+     - at least 60 GB free
    * - SRAM clock advance
      - Reports, at the slow and fast corners with 60 ps of hold uncertainty and 5% OCV, the clock arrival at every SRAM clock pin against the registers that drive its inputs, and the hold slack at every SRAM input pin.
      - no SRAM input with negative hold slack

@@ -456,6 +456,119 @@ area by class of run aj (``reports/area_classes.rpt``)::
       reset and scan-enable trees     6224 cells      59581 um2   2.4%
       antenna diodes                    37 cells        201 um2   0.0%
 
+Fifth round: parasitics against sign-off's (runs ba to be)
+----------------------------------------------------------
+
+The flow extracted its routed wires with the platform's layer values, which
+set via resistance at a tenth of the kit's (2 ohm against 20 ohm for Via1 to
+Via4), and read one SPEF into both corners. Sign-off extracts with the same
+rules file, the kit's via resistances and no LEF resistance, and writes that
+one extraction for each corner with the capacitance unit changed (1.12 pF at
+the slow corner, 0.88 pF at the fast). The correlation report
+(``flow/rc_correlation.py``, ``make rc-correlation``) compared both on run
+aj's routed layout, over the 5,046 nets longer than 500 um and their 16,324
+load pins:
+
+=========================================== ======== ============= =============== ===============
+flow parasitics on run aj                   R ratio  C ratio       slew within 5%  wire delay
+                                                     (slow / fast) (slow / fast)   within 5%
+=========================================== ======== ============= =============== ===============
+release 1.0 extraction, one SPEF            0.843    0.904 / 1.151 13.4% / 11.9%   9.0% / 12.0%
+router's own extractor, kit vias, scaled    0.995    1.013 / 1.013 88.7% / 90.6%   86.4% / 87.7%
+open tool, sign-off's settings, scaled      1.000    1.000 / 1.000 100% / 100%     100% / 100%
+=========================================== ======== ============= =============== ===============
+
+The flow now extracts in the open tool with sign-off's settings
+(``flow/extract.tcl``) and writes the nominal, slow and fast SPEF files as
+sign-off does. The estimates' wire values per layer and corner are fitted to
+sign-off's extraction of run aj (``flow/layer_rc.tcl``, written by ``make
+rc-fit``). The fit gives every layer's resistance within 0.2% for 90% of the
+nets, but capacitance only within 26%, because a net's capacitance per um
+varies with its neighbours.
+
+On run ba, the first with these parasitics, sign-off's slack and electrical
+subset read exactly the flow's slews: ``load_slew572/A`` at 1.83 ns in both.
+Setup did not agree. The flow read +0.20 ns and sign-off +0.383 ns on the
+same endpoint (``g_channel[0].u_trigger_match.resp_rdata[5]``), and hold
++0.06 against +0.068 ns. Run on the flow's own scripts, with the same SPEF
+files, the open tool's timer gives the flow's figure to 3 ps (10.794 against
+10.797 ns of arrival), so the difference lies in what the two runs load, not
+in the timers. Sign-off reads the cells' Liberty files from the flow
+platform's folder (revision 0.1.3), and the flow reads the kit's own
+``libs.ref`` files (revision 0.1.4), whose tables give each stage of that
+path 3 to 5% more delay. Run be timed the flow with the platform's files and
+ended with more repair, not less (63.75%), so the flow keeps the kit's
+files and reads setup about 0.18 ns below sign-off, on the safe side. The target of 30 ps
+between the flow's and sign-off's setup slack is not met for that reason.
+
+The slow corner's 1.12 on the estimates' capacitance made placement and the
+clock tree stage repair more than run aj did (run ba against run aj, cell
+area after the clock tree stage 2,473,626 against 2,449,144 um2), with a
+larger clock tree (101,022 against 91,471 um2, leaves aimed at 92.5 ps) and
+more setup buffers (12,059 ``rebuffer`` cells against 10,170). Run bc took
+the capacitance at its nominal value for placement and the clock tree, saved
+19,600 um2 there, and then missed setup by 0.11 ns after routing, so the
+scaled values stay.
+
+A round of repair times its new buffers on their global routes, so run ba
+left one routed hop at 1.83 ns (``load_slew572/A``), and the scan-enable
+leaves at 1.60 ns because the base never timed them. The repair after
+routing now lifts the case analysis of ``scan_en`` and ``test_mode`` for its
+slew and load repair, and two last rounds only size up the drivers of the
+nets still over a limit and route those nets again (runs bb and bd: 5 and 2
+drivers, none left over after the first). The reset, scan-enable and
+``test_mode`` trees' branch and root nets and the reset nets too small for a
+tree take a rule of twice the spacing (1,066 nets on run bd).
+
+=== ================================================ ====== ========= ========= ======== ======== =====
+run change                                           util   setup,    setup,    setup,   hold,    limits
+                                                            global    flow      sign-off flow     over
+                                                            route     (ns)      (ns)     (ns)
+                                                            (ns)
+=== ================================================ ====== ========= ========= ======== ======== =====
+ba  sign-off's extraction, fitted layer RC, repair   63.40% -0.53     +0.20     +0.383   +0.06    10
+    margins given back
+bb  ba, spacing rule on the trees, sizing rounds     63.70% -0.53     +0.20     --       +0.08    0
+bc  bb, nominal capacitance at placement and tree    63.28% --        -0.11     --       +0.10    16
+bd  bb, reset nets in the rule, global-route margins 63.32% -0.59     +0.28     +0.528   +0.08    0
+    of a tenth, no slew margin after routing
+be  bd, the platform's Liberty files                 63.75% --        +0.26     --       +0.10    0
+=== ================================================ ====== ========= ========= ======== ======== =====
+
+Sign-off's slack and electrical subset on run bd passed every item: setup
++0.528 ns and hold +0.095 ns against the flow's +0.28 and +0.08 ns, and no
+pin over a slew, load or fanout limit at any corner, the scan-enable leaves
+included::
+
+    PASS  electrical   19 of 19 items passed, 692 s
+    PASS  slack        36 of 36 items passed, 695 s
+    figures: period_ns=8 setup_slack_ns=0.52808 hold_slack_ns=0.094605
+
+The router's noise estimate still names nets ahead of reset pins that a
+switching neighbour could move (run bd, last repair round: 14 nets, worst
+``_017136_`` at 0.80 of the supply, and 5 tree nets, worst at 0.69), against
+1 to 9 on run aj. The kit's Liberty files hold no noise data, so no margin
+of the reset pins can be read against these heights. No sign-off check
+covers crosstalk.
+
+Utilization stays over the specification's 63% on every run of this round.
+Cell area by class of run bd against run aj::
+
+    stage route: 2498079 um2 of cells, 63.32% of 3945207 um2
+      registers                      24312 cells    1546308 um2  61.9%
+      logic                          66993 cells     654360 um2  26.2%
+      clock tree                      4685 cells     101022 um2   4.0%
+      repair buffers                 14762 cells     120489 um2   4.8%
+      hold buffers                    1963 cells      16379 um2   0.7%
+      reset and scan-enable trees     6182 cells      59200 um2   2.4%
+      antenna diodes                    59 cells        321 um2   0.0%
+
+The added area is setup repair (``rebuffer`` cells) and clock tree, both from
+wires that are now read as heavy as sign-off reads them. Hold buffers fell
+by 11,300 um2, for a cause that was not separated. Runs with the same
+settings differ by up to 0.3% of utilization (runs ba and bb differ only in
+the spacing rule of 12 nets), so run be's figure is one draw, not a trend.
+
 Floorplan
 ---------
 

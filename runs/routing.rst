@@ -398,7 +398,8 @@ ah  ag, hold repaired to 0.03 ns                     62.71% 91,471    24,220    
 ai  ah, repair after routing keeps a fifth of each   62.81% 91,471    24,236    +0.17    +1.29    +0.10
     slew limit in hand
 aj  ai, extraction with the LEF resistance after     62.80% 91,471    24,338    +0.27    +1.29    +0.10
-    routing, tree buffers free to be sized (none was)
+    routing, tree buffers free to be sized (none
+    was)
 === ================================================ ====== ========= ========= ======== ======== =====
 
 Smaller branches in the reset trees (runs ab, ae, af) cost 0.6 to 0.8 ns of

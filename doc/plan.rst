@@ -34,9 +34,13 @@ reg_clk     40 ns     register port handshake
 The three clocks are asynchronous to each other. Every crossing goes through
 a wrapper: the FIFO pointers and the register handshake use ``sync_2ff``,
 resets use ``reset_sync``. FIFO words and register data are held stable while
-a synchronized control selects them. In the constraints every crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of one destination period
-together with ``set_false_path -hold``.
+a synchronized control selects them. In the constraints every crossing
+between two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
+the shorter of the two periods (8 ns both ways), together with
+``set_false_path -hold``. A Gray pointer can step in every cycle of its own
+clock, so its bits must arrive within that clock's period even where the
+capturing clock is slower. Each reset port is bounded by one period of each
+clock whose flops it reaches.
 
 Scan shift runs every clock at 40 ns with ``scan_en`` and ``test_mode`` high.
 

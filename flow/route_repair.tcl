@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco.tcl
+source $::env(HOP_LAYER_HOOK)
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 set ::clock_tree_built 1
@@ -187,32 +188,59 @@ proc drivers_over_limits {} {
 }
 
 # Give each driver the next drive strength of its cell family
+# Returns the drivers that could not be sized.
 proc size_up {names} {
     set block [ord::get_db_block]
-    set sized 0
+    set unsized {}
     foreach name $names {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst isDoNotTouch]} {
             puts "repair: $name is kept as it is"
+            lappend unsized $name
             continue
         }
         set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_)(\d+)$} $master -> family strength]} continue
         set larger ""
-        foreach step {2 4 8 16} {
-            if {$step > $strength && [[ord::get_db] findMaster $family$step] ne "NULL"} {
-                set larger $family$step
-                break
+        if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
+            foreach step {2 4 8 16} {
+                if {$step > $strength && [[ord::get_db] findMaster $family$step] ne "NULL"} {
+                    set larger $family$step
+                    break
+                }
             }
         }
         if {$larger eq ""} {
             puts "repair: $name ($master) has no larger size"
+            lappend unsized $name
             continue
         }
         replace_cell [get_cells $name] $larger
-        incr sized
     }
-    return $sized
+    return $unsized
+}
+
+# Keep the output nets of drivers that could not be sized on the upper layers, and drop their wires
+# Such a net is long already, and a detour round the SRAMs on the lower layers is what puts it over
+# (run bf: 1.73 ns at a bank's A_MEN after a 3 mm detour from a 0.9 mm straight line).
+proc route_high {names} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                if {[$net getSigType] in {POWER GROUND}} continue
+                lappend nets $net
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    route_hops_on $::env(HOP_LAYERS) $nets
+    return [llength $nets]
 }
 
 # Last rounds: size only
@@ -227,11 +255,14 @@ foreach round {first second} {
     }
     eco_snapshot
     global_route -start_incremental
-    set sized [size_up $drivers]
+    set unsized [size_up $drivers]
+    set sized [expr {[llength $drivers] - [llength $unsized]}]
     puts "repair: $round sizing round, $sized of [llength $drivers] drivers of nets over a limit sized up"
+    set rerouted [route_high $unsized]
+    puts "repair: $round sizing round, $rerouted nets of drivers that could not be sized routed again on $::env(HOP_LAYERS)"
     eco_legalize
     connect_supplies
-    if {[route_changed] == 0} {
+    if {[route_changed] == 0 && $rerouted == 0} {
         break
     }
     set violations [route_eco $reports/repair_drc_sizing_$round.rpt 2]

@@ -12,7 +12,7 @@ the block from south to north through two register stages.
 The block is one flat level, ``tarazona_usba``, in IHP SG13G2, clocked at
 125 MHz at the slow corner (1.08 V, 125 C). It holds 20 SRAM macros. It was
 planned at about 105,000 cells. ``COMPARATORS`` is set to 10, the top of its
-range, at which synthesis gives 90,320 cells, 24,312 of them registers
+range, at which synthesis gives 90,197 cells, 24,312 of them registers
 (synthesis run record).
 
 USB facts are cited from the Universal Serial Bus Specification, Revision 2.0

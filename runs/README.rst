@@ -13,17 +13,20 @@ after detailed routing extracted. Utilization is the cell area over the
 stage reached             record                 setup WNS/TNS  hold WNS  overflow  DRC     cells     util
                                                  (ns)           (ns)      (tracks)  markers (um2)
 ========================= ====================== ============== ========= ========= ======= ========= ======
-synthesis                 Synthesis at the slow  +0.02 / 0      not       --        --      --        --
+synthesis                 Synthesis at the slow  +0.01 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run aj   +0.15 / 0      -0.28 (1) --        --      2,378,989 60.3%
-clock tree                Routing runs, run aj   +0.34 / 0      +0.05     --        --      2,449,144 62.1%
-global route              Routing runs, run aj   +0.00 / 0      +0.06     0         --      2,472,655 62.7%
-detailed route, repaired, Routing runs, run aj   +0.27 / 0      +0.10     --        0       2,477,768 62.8%
+placement                 Routing runs, run bf   +0.01 / 0      -0.29 (1) --        --      2,400,143 60.8%
+clock tree                Routing runs, run bf   +0.38 / 0      +0.05     --        --      2,458,605 62.3%
+global route              Routing runs, run bf   -0.69 (2)      +0.08     0         --      2,512,955 63.7%
+detailed route, repaired, Routing runs, run bf   +0.18 / 0      +0.09     --        0       2,518,320 63.8%
 filled and checked
-ECO revision on run aj    ECO runs               +0.29 / 0      +0.08 (2) --        0       2,482,139 62.9%
+ECO revision on run bf    ECO runs               see ECO runs   (3)       --        0       see ECO   --
+                                                                                            runs
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
-(1) With ideal clocks. (2) With the ECO revision's 60 ps of hold uncertainty.
+(1) With ideal clocks. (2) The global routes' estimate, about 0.6 ns under the
+extracted figure (Routing runs, fifth round). (3) With the ECO revision's 60 ps
+of hold uncertainty.
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the

@@ -56,9 +56,11 @@ outline even if the range allowed it. The design is 14% under the planned
 a size.
 
 The RTL of this release (commit cea5fb2, with a second clock gate per channel
-for the banks) gives 90,320 cells, 24,312 of them registers, with the
+for the banks) gave 90,320 cells, 24,312 of them registers, with the
 estimate of the layout meeting the 8 ns clock by 0.02 ns
-(the synthesis log). The sign-off command counts 90,300
+(the synthesis log). With the clock crossings bounded by the shorter of the
+two periods (release 1.1), the same RTL gives 90,197 cells, 24,312 of them
+registers, and meets the clock by 0.008 ns in the estimate. The sign-off command counts 90,300
 cells in the same netlist.
 
 =========== ======== =========== ========= =========== ========== ============

@@ -103,6 +103,9 @@ Other targets:
 | `make area-report`, `make closure-report` | cell area by class after each stage, and the base against the ECO's limits |
 | `make eco eco-gds eco-views eco-count equiv-eco` | the ECO revision, its GDS and views, instances touched, equivalence |
 | `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline, utilization, hold-buffer share and layer checks |
+| `make eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout` | the same checks on the ECO revision, and its SRAM places and supply wires against the base's |
+| `make rc-correlation`, `make rc-fit` | the flow's parasitics against a sign-off run's, and the estimates' wire values fitted to them |
+| `make disk-check` | free space for a whole sign-off run, which `make signoff` checks first |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | unit tests of the Python reference model |
 

@@ -164,7 +164,7 @@ hierarchy the drops of the levels add, so the budget is shared between them.
 The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
 derived for at most half of the 3% (18 mV). The sign-off analysis of the
-routed base layout (run aj) gives 1.50 mV (0.12%) on VDD and 1.53 mV (0.13%) on
+routed base layout (run bf) gives 1.70 mV (0.14%) on VDD and 1.58 mV (0.13%) on
 VSS, fed at the crossings. The ECO revision changes no strap, and its own figure is listed
 under Revisions.
 
@@ -282,18 +282,18 @@ output ``-min``  down    late
 The early and late arrivals are those of the timer at that corner, with the
 5% on-chip variation of the block, so each corner has its own file. For
 example, ``cap_ready`` has a budget of 3.8 ns, which becomes
-``-max 7.2544`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
+``-max 7.8515`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
 become negative.
 
 ============ ========================= =========================
 clock        slow, early / late (ns)   fast, early / late (ns)
 ============ ========================= =========================
-``core_clk`` 3.052 / 3.454             1.430 / 1.631
-``fe_clk``   0.815 / 0.928             0.374 / 0.431
-``reg_clk``  0.553 / 0.634             0.259 / 0.301
+``core_clk`` 3.595 / 4.052             1.620 / 1.842
+``fe_clk``   1.064 / 1.209             0.512 / 0.591
+``reg_clk``  0.677 / 0.769             0.288 / 0.333
 ============ ========================= =========================
 
-The table gives the arrivals of the base revision (run aj), which are the
+The table gives the arrivals of the base revision (run bf), which are the
 same in both modes. Timed on the routed netlist, the hand-off
 files give the same input slack as the block's own constraints, within
 0.1 ps. Output slack is lower by the reconvergence credit that the block's

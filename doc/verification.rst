@@ -476,21 +476,28 @@ In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
 with their control. On a netlist ``scan_out`` is reported but not judged,
 because some chains end on flops without reset.
 
-These were run on the routed layout of run s of the routing record (commit
-ecce0c9), as ``make signoff`` runs them after the sign-off command:
+These were run by ``make signoff`` of release 1.1, on run bf and on the ECO
+revision built on it (Sign-off runs, release run on run bf):
 
-================================= =====================================================================
-check                             result
-================================= =====================================================================
-floorplan check (placed DEF)      63 passed, 0 failed
-scan shift simulation (routed)    18 chains pass: 16 of 1,486 or 1,487 flops, 432 and 95
-four-state reset simulation, RTL  passes; 18 register accesses, 3 with ``csr_err`` as expected
-own checks on the routed DEF      outline and aspect pass; utilization fails at 64.12% against 62%
-and GDS                           +/- 1 point; hold buffers fail at 2.20% of cell area (4,429 cells)
-                                  against under 2%; no shape on TopMetal2 or TopVia2, so TM2.bR holds
-================================= =====================================================================
+================================= ================================== ==================================
+check                             base (run bf)                      ECO revision
+================================= ================================== ==================================
+scan shift simulation             18 chains pass: 16 of 1,486 or     the chains of the ECO's netlist
+                                  1,487 flops, 432 and 95            follow the base's stitch order;
+                                                                     18 chains pass
+four-state reset simulation       passes on the RTL; 18 register     passes on the ECO's netlist
+                                  accesses, 3 with ``csr_err``
+outline, aspect                   6.9993 mm2, 1.3995, pass           same, pass
+utilization                       fails, 63.83% against 62% +/- 1    fails, 63.91%
+hold buffers                      pass, 1.87% (3,936 cells)          pass, 1.87%
+TopMetal2, TopVia2, TM2.bR        pass, no shape                     pass, no shape
+ECO count                         --                                 pass, 449 of 120,670 instances
+                                                                     (0.37%), no flop, no clock cell
+SRAM places and supply wires      --                                 pass, 20 SRAMs and 78,458 supply
+                                                                     wires and vias equal to the base's
+================================= ================================== ==================================
 
-The four-state reset simulation has not been run on a netlist. The clock
+The four-state reset simulation of the base ran on the RTL, not on the base's netlist. The clock
 tree record gives the SRAM clock advance and the hold slack at the SRAM
 inputs.
 

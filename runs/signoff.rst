@@ -1,6 +1,61 @@
 Sign-off runs
 =============
 
+Release run on run bf
+---------------------
+
+``make signoff`` ran in a clean clone of the repository at commit bf101a7
+(``make signoff`` with the defaults, ``THREADS=4``, ``CORES=0-3``,
+``ROUTE_CORES=0-7``). The clone's build folder had been given the synthesis
+and layout stages of run bd, and every stage key was computed again from the
+clone's own files. Synthesis and every layout stage ran again, because the
+crossing bounds of the constraints had changed since run bd, so the routed
+layout is run bf (Routing runs, fifth round). A first pass at commit ffc6e03
+was stopped after its layout showed one SRAM enable over its limit, and the
+clone was brought to bf101a7, which changes only the repair after routing;
+the stages up to detailed routing were kept by their keys.
+
+Base revision::
+
+    SIGNOFF OPEN tarazona_usba (not signed off): 29 passed; open: mutants;
+             not applicable: frozen, rebuilt, levels, record
+    figures: synth_cells=90177 die_area_um2=6.9993e+06 cell_area_um2=2.5183e+06 power_mw=105.37
+             setup_slack_ns=0.3312 hold_slack_ns=0.079521 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          OPEN    25 of 30 caught over all modules (26 needed), control
+                         draw 18 of 20, which passes; listed as pending
+electrical       PASS    19 of 19: slew, capacitance and fanout at every corner
+                         in both modes, and a buffer at every switching port
+slack            PASS    36 of 36: setup +0.331 ns, hold +0.080 ns, recovery,
+                         removal and pulse width in both modes at every corner
+drc, lvs         PASS    the kit's decks without the extra rules, SRAMs as
+                         black boxes
+ir               PASS    1.70 mV (0.14%) on VDD and 1.58 mV on VSS, fed at the
+                         272 VDD and 255 VSS points of the chip grid's
+                         TopMetal2 crossings
+others           PASS    lock, design, bench, size, placement, coverage,
+                         structure, grid, antenna, macros, crossings, equiv,
+                         parasitics, gatesim, corners, exceptions,
+                         constrained, clocks, power, sdc, rtl, routing,
+                         goals, faults
+================ ======= ==========================================================
+
+The flow read setup +0.18 ns and hold +0.09 ns on the same layout and
+parasitics. The difference in setup comes from the cells' Liberty revision
+(Routing runs, fifth round).
+
+The project's own checks on the base, from the same ``make signoff``::
+
+    SCAN PASS: 18 chains
+    XPROP PASS: no checked output unknown after reset
+    own-checks: utilization: FAIL 2518320 / 3945207 um2 = 63.83%, 63.83% as routed (target 62% +/- 1%)
+    own-checks: hold buffers: PASS 3936 cells named ^hold[0-9]+$, 47037 um2 = 1.87% of the cell area (below 2%)
+    own-checks: TM2.bR: PASS 0 places under 5.0 um beside a line wider than 5.0 um over more than 50.0 um
+    own-checks: 8 passed, 1 failed
+
 Release run on run aj
 ---------------------
 

@@ -30,5 +30,5 @@ of hold uncertainty.
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run aj) and ``layout.png`` (the
-routed layout of run aj, each unit's cells in its own colour).
+reserve, drawn on the clock tree layout of run bf) and ``layout.png`` (the
+routed layout of run bf, each unit's cells in its own colour).

@@ -261,7 +261,7 @@ the verification plan.
        kept on Metal5 to TopMetal1. Later rounds work from a change list that
        a Python step writes from the extracted wires, and the last only
        sizes.
-     - ECO on run aj: no pin over 1.0 ns in the ECO's reports and in sign-off's slack and electrical subset (worst 0.983 ns); the release run's ECO revision (Sign-off runs)
+     - ECO on run aj: no pin over 1.0 ns in the ECO's reports and in sign-off's slack and electrical subset (worst 0.983 ns); the release run's ECO revision on run bf: electrical passes at every corner in the whole sign-off run (Sign-off runs)
    * - DR-25
      - The ECO's slew repair lifts the case analysis of ``scan_en`` and may
        resize scan-enable tree buffers, while its equivalence proof holds
@@ -272,7 +272,7 @@ the verification plan.
        through every chain, four-state reset, utilization, hold share,
        TopMetal2), and a comparison holds its SRAM places and supply wires
        to the base's.
-     - ``make signoff`` of the release; each new check seen to fail on an edited input (Verification plan, own checks)
+     - ``make signoff`` of release 1.1: every ECO check passes but utilization (63.91%); each new check seen to fail on an edited input (Verification plan, own checks)
    * - DR-26
      - The router's noise estimate named 5 to 24 reset-tree nets that a
        switching neighbour could move by about 0.7 of the supply. A glitch
@@ -293,7 +293,7 @@ the verification plan.
      - medium
      - Every crossing between two clocks is bounded by the shorter of their
        periods, 8 ns both ways, the register bridge's too.
-     - the sign-off crossings and slack checks of the release run (path delay group)
+     - the crossings and slack checks of both whole sign-off runs of release 1.1 pass (run bf)
    * - DR-28
      - No test checked the clock gating that the specification states, so a
        busy flag stuck at 1 (mutant 28) survived, and a gate that ignores the

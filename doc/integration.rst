@@ -328,27 +328,21 @@ slow and fast
 ================================== ============= ===============
 
 Everything else in this document holds for both revisions. The figures are
-those of the release run's whole sign-off runs, on run aj and on the ECO
+those of the release run's whole sign-off runs, on run bf and on the ECO
 revision built on it. Each revision's hand-off SDC files carry its own
 arrivals.
 
 ====================================== ========================= =========================
-figure                                 base (run aj)             ECO
+figure                                 base (run bf)             ECO
 ====================================== ========================= =========================
-worst setup slack, slow corner         +0.219 ns                 +0.244 ns
-worst hold slack, every corner         +0.110 ns (40 ps)         +0.086 ns (60 ps)
-pins over the maximum transition       none over 1.5 ns          3 over 1.0 ns at the slow
-                                                                 corner (worst 1.41 ns),
-                                                                 2 at the typical corner
-instances added, resized or moved      reference                 365, 213, 5 (0.49%)
+worst setup slack, slow corner         +0.331 ns                 +0.181 ns
+worst hold slack, every corner         +0.080 ns (40 ps)         +0.053 ns (60 ps)
+pins over the maximum transition       none over 1.5 ns          none over 1.0 ns
+instances added, resized or moved      reference                 200, 249, 0 (0.37%)
 flops added                            reference                 0
 equivalence                            proved against the RTL    proved against the RTL,
                                                                  frozen logic of the base
-static IR drop, typical corner         1.50 mV VDD, 1.53 mV VSS  1.50 mV VDD, 1.51 mV VSS
-``core_clk`` arrival at the reference  3.052 / 3.454 ns          the ECO's SDC files
+static IR drop, typical corner         1.70 mV VDD, 1.58 mV VSS  1.67 mV VDD, 1.49 mV VSS
+``core_clk`` arrival at the reference  3.595 / 4.052 ns          the ECO's SDC files
 register, slow, early / late
 ====================================== ========================= =========================
-
-The ECO revision's five pins over 1.0 ns are the inputs of buffers that its
-repair placed on either side of an SRAM row. They are open for the ECO
-revision.

@@ -69,6 +69,43 @@ no topology. Both lists stay with the run. Antennas, fill and a DRC check
 close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
 
+ECO on run bf
+-------------
+
+Run bf (Routing runs, fifth round) is the base layout of release 1.1, and
+``make signoff`` of the release built the ECO on it. Under the ECO's limits
+the base had 350 pins over a slew or load limit at the slow corner and 2 at
+the fast corner, and no clock pin over 1.0 ns.
+
+The first round repaired on global routes, added or resized 444 cells and
+planned 369 of the 771 rerouted nets on Metal5 to TopMetal1. Routed and
+extracted, it left 42 pins over the limits at the slow corner and 7 at the
+fast corner, on 26 nets. The second round's change list
+(``eco_changes_second.tsv``) resized the 26 drivers, and nothing was left
+over, so the third round had nothing to change::
+
+    eco: first round, routed and extracted, 42 slew and capacitance violations at the slow corner
+    eco: second round, routed and extracted, 0 slew and capacitance violations at the slow corner
+    eco: wrote 0 nets over the limits to build/eco/eco_nets_third.tsv
+    eco-count: PASS touched: 449 (0.372%, at most 3%)
+    eco-count: PASS flip-flops, latches and clock gates added: 0
+    eco-count: PASS clock tree cells, nets and sinks touched: 0
+
+================================ ===================== =====================
+figure (the ECO's own timing)    base under ECO limits ECO revision
+================================ ===================== =====================
+pins over 1.0 ns, slow / fast    350 / 2               0 / 0
+hold WNS, fast, with 60 ps       --                    +0.06 ns
+instances added / resized        --                    200 / 249 (0.37%)
+utilization                      63.83%                63.91%
+================================ ===================== =====================
+
+The equivalence check proved the ECO's netlist equal to the RTL (exit 0),
+and its own checks passed but for utilization (Verification plan). The
+ECO's whole sign-off run (Sign-off runs) ended OPEN on the mutant score
+alone, with electrical passing at every corner (no pin over 1.0 ns), setup
++0.181 ns and hold +0.053 ns with 60 ps of uncertainty.
+
 ECO on run aj
 -------------
 

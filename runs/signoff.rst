@@ -47,6 +47,33 @@ The flow read setup +0.18 ns and hold +0.09 ns on the same layout and
 parasitics. The difference in setup comes from the cells' Liberty revision
 (Routing runs, fifth round).
 
+ECO revision, built by ``make signoff`` on run bf (ECO runs)::
+
+    SIGNOFF OPEN tarazona_usba_eco (not signed off): 30 passed; open: mutants;
+             not applicable: rebuilt, levels, record
+    figures: synth_cells=90177 die_area_um2=6.9993e+06 cell_area_um2=2.5212e+06 power_mw=104.96
+             setup_slack_ns=0.18108 hold_slack_ns=0.052788 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          OPEN    25 of 30, the base's RTL and bench; listed as pending
+electrical       PASS    19 of 19: no pin over 1.0 ns of transition at any
+                         corner, capacitance, fanout and port buffers
+slack            PASS    36 of 36: setup +0.181 ns, hold +0.053 ns with 60 ps of
+                         uncertainty, in both modes at every corner
+frozen           PASS    4 of 4: logic, pins, outline and clock tree as the base
+drc, lvs, ir     PASS    as for the base; IR 1.67 mV on VDD and 1.49 mV on VSS
+others           PASS    lock, design, size, bench, placement, structure, grid,
+                         antenna, macros, coverage, parasitics, crossings,
+                         corners, equiv, gatesim, exceptions, constrained,
+                         clocks, sdc, power, rtl, routing, goals, faults
+================ ======= ==========================================================
+
+Neither whole run ended in ERROR, and both wrote their rows to
+``runs/signoff.csv``. ``make signoff`` itself ended with exit 1, because the
+own checks of both revisions fail on utilization.
+
 The project's own checks on the base, from the same ``make signoff``::
 
     SCAN PASS: 18 chains

@@ -13,8 +13,8 @@ records to the trace-memory controller. It is one flat level,
 Release 1.1 is built at commit bf101a7. `make signoff` ran in a clean clone
 at that commit and rebuilt synthesis, the layout (run bf), the views and the
 ECO revision, with a whole sign-off run of each revision and the project's
-own checks (runs/signoff.rst). Later commits change only documents and
-records. The block is **not signed off**:
+own checks (runs/signoff.rst). Later commits change only documents,
+records and the pending list. The block is **not signed off**:
 
 - Base revision (run bf): SIGNOFF OPEN with 29 checks passed, among them
   electrical (every slew, load and fanout item), slack, DRC, LVS, IR,

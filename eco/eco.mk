@@ -20,7 +20,7 @@ export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOP
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
 ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE)/7_droute_slow.spef $(ECO_BASE)/7_droute_fast.spef
 ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_BASE)/geometry.json $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl \
-	$(ECO_DIR)/changes.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(LAYER_RC) \
+	$(FLOW_DIR)/changes.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(LAYER_RC) \
 	$(PNR_SETTINGS) $(ECO_LAYER_HOOK)
 # The key takes the router's command without its thread count, so that a later target run with other
 # THREADS does not repeat the ECO.

@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/eco.tcl
-set eco_dir [file dirname [info script]]
 
 # Per-net layers of the planned hops
 if {![info exists ::env(ECO_LAYER_HOOK)] || ![file exists $::env(ECO_LAYER_HOOK)]} {
@@ -63,43 +62,8 @@ report_slack "base under the ECO constraints"
 report_slew "base under the ECO constraints" base
 step_done "timing the base"
 
-# Masters of the kit's flip-flops, latches and clock gates, and of the cells a clock tree is built from
+# Masters of the kit's flip-flops, latches and clock gates
 set sequential_pattern {^sg13g2_(s?df|dl[hl]|s?lgcp)}
-set tree_pattern {^sg13g2_(buf|inv|dlygate4sd[0-9]|s?lgcp|mux[24])_}
-
-# Walk each clock from its port through buffers, inverters, gates and muxes to the register and SRAM pins
-proc clock_network {} {
-    set block [ord::get_db_block]
-    set cells [dict create]
-    set nets [dict create]
-    set sinks [dict create]
-    set queue {}
-    foreach clock {core_clk fe_clk reg_clk} {
-        lappend queue [[$block findBTerm $clock] getNet]
-    }
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        if {[dict exists $nets [$net getName]]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {![$iterm isInputSignal]} continue
-            if {[regexp $::tree_pattern [[$inst getMaster] getName]]} {
-                dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend queue [$output getNet]
-                    }
-                }
-            } else {
-                dict set sinks [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-            }
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets $sinks]
-}
 
 # Count the flip-flops, latches and clock gates
 proc count_sequential {} {
@@ -290,7 +254,7 @@ proc change_round {round sizing} {
     set last $::routed_round
     eco_write_nets [eco_pins_over [list slow $::reports/eco_slew_${last}_slow.rpt fast $::reports/eco_slew_${last}_fast.rpt]] \
         $nets_file
-    set command [list $::env(PYTHON) -B $::eco_dir/changes.py --nets $nets_file --geometry $::base/geometry.json \
+    set command [list $::env(PYTHON) -B $::env(FLOW_DIR)/changes.py --nets $nets_file --geometry $::base/geometry.json \
         --liberty $::env(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         --margin $::env(ECO_SLEW_MARGIN) --out $changes]
     if {$sizing} { lappend command --sizing-only }

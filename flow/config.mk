@@ -198,8 +198,9 @@ ROUTE_SETUP_MARGIN = 0.1
 ROUTE_SLEW_MARGIN = 0
 ROUTE_CAP_MARGIN = 0
 # A net whose driver can't be sized up is routed again on the layers above the SRAMs, through the router's
-# own per-net layer command in the hook below.
+# own per-net layer command in the hook below, if its route is over HOP_DETOUR times its pins' span.
 HOP_LAYERS = Metal5-TopMetal1
+HOP_DETOUR = 1.5
 HOP_LAYER_HOOK = tools/eco_layers.tcl
 ROUTE_HOLD_MARGIN = 0.03
 

@@ -345,3 +345,39 @@ proc eco_write_changes {file} {
     }
     close $out
 }
+
+# Walk each clock from its port through buffers, inverters, gates and muxes to the register and SRAM pins
+# Returns the tree's cells, nets and sinks.
+proc clock_network {} {
+    set tree_pattern {^sg13g2_(buf|inv|dlygate4sd[0-9]|s?lgcp|mux[24])_}
+    set block [ord::get_db_block]
+    set cells [dict create]
+    set nets [dict create]
+    set sinks [dict create]
+    set queue {}
+    foreach clock {core_clk fe_clk reg_clk} {
+        lappend queue [[$block findBTerm $clock] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets [$net getName]]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {![$iterm isInputSignal]} continue
+            if {[regexp $tree_pattern [[$inst getMaster] getName]]} {
+                dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                dict set sinks [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            }
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets $sinks]
+}

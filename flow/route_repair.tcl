@@ -169,74 +169,118 @@ foreach round {second third} {
     time_extracted $build/7_2_extracted "$round repair, routed, extracted"
 }
 
-# Drivers of the pins over a slew or load limit at either corner, with the static ports switching
-proc drivers_over_limits {} {
+# Nets with a pin over a slew or load limit at either corner, written for the change planner
+# The static ports switch, as sign-off checks them. Returns the number of pins over a limit.
+proc write_nets_over {round} {
     set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
-    set drivers [dict create]
+    set corner_reports {}
     foreach corner {slow fast} {
-        with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators -scenes $corner }
-        foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $text] {
-            set net [get_nets -quiet -of_objects [get_pins $name]]
-            if {[llength $net] == 0} continue
-            foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
-                dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
-            }
-        }
+        set file $::reports/repair_limits_${round}_$corner.rpt
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $file
+        lappend corner_reports $corner $file
     }
     restore_case_analysis $held
-    return [dict keys $drivers]
-}
-
-# Give each driver the next drive strength of its cell family
-# Returns the drivers that could not be sized.
-proc size_up {names} {
-    set block [ord::get_db_block]
-    set unsized {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-            puts "repair: $name is kept as it is"
-            lappend unsized $name
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        set larger ""
-        if {[regexp {^(.*_)(\d+)$} $master -> family strength]} {
-            foreach step {2 4 8 16} {
-                if {$step > $strength && [[ord::get_db] findMaster $family$step] ne "NULL"} {
-                    set larger $family$step
-                    break
-                }
-            }
-        }
-        if {$larger eq ""} {
-            puts "repair: $name ($master) has no larger size"
-            lappend unsized $name
-            continue
-        }
-        replace_cell [get_cells $name] $larger
+    set over [eco_pins_over $corner_reports]
+    if {[dict size $over] > 0} {
+        eco_write_nets $over $::build/repair_nets_$round.tsv
     }
-    return $unsized
+    return [dict size $over]
 }
 
-# Keep the output nets of drivers that could not be sized on the upper layers, and drop their wires
-# Such a net is long already, and a detour round the SRAMs on the lower layers is what puts it over
-# (run bf: 1.73 ns at a bank's A_MEN after a 3 mm detour from a 0.9 mm straight line).
+# Size up the drivers of those nets by the planner's change list
+# Returns the drivers that the list leaves as they are.
+proc size_by_plan {round} {
+    set nets $::build/repair_nets_$round.tsv
+    set changes $::build/repair_changes_$round.tsv
+    exec $::env(PYTHON) -B $::env(FLOW_DIR)/changes.py --nets $nets --geometry $::build/geometry.json \
+        --liberty $::env(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        --margin $::env(ROUTE_SLEW_MARGIN) --sizing-only --out $changes >@ stdout 2>@ stderr
+    set sized [dict create]
+    set in [open $changes]
+    gets $in
+    while {[gets $in line] >= 0} {
+        dict set sized [lindex [split $line \t] 0] 1
+    }
+    close $in
+    eco_apply_changes $changes
+    set unsized {}
+    set in [open $nets]
+    gets $in
+    while {[gets $in line] >= 0} {
+        set driver [lindex [split [lindex [split $line \t] 1] /] 0]
+        if {![dict exists $sized $driver]} {
+            lappend unsized $driver
+        }
+    }
+    close $in
+    return [lsort -unique $unsized]
+}
+
+# Routed length of a net's wire, in microns
+proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set total 0
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {}} {
+                set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set last {}
+        }
+    }
+    return [expr {$total / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Half perimeter of the box round a net's pins, in microns
+proc pin_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Route the detouring output nets of drivers that could not be sized on the upper layers
+# A detour round the SRAMs on the lower layers is what puts such a net over (run bf: 1.73 ns at a bank's
+# A_MEN after a 3 mm detour from a 0.9 mm straight line). A net under a spacing rule, or behind a kept
+# driver such as a tree buffer, keeps its route, since the per-net layers would override the rule.
 proc route_high {names} {
     set block [ord::get_db_block]
     set nets {}
     foreach name $names {
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                if {[$net getSigType] in {POWER GROUND}} continue
-                lappend nets $net
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+                    || [$net getNonDefaultRule] ne "NULL"} continue
+            set length [routed_length $net]
+            set span [pin_span $net]
+            if {$length <= $::env(HOP_DETOUR) * $span} {
+                puts [format "repair: %s keeps its route, %.0f um over a span of %.0f um" [$net getName] $length $span]
+                continue
             }
+            puts [format "repair: %s detours, %.0f um over a span of %.0f um" [$net getName] $length $span]
+            lappend nets $net
+            odb::dbWire_destroy [$net getWire]
         }
     }
     route_hops_on $::env(HOP_LAYERS) $nets
@@ -247,17 +291,18 @@ proc route_high {names} {
 # A round's new buffers are timed on their global routes, and a routed hop can come out longer than its
 # estimate (load_slew572 of run ba read 1.83 ns against 1.5 ns). The last rounds therefore change no
 # topology. They size up the drivers of the nets still over a limit and route only those nets.
+lassign [clock_network] ::tree_cells ::tree_nets ::tree_sinks
+eco_find_srams
 foreach round {first second} {
-    set drivers [drivers_over_limits]
-    if {[llength $drivers] == 0} {
+    set over [write_nets_over $round]
+    if {$over == 0} {
         puts "repair: no pin over a limit before the $round sizing round"
         break
     }
     eco_snapshot
     global_route -start_incremental
-    set unsized [size_up $drivers]
-    set sized [expr {[llength $drivers] - [llength $unsized]}]
-    puts "repair: $round sizing round, $sized of [llength $drivers] drivers of nets over a limit sized up"
+    set unsized [size_by_plan $round]
+    puts "repair: $round sizing round, $over pins over a limit, [llength $unsized] drivers left as they are"
     set rerouted [route_high $unsized]
     puts "repair: $round sizing round, $rerouted nets of drivers that could not be sized routed again on $::env(HOP_LAYERS)"
     eco_legalize

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO change list
+# Change list of a repair round
 
 import argparse
 import json
@@ -14,7 +14,7 @@ HOP_BUFFER = "sg13g2_buf_4"
 
 
 def log(message):
-    print(f"eco-changes: {message}", flush=True)
+    print(f"changes: {message}", flush=True)
 
 
 def read_liberty(path, masters):
@@ -131,7 +131,7 @@ def plan_resize(net, cells, target):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes the ECO's change list from the routed round's nets over the limits")
+    parser = argparse.ArgumentParser(description="Writes a change list from a routed round's nets over the limits")
     parser.add_argument("--nets", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--geometry", required=True)

@@ -156,10 +156,9 @@ REGISTER_DELAY_BUFFER = sg13g2_buf_4
 REGISTER_DELAY_MAX = 20
 
 # Clock tree: repair
-# Hold is repaired to 0.03 ns at every end. Sign-off read the fast corner's worst end 0.05 to 0.07 ns above
-# the flow's margin (Sign-off runs, runs z and aa), so the ECO's 20 ps of extra uncertainty is still covered
-# at most ends. With 0.04 ns the routed cells ended at 63.03%, just over the utilization limit (Routing
-# runs, run ag), and with 0.05 ns 0.03% over it (run y).
+# Hold is repaired to 0.03 ns at every end here and again after detailed routing, not on the global routes.
+# These read the clock tree's registers 0.95 ns apart against 0.68 ns once routed, and the hold buffers that
+# they asked for took 1.9% of the cell area (Routing runs, sixth round).
 HOLD_MARGIN = 0.03
 
 # Global routing
@@ -202,6 +201,8 @@ ROUTE_CAP_MARGIN = 0
 HOP_LAYERS = Metal5-TopMetal1
 HOP_DETOUR = 1.5
 HOP_LAYER_HOOK = tools/eco_layers.tcl
+# Hold after routing buffers only the ends under the margin. Padding the ends that meet it narrowly, the
+# repair's default, took 2,576 hold buffers against 657 (runs cb and ch).
 ROUTE_HOLD_MARGIN = 0.03
 
 # Detailed routing and fill

@@ -102,7 +102,6 @@ set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 restore_case_analysis $held
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 connect_supplies

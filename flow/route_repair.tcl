@@ -47,7 +47,7 @@ proc repair_routed {stage} {
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     restore_case_analysis $held
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
     report_slack $stage
     eco_legalize
     connect_supplies

@@ -17,18 +17,19 @@ synthesis                 Synthesis at the slow  +0.01 / 0      not       --    
                           corner                                judged
 placement                 Routing runs, run bf   +0.01 / 0      -0.29 (1) --        --      2,400,143 60.8%
 clock tree                Routing runs, run bf   +0.38 / 0      +0.05     --        --      2,458,605 62.3%
-global route              Routing runs, run bf   -0.69 (2)      +0.08     0         --      2,512,955 63.7%
-detailed route, repaired, Routing runs, run bf   +0.18 / 0      +0.09     --        0       2,518,320 63.8%
+global route              Routing runs, run ch   -0.75 (2)      -0.48 (3) 0         --      2,471,229 62.6%
+detailed route, repaired, Routing runs, run ch   +0.20 / 0      +0.03     --        0       2,478,953 62.8%
 filled and checked
-ECO revision on run bf    ECO runs               see ECO runs   (3)       --        0       see ECO   --
+ECO revision on run ch    ECO runs               see ECO runs   (4)       --        0       see ECO   --
                                                                                             runs
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) The global routes' estimate, about 0.6 ns under the
-extracted figure (Routing runs, fifth round). (3) With the ECO revision's 60 ps
-of hold uncertainty.
+extracted figure (Routing runs, fifth round). (3) Hold is not repaired on the
+global routes, only after detailed routing (Routing runs, sixth round). (4) With
+the ECO revision's 60 ps of hold uncertainty.
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run bf) and ``layout.png`` (the
-routed layout of run bf, each unit's cells in its own colour).
+reserve, drawn on the clock tree layout of run ch) and ``layout.png`` (the
+routed layout of run ch, each unit's cells in its own colour).

@@ -272,7 +272,7 @@ the verification plan.
        through every chain, four-state reset, utilization, hold share,
        TopMetal2), and a comparison holds its SRAM places and supply wires
        to the base's.
-     - ``make signoff`` of release 1.1: every ECO check passes but utilization (63.91%); each new check seen to fail on an edited input (Verification plan, own checks)
+     - ``make signoff`` of release 1.2: every ECO check passes, utilization 62.90% (release 1.1: all but utilization, 63.91%); each new check seen to fail on an edited input (Verification plan, own checks)
    * - DR-26
      - The router's noise estimate named 5 to 24 reset-tree nets that a
        switching neighbour could move by about 0.7 of the supply. A glitch
@@ -281,9 +281,10 @@ the verification plan.
      - medium
      - The trees' branch and root nets and the reset nets too small for a
        tree are routed at twice the spacing. The estimate still names 14
-       nets (worst 0.80 of the supply) and 5 tree nets (0.69) on run bd. The
-       kit's Liberty files hold no noise margins to judge them by.
-     - route repair logs of runs bb and bd; open, listed in the README
+       nets (worst 0.80 of the supply) and 5 tree nets (0.69) on run bd, and
+       19 nets (0.81) and 13 tree nets (0.74) on run ch. The kit's Liberty
+       files hold no noise margins to judge them by.
+     - route repair logs of runs bb, bd and ch; open, listed in the README
    * - DR-27
      - The Gray read pointers from ``core_clk`` to ``fe_clk`` were bounded by
        one ``fe_clk`` period (16.7 ns), but the pointer can step in every
@@ -293,7 +294,7 @@ the verification plan.
      - medium
      - Every crossing between two clocks is bounded by the shorter of their
        periods, 8 ns both ways, the register bridge's too.
-     - the crossings and slack checks of both whole sign-off runs of release 1.1 pass (run bf)
+     - the crossings and slack checks of both whole sign-off runs of releases 1.1 and 1.2 pass (runs bf and ch)
    * - DR-28
      - No test checked the clock gating that the specification states, so a
        busy flag stuck at 1 (mutant 28) survived, and a gate that ignores the

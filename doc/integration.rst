@@ -164,7 +164,7 @@ hierarchy the drops of the levels add, so the budget is shared between them.
 The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
 derived for at most half of the 3% (18 mV). The sign-off analysis of the
-routed base layout (run bf) gives 1.70 mV (0.14%) on VDD and 1.58 mV (0.13%) on
+routed base layout (run ch) gives 1.65 mV (0.14%) on VDD and 1.38 mV (0.12%) on
 VSS, fed at the crossings. The ECO revision changes no strap, and its own figure is listed
 under Revisions.
 
@@ -282,18 +282,18 @@ output ``-min``  down    late
 The early and late arrivals are those of the timer at that corner, with the
 5% on-chip variation of the block, so each corner has its own file. For
 example, ``cap_ready`` has a budget of 3.8 ns, which becomes
-``-max 7.8515`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
+``-max 7.7309`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
 become negative.
 
 ============ ========================= =========================
 clock        slow, early / late (ns)   fast, early / late (ns)
 ============ ========================= =========================
-``core_clk`` 3.595 / 4.052             1.620 / 1.842
-``fe_clk``   1.064 / 1.209             0.512 / 0.591
-``reg_clk``  0.677 / 0.769             0.288 / 0.333
+``core_clk`` 3.487 / 3.931             1.531 / 1.742
+``fe_clk``   1.054 / 1.197             0.505 / 0.583
+``reg_clk``  0.679 / 0.771             0.291 / 0.336
 ============ ========================= =========================
 
-The table gives the arrivals of the base revision (run bf), which are the
+The table gives the arrivals of the base revision (run ch), which are the
 same in both modes. Timed on the routed netlist, the hand-off
 files give the same input slack as the block's own constraints, within
 0.1 ps. Output slack is lower by the reconvergence credit that the block's
@@ -328,21 +328,21 @@ slow and fast
 ================================== ============= ===============
 
 Everything else in this document holds for both revisions. The figures are
-those of the release run's whole sign-off runs, on run bf and on the ECO
+those of the release run's whole sign-off runs, on run ch and on the ECO
 revision built on it. Each revision's hand-off SDC files carry its own
 arrivals.
 
 ====================================== ========================= =========================
-figure                                 base (run bf)             ECO
+figure                                 base (run ch)             ECO
 ====================================== ========================= =========================
-worst setup slack, slow corner         +0.331 ns                 +0.181 ns
-worst hold slack, every corner         +0.080 ns (40 ps)         +0.053 ns (60 ps)
+worst setup slack, slow corner         +0.423 ns                 +0.209 ns
+worst hold slack, every corner         +0.030 ns (40 ps)         +0.009 ns (60 ps)
 pins over the maximum transition       none over 1.5 ns          none over 1.0 ns
-instances added, resized or moved      reference                 200, 249, 0 (0.37%)
+instances added, resized or moved      reference                 213, 222, 0 (0.37%)
 flops added                            reference                 0
 equivalence                            proved against the RTL    proved against the RTL,
                                                                  frozen logic of the base
-static IR drop, typical corner         1.70 mV VDD, 1.58 mV VSS  1.67 mV VDD, 1.49 mV VSS
-``core_clk`` arrival at the reference  3.595 / 4.052 ns          the ECO's SDC files
+static IR drop, typical corner         1.65 mV VDD, 1.38 mV VSS  1.64 mV VDD, 1.38 mV VSS
+``core_clk`` arrival at the reference  3.487 / 3.931 ns          the ECO's SDC files
 register, slow, early / late
 ====================================== ========================= =========================

@@ -19,7 +19,7 @@ key, and a second one can race it.
 make target                script                         written to ``build/eco/``
 ========================== ============================== =============================================
 ``eco``                    ``eco/eco.tcl``,               ``eco.def``, ``eco.odb``, ``eco.v``,
-                           ``eco/changes.py``             ``eco.spef`` with ``eco_slow.spef`` and
+                           ``flow/changes.py``            ``eco.spef`` with ``eco_slow.spef`` and
                                                           ``eco_fast.spef``, ``eco_touched.tsv``,
                                                           change lists, reports
 ``eco-count``              ``eco/count.py``               ``reports/eco_count.txt``
@@ -61,13 +61,63 @@ drops and routes their nets and extracts the block.
 
 The second and third rounds work from the extracted wires. The script writes
 each net still over a limit, with its driver, loads, length and stretch over
-SRAMs, to ``eco_nets_<round>.tsv``, and ``eco/changes.py`` turns it into a
+SRAMs, to ``eco_nets_<round>.tsv``, and ``flow/changes.py`` turns it into a
 change list, ``eco_changes_<round>.tsv`` (instance, change, master, place).
 The second round may add a buffer in the shelf channel where a hop crosses
 it, and the third only sizes up existing drivers, so the last round changes
 no topology. Both lists stay with the run. Antennas, fill and a DRC check
 close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
+
+ECO on run ch
+-------------
+
+Run ch (Routing runs, sixth round) is the base layout of release 1.2. Its
+hold is repaired to 0.03 ns and only where it missed, so under the ECO's
+60 ps the base read +0.01 ns of hold at the fast corner, and 275 pins over a
+slew or load limit at the slow corner and none at the fast corner, with no
+clock pin over 1.0 ns. The ECO database was made by ``make eco`` in the
+scratch folder of run ch, and the release clone took it by its key (Sign-off
+runs).
+
+The first round repaired on global routes (232 cells resized, 175 buffers and
+32 hold buffers added), legalized 431 new or resized cells and planned 309 of
+the 762 rerouted nets on Metal5 to TopMetal1. Routed and extracted, it left
+14 pins over the limits at the slow corner and 2 at the fast corner, on 8
+nets, and the second round's change list resized their 8 drivers::
+
+    eco: first round, routed and extracted, 14 slew and capacitance violations at the slow corner
+    changes: wrote build/eco/eco_changes_second.tsv: 8 resized, 0 added, 0 left for the report
+    eco: second round, routed and extracted, 0 slew and capacitance violations at the slow corner
+    eco: third round, nothing to change
+    eco-count: PASS touched: 435 (0.371%, at most 3%)
+    eco-count: PASS flip-flops, latches and clock gates added: 0
+    eco-count: PASS clock tree cells, nets and sinks touched: 0
+
+================================ ===================== =====================
+figure                           base under ECO limits ECO revision
+================================ ===================== =====================
+pins over 1.0 ns, slow / fast    275 / 0               0 / 0
+setup WNS, slow, ECO's timing    +0.20 ns              -0.02 ns
+hold WNS, fast, with 60 ps,      +0.01 ns              -0.02 ns
+ECO's timing
+setup / hold WNS, sign-off       --                    +0.209 / +0.009 ns
+instances added / resized        --                    213 / 222 (0.37%)
+hold buffers                     0.33% (657 cells)     0.34% (689 cells)
+utilization                      62.83%                62.90%
+================================ ===================== =====================
+
+The ECO's own timing ends below zero on channel 3's paths from the tracker's
+decision registers into the capture buffer (hold) and on the capture
+buffer's read pointer into ``words_ready`` (setup). Its last rounds repair
+slew and load alone, so nothing took these up after the first round's
+reroute. Sign-off reads both as met, by 209 and 9 ps. A last round that
+repairs hold and setup on the extracted wires, sizing only, would give the
+ECO margin of its own. It was not added in this release.
+
+The equivalence check proved the ECO's netlist equal to the RTL (exit 0),
+and its own checks passed (Verification plan). The ECO's whole sign-off run
+ended OPEN on the mutant score alone.
 
 ECO on run bf
 -------------

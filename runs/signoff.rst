@@ -1,6 +1,108 @@
 Sign-off runs
 =============
 
+Release run on run ch
+---------------------
+
+``make signoff`` ran in a clean clone of the repository at commit 3dd6584
+(the defaults, ``THREADS=4``, ``CORES=0-3``), from 17:37 to 19:35. The
+clone's build folder had been given the synthesis netlist, the layout stages
+and the ECO database of run ch (Routing runs, sixth round), which were made
+in a scratch folder by the same scripts; every stage key was computed again
+from the clone's own files and matched, so no layout stage and not the ECO
+ran again. The GDS, the views, both whole sign-off runs and the project's
+own checks ran in the clone.
+
+Base revision::
+
+    SIGNOFF OPEN tarazona_usba (not signed off): 29 passed; open: mutants;
+             not applicable: frozen, rebuilt, levels, record
+    figures: synth_cells=90177 die_area_um2=6.9993e+06 cell_area_um2=2.479e+06 power_mw=105.1
+             setup_slack_ns=0.42291 hold_slack_ns=0.029591 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          OPEN    25 of 30 caught over all modules (26 needed), control
+                         draw 18 of 20, which passes; listed as pending
+electrical       PASS    19 of 19: slew, capacitance and fanout at every corner
+                         in both modes, and a buffer at every switching port
+slack            PASS    36 of 36: setup +0.423 ns, hold +0.030 ns (fast
+                         corner), in both modes at every corner
+drc, lvs         PASS    the kit's decks without the extra rules, SRAMs as
+                         black boxes
+ir               PASS    1.65 mV (0.14%) on VDD and 1.38 mV on VSS, fed at the
+                         chip grid's TopMetal2 crossings
+others           PASS    lock, design, bench, size, placement, coverage,
+                         structure, grid, antenna, macros, crossings, equiv,
+                         parasitics, gatesim, corners, exceptions,
+                         constrained, clocks, power, sdc, rtl, routing,
+                         goals, faults
+================ ======= ==========================================================
+
+The flow read setup +0.20 ns and hold +0.03 ns on the same layout. Hold
+agrees to 1 ps. Setup is 0.22 ns apart for the Liberty revision (Routing
+runs, fifth round).
+
+ECO revision, built on run ch (ECO runs)::
+
+    SIGNOFF OPEN tarazona_usba_eco (not signed off): 30 passed; open: mutants;
+             not applicable: rebuilt, levels, record
+    figures: synth_cells=90177 die_area_um2=6.9993e+06 cell_area_um2=2.4817e+06 power_mw=104.69
+             setup_slack_ns=0.2095 hold_slack_ns=0.009449 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          OPEN    25 of 30, the base's RTL and bench; listed as pending
+electrical       PASS    19 of 19: no pin over 1.0 ns of transition at any
+                         corner, capacitance, fanout and port buffers
+slack            PASS    36 of 36: setup +0.209 ns, hold +0.009 ns with 60 ps
+                         of uncertainty, in both modes at every corner
+frozen           PASS    4 of 4: logic, pins, outline and clock tree as the base
+drc, lvs, ir     PASS    as for the base; IR 1.64 mV on VDD and 1.38 mV on VSS
+others           PASS    lock, design, size, bench, placement, structure, grid,
+                         antenna, macros, coverage, parasitics, crossings,
+                         corners, equiv, gatesim, exceptions, constrained,
+                         clocks, sdc, power, rtl, routing, goals, faults
+================ ======= ==========================================================
+
+The ECO's own extracted timing read setup -0.02 ns and hold -0.02 ns with
+60 ps, on channel 3's paths from the tracker into the capture buffer, where
+sign-off reads +0.209 and +0.009 ns. Sign-off's figures are the ones that
+count, but the ECO's hold margin is thin (ECO runs).
+
+Neither whole run ended in ERROR, and both wrote their rows to
+``runs/signoff.csv``. ``make signoff`` ended with exit 1 for one reason: its
+equivalence proof of the ECO's netlist (``make equiv-eco``) stopped before it
+started, because the seeded synthesis folder held the netlist but not the
+synthesis stage files that the proof reads::
+
+    cp: cannot stat 'build/synth/stages': No such file or directory
+
+Those files were copied from release 1.1's synthesis folder, whose key and
+netlist are identical, and ``make equiv-eco`` then ran in the same clone and
+proved the ECO's netlist equal to the RTL (``Verdict: EQUIVALENT (exit
+0)``). That proof is outside the ``make signoff`` run. The project's own
+checks passed on both revisions::
+
+    SCAN PASS: 18 chains                                   (base and ECO)
+    XPROP PASS: no checked output unknown after reset      (base and ECO)
+    own-checks: utilization: PASS 2478953 / 3945207 um2 = 62.83%, 62.83% as routed (target 62% +/- 1%)
+    own-checks: hold buffers: PASS 657 cells named ^hold[0-9]+$, 8188 um2 = 0.33% of the cell area (below 2%)
+    own-checks: 9 passed, 0 failed
+    own-checks: utilization: PASS 2481689 / 3945207 um2 = 62.90%, 62.90% as routed (target 62% +/- 1%)   (ECO)
+    own-checks: 9 passed, 0 failed                                                                          (ECO)
+    compare-layout: macros: PASS 20 items
+    compare-layout: supply wires and vias: PASS 78458 items
+    eco-count: PASS touched: 435 (0.371%, at most 3%)
+
+A CI run (``.ci/run``) from another clean clone at commit 72b3a7a, with an
+empty HOME, ran at the lowest priority beside the release run from 17:41 to
+18:30. Every step passed. It synthesized the RTL and built the layout from
+the floorplan on, and its routed DEF is identical byte for byte to run ch's
+(sha256 6d79ab904d7f091d...).
+
 Release run on run bf
 ---------------------
 

@@ -216,30 +216,6 @@ proc size_by_plan {round} {
     return [lsort -unique $unsized]
 }
 
-# Routed length of a net's wire, in microns
-proc routed_length {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return 0.0
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set total 0
-    set last {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne {}} {
-                set total [expr {$total + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set last {}
-        }
-    }
-    return [expr {$total / double([[ord::get_db_block] getDefUnits])}]
-}
-
 # Half perimeter of the box round a net's pins, in microns
 proc pin_span {net} {
     set xs {}
@@ -272,7 +248,8 @@ proc route_high {names} {
             set net [$iterm getNet]
             if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
                     || [$net getNonDefaultRule] ne "NULL"} continue
-            set length [routed_length $net]
+            if {[$net getWire] eq "NULL"} continue
+            set length [expr {double([[$net getWire] getLength]) / [$block getDefUnits]}]
             set span [pin_span $net]
             if {$length <= $::env(HOP_DETOUR) * $span} {
                 puts [format "repair: %s keeps its route, %.0f um over a span of %.0f um" [$net getName] $length $span]

@@ -103,6 +103,13 @@ empty HOME, ran at the lowest priority beside the release run from 17:41 to
 the floorplan on, and its routed DEF is identical byte for byte to run ch's
 (sha256 6d79ab904d7f091d...).
 
+Commit 87f5713, after the release, lets the repair after routing read a
+net's routed length from the router's own wire length instead of counting
+it a second time. The repair stage was run again at that commit in a clean
+clone on run ch's detailed route, and its ``7_2_repair.def`` is identical byte
+for byte to the release's (sha256 f492f130ebeb3513...), so the later stages
+keep their keys.
+
 Release run on run bf
 ---------------------
 

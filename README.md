@@ -14,8 +14,11 @@ Release 1.2 is built at commit 3dd6584. `make signoff` ran in a clean clone
 at that commit, on synthesis, layout (run ch) and ECO stages that were made by
 the same scripts in a scratch folder and taken by their keys, and built the
 GDS and views of both revisions, a whole sign-off run of each and the
-project's own checks (runs/signoff.rst). Later commits change only
-documents, records and the pending list. The block is **not signed off**:
+project's own checks (runs/signoff.rst). Later commits change documents,
+records and the pending list, and commit 87f5713 changes how the repair after
+routing measures a net's routed length; that stage, run again at 87f5713 on
+run ch's routed layout, wrote the same DEF byte for byte. The block is **not
+signed off**:
 
 - Base revision (run ch): SIGNOFF OPEN with 29 checks passed, among them
   electrical (every slew, load and fanout item), slack, DRC, LVS, IR,

@@ -275,6 +275,26 @@ closure-report: $(B)/7_droute.def $(B)/7_droute_slow.spef $(B)/7_droute_fast.spe
 	$(PIN_CORES) $(PNR) $(FLOW_DIR)/closure_report.tcl 2>&1 | tee $(B)/logs/closure_report.log
 	@grep -E '^(pins|hold endpoints)' $(B)/reports/closure.rpt
 
+# Slack of a routed layout under the kit's cell views, which the flow times, and under the platform folder's,
+# which sign-off reads (Routing runs, seventh round); ECO: TIMING_DEF=build/eco/eco.def TIMING_SPEF=build/eco/eco
+# TIMING_SDC=eco/func.sdc TIMING_OUT=build/eco/reports/liberty_timing
+TIMING_DEF ?= $(B)/7_droute.def
+TIMING_SPEF ?= $(B)/7_droute
+TIMING_SDC ?= $(FLOW_SDC)
+TIMING_OUT ?= $(B)/reports/liberty_timing
+
+.PHONY: liberty-timing
+
+liberty-timing: $(TIMING_DEF) $(TIMING_SPEF)_slow.spef $(TIMING_SPEF)_fast.spef
+	@mkdir -p $(dir $(TIMING_OUT))
+	for views in kit platform; do \
+		TIMING_VIEWS=$$views TIMING_DEF=$(TIMING_DEF) TIMING_SPEF=$(TIMING_SPEF) TIMING_SDC=$(TIMING_SDC) \
+		TIMING_REPORT=$(TIMING_OUT)_$$views.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PIN_CORES) $(PNR) $(FLOW_DIR)/liberty_timing.tcl > $(TIMING_OUT)_$$views.log 2>&1 \
+		|| { tail -5 $(TIMING_OUT)_$$views.log; exit 1; }; \
+		cat $(TIMING_OUT)_$$views.rpt; \
+	done
+
 # Parasitics of the flow against the sign-off run's, on the routed layout of both, and the fit of the
 # estimates' wire values from the sign-off run's extraction (written to LAYER_RC, committed with its run)
 RC_SIGNOFF ?= build/signoff/parasitics

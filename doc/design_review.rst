@@ -12,7 +12,9 @@ floorplan, the clock structure and the power grid. Row DR-22 comes from the
 whole sign-off run on run z and changed how constant nets, trees and the
 capture SRAMs' write pins are built. Rows DR-23 to DR-29 come from a review
 of release 1.0 and changed the parasitics, the ECO, the checks of the ECO
-revision, the crossing bounds and the testbench.
+revision, the crossing bounds and the testbench. Row DR-30 comes from timing
+run ch and its ECO revision under both sets of cell views (Routing runs,
+seventh round).
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in
 the verification plan.
@@ -250,7 +252,7 @@ the verification plan.
        via resistances, capacitance times 1.12 at slow and 0.88 at fast), and
        the estimates' layer values per corner are fitted to sign-off's
        extraction. The margins that stood in for the gap are given back.
-     - correlation report on run aj: every net and load pin equal to sign-off's; run ba: the flow's and sign-off's slews equal (1.83 ns at ``load_slew572/A``), setup 0.18 ns apart from the cells' Liberty revisions (Routing runs, fifth round)
+     - correlation report on run aj: every net and load pin equal to sign-off's; run ba: the flow's and sign-off's slews equal (1.83 ns at ``load_slew572/A``), setup 0.18 ns apart from the cells' Liberty revisions (Routing runs, fifth round); run ch and its ECO under sign-off's cell views: setup within 2.6 and 3.1 ps of sign-off's (Routing runs, seventh round)
    * - DR-24
      - The ECO's repair put buffers on either side of an SRAM row and timed
        the hop between them on its global route; routed round the banks,
@@ -282,9 +284,11 @@ the verification plan.
      - The trees' branch and root nets and the reset nets too small for a
        tree are routed at twice the spacing. The estimate still names 14
        nets (worst 0.80 of the supply) and 5 tree nets (0.69) on run bd, and
-       19 nets (0.81) and 13 tree nets (0.74) on run ch. The kit's Liberty
-       files hold no noise margins to judge them by.
-     - route repair logs of runs bb, bd and ch; open, listed in the README
+       19 nets (0.81) and 13 tree nets (0.74) on run ch. Giving the rule to
+       the nets that repair makes (run cj) took the worst non-tree net off
+       the list but left 20 nets (0.77) and 14 tree nets (0.76). The kit's
+       Liberty files hold no noise margins to judge them by.
+     - route repair logs of runs bb, bd, ch and cj; open, listed in the README
    * - DR-27
      - The Gray read pointers from ``core_clk`` to ``fe_clk`` were bounded by
        one ``fe_clk`` period (16.7 ns), but the pointer can step in every
@@ -314,3 +318,18 @@ the verification plan.
        after the sampling edge), and packets whose SYNC ends in the same
        ``fe_clk`` cycle on different channels must carry equal stamps.
      - every bench run; fails with ``time_ch3`` one cycle behind
+   * - DR-30
+     - The flow reads the hold of output ports about 0.05 ns above sign-off.
+       Sign-off's worst hold is ``cap_data[79]`` (+0.0296 ns on run ch,
+       +0.0094 ns on the ECO revision with 60 ps), which the flow reads at
+       +0.0796 and +0.0610 ns. The ports' delays refer to a register near
+       the mean clock arrival, chosen among the corners that a session has
+       loaded: sign-off times one corner per session, the flow loads both
+       and so takes another register, and the flow's timer credits 0.084 ns
+       of clock reconvergence pessimism to it that sign-off's does not.
+       No flow stage repairs port hold on sign-off's reading.
+     - medium
+     - Not fixed. Both revisions meet port hold at sign-off. A stage that
+       times and repairs the ports in a fast-corner session of its own, as
+       sign-off does, is the fix to write.
+     - ``make liberty-timing`` on run ch and its ECO revision, port reports; open, listed in the README

@@ -115,6 +115,14 @@ reroute. Sign-off reads both as met, by 209 and 9 ps. A last round that
 repairs hold and setup on the extracted wires, sizing only, would give the
 ECO margin of its own. It was not added in this release.
 
+Both readings come from the cell views. Timed by ``make liberty-timing``
+with the same wires under the Liberty files that sign-off reads, the ECO's
+timer gives setup +0.2064 ns on ``words_ready[7]`` (sign-off +0.2095 ns) and
+hold +0.0118 ns, where under the kit's files, which the ECO reads, it gives
+-0.0152 and -0.0191 ns (Routing runs, seventh round). The ECO's worst hold at
+sign-off is the output ``cap_data[79]``, which its timer reads 0.05 ns higher
+for the reason given there.
+
 The equivalence check proved the ECO's netlist equal to the RTL (exit 0),
 and its own checks passed (Verification plan). The ECO's whole sign-off run
 ended OPEN on the mutant score alone.

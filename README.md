@@ -15,8 +15,9 @@ at that commit, on synthesis, layout (run ch) and ECO stages that were made by
 the same scripts in a scratch folder and taken by their keys, and built the
 GDS and views of both revisions, a whole sign-off run of each and the
 project's own checks (runs/signoff.rst). Later commits change documents,
-records and the pending list, and commit 87f5713 changes how the repair after
-routing measures a net's routed length; that stage, run again at 87f5713 on
+records, the pending list and a report of the routed layout's slack under two
+sets of cell views (`make liberty-timing`), and commit 87f5713 changes how the
+repair after routing measures a net's routed length; that stage, run again at 87f5713 on
 run ch's routed layout, wrote the same DEF byte for byte. The block is **not
 signed off**:
 
@@ -55,7 +56,7 @@ runs/signoff.csv). Timing up to the clock tree is a placement estimate.
 
 | target | specification (base / ECO) | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.423 ns in sign-off, +0.20 ns in the flow | +0.209 ns in sign-off | runs/signoff.rst |
+| core_clk, slow corner | 8.0 ns, 0.25 ns setup uncertainty | +0.423 ns in sign-off, +0.20 ns in the flow (+0.420 ns under sign-off's cell views) | +0.209 ns in sign-off (+0.206 ns in the flow's timer under sign-off's cell views) | runs/signoff.rst, runs/routing.rst |
 | hold uncertainty, slow and fast | 40 ps / 60 ps | +0.030 ns, every mode and corner | +0.009 ns with 60 ps, every mode and corner | runs/signoff.rst |
 | max transition on data nets | 1.5 ns / 1.0 ns | met at every pin and corner; a buffer at every port | met at every pin and corner (1.0 ns); every port buffered | runs/signoff.rst |
 | hold buffers | under 2% of cell area | 0.33% (657 cells); 0.47% with every delay cell | 0.34% (689 cells); 0.47% with every delay cell | own checks, ECO count |
@@ -113,6 +114,7 @@ Other targets:
 | `make scan-sim`, `make xprop-sim`, `make own-checks` | scan shift through every chain, four-state reset simulation, outline, utilization, hold-buffer share and layer checks |
 | `make eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout` | the same checks on the ECO revision, and its SRAM places and supply wires against the base's |
 | `make rc-correlation`, `make rc-fit` | the flow's parasitics against a sign-off run's, and the estimates' wire values fitted to them |
+| `make liberty-timing` | the routed layout's slack under the kit's cell views and under those that sign-off reads |
 | `make disk-check` | free space for a whole sign-off run, which `make signoff` checks first |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | unit tests of the Python reference model |
@@ -133,9 +135,9 @@ part of every stage's content key, so another value reruns the flow.
 ## Open
 
 - Mutants: 25 of 30 caught against 26 needed, in both revisions' runs. Survivor 28 (channel 3's busy flag held at 1) is caught by the testbench's clock-gating check, which probes the gated clocks inside the design and so runs only in the project's own RTL builds; the sign-off bench may not reach inside the design. The other four change nothing that the ports show in any sequence that the specification allows (doc/verification.rst, signoff/pending).
-- The ECO's own extracted timing ends at -0.02 ns of setup and of hold (60 ps) on channel 3's tracker-to-capture-buffer paths, which sign-off reads as met by 0.209 and 0.009 ns. Its last rounds repair slew alone; a last sizing round for setup and hold is not in this release (runs/eco.rst).
-- The flow's setup reading is 0.22 ns below sign-off's on the same parasitics, because the flow times the cells with the kit's Liberty files (revision 0.1.4) and sign-off with the flow platform's (0.1.3); the target of 30 ps between the two is not met. Hold agrees to 1 ps on the base (runs/routing.rst).
-- The router's noise estimate still names 19 nets ahead of reset pins (worst 0.81 of the supply) and 13 tree nets (0.74) on run ch after the trees' spacing rule, against 1 to 9 on run aj. The kit's Liberty files carry no noise margins, and no sign-off check covers crosstalk (runs/routing.rst).
+- The flow's setup reading is 0.22 ns below sign-off's on the same parasitics, because the flow times the cells with the kit's Liberty files (revision 0.1.4) and sign-off with the flow platform's (0.1.3); the target of 30 ps between the two is not met. Timed under the platform's files (`make liberty-timing`), the flow's timer reads setup within 2.6 ps of sign-off's on run ch and 3.1 ps on its ECO revision, on the same endpoint. The ECO's own readings of -0.02 ns of setup and of hold (60 ps) are the kit's files too: under sign-off's it reads +0.206 and +0.012 ns (runs/routing.rst, seventh round).
+- Hold on output ports: sign-off's worst hold is the output `cap_data[79]` (+0.030 ns on the base, +0.009 ns on the ECO revision), which the flow reads about 0.05 ns higher. The ports' delays refer to a register chosen among the corners that a session has loaded, so the flow's two-corner sessions take another register than sign-off's one-corner sessions, and the flow's timer credits 0.084 ns of clock reconvergence pessimism that sign-off's does not. No flow stage repairs port hold on sign-off's reading yet (runs/routing.rst, seventh round; doc/design_review.rst DR-30).
+- The router's noise estimate still names 19 nets ahead of reset pins (worst 0.81 of the supply) and 13 tree nets (0.74) on run ch after the trees' spacing rule, against 1 to 9 on run aj. A third change, the rule on the nets that repair makes (run cj, not kept), left 20 nets (0.77) and 14 tree nets (0.76), nearly all tree nets already under the rule. The kit's Liberty files carry no noise margins, and no sign-off check covers crosstalk (runs/routing.rst, seventh round).
 - The clock tree's registers spread over 0.6 ns at the slow corner once routed, against 0.2 ns in the tree builder's own estimate. Hold is now repaired on the routed wires, so the spread costs little area, but no tree setting tried kept it (runs/routing.rst, sixth round).
 - Hold after placement with ideal clocks is -0.29 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.09 ns after the clock tree, +0.20 ns routed); the row stays so that CI's placement slack check passes.
 - The global routes' estimate reads about 0.6 ns under the extracted setup slack on average, so repair at global routing aims past what routing needs (runs/routing.rst).

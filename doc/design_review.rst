@@ -329,7 +329,9 @@ the verification plan.
        of clock reconvergence pessimism to it that sign-off's does not.
        No flow stage repairs port hold on sign-off's reading.
      - medium
-     - Not fixed. Both revisions meet port hold at sign-off. A stage that
-       times and repairs the ports in a fast-corner session of its own, as
-       sign-off does, is the fix to write.
+     - Not fixed. Both revisions meet port hold at sign-off. A session with
+       the fast corner alone takes yet another register in the flow's timer
+       and reads -0.22 ns, so the fix is to refer the ports' delays to a
+       register that the constraints name, which changes every stage's
+       constraints.
      - ``make liberty-timing`` on run ch and its ECO revision, port reports; open, listed in the README

@@ -40,9 +40,12 @@ others           PASS    lock, design, bench, size, placement, coverage,
                          goals, faults
 ================ ======= ==========================================================
 
-The flow read setup +0.20 ns and hold +0.03 ns on the same layout. Hold
-agrees to 1 ps. Setup is 0.22 ns apart for the Liberty revision (Routing
-runs, fifth round).
+The flow read setup +0.20 ns and hold +0.03 ns on the same layout. Setup is
+0.22 ns apart for the Liberty revision (Routing runs, fifth and seventh
+rounds). The hold figures agree to 1 ps only by chance: sign-off's worst hold
+is the output ``cap_data[79]``, which the flow reads 0.05 ns higher, and the
+flow's worst is a scan input that sign-off reads higher (Routing runs,
+seventh round).
 
 ECO revision, built on run ch (ECO runs)::
 

@@ -286,9 +286,11 @@ the verification plan.
        nets (worst 0.80 of the supply) and 5 tree nets (0.69) on run bd, and
        19 nets (0.81) and 13 tree nets (0.74) on run ch. Giving the rule to
        the nets that repair makes (run cj) took the worst non-tree net off
-       the list but left 20 nets (0.77) and 14 tree nets (0.76). The kit's
+       the list but left 20 nets (0.77) and 14 tree nets (0.76); three
+       times the spacing (run ck) left 20 and 13, and a stronger driver did
+       not move a named net's height. The kit's
        Liberty files hold no noise margins to judge them by.
-     - route repair logs of runs bb, bd, ch and cj; open, listed in the README
+     - route repair logs of runs bb, bd, ch, cj and ck; open, listed in the README
    * - DR-27
      - The Gray read pointers from ``core_clk`` to ``fe_clk`` were bounded by
        one ``fe_clk`` period (16.7 ns), but the pointer can step in every

@@ -137,7 +137,7 @@ part of every stage's content key, so another value reruns the flow.
 - Mutants: 25 of 30 caught against 26 needed, in both revisions' runs. Survivor 28 (channel 3's busy flag held at 1) is caught by the testbench's clock-gating check, which probes the gated clocks inside the design and so runs only in the project's own RTL builds; the sign-off bench may not reach inside the design. The other four change nothing that the ports show in any sequence that the specification allows (doc/verification.rst, signoff/pending).
 - The flow's setup reading is 0.22 ns below sign-off's on the same parasitics, because the flow times the cells with the kit's Liberty files (revision 0.1.4) and sign-off with the flow platform's (0.1.3); the target of 30 ps between the two is not met. Timed under the platform's files (`make liberty-timing`), the flow's timer reads setup within 2.6 ps of sign-off's on run ch and 3.1 ps on its ECO revision, on the same endpoint. The ECO's own readings of -0.02 ns of setup and of hold (60 ps) are the kit's files too: under sign-off's it reads +0.206 and +0.012 ns (runs/routing.rst, seventh round).
 - Hold on output ports: sign-off's worst hold is the output `cap_data[79]` (+0.030 ns on the base, +0.009 ns on the ECO revision), which the flow reads about 0.05 ns higher. The ports' delays refer to a register chosen among the corners that a session has loaded, so the flow's two-corner sessions take another register than sign-off's one-corner sessions, and the flow's timer credits 0.084 ns of clock reconvergence pessimism that sign-off's does not. No flow stage repairs port hold on sign-off's reading yet (runs/routing.rst, seventh round; doc/design_review.rst DR-30).
-- The router's noise estimate still names 19 nets ahead of reset pins (worst 0.81 of the supply) and 13 tree nets (0.74) on run ch after the trees' spacing rule, against 1 to 9 on run aj. A third change, the rule on the nets that repair makes (run cj, not kept), left 20 nets (0.77) and 14 tree nets (0.76), nearly all tree nets already under the rule. The kit's Liberty files carry no noise margins, and no sign-off check covers crosstalk (runs/routing.rst, seventh round).
+- The router's noise estimate still names 19 nets ahead of reset pins (worst 0.81 of the supply) and 13 tree nets (0.74) on run ch after the trees' spacing rule, against 1 to 9 on run aj. The rule on the nets that repair makes (run cj), three times the spacing (run ck) and a stronger driver (a probe on run ch) left 19 to 20 nets (0.77) and 13 to 14 tree nets (0.73 to 0.76), nearly all tree nets already under the rule; on them the estimate moved with neither space nor drive. Neither run was kept. The kit's Liberty files carry no noise margins, and no sign-off check covers crosstalk (runs/routing.rst, seventh round).
 - These three targets have no sign-off check, so they stand in signoff/pending as the project's own rows (`flow_setup_correlation`, `flow_port_hold_correlation`, `reset_crosstalk`) with their figures and causes.
 - The clock tree's registers spread over 0.6 ns at the slow corner once routed, against 0.2 ns in the tree builder's own estimate. Hold is now repaired on the routed wires, so the spread costs little area, but no tree setting tried kept it (runs/routing.rst, sixth round).
 - Hold after placement with ideal clocks is -0.29 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.09 ns after the clock tree, +0.20 ns routed); the row stays so that CI's placement slack check passes.

@@ -318,8 +318,10 @@ the verification plan.
      - low
      - The window is derived from the crossing and the FIFO (3 or 4 cycles
        after the sampling edge), and packets whose SYNC ends in the same
-       ``fe_clk`` cycle on different channels must carry equal stamps.
-     - every bench run; fails with ``time_ch3`` one cycle behind
+       ``fe_clk`` cycle on different channels must carry equal stamps. Line
+       events are held to the same window, since the specification now
+       stamps them at the decoder's report, as the RTL does.
+     - every bench run; fails with ``time_ch3`` one cycle behind, and with line events stamped 2 cycles late
    * - DR-30
      - The flow reads the hold of output ports about 0.05 ns above sign-off.
        Sign-off's worst hold is ``cap_data[79]`` (+0.0296 ns on run ch,

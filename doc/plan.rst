@@ -196,8 +196,10 @@ folded flag and bits 11:0 the endpoint index. Word 1 has the count in the same
 place as a transaction record.
 
 Line event record (type 4), three words: word 0 holds the new line state in
-bits 17:16, words 1 and 2 the timestamp of the pop of the word that changed
-it.
+bits 17:16, words 1 and 2 the timestamp of the change. The decoder reports
+the change at the same depth of its pipeline as the end of SYNC, and the
+stamp is taken then, as a packet's is: a line change and a SYNC that end in
+words popped in the same cycle carry the same timestamp, on any channel.
 
 Transactions
 ------------

@@ -142,6 +142,27 @@ command                                         result                wall time
 
 The workload run reports 2,081 packets offered and none lost. The sign-off
 command's coverage check passes with 98.55% of lines and 98.58% of branches.
+Its list of what no run reaches holds eight branches (CI's function run of
+this bench):
+
+* the assembler's held line event (``release_held`` and ``hold_new``, both
+  branches of one path). A probe in a scratch copy saw ``hold_new`` in none
+  of the eleven runs that it ran (all but ``test_mode``), although ``errors`` cuts a packet with ``RESET`` twice: the
+  decoder closes a packet no later than the cycle in which it reports the
+  line change, so the event never finds the packet open. The sign-off
+  command proved a mutant of ``held_line_state`` equivalent (it changes no
+  output under any inputs), which agrees. The path looks unreachable; it is
+  logic that serves no function, and it stays in this release because the
+  RTL is not changed after its layout;
+* the capture buffer's header write at the commit pointer after a fold
+  (``decision_fold`` with a stored record) and a line event that meets a
+  full buffer;
+* the tracker's folds that find the count already full (``nak_fold`` and
+  ``sof_fold`` with ``count_full``);
+* the two ``default`` arms of the register bridge's state machines, which
+  no state code reaches.
+
+The last three groups were not analysed further for reachability.
 Its mutant check catches 25 of 30 mutants over all modules against 26 needed,
 and 18 of 20 in control logic, which passes (``--only mutants`` on the RTL of
 this release, with the ``test_mode`` run). With the packet stamp window and
@@ -183,8 +204,10 @@ Timestamps
 
 The bench counts ``core_clk`` edges from the release of ``core_rst_n`` and
 notes the count c at the ``fe_clk`` edge that samples the word in which a
-packet's SYNC ends. The stamp then follows from the pipeline that the
-specification states (Front end and FIFO, Resets, Unit interfaces):
+packet's SYNC ends, or the word that changes the line state for a line
+event. The stamp then follows from the pipeline that the specification
+states (Front end and FIFO, Resets, Unit interfaces, Capture records); a
+line event leaves the decoder at the same depth as the end of SYNC:
 
 ================================================== ==========================
 step                                               ``core_clk`` edge or cycle
@@ -193,7 +216,8 @@ write pointer changes at the ``fe_clk`` edge       after edge c
 first synchronizer stage takes it                  edge c + 1
 second stage shows the word to the read side       edge c + 2
 pop (``word_valid``, registered at its source)     cycle c + 3
-SYNC ends (``dec_sync``, three decoder stages)     cycle c + 6
+SYNC ends or the line changes (``dec_sync`` or     cycle c + 6
+``dec_event``, three decoder stages)
 stamp: ``time_ch`` in that cycle                   c + 6 - 3 = c + 3
 ================================================== ==========================
 
@@ -237,12 +261,24 @@ run              cycles with packets   on all four         comparisons
 ================ ===================== =================== =================
 
 Every packet stamp of all twelve runs lies exactly c + 3 cycles after its
-sampling edge. Line events keep the old window of 16 cycles before to 32
-after. The specification stamps an event at the pop of its word, which by
-the count above gives c, while the RTL stamps it at the decoder's event, 3
-cycles after the pop, as it does a packet. Every event in the runs carries
-c + 3. The window for events stays wide until the specification settles which
-cycle it means.
+sampling edge, and so does every line event stamp: the bench holds both to
+the same window of c + 3 to c + 4. The specification first stamped a line
+event at the pop of its word (c), while the RTL stamps it at the decoder's
+event, 3 cycles after the pop, as it stamps a packet. The specification now
+states the RTL's cycle (Capture records, line event record), which keeps a
+line change and a SYNC from words popped in the same cycle on one stamp, and
+the old window of 16 cycles before to 32 after is gone. The ``errors`` run
+checks 24 line event stamps and ``overflow`` 2; the other runs have none. No
+run puts line events of two channels in one ``fe_clk`` cycle, so the
+equal-stamp comparison, which now takes line events too, compares packets
+only.
+
+Seen to fail: with every line event stamped 2 cycles late in a scratch copy
+of the assembler, ``errors`` fails with 24 errors (``line event stamped 712,
+5 cycles after the sampling edge, expected 3 to 4``) and ``overflow`` with 2.
+Stamped 1 cycle early, every one of the 26 fails, which shows each at
+exactly c + 3. A stamp 1 cycle late stays inside the window's extra cycle and
+passes, for packets and line events alike.
 
 Clock gating
 ~~~~~~~~~~~~

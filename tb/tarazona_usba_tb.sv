@@ -47,16 +47,13 @@ module tarazona_usba_tb;
   // the FIFO crossing, 8 x 8 + 2 x 16.667 + 3 x 8 = 121 ns.
   localparam real TRIGGER_BOUND_NS = 121.0;
 
-  // Packet stamps, in core cycles after the fe_clk edge that samples the word ending SYNC: two
-  // synchronizer stages and the pop register, three decoder stages, less the three cycles by which
-  // time_ch trails the release of core_rst_n. One more cycle covers an fe_clk edge that coincides
-  // with a core_clk edge, which the synchronizer then takes one edge later.
+  // Packet and line event stamps, in core cycles after the fe_clk edge that samples the word ending
+  // SYNC or changing the line state: two synchronizer stages and the pop register, three decoder
+  // stages, less the three cycles by which time_ch trails the release of core_rst_n. One more cycle
+  // covers an fe_clk edge that coincides with a core_clk edge, which the synchronizer then takes one
+  // edge later.
   localparam int STAMP_LEAD = 3;
   localparam int STAMP_LEAD_LATEST = 4;
-
-  // Line event stamps keep the plausibility window around the sampling edge
-  localparam int STAMP_EARLY = 16;
-  localparam int STAMP_LATE = 32;
 
   // Register accesses, in reg_clk cycles: csr_ack within ACK_LIMIT of the request and low again
   // within RELEASE_LIMIT of its fall. The model times its cases with these limits.
@@ -488,6 +485,7 @@ module tarazona_usba_tb;
   int channel_by_start [int];
   int stamps_compared = 0;
   int stamps_windowed = 0;
+  int events_windowed = 0;
 
   function automatic void check_stamp(int channel, int d);
     longint stamp;
@@ -504,28 +502,24 @@ module tarazona_usba_tb;
       return;
     edge_cycles = fe_stamp[reference];
 
-    // Check a line event against the plausibility window
-    if (record[0][31:28] != 4'd1) begin
-      if (stamp < edge_cycles - STAMP_EARLY || stamp > edge_cycles + STAMP_LATE)
-        fail($sformatf("channel %0d: line event stamped %0d, its word was sampled at core cycle %0d",
-                       channel, stamp, edge_cycles));
-      return;
-    end
-
-    // Check a packet against the crossing and decoder pipeline
-    stamps_windowed++;
+    // Check a packet or a line event against the crossing and decoder pipeline
+    if (record[0][31:28] == 4'd1)
+      stamps_windowed++;
+    else
+      events_windowed++;
     if (stamp < edge_cycles + STAMP_LEAD || stamp > edge_cycles + STAMP_LEAD_LATEST)
-      fail($sformatf("channel %0d: packet stamped %0d, %0d cycles after the sampling edge, expected %0d to %0d",
-                     channel, stamp, stamp - edge_cycles, STAMP_LEAD, STAMP_LEAD_LATEST));
+      fail($sformatf("channel %0d: %s stamped %0d, %0d cycles after the sampling edge, expected %0d to %0d",
+                     channel, record[0][31:28] == 4'd1 ? "packet" : "line event", stamp, stamp - edge_cycles,
+                     STAMP_LEAD, STAMP_LEAD_LATEST));
 
-    // Compare with a packet of another channel that ended SYNC in the same fe_clk cycle
+    // Compare with a packet or line event of another channel from the same fe_clk cycle
     if (!stamp_by_start.exists(reference)) begin
       stamp_by_start[reference] = stamp;
       channel_by_start[reference] = channel;
     end else if (channel_by_start[reference] != channel) begin
       stamps_compared++;
       if (stamp != stamp_by_start[reference])
-        fail($sformatf("channel %0d: packet stamped %0d, the packet of channel %0d from the same cycle %0d",
+        fail($sformatf("channel %0d: stamped %0d, the record of channel %0d from the same cycle %0d",
                        channel, stamp, channel_by_start[reference], stamp_by_start[reference]));
     end
   endfunction
@@ -1427,8 +1421,8 @@ module tarazona_usba_tb;
     note($sformatf("%0d records in %0d beats, %0d trigger pulses (latency at most %0.1f ns)",
                    records_seen, beats_seen, trigger_seen, trigger_worst));
     note($sformatf("outputs quiet in %0d core cycles of reset and bank clear", quiet_cycles));
-    note($sformatf("%0d packet stamps within %0d to %0d cycles of their sampling edge, %0d equal to another channel's",
-                   stamps_windowed, STAMP_LEAD, STAMP_LEAD_LATEST, stamps_compared));
+    note($sformatf("%0d packet and %0d line event stamps within %0d to %0d cycles of their sampling edge, %0d equal to another channel's",
+                   stamps_windowed, events_windowed, STAMP_LEAD, STAMP_LEAD_LATEST, stamps_compared));
     gate_summary();
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,6 +1,32 @@
 Sign-off runs
 =============
 
+Function checks on the bench of commit 75b06f5
+----------------------------------------------
+
+Commit 75b06f5 holds line event stamps in the testbench to the packets'
+window (Verification plan, Timestamps). The bench is an input of the
+function checks and of the gate-level simulations, so these were run again
+with ``--only`` at that commit, each with an ``--out`` of its own. They are
+partial runs, not whole ones, and the release's two whole runs stand as
+recorded below. The function checks ran on the RTL::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        17 of 17 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    OPEN  mutants      1 of 2 items passed, 526 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved
+            equivalent, 2 set aside)
+
+The same survivors as in the release run (11, 27, 28, 30, 32). The
+gate-level simulations ran in a clean worktree of 75b06f5 whose build folder
+is the release's (synthesis netlist sha256 afc0a023..., routed DEF of run ch
+6d79ab90...)::
+
+    PASS  gatesim      24 of 24 items passed, 330 s      (tarazona_usba)
+    PASS  gatesim      24 of 24 items passed, 327 s      (tarazona_usba_eco, ECO DEF 44103378...)
+
 Release run on run ch
 ---------------------
 

@@ -16,7 +16,12 @@ the same scripts in a scratch folder and taken by their keys, and built the
 GDS and views of both revisions, a whole sign-off run of each and the
 project's own checks (runs/signoff.rst). Later commits change documents,
 records, the pending list and a report of the routed layout's slack under two
-sets of cell views (`make liberty-timing`), and commit 87f5713 changes how the
+sets of cell views (`make liberty-timing`); commit 75b06f5 holds line event
+stamps in the testbench to the packets' window, with the specification's
+line event record stating the stamp's cycle as the RTL takes it, and the
+sign-off command's function checks and gate-level simulations of both
+revisions passed again on that bench (lock, design, bench, coverage, gatesim;
+mutants still 25 of 30; runs/signoff.rst); and commit 87f5713 changes how the
 repair after routing measures a net's routed length; that stage, run again at 87f5713 on
 run ch's routed layout, wrote the same DEF byte for byte. The block is **not
 signed off**:

@@ -337,6 +337,7 @@ figure                                 base (run ch)             ECO
 ====================================== ========================= =========================
 worst setup slack, slow corner         +0.423 ns                 +0.209 ns
 worst hold slack, every corner         +0.030 ns (40 ps)         +0.009 ns (60 ps)
+worst hold path                        output ``cap_data[79]``   output ``cap_data[79]``
 pins over the maximum transition       none over 1.5 ns          none over 1.0 ns
 instances added, resized or moved      reference                 213, 222, 0 (0.37%)
 flops added                            reference                 0

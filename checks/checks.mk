@@ -18,7 +18,17 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(CAPTURE_MASTER).lef
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: own-checks scan-lengths
+.PHONY: own-checks scan-lengths held-event-proof
+
+# k-induction proof that the decoder reports no line event inside an open packet, so that the assembler's
+# held line event path is never taken (Verification plan, function checks); DONE (PASS) is the only pass
+held-event-proof:
+	@mkdir -p $(CHECKS_DIR)
+	sby -f -d $(CHECKS_DIR)/held_event checks/held_event.sby prove > $(CHECKS_DIR)/held_event.log 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/held_event.log; exit 1; }
+	@grep -q 'DONE (PASS' $(CHECKS_DIR)/held_event.log || { tail -5 $(CHECKS_DIR)/held_event.log; exit 1; }
+	@grep 'summary: successful proof' $(CHECKS_DIR)/held_event.log
+
 
 # The layouts are read where they lie and never made from here, since the flow's rules would rerun its stages.
 # The netlist's chains are traced as well, so that a netlist stitched apart from the order fails here.

@@ -147,13 +147,20 @@ this bench):
 
 * the assembler's held line event (``release_held`` and ``hold_new``, both
   branches of one path). A probe in a scratch copy saw ``hold_new`` in none
-  of the eleven runs that it ran (all but ``test_mode``), although ``errors`` cuts a packet with ``RESET`` twice: the
-  decoder closes a packet no later than the cycle in which it reports the
-  line change, so the event never finds the packet open. The sign-off
-  command proved a mutant of ``held_line_state`` equivalent (it changes no
-  output under any inputs), which agrees. The path looks unreachable; it is
-  logic that serves no function, and it stays in this release because the
-  RTL is not changed after its layout;
+  of the eleven runs that it ran (all but ``test_mode``), although
+  ``errors`` cuts a packet with ``RESET`` twice: the decoder closes a packet
+  no later than the cycle in which it reports the line change, so the event
+  never finds the packet open. ``make held-event-proof``
+  (``checks/held_event.sv``, a k-induction proof in SymbiYosys with the
+  decoder's inputs free) proves that the decoder never reports a line event
+  in a cycle that leaves the packet open, so the path is unreachable; three
+  invariants of the decoder's stages are proved with it. With the decoder's
+  stop on leaving ``ACTIVE`` removed in a scratch copy, the proof fails at
+  step 5 from reset, and the property alone, without the invariants, fails
+  at step 7 in a bounded run. The sign-off command's proof that a mutant of
+  ``held_line_state`` changes no output agrees. The path is logic that
+  serves no function, and it stays in this release because the RTL is not
+  changed after its layout;
 * the capture buffer's header write at the commit pointer after a fold
   (``decision_fold`` with a stored record) and a line event that meets a
   full buffer;

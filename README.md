@@ -120,6 +120,7 @@ Other targets:
 | `make eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout` | the same checks on the ECO revision, and its SRAM places and supply wires against the base's |
 | `make rc-correlation`, `make rc-fit` | the flow's parasitics against a sign-off run's, and the estimates' wire values fitted to them |
 | `make liberty-timing` | the routed layout's slack under the kit's cell views and under those that sign-off reads |
+| `make held-event-proof` | proof that the decoder reports no line event inside an open packet (SymbiYosys) |
 | `make disk-check` | free space for a whole sign-off run, which `make signoff` checks first |
 | `make model` | the Murphi models (outside CI) |
 | `make model-check` | unit tests of the Python reference model |
@@ -146,5 +147,5 @@ part of every stage's content key, so another value reruns the flow.
 - These three targets have no sign-off check, so they stand in signoff/pending as the project's own rows (`flow_setup_correlation`, `flow_port_hold_correlation`, `reset_crosstalk`) with their figures and causes.
 - The clock tree's registers spread over 0.6 ns at the slow corner once routed, against 0.2 ns in the tree builder's own estimate. Hold is now repaired on the routed wires, so the spread costs little area, but no tree setting tried kept it (runs/routing.rst, sixth round).
 - Hold after placement with ideal clocks is -0.29 ns at the fast corner on SRAM inputs, which the clock tree's SRAM advance covers (+0.09 ns after the clock tree, +0.20 ns routed); the row stays so that CI's placement slack check passes.
-- The assembler's held line event path (`release_held`, `hold_new`) is reached by no run, and the decoder's order of reports suggests that no input reaches it; it is logic without a function, left in this release because the RTL is not changed after its layout (doc/verification.rst).
+- The assembler's held line event path (`release_held`, `hold_new`) is reached by no run, and `make held-event-proof` proves that no input reaches it: it is logic without a function, left in this release because the RTL is not changed after its layout (doc/verification.rst).
 - The global routes' estimate reads about 0.6 ns under the extracted setup slack on average, so repair at global routing aims past what routing needs (runs/routing.rst).

@@ -14,17 +14,24 @@ Release 1.2 is built at commit 3dd6584. `make signoff` ran in a clean clone
 at that commit, on synthesis, layout (run ch) and ECO stages that were made by
 the same scripts in a scratch folder and taken by their keys, and built the
 GDS and views of both revisions, a whole sign-off run of each and the
-project's own checks (runs/signoff.rst). Later commits change documents,
-records, the pending list and a report of the routed layout's slack under two
-sets of cell views (`make liberty-timing`); commit 75b06f5 holds line event
-stamps in the testbench to the packets' window, with the specification's
-line event record stating the stamp's cycle as the RTL takes it, and the
-sign-off command's function checks and gate-level simulations of both
-revisions passed again on that bench (lock, design, bench, coverage, gatesim;
-mutants still 25 of 30; runs/signoff.rst); and commit 87f5713 changes how the
-repair after routing measures a net's routed length; that stage, run again at 87f5713 on
-run ch's routed layout, wrote the same DEF byte for byte. The block is **not
-signed off**:
+project's own checks (runs/signoff.rst). Later commits:
+
+- 87f5713 changes how the repair after routing measures a net's routed
+  length. That stage, run again at 87f5713 on run ch's routed layout, wrote
+  the same DEF byte for byte.
+- 75b06f5 holds line event stamps in the testbench to the packets' window,
+  and the specification's line event record now states the stamp's cycle as
+  the RTL takes it. The sign-off command's function checks and the
+  gate-level simulations of both revisions passed again on that bench
+  (lock, design, bench, coverage, gatesim; mutants still 25 of 30;
+  runs/signoff.rst).
+- 37e7d00 adds a report of the routed layout's slack under two sets of cell
+  views (`make liberty-timing`), and 276e33e a proof that the assembler's
+  held line event path is never taken (`make held-event-proof`). Neither
+  is a stage input.
+- The others change documents, records and the pending list.
+
+The block is **not signed off**:
 
 - Base revision (run ch): SIGNOFF OPEN with 29 checks passed, among them
   electrical (every slew, load and fanout item), slack, DRC, LVS, IR,

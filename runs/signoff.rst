@@ -27,6 +27,11 @@ is the release's (synthesis netlist sha256 afc0a023..., routed DEF of run ch
     PASS  gatesim      24 of 24 items passed, 330 s      (tarazona_usba)
     PASS  gatesim      24 of 24 items passed, 327 s      (tarazona_usba_eco, ECO DEF 44103378...)
 
+CI's command (``.ci/run``) ran from a clean clone at 276e33e with an empty
+HOME and passed every step in 48 minutes; it synthesized and routed the block
+from scratch, and its routed DEF is byte-identical to run ch's (sha256
+6d79ab90...).
+
 Release run on run ch
 ---------------------
 

@@ -335,7 +335,8 @@ the verification plan.
      - medium
      - Not fixed. Both revisions meet port hold at sign-off. A session with
        the fast corner alone takes yet another register in the flow's timer
-       and reads -0.22 ns, so the fix is to refer the ports' delays to a
-       register that the constraints name, which changes every stage's
-       constraints.
+       and reads -0.22 ns. The budgets must keep counting from the mean
+       clock arrival, as sign-off prescribes, so the fix is a flow reading
+       of the port paths against the register and credit that sign-off
+       takes, which is not written yet.
      - ``make liberty-timing`` on run ch and its ECO revision, port reports; open, listed in the README

@@ -491,6 +491,7 @@ module tarazona_usba_tb;
     longint stamp;
     int reference;
     longint edge_cycles;
+    bit is_packet;
     if (!stamped(record[0]))
       return;
     stamp = {record[2], record[1]};
@@ -503,13 +504,14 @@ module tarazona_usba_tb;
     edge_cycles = fe_stamp[reference];
 
     // Check a packet or a line event against the crossing and decoder pipeline
-    if (record[0][31:28] == 4'd1)
+    is_packet = record[0][31:28] == 4'd1;
+    if (is_packet)
       stamps_windowed++;
     else
       events_windowed++;
     if (stamp < edge_cycles + STAMP_LEAD || stamp > edge_cycles + STAMP_LEAD_LATEST)
       fail($sformatf("channel %0d: %s stamped %0d, %0d cycles after the sampling edge, expected %0d to %0d",
-                     channel, record[0][31:28] == 4'd1 ? "packet" : "line event", stamp, stamp - edge_cycles,
+                     channel, is_packet ? "packet" : "line event", stamp, stamp - edge_cycles,
                      STAMP_LEAD, STAMP_LEAD_LATEST));
 
     // Compare with a packet or line event of another channel from the same fe_clk cycle

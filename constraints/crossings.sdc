@@ -29,20 +29,20 @@ set_max_delay -ignore_clock_latency $reg_core_bound -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # core_rst_n
-# Bound the reset to one period of each clock it clears, without a hold check. It asserts asynchronously and is released through reset_sync in the core, FIFO write and bridge domains.
+# Bound the reset to one period of each clock that sees it, without a hold check. It is released through reset_sync in the core and FIFO write domains, and the register side samples it through sync_2ff.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency $fe_period -from [get_ports core_rst_n] -to [get_clocks fe_clk]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports core_rst_n] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fe_rst_n
-# Bound the reset to one period of each FIFO side without a hold check, because it is released through reset_sync on both sides.
+# Bound the reset to one period of each FIFO side without a hold check, because both sides sample it through sync_2ff.
 set_max_delay -ignore_clock_latency $fe_period -from [get_ports fe_rst_n] -to [get_clocks fe_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports fe_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports fe_rst_n]
 
 # reg_rst_n
-# Bound the reset to one period of each bridge side without a hold check, because it is released through reset_sync on both sides.
+# Bound the reset to one period of each bridge side without a hold check, because the register side releases it through reset_sync and the core side samples it through sync_2ff.
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports reg_rst_n] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -11,6 +11,8 @@ module capture_buffer (
   input  logic        stage_opens,
   input  logic        stage_has_word,
   input  logic [1:0]  stage_line_state,
+  input  logic        stage_lost,
+  input  logic        event_lost,
   input  logic [63:0] stage_payload,
   output logic        stage_pop,
   input  logic        decision_valid,
@@ -86,6 +88,7 @@ module capture_buffer (
   logic        hold_payload;
   logic [63:0] held_payload_next;
   logic        done_next;
+  logic [16:0] lost_sum;
 
   logic        head_first;
   logic        head_drainable;
@@ -112,7 +115,7 @@ module capture_buffer (
   assign room_for_record = (used_words < CAPACITY - 10'd1);
   assign room_after_fold = ((commit_pointer - release_pointer) < CAPACITY - 10'd1);
 
-  assign event_header = {TYPE_EVENT, channel, 1'b0, loss_pending, 6'd0, stage_line_state, 16'd0};
+  assign event_header = {TYPE_EVENT, channel, 1'b0, loss_pending || stage_lost, 6'd0, stage_line_state, 16'd0};
 
   // ---------------------------------------------------------------------
   // Staging drain rules
@@ -187,6 +190,11 @@ module capture_buffer (
           end
         end else if (head_drainable) begin
           stage_pop = 1'b1;
+          // A line event dropped ahead of this record puts the loss flag on it
+          if (head_first && stage_lost) begin
+            loss_pending_next = 1'b1;
+            lost_since_commit_next = 1'b1;
+          end
           case (stage_kind)
             KIND_HEAD: begin
               // Reserve the header slot and write the low stamp behind it
@@ -348,11 +356,12 @@ module capture_buffer (
       loss_pending <= loss_pending_next;
       lost_since_commit <= lost_since_commit_next;
       decision_done <= done_next;
-      if (count_loss && (lost_count != 16'hFFFF)) begin
-        lost_count <= lost_count + 16'd1;
-      end
+      lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
     end
   end
+
+  // A dropped line event loses its event record and its transaction record
+  assign lost_sum = 17'(lost_count) + 17'(count_loss) + {15'd0, event_lost, 1'b0};
 
   always_ff @(posedge clk) begin
     if (hold_payload) begin

@@ -3,6 +3,7 @@
 module fe_fifo (
   input  logic        fe_clk,
   input  logic        write_rst_n,
+  input  logic        write_reset,
   input  logic [7:0]  fe_data,
   input  logic        fe_valid,
   input  logic [1:0]  fe_line_state,
@@ -36,12 +37,17 @@ module fe_fifo (
 
   assign write_request = announce || fe_valid || (fe_line_state != last_line_state);
   assign fifo_full = (write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]});
-  assign push = write_request && !fifo_full;
+  assign push = write_request && !fifo_full && !write_reset;
   assign write_binary_next = write_binary + 4'd1;
 
-  // Send one word after reset so that the core learns the line state
+  // Send one word after either reset so that the core learns the line state.
+  // The front-end reset arrives as data and leaves the pointers alone, so
+  // that the read side never sees a pointer jump.
   always_ff @(posedge fe_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      announce <= 1'b1;
+      last_line_state <= LINE_IDLE;
+    end else if (write_reset) begin
       announce <= 1'b1;
       last_line_state <= LINE_IDLE;
     end else begin
@@ -70,7 +76,7 @@ module fe_fifo (
   always_ff @(posedge fe_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
     end else begin
-      assert ($isunknown({write_rst_n, write_request, fifo_full}) || (!(write_request && fifo_full)))
+      assert ($isunknown({write_rst_n, write_reset, write_request, fifo_full}) || write_reset || (!(write_request && fifo_full)))
         else $error("fe_fifo: write found the FIFO full");
     end
   end

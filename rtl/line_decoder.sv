@@ -143,7 +143,7 @@ module line_decoder (
   assign word_line_state = word[9:8];
 
   // Start at the first IDLE line state. After fe_reset wait for a popped
-  // IDLE word, because line_state_now holds its reset value until then.
+  // IDLE word, because line_state_now holds an older value until then.
   assign start_capture = !capturing
                       && !abort
                       && (line_state_now == LINE_IDLE)

@@ -14,6 +14,8 @@ module packet_assembler (
   input  logic [1:0]  dec_line_state,
   input  logic [63:0] time_ch,
   input  logic        mark,
+  input  logic        event_room,
+  output logic        event_lost,
   output logic        aligned_sync,
   output logic        aligned_byte_valid,
   output logic [7:0]  aligned_byte,
@@ -31,6 +33,7 @@ module packet_assembler (
   output logic        stage_opens,
   output logic        stage_has_word,
   output logic [1:0]  stage_line_state,
+  output logic        stage_lost,
   output logic [63:0] stage_payload,
   input  logic        stage_pop,
   output logic        staging_busy
@@ -89,6 +92,14 @@ module packet_assembler (
   logic        release_held;
   logic        hold_new;
 
+  // Line events that find no room
+  logic        staging_room;
+  logic        event_entry;
+  logic        event_taken;
+  logic        event_dropped;
+  logic        lost_pending;
+  logic        opening_pushed;
+
   // Staging entries of this cycle
   logic        push_head;
   logic        push_word;
@@ -103,6 +114,7 @@ module packet_assembler (
   logic        entry_opens [2];
   logic        entry_has_word [2];
   logic [1:0]  entry_line_state [2];
+  logic        entry_lost [2];
   logic [63:0] entry_payload [2];
 
   // Staging FIFO
@@ -111,6 +123,7 @@ module packet_assembler (
   logic [DEPTH-1:0] fifo_opens;
   logic [DEPTH-1:0] fifo_has_word;
   logic [1:0]  fifo_line_state [DEPTH];
+  logic [DEPTH-1:0] fifo_lost;
   logic [63:0] fifo_payload [DEPTH];
   logic [SLOT_BITS-1:0] write_slot;
   logic [SLOT_BITS-1:0] read_slot;
@@ -212,15 +225,25 @@ module packet_assembler (
   // ---------------------------------------------------------------------
   // Staging entries
 
+  // Take a line event only while the staging FIFO and the tracker's close
+  // queue have room for it. The entry is written into a free slot in any
+  // case, so that the tracker's room flag only moves the write pointer.
+  assign staging_room = (fifo_count + (SLOT_BITS + 1)'(release_held) + (SLOT_BITS + 1)'(push_head)
+                         + (SLOT_BITS + 1)'(push_word) + (SLOT_BITS + 1)'(push_patch)) < (SLOT_BITS + 1)'(DEPTH);
+  assign event_taken = aligned_event && staging_room && event_room;
+  assign event_dropped = aligned_event && !event_taken;
+
   // Hold a line event that comes inside a packet until the packet is closed
   assign release_held = event_held && !packet_open;
-  assign hold_new = aligned_event && open_next;
+  assign hold_new = event_taken && open_next;
 
   assign push_head = aligned_sync;
   assign push_word = word_complete && !aligned_end;
   assign push_patch = aligned_end;
-  assign push_event = aligned_event && !open_next;
-  assign push_requests = 3'(release_held) + 3'(push_head) + 3'(push_word) + 3'(push_patch) + 3'(push_event);
+  assign event_entry = aligned_event && staging_room && !open_next;
+  assign push_event = event_entry && event_room;
+  assign push_requests = 3'(release_held) + 3'(push_head) + 3'(push_word) + 3'(push_patch) + 3'(event_entry);
+  assign opening_pushed = release_held || push_head || push_event;
 
   always_comb begin
     logic [1:0] index;
@@ -232,6 +255,7 @@ module packet_assembler (
       entry_opens[i] = 1'b0;
       entry_has_word[i] = 1'b0;
       entry_line_state[i] = 2'd0;
+      entry_lost[i] = 1'b0;
       entry_payload[i] = 64'd0;
     end
     head_slot_offset = 1'b0;
@@ -241,6 +265,7 @@ module packet_assembler (
       entry_kind[index[0]] = KIND_EVENT;
       entry_opens[index[0]] = 1'b1;
       entry_line_state[index[0]] = held_line_state;
+      entry_lost[index[0]] = lost_pending;
       entry_payload[index[0]] = held_stamp;
       index = index + 2'd1;
     end
@@ -248,6 +273,7 @@ module packet_assembler (
       entry_valid[index[0]] = 1'b1;
       entry_kind[index[0]] = KIND_HEAD;
       entry_classified[index[0]] = 1'b0;
+      entry_lost[index[0]] = lost_pending;
       entry_payload[index[0]] = stamp;
       head_slot_offset = index[0];
       index = index + 2'd1;
@@ -265,24 +291,29 @@ module packet_assembler (
       entry_payload[index[0]] = {merged_word, header};
       index = index + 2'd1;
     end
-    if (push_event) begin
+    push_count = index;
+    if (event_entry) begin
       entry_valid[index[0]] = 1'b1;
       entry_kind[index[0]] = KIND_EVENT;
       entry_opens[index[0]] = 1'b1;
       entry_line_state[index[0]] = aligned_line_state;
+      entry_lost[index[0]] = lost_pending;
       entry_payload[index[0]] = stamp;
-      index = index + 2'd1;
+      push_count = index + 2'(event_room);
     end
-    push_count = index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_held <= 1'b0;
       event_pushed <= 1'b0;
+      event_lost <= 1'b0;
+      lost_pending <= 1'b0;
     end else begin
       event_held <= hold_new || (event_held && !release_held);
       event_pushed <= release_held || push_event;
+      event_lost <= event_dropped;
+      lost_pending <= event_dropped || (lost_pending && !opening_pushed);
     end
   end
 
@@ -328,6 +359,7 @@ module packet_assembler (
         fifo_opens[i] <= 1'b0;
         fifo_has_word[i] <= 1'b0;
         fifo_line_state[i] <= 2'd0;
+        fifo_lost[i] <= 1'b0;
       end
     end else begin
       if (push_head) begin
@@ -340,6 +372,7 @@ module packet_assembler (
           fifo_opens[write_slot + SLOT_BITS'(i)] <= entry_opens[i];
           fifo_has_word[write_slot + SLOT_BITS'(i)] <= entry_has_word[i];
           fifo_line_state[write_slot + SLOT_BITS'(i)] <= entry_line_state[i];
+          fifo_lost[write_slot + SLOT_BITS'(i)] <= entry_lost[i];
         end
       end
       if (packet_classified) begin
@@ -355,9 +388,10 @@ module packet_assembler (
   assign stage_opens = fifo_opens[read_slot];
   assign stage_has_word = fifo_has_word[read_slot];
   assign stage_line_state = fifo_line_state[read_slot];
+  assign stage_lost = fifo_lost[read_slot];
   assign stage_payload = fifo_payload[read_slot];
 
-  assign staging_busy = stage_valid || event_held;
+  assign staging_busy = stage_valid || event_held || event_lost;
   assign stream_active = raw_packet_open
                       || (delay_sync != '0)
                       || (delay_byte_valid != '0)

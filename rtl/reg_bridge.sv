@@ -4,7 +4,6 @@ module reg_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        core_rst_in_n,
-  input  logic        test_mode,
   input  logic        csr_req,
   input  logic        csr_write,
   input  logic [15:0] csr_addr,
@@ -14,6 +13,7 @@ module reg_bridge (
   output logic [31:0] csr_rdata,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        reg_rst_seen_n,
   output logic        request_valid,
   output logic        request_write,
   output logic [15:0] request_addr,
@@ -48,22 +48,27 @@ module reg_bridge (
   core_phase_t core_phase;
   logic        request_seen;
   logic        ack_level;
-  logic        error_level;
+  logic        error_hold;
   logic [31:0] rdata_hold;
 
-  // See the core reset in reg_clk
-
-  reset_sync u_core_reset_sync (
-    .clk      (reg_clk),
-    .rst_in_n (core_rst_in_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_seen_n)
+  // Sample the core reset as data, so that core_ready changes only at a
+  // reg_clk edge and the port's own registers never see it asynchronously
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_core_reset_sync (
+    .clk  (reg_clk),
+    .rst_n(reg_rst_n),
+    .d    (core_rst_in_n),
+    .q    (core_seen_n)
   );
 
   // Refuse requests until the core has been out of reset for 4 reg_clk cycles.
   // Two of them pass in the synchronizer, the counter adds the other two.
-  always_ff @(posedge reg_clk or negedge core_seen_n) begin
-    if (!core_seen_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      settle_count <= 2'd0;
+      core_ready <= 1'b0;
+    end else if (!core_seen_n) begin
       settle_count <= 2'd0;
       core_ready <= 1'b0;
     end else if (!core_ready) begin
@@ -94,6 +99,7 @@ module reg_bridge (
     end else begin
       case (reg_phase)
         REG_IDLE: begin
+          request_level <= 1'b0;
           if (csr_req && !core_ready) begin
             csr_ack <= 1'b1;
             csr_err <= 1'b1;
@@ -112,11 +118,12 @@ module reg_bridge (
           end else if (ack_seen) begin
             request_level <= 1'b0;
             csr_ack <= 1'b1;
-            csr_err <= error_level;
+            csr_err <= error_hold;
             reg_phase <= REG_ANSWER;
           end
         end
         REG_ANSWER: begin
+          request_level <= 1'b0;
           if (!csr_req) begin
             csr_ack <= 1'b0;
             csr_err <= 1'b0;
@@ -124,6 +131,7 @@ module reg_bridge (
           end
         end
         default: begin
+          request_level <= 1'b0;
           reg_phase <= REG_IDLE;
         end
       endcase
@@ -164,12 +172,11 @@ module reg_bridge (
       core_phase <= CORE_IDLE;
       request_valid <= 1'b0;
       ack_level <= 1'b0;
-      error_level <= 1'b0;
     end else begin
       request_valid <= 1'b0;
       case (core_phase)
         CORE_IDLE: begin
-          if (request_seen) begin
+          if (request_seen && reg_rst_seen_n) begin
             request_valid <= 1'b1;
             core_phase <= CORE_BUSY;
           end
@@ -177,12 +184,11 @@ module reg_bridge (
         CORE_BUSY: begin
           if (response_valid) begin
             ack_level <= 1'b1;
-            error_level <= response_error;
             core_phase <= CORE_DONE;
           end
         end
         CORE_DONE: begin
-          if (!request_seen) begin
+          if (!request_seen || !reg_rst_seen_n) begin
             ack_level <= 1'b0;
             core_phase <= CORE_IDLE;
           end
@@ -197,6 +203,7 @@ module reg_bridge (
   always_ff @(posedge core_clk) begin
     if ((core_phase == CORE_BUSY) && response_valid) begin
       rdata_hold <= response_rdata;
+      error_hold <= response_error;
     end
   end
 

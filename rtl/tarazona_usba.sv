@@ -49,16 +49,12 @@ module tarazona_usba #(
   localparam int MATCH_BITS = 4 * COMPARATORS;
 
   logic core_reset_n;
-  logic fifo_write_core_reset_n;
-  logic fifo_write_fe_reset_n;
   logic fifo_write_reset_n;
-  logic fifo_read_fe_reset_n;
-  logic fifo_read_reset_n;
+  logic fe_write_seen_n;
   logic fe_seen_n;
   logic fe_reset;
   logic bridge_reg_reset_n;
-  logic bridge_core_reg_reset_n;
-  logic bridge_core_reset_n;
+  logic reg_seen_n;
 
   logic [3:0][7:0] fe_data;
   logic [3:0]      fe_valid;
@@ -115,36 +111,22 @@ module tarazona_usba #(
     .rst_out_n(core_reset_n)
   );
 
-  // Join two resets of one domain after their synchronizers. A gate ahead of
-  // a synchronizer hides the falling edge at time 0 from Verilator, which then
-  // starts from random flop values.
   reset_sync u_fifo_write_core_reset (
     .clk      (fe_clk),
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
-    .rst_out_n(fifo_write_core_reset_n)
+    .rst_out_n(fifo_write_reset_n)
   );
 
-  reset_sync u_fifo_write_fe_reset (
-    .clk      (fe_clk),
-    .rst_in_n (fe_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fifo_write_fe_reset_n)
+  // The front-end reset reaches both clock domains only as data, so that
+  // no register of the channels is cleared by it asynchronously
+  sync_2ff #(.WIDTH(1)) u_fe_write_seen (
+    .clk  (fe_clk),
+    .rst_n(fifo_write_reset_n),
+    .d    (fe_rst_n),
+    .q    (fe_write_seen_n)
   );
 
-  assign fifo_write_reset_n = fifo_write_core_reset_n & fifo_write_fe_reset_n;
-
-  reset_sync u_fifo_read_fe_reset (
-    .clk      (core_clk),
-    .rst_in_n (fe_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(fifo_read_fe_reset_n)
-  );
-
-  assign fifo_read_reset_n = core_reset_n & fifo_read_fe_reset_n;
-
-  // The channels use the front-end reset as data, so it is synchronized
-  // on both edges rather than through a reset synchronizer.
   sync_2ff #(.WIDTH(1)) u_fe_seen (
     .clk  (core_clk),
     .rst_n(core_reset_n),
@@ -161,14 +143,14 @@ module tarazona_usba #(
     .rst_out_n(bridge_reg_reset_n)
   );
 
-  reset_sync u_bridge_core_reg_reset (
-    .clk      (core_clk),
-    .rst_in_n (reg_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(bridge_core_reg_reset_n)
+  // The bridge's core side sees the register reset as data, so that it
+  // drops or ends a request only at a core_clk edge
+  sync_2ff #(.WIDTH(1)) u_reg_seen (
+    .clk  (core_clk),
+    .rst_n(core_reset_n),
+    .d    (reg_rst_n),
+    .q    (reg_seen_n)
   );
-
-  assign bridge_core_reset_n = core_reset_n & bridge_core_reg_reset_n;
 
   // Register port and register bus
 
@@ -176,7 +158,6 @@ module tarazona_usba #(
     .reg_clk       (reg_clk),
     .reg_rst_n     (bridge_reg_reset_n),
     .core_rst_in_n (core_rst_n),
-    .test_mode     (test_mode),
     .csr_req       (csr_req),
     .csr_write     (csr_write),
     .csr_addr      (csr_addr),
@@ -185,7 +166,8 @@ module tarazona_usba #(
     .csr_err       (csr_err),
     .csr_rdata     (csr_rdata),
     .core_clk      (core_clk),
-    .core_rst_n    (bridge_core_reset_n),
+    .core_rst_n    (core_reset_n),
+    .reg_rst_seen_n(reg_seen_n),
     .request_valid (request_valid),
     .request_write (request_write),
     .request_addr  (request_addr),
@@ -277,6 +259,8 @@ module tarazona_usba #(
     logic [3:0]  aligned_status;
     logic        aligned_mark;
     logic        event_pushed;
+    logic        event_room;
+    logic        event_lost;
     logic        stream_active;
     logic        staging_busy;
     logic        packet_classified;
@@ -288,6 +272,7 @@ module tarazona_usba #(
     logic        stage_opens;
     logic        stage_has_word;
     logic [1:0]  stage_line_state;
+    logic        stage_lost;
     logic [63:0] stage_payload;
     logic        stage_pop;
 
@@ -331,11 +316,12 @@ module tarazona_usba #(
     fe_fifo u_fe_fifo (
       .fe_clk        (fe_clk),
       .write_rst_n   (fifo_write_reset_n),
+      .write_reset   (!fe_write_seen_n),
       .fe_data       (fe_data[c]),
       .fe_valid      (fe_valid[c]),
       .fe_line_state (fe_line_state[c]),
       .core_clk      (core_clk),
-      .read_rst_n    (fifo_read_reset_n),
+      .read_rst_n    (core_reset_n),
       .word_valid    (word_valid),
       .word          (word),
       .line_state_now(line_state_now)
@@ -395,6 +381,8 @@ module tarazona_usba #(
       .dec_line_state    (dec_line_state),
       .time_ch           (time_ch[c]),
       .mark              (mark_south[c]),
+      .event_room        (event_room),
+      .event_lost        (event_lost),
       .aligned_sync      (aligned_sync),
       .aligned_byte_valid(aligned_byte_valid),
       .aligned_byte      (aligned_byte),
@@ -412,6 +400,7 @@ module tarazona_usba #(
       .stage_opens       (stage_opens),
       .stage_has_word    (stage_has_word),
       .stage_line_state  (stage_line_state),
+      .stage_lost        (stage_lost),
       .stage_payload     (stage_payload),
       .stage_pop         (stage_pop),
       .staging_busy      (staging_busy)
@@ -433,6 +422,7 @@ module tarazona_usba #(
       .aligned_status      (aligned_status),
       .aligned_mark        (aligned_mark),
       .event_pushed        (event_pushed),
+      .event_room          (event_room),
       .stream_active       (stream_active),
       .staging_busy        (staging_busy),
       .packet_classified   (packet_classified),
@@ -467,6 +457,8 @@ module tarazona_usba #(
       .stage_opens         (stage_opens),
       .stage_has_word      (stage_has_word),
       .stage_line_state    (stage_line_state),
+      .stage_lost          (stage_lost),
+      .event_lost          (event_lost),
       .stage_payload       (stage_payload),
       .stage_pop           (stage_pop),
       .decision_valid      (decision_valid),

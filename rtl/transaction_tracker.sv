@@ -16,6 +16,7 @@ module transaction_tracker (
   input  logic [3:0]  aligned_status,
   input  logic        aligned_mark,
   input  logic        event_pushed,
+  output logic        event_room,
   input  logic        stream_active,
   input  logic        staging_busy,
   output logic        packet_classified,
@@ -116,6 +117,7 @@ module transaction_tracker (
     logic        mark;
     logic        toggle_valid;
     logic        toggle;
+    logic        has_data;
     logic        damaged;
     logic        forced;
   } transaction_t;
@@ -357,6 +359,7 @@ module transaction_tracker (
         transaction_next.handshake = pid_valid ? handshake_code(code) : HANDSHAKE_NONE;
         transaction_next.toggle_valid = pid_valid && ((code == PID_DATA0) || (code == PID_DATA1));
         transaction_next.toggle = (code == PID_DATA1);
+        transaction_next.has_data = is_data;
       end else begin
         if (is_token) begin
           transaction_next.token = token_code(code);
@@ -367,6 +370,7 @@ module transaction_tracker (
         if (is_data) begin
           transaction_next.toggle_valid = (code == PID_DATA0) || (code == PID_DATA1);
           transaction_next.toggle = (code == PID_DATA1);
+          transaction_next.has_data = 1'b1;
         end
       end
       // A token names its endpoint even if cut short, missing bytes read as zero
@@ -466,6 +470,12 @@ module transaction_tracker (
 
   // ---------------------------------------------------------------------
   // Close queue
+
+  // A line event closes up to two entries a cycle after the assembler takes
+  // it, so it is taken only while two entries are free after every close
+  // already made
+  assign event_room = (4'(queue_count) + 4'(close_valid[0]) + 4'(close_valid[1])
+                       + 4'(push_first) + 4'(push_second)) <= 4'd2;
 
   assign queue_pushes = 3'(close_valid[0]) + 3'(close_valid[1]);
   assign head = queue_entry[queue_read];
@@ -598,7 +608,10 @@ module transaction_tracker (
   assign sof_fold = foldable && (current.token == TOKEN_SOF) && sof_run;
   assign nak_fold = foldable && current.has_endpoint && (current.handshake == HANDSHAKE_NAK) && in_nak_run;
   assign split_in = current.has_endpoint && (current.split == SPLIT_START) && (current.token == TOKEN_IN);
-  assign split_fold = foldable && split_in && (current.handshake != HANDSHAKE_NAK) && in_nak_run;
+  // A hub answers a start-split IN with ACK, NAK or nothing, so any other answer is kept
+  assign split_fold = foldable && split_in && !current.has_data
+                   && ((current.handshake == HANDSHAKE_ACK) || (current.handshake == HANDSHAKE_NONE))
+                   && in_nak_run;
   assign fold = sof_fold || nak_fold || split_fold;
 
   // Write a count record at 65,535 and restart from zero

@@ -407,8 +407,8 @@ module trigger_sequencer #(
       mark <= 4'd0;
       trig_out <= 1'b0;
     end else begin
-      fire_pending <= !restart && complete && fire[state];
-      mark <= (!restart && complete && fire[state]) ? channel_hit : 4'd0;
+      fire_pending <= complete && fire[state];
+      mark <= (complete && fire[state]) ? channel_hit : 4'd0;
       trig_out <= fire_pending;
     end
   end

@@ -90,7 +90,7 @@ reason = "the request's hold registers stay still until the synchronized request
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.rdata_hold", "u_reg_bridge.error_level"]
+from = ["u_reg_bridge.rdata_hold", "u_reg_bridge.error_hold"]
 to = ["u_reg_bridge.csr_rdata", "u_reg_bridge.csr_err"]
 reason = "read data and the error flag are held before the acknowledge level, and taken when its synchronized copy rises"
 

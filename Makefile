@@ -63,6 +63,8 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@echo "ci: function checks"
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
+	@echo "ci: reset crossings of the synthesized netlist"
+	$(MAKE) reset-crossings
 	@echo "ci: flow through detailed routing"
 	$(MAKE) place place-picture route area-report
 	@echo "ci: constraints on the placed design"
@@ -104,7 +106,7 @@ signoff: disk-check
 	$(MAKE) route gds views area-report closure-report
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out build/signoff || status=1; \
-	$(MAKE) -j1 -k scan-sim xprop-sim own-checks || status=1; \
+	$(MAKE) -j1 -k scan-sim xprop-sim own-checks reset-crossings || status=1; \
 	$(MAKE) -k eco eco-gds eco-views eco-count equiv-eco || status=1; \
 	$(MAKE) -j1 -k eco-scan-sim eco-xprop-sim eco-own-checks eco-compare-layout || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --record --out build/signoff_eco || status=1; \

@@ -18,7 +18,7 @@ KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.le
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(CAPTURE_MASTER).lef
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: own-checks scan-lengths held-event-proof glitch-report glitch-margins survivor-copies survivor-merger-proof survivor-tracker-proof
+.PHONY: own-checks reset-crossings scan-lengths held-event-proof glitch-report glitch-margins survivor-copies survivor-merger-proof survivor-tracker-proof
 
 # k-induction proof that the decoder reports no line event inside an open packet, so that the assembler's
 # held line event path is never taken (Verification plan, function checks); DONE (PASS) is the only pass
@@ -28,6 +28,18 @@ held-event-proof:
 		|| { tail -5 $(CHECKS_DIR)/held_event.log; exit 1; }
 	@grep -q 'DONE (PASS' $(CHECKS_DIR)/held_event.log || { tail -5 $(CHECKS_DIR)/held_event.log; exit 1; }
 	@grep 'summary: successful proof' $(CHECKS_DIR)/held_event.log
+
+# Reset-domain crossings of the synthesized netlist: within one clock, no register with an asynchronous reset
+# may take a register that another reset clears (Verification plan, reset crossings)
+RESET_CROSSINGS_NETLIST ?= $(SYNTH_NETLIST)
+RESET_CROSSINGS_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(BANK_MASTER)_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(CAPTURE_MASTER)_slow_1p08V_125C.lib
+
+reset-crossings: $(RESET_CROSSINGS_NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 -B checks/reset_crossings.py --netlist $(RESET_CROSSINGS_NETLIST) --top $(TOP) \
+		$(addprefix --lib ,$(RESET_CROSSINGS_LIBS)) --report $(CHECKS_DIR)/reset_crossings.txt
 
 # Changed copies of units for the survivor proofs. The .sby files name this folder, so it does not
 # follow CHECKS_DIR.

@@ -74,9 +74,12 @@ the verification plan.
        after a read's acknowledge returns data 0 without an error.
      - medium
      - The bridge's hold registers have no reset. A write caught by
-       ``reg_rst_n`` takes effect or not, only at its own address.
-       ``csr_err`` is returned from ``core_rst_n`` assertion until 4
-       ``reg_clk`` cycles after release.
+       ``reg_rst_n`` takes effect or not, only at its own address. Each
+       side of the bridge sees the other side's reset only through a
+       two-flop synchronizer, so no register changes between two edges of
+       its clock. ``csr_err`` is returned from the third ``reg_clk`` edge
+       after ``core_rst_n`` assertion until 4 ``reg_clk`` cycles after
+       release, and until 6 cycles after ``reg_rst_n`` release.
      - bench run ``resets``
    * - DR-06
      - ``fe_rst_n`` alone in the middle of a 512-byte OUT loses FIFO words,
@@ -118,8 +121,9 @@ the verification plan.
        request and is folded, so data that the device accepted is missing
        from the trace.
      - high
-     - Only start-splits IN, which carry no data, are folded. Start-splits
-       with data are always committed.
+     - Only start-splits IN that end with ACK or no answer and carry no
+       data are folded. Start-splits with data, and start-splits IN answered
+       with STALL, ERR or a data packet, are always committed.
      - bench run ``split``
    * - DR-11
      - A Test_Packet stream repeats a data packet with no token at 88-bit

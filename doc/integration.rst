@@ -27,9 +27,15 @@ clock        period     pin edge     drives
 ============ ========== ============ ===========================================
 
 The three clocks are asynchronous to each other, and you need not relate
-their phases or frequencies. Every crossing inside the block goes through a
-synchronizer, and the timing of the block assumes no relation. The periods are
-the fastest you may apply. The block is timed with 0.25 ns of setup and
+their phases. Every crossing inside the block goes through a synchronizer,
+and the timing of the block assumes no relation. The periods are the fastest
+you may apply. ``core_clk`` must not run slower than ``fe_clk``, because the
+core side pops one front-end word a cycle where the front end may write one
+in every ``fe_clk`` cycle. With both clocks equal, the two pointer
+synchronizers keep at most seven of a FIFO's eight words in flight (four
+``core_clk`` and three ``fe_clk`` edges), so no word is lost. A slower
+``core_clk`` fills the FIFO during a long packet, and a word that finds it
+full is dropped with no count and no flag. The block is timed with 0.25 ns of setup and
 0.04 ns of hold uncertainty on every clock (0.06 ns of hold uncertainty in
 the ECO revision), and the jitter of your clock sources must fit inside them.
 
@@ -50,37 +56,47 @@ Resets
 ------
 
 Each reset pin is active low and asynchronous. You may assert it at any time,
-in any order with the others. Inside, each domain that must see a reset
-releases it through a two-stage synchronizer on its own clock, so the release
-needs no timing relation to any clock.
+in any order with the others. Inside, each domain that a reset clears
+releases it through a two-stage synchronizer on its own clock, and a domain
+that only needs to know of a reset samples it as data through a two-stage
+synchronizer, so neither the assertion nor the release needs a timing
+relation to any clock.
 
 ============== ======== ================================================================
 reset          minimum  what it does alone
 ============== ======== ================================================================
-``core_rst_n`` 240 ns   Clears everything on ``core_clk``, the FIFO write sides and the
-                        register port's side of the bridge. Requests on the register
-                        port complete with ``csr_err`` set from assertion until 4
+``core_rst_n`` 240 ns   Clears everything on ``core_clk`` and the FIFO write sides.
+                        Requests on the register port complete with ``csr_err`` set
+                        from the third ``reg_clk`` edge after assertion until 4
                         ``reg_clk`` cycles after release. After release the endpoint
                         banks are cleared in 512 ``core_clk`` cycles, during which no
                         channel can be enabled.
-``fe_rst_n``   100 ns   Empties the four front-end FIFOs on both sides. Each channel
-                        ends a packet in progress as truncated, commits its open
-                        transaction and waits for an idle line before it decodes again.
-``reg_rst_n``  240 ns   Resets the register bridge on both sides. A write that it
-                        interrupts takes effect at its own address or not at all. The
-                        first request after release is served normally.
+``fe_rst_n``   100 ns   Clears no register. The FIFO write sides write nothing while
+                        they see it and send the line state again after it, and the
+                        core side discards what it pops. Each channel ends a packet in
+                        progress as truncated, commits its open transaction and waits
+                        for an idle line before it decodes again. No line event is
+                        reported while it waits, not even the change to ``IDLE`` that
+                        ends the wait. Words are taken from the third ``fe_clk`` edge
+                        after release, and a packet that starts earlier may be lost.
+``reg_rst_n``  240 ns   Resets the register port's side of the bridge. A write that it
+                        interrupts takes effect at its own address or not at all.
+                        Requests complete with ``csr_err`` set until 6 ``reg_clk``
+                        cycles after release.
 ============== ======== ================================================================
 
 Each minimum is six cycles of the slowest clock that must see the reset
-(two synchronizer stages and four cycles to clear the logic behind them), so
-those clocks must run while the reset is held. If a clock is stopped during a
+(two synchronizer stages and four cycles to clear the logic behind them) at
+the rated periods. At slower clocks the six cycles hold, and those clocks
+must run while the reset is held. If a clock is stopped during a
 reset, hold the reset until that clock has run for six cycles. No port
 accepts a transfer while the logic behind it is in reset. ``cap_valid`` and
 ``trig_out`` stay low while ``core_rst_n`` is asserted.
 
-While ``test_mode`` is high the synchronizers are bypassed and each reset pin
-acts directly on its flops. This is how the resets are controlled in scan
-test.
+While ``test_mode`` is high the reset synchronizers are bypassed and
+``core_rst_n`` and ``reg_rst_n`` act directly on their flops. This is how the
+resets are controlled in scan test. ``fe_rst_n`` is sampled as in functional
+mode, so ``fe_clk`` and ``core_clk`` must run while it is held.
 
 Pins and port budgets
 ---------------------

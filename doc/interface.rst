@@ -49,13 +49,15 @@ A request completes with ``csr_err`` set and has no effect when:
 * its address holds no register,
 * it writes a read-only register,
 * it arrives while ``core_rst_n`` is asserted or within 4 ``reg_clk`` cycles
-  after its release.
+  after its release,
+* it arrives within 6 ``reg_clk`` cycles after ``reg_rst_n`` is released,
+* it is still unanswered at the third ``reg_clk`` edge after ``core_rst_n``
+  is asserted.
 
 Reads have no side effect. The bridge's address, write-data and read-data hold
 registers have no reset, so a reset of either side never turns an access into
 one at another address. A write that ``reg_rst_n`` interrupts may or may not
-take effect, and only at its own address. After ``reg_rst_n`` ends, the first
-request is served normally.
+take effect, and only at its own address.
 
 Register map
 ------------
@@ -73,10 +75,11 @@ address                    name     access content
                                            per channel
 0x0004                     TIME_LO  RO     timestamp bits 31:0
 0x0005                     TIME_HI  RO     timestamp bits 63:32
-0x0008 + c                 LOST     RO     15:0 records of channel c lost to a full buffer, saturating
+0x0008 + c                 LOST     RO     15:0 records of channel c lost, saturating
 0x0010                     SEQ_CTL  RW     0 arm
 0x0011                     SEQ_STAT RO     2:0 state, 8 fired since arming
-0x0020 + 8s + 0            COND_LO  RW     condition mask of state s, match bits 31:0
+0x0020 + 8s + 0            COND_LO  RW     condition mask of state s, match bits 31:0, or
+                                           4 x ``COMPARATORS`` - 1:0 when fewer; the bits above read 0
 0x0020 + 8s + 1            COND_HI  RW     7:0 match bits 39:32 (4 x ``COMPARATORS`` - 32 bits, present
                                            only when 4 x ``COMPARATORS`` > 32)
 0x0020 + 8s + 2            COUNT    RW     15:0 occurrence count of state s
@@ -120,6 +123,11 @@ disable with ``cap_ready`` low             the sweep waits for room; every commi
                                            once ``cap_ready`` rises
 buffer full                                a record that does not fit is dropped whole and counted in LOST;
                                            the next stored record has the loss flag
+line events faster than they are stored    an event that finds no room is dropped with its transaction
+                                           record, both counted in LOST, and the next stored record has the
+                                           loss flag; events three ``fe_clk`` cycles apart are all stored
+SEQ_CTL re-armed as a state completes      the completing packet still fires and is marked, and state 0
+                                           starts with the fired bit clear
 several channels with a record             round-robin by whole records
 trigger on several channels in one cycle   one ``trig_out`` pulse; every channel whose match bits caused it
                                            has its packet record marked

@@ -169,7 +169,11 @@ its own transaction. A close made at a packet end waits 4 cycles for the
 mark, and a close made at a packet start waits for the mark of the last
 packet. A timeout closes the open transaction when the queue is empty,
 because it comes 216 cycles after the last packet. A line event counts as a
-packet for the rate and adds a close without a state. The state is one bit
+packet for the rate and adds a close without a state. The RTL takes a line
+event only while the queue has room for its closes and drops it otherwise
+(specification, Line decoder), so faster events never reach the queue. The
+model does not cover that admission, and the testbench's bursts of line
+events do. The state is one bit
 that each close inverts, so a lost update shows as a wrong value. One start
 state puts the two states in two banks, the other in the two halves of one
 row.

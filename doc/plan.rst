@@ -32,8 +32,9 @@ reg_clk     40 ns     register port handshake
 =========== ========= ===================================================
 
 The three clocks are asynchronous to each other. Every crossing goes through
-a wrapper: the FIFO pointers and the register handshake use ``sync_2ff``,
-resets use ``reset_sync``. FIFO words and register data are held stable while
+a wrapper: the FIFO pointers, the register handshake and resets taken as
+data use ``sync_2ff``, and resets use ``reset_sync`` in the domains they
+clear. FIFO words and register data are held stable while
 a synchronized control selects them. In the constraints every crossing
 between two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of
 the shorter of the two periods (8 ns both ways), together with
@@ -75,8 +76,10 @@ code   line state  meaning
 
 ``fe_fifo`` writes a word of ``{valid, line_state[1:0], data[7:0]}`` (11 bits)
 in every ``fe_clk`` cycle in which valid is 1 or the line state differs from
-the previous cycle, and once in the first cycle after its write-side reset
-ends, so that the core side always learns the current line state. The FIFO
+the previous cycle, and once in the first cycle after ``core_rst_n`` or
+``fe_rst_n`` ends, so that the core side always learns the current line
+state. While ``fe_rst_n`` is seen the write side writes nothing, and the core
+side discards what it pops. The FIFO
 holds 8 words with Gray-coded pointers. The core side pops one word in every
 cycle in which it is not empty, whether the channel is enabled or not. The
 read side is never clock-gated. The core drains at 125 MHz what the front end
@@ -116,11 +119,21 @@ assembly with the PID and CRC checks.
   bytes and SPLIT exactly 4, with a CRC5 residue of ``01100``. Data packets
   (DATA0, DATA1, DATA2, MDATA) must be at least 3 bytes with a CRC16 residue of
   ``0x800D``. Handshakes (ACK, NAK, STALL, NYET, ERR) must be exactly 1 byte.
-  A violation is a CRC error. Reserved PID ``0xF0`` has no check.
+  A violation is a CRC error. Reserved PID ``0xF0`` has no check, and
+  neither has a packet with a PID error. The CRC covers every byte
+  received, also those past the 1,028 that are stored.
 
 Line events: every change of line state into or out of ``RESET`` or
 ``CHIRP`` is an event. Changes between ``IDLE`` and ``ACTIVE`` only frame
 packets.
+
+Storing a line event takes about six cycles, and the line state may change in
+every ``fe_clk`` cycle. The assembler therefore takes an event only while its
+staging FIFO has a free entry and the tracker's close queue has two entries
+free after every close already made. Events at least three ``fe_clk`` cycles
+apart on an otherwise idle channel are always taken. An event that finds no
+room is dropped with its transaction record: LOST grows by two, and the next
+record of the channel that is stored carries the loss flag.
 
 PIDs used here (8.3.1, table 8-1), as the byte on the bus:
 
@@ -136,7 +149,8 @@ bit 0 in bit 7, byte 2 holds endpoint bits 3:1 in bits 2:0 and the CRC5 in
 bits 7:3. A SOF holds the 11-bit frame number in the same place. A SPLIT
 (8.4.2.2) holds the hub address and SC (0 start, 1 complete) in byte 1, the
 port and S in byte 2, and E, ET (0 control, 1 isochronous, 2 bulk,
-3 interrupt) and the CRC5 in byte 3.
+3 interrupt) and the CRC5 in byte 3. A SPLIT cut before byte 1 gives split
+0.
 
 Timestamp
 ~~~~~~~~~
@@ -152,7 +166,8 @@ Capture records
 Records are sequences of 32-bit words. Bits 31:28 of the first word give the
 type, bits 27:26 the channel, bit 25 the trigger mark and bit 24 the loss
 flag, which is set on the first record of a channel that is stored after
-records of that channel were lost to a full buffer.
+records of that channel were lost to a full buffer or with a dropped line
+event.
 
 Packet record (type 1), 3 + ceil(n / 4) words for n stored bytes:
 
@@ -213,7 +228,10 @@ Endpoint index
 
 A token's endpoint index is ``{address[6:0], endpoint[3:0], direction}``,
 with direction 1 for IN and 0 for OUT, SETUP and PING. A SPLIT and the token
-after it use the index of that token.
+after it use the index of that token. A token with a CRC or length error, or
+cut short, takes its index from the bytes that it has, missing bits 0, and
+acts on that endpoint's state like any other token. A SOF has no endpoint
+(index 0, NAK count 0).
 
 Continuation
 ~~~~~~~~~~~~
@@ -233,7 +251,7 @@ start-split IN token            also ACK (a hub's answer to a bulk or control
 complete-split IN token         also NYET
 complete-split OUT or SETUP     a handshake (a complete-split carries no data)
 PING token                      a handshake
-a data packet                   a handshake
+a data packet after a token     a handshake
 =============================== ==============================================
 
 A handshake always ends the transaction that it continues.
@@ -251,9 +269,13 @@ A transaction ends at:
   and periodic start-split transactions, which have no handshake, and the
   repeated data packets of a Test_Packet stream, each of which opens and
   ends a transaction of its own),
-* the turnaround timeout: 216 core cycles (1.73 us, above the 816 bit times
-  of USB 2.0, 7.1.19.2) after the end of its last packet with no SYNC on the
-  channel.
+* the turnaround timeout: 216 core cycles (1.73 us, 829 bit times) from the
+  decoder's end of the last packet to its end of the next SYNC (``dec_end``
+  to ``dec_sync``). A SYNC that ends 216 cycles after the packet continues
+  the transaction, and one that ends 217 cycles after it does not. With a
+  32-bit SYNC a response that starts within about 790 bit times of the EOP is
+  paired, which covers the 736 bit times within which USB 2.0, 7.1.19.2, has
+  a host accept it.
 
 Decision
 ~~~~~~~~
@@ -283,8 +305,11 @@ commit, none of its packets has an error, and one of these holds:
 * its handshake is NAK and its endpoint is in a NAK run; the NAK count grows
   by one (a start-split answered NAK by the hub counts the same way, and a
   start-split IN so folded also sets the start-split folded flag),
-* it is a start-split IN with no NAK and its endpoint is in a NAK run; the
-  start-split folded flag is set. Start-splits of OUT and SETUP carry data,
+* it is a start-split IN that ended with ACK or with no answer, holds no
+  data packet, and its endpoint is in a NAK run; the start-split folded flag
+  is set. A hub answers a start-split IN only with ACK or NAK (USB 2.0,
+  chapter 11), so one answered with STALL, ERR or a data packet is a
+  protocol error and is committed. Start-splits of OUT and SETUP carry data,
   so the start-split rule never folds them.
 
 A folded transaction's records are removed: the write pointer returns to the
@@ -318,7 +343,8 @@ retry bit. Complete-split flags: bit 18 of the state is set by a start-split
 (committed or folded). It is cleared by a complete-split that ends with ACK,
 NAK, STALL or ERR, or with a DATA0 or DATA1 packet without error. A NYET, an
 MDATA, a damaged answer or a timeout leaves it set. A complete-split that
-finds it clear has bit 13 set in its record.
+finds it clear has bit 13 set in its record. A handshake with an error
+counts as that handshake for the toggle, the retry bit and the NAK run.
 
 Clear, enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,16 +355,20 @@ enabled during it.
 
 Enabling a channel empties nothing but starts the decoder from the line
 state register. Capture begins at the next ``IDLE`` line state, or at once
-if the line is idle.
+if the line is idle. The change to ``IDLE`` at which capture begins is not a
+line event.
 
 Disabling a channel ends a packet in progress as truncated, decides the open
 transaction as committed, and then sweeps the channel's four banks, one row
 of each per step, in row order and within a row from bank 0 to bank 3, lower
 half first. For each state with a pending NAK count a count record is
 written with the sweep bit set, also for a state whose count is zero but
-whose start-split folded flag is set, and one more for a pending SOF count.
-Every state is cleared, and so is the SOF run flag. A sweep takes at least 512 cycles plus two for each count
-record, and waits while the capture buffer has no room for a record. The
+whose start-split folded flag is set, and, after every endpoint record, one
+more for a pending SOF count. Every state is cleared, and so is the SOF run
+flag. A row without state takes one cycle and a row with state five. With
+room in the capture buffer a sweep therefore ends within 2,700 cycles plus
+three for each count record, and it waits while the capture buffer has no
+room for a record. The
 status register shows the sweep, and the channel cannot be enabled during it.
 
 Writing 1 to the enable of a channel whose clear or sweep is in progress is
@@ -414,34 +444,49 @@ with access rules is in the interface description.
 Resets
 ------
 
-Each reset is asynchronous, active low, and released through a
-``reset_sync`` in each domain that must see it (bypassed while ``test_mode``
-is high).
+Each reset is asynchronous and active low. A domain that a reset clears
+releases it through a ``reset_sync`` (bypassed while ``test_mode`` is high).
+A domain whose registers another reset clears takes the pin as data through a
+``sync_2ff``, so that no register changes between two edges of its own clock
+because of a reset that does not clear it.
 
 ============= ========= ============================================================
 reset         minimum   acts on
 ============= ========= ============================================================
-core_rst_n    240 ns    everything on ``core_clk``, the FIFO write sides, the
-                        register bridge's ``reg_clk`` side (requests end with
-                        ``csr_err`` until 4 ``reg_clk`` cycles after release)
-fe_rst_n      100 ns    both sides of the four FIFOs; each channel ends its packet as
-                        truncated, commits its open transaction, and waits for ``IDLE``
-reg_rst_n     240 ns    the register bridge on both sides; an interrupted write takes
-                        effect or not, only at its own address
+core_rst_n    240 ns    clears everything on ``core_clk`` and the FIFO write sides;
+                        the bridge's ``reg_clk`` side samples it (requests end with
+                        ``csr_err`` from the third ``reg_clk`` edge after assertion
+                        until 4 ``reg_clk`` cycles after release)
+fe_rst_n      100 ns    sampled on ``fe_clk`` and ``core_clk`` and clears nothing: the
+                        FIFO write sides stop and send the line state again after
+                        it, and each channel ends its packet as truncated, commits
+                        its open transaction, and waits for ``IDLE``; no line event
+                        is reported while it waits, not even the change to ``IDLE``
+                        that ends the wait; words are taken from the third
+                        ``fe_clk`` edge after release, and a packet that starts
+                        earlier may be lost
+reg_rst_n     240 ns    clears the bridge's ``reg_clk`` side, and the core side
+                        samples it; an interrupted write takes effect or not, only
+                        at its own address, and requests end with ``csr_err`` until
+                        6 ``reg_clk`` cycles after release
 ============= ========= ============================================================
 
 Each minimum is six cycles of the slowest clock that must see the reset: two
 synchronizer stages and four cycles to clear the logic behind them.
 
-A reset can also be asserted and released while the clocks are stopped, as
-at power-on. The block then starts as after a reset of the minimum length
-once its clocks run, because each synchronizer holds its domain in reset for
-its first two edges.
+``core_rst_n`` and ``reg_rst_n`` can also be asserted and released while the
+clocks are stopped, as at power-on. The block then starts as after a reset of
+the minimum length once its clocks run, because each ``reset_sync`` holds its
+domain in reset for its first two edges. ``fe_rst_n`` acts only while
+``fe_clk`` and ``core_clk`` run, and at power-on ``core_rst_n`` has cleared
+the FIFO write sides.
 
-While ``test_mode`` is high the synchronizers are bypassed and each reset
-acts directly on the reset flops of its domain, with or without a running clock.
-A reset asserted and released with the clocks stopped then leaves the block
-in its reset state, and it starts from there at its first clock edge.
+While ``test_mode`` is high the ``reset_sync`` cells are bypassed and
+``core_rst_n`` and ``reg_rst_n`` act directly on the reset flops of their
+domains, with or without a running clock. A reset asserted and released with
+the clocks stopped then leaves the block in its reset state, and it starts
+from there at its first clock edge. ``fe_rst_n`` is sampled as in functional
+mode.
 
 SRAMs
 -----
@@ -557,7 +602,9 @@ depends on where the word is read:
   r + 7 or later, from a decision in cycle r + 6 or later, takes the new
   value.
 * A write of SEQ_CTL with bit 0 set starts state 0 at edge r + 6, so the
-  first packet that it can judge has its ``dec_end`` in cycle r + 4.
+  first packet that it can judge has its ``dec_end`` in cycle r + 4. A state
+  that completes in cycle r + 5, for a packet whose ``dec_end`` is in cycle
+  r + 3, still fires and marks that packet.
 
 In the counting of the Timestamps table of the verification plan, a packet
 whose last word is sampled at the ``fe_clk`` edge with count c has its

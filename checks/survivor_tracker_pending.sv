@@ -33,6 +33,7 @@ module survivor_tracker_pending (
   typedef struct packed {
     logic        packet_classified;
     logic        packet_opens;
+    logic        event_room;
     logic        decision_valid;
     logic        decision_transaction;
     logic        decision_fold;
@@ -54,6 +55,7 @@ module survivor_tracker_pending (
     .channel             (2'd2),
     .packet_classified   (unchanged.packet_classified),
     .packet_opens        (unchanged.packet_opens),
+    .event_room          (unchanged.event_room),
     .decision_valid      (unchanged.decision_valid),
     .decision_transaction(unchanged.decision_transaction),
     .decision_fold       (unchanged.decision_fold),
@@ -73,6 +75,7 @@ module survivor_tracker_pending (
     .channel             (2'd2),
     .packet_classified   (changed.packet_classified),
     .packet_opens        (changed.packet_opens),
+    .event_room          (changed.event_room),
     .decision_valid      (changed.decision_valid),
     .decision_transaction(changed.decision_transaction),
     .decision_fold       (changed.decision_fold),

@@ -124,8 +124,9 @@ disable with ``cap_ready`` low             the sweep waits for room; every commi
 buffer full                                a record that does not fit is dropped whole and counted in LOST;
                                            the next stored record has the loss flag
 line events faster than they are stored    an event that finds no room is dropped with its transaction
-                                           record, both counted in LOST, and the next stored record has the
-                                           loss flag; events three ``fe_clk`` cycles apart are all stored
+                                           record, both counted in LOST, and the next packet or line event
+                                           record has the loss flag; events three ``fe_clk`` cycles apart
+                                           are all stored
 SEQ_CTL re-armed as a state completes      the completing packet still fires and is marked, and state 0
                                            starts with the fired bit clear
 several channels with a record             round-robin by whole records

@@ -132,8 +132,9 @@ every ``fe_clk`` cycle. The assembler therefore takes an event only while its
 staging FIFO has a free entry and the tracker's close queue has two entries
 free after every close already made. Events at least three ``fe_clk`` cycles
 apart on an otherwise idle channel are always taken. An event that finds no
-room is dropped with its transaction record: LOST grows by two, and the next
-record of the channel that is stored carries the loss flag.
+room is dropped with its transaction record: LOST grows by two, and the
+channel's next packet or line event record carries the loss flag, so that the
+flag sits where the event was lost in bus order.
 
 PIDs used here (8.3.1, table 8-1), as the byte on the bus:
 

@@ -694,6 +694,9 @@ an unread report line, a crash or a time-out, fails.
    * - ``make eco-compare-layout``
      - Compares the ECO revision's SRAM placements (name, master, place, orientation, status) and its supply wires and vias with the base's DEF, which the sign-off command's frozen table cannot name.
      - every SRAM and every supply wire and via equal
+   * - ``make reset-crossings``
+     - Reads the synthesized netlist with the pin directions of the kit's Liberty files. Traces each register's clock through buffers and clock gates to a clock pin, and its asynchronous reset through logic and reset synchronizers to the reset pins. Lists every register with an asynchronous reset that takes, through logic within its own clock, a register that a reset clears which does not clear it. Registers without an asynchronous reset are counted and not judged, and paths between clocks are left to the sign-off command's crossing check.
+     - no register listed. On the synthesized netlist of release 1.3 it lists 43: the line decoders' first registers behind the FIFO read sides (``fe_rst_n``), ``bus_valid`` and ``bus_write`` behind ``request_valid`` (``reg_rst_n``), and five bridge registers behind ``core_ready`` (``core_rst_n``)
    * - ``make disk-check``
      - Reads the free space of the file system that holds ``build/`` before ``make signoff``.
      - at least 60 GB free

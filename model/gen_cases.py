@@ -562,6 +562,25 @@ def split_transactions():
     lane.packet(split(7, 6, 1, 2)).packet(token("OUT", 28, 1)).packet(handshake("ACK"))
     case.play(lanes)
 
+    # Start-split INs in a NAK run answered outside the hub's set (STALL, ERR, or with a data
+    # packet) are committed; one answered ACK and one with no answer then still fold
+    case.phase("split answers kept")
+    lanes = case.lanes()
+    answers = ([handshake("STALL")], [handshake("ERR")], [data("DATA0", payload(8, 57)), handshake("ACK")],
+               [data("DATA1", payload(8, 58))])
+    for channel, (lane, answer) in enumerate(zip(lanes, answers)):
+        address = 29 + channel
+        nak_in(lane, address, 1, 2)
+        lane.packet(split(8, channel + 1, 0, 2)).packet(token("IN", address, 1))
+        for packet in answer:
+            lane.packet(packet)
+        bulk_in(lane, address, 1, "DATA0", 8, seed=59 + channel)
+        nak_in(lane, address, 1)
+        lane.packet(split(8, channel + 1, 0, 2)).packet(token("IN", address, 1)).packet(handshake("ACK"))
+        lane.packet(split(8, channel + 1, 0, 2)).packet(token("IN", address, 1), gap=400)
+        bulk_in(lane, address, 1, "DATA1", 8, seed=63 + channel)
+    case.play(lanes)
+
     case.phase("drain")
     case.drain()
     case.end()

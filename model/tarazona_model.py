@@ -649,11 +649,14 @@ class Channel:
         endpoint = txn.token in (1, 2, 3, 4)
         state = self.states[txn.index] if endpoint else EndpointState()
         flagged = any(record.words[0] >> 24 & 1 for record in txn.records if record.stored)
+        split_in = txn.split == 1 and txn.token == TOKEN_CODE["IN"]
         sof_fold = nak_fold = split_fold = False
         if not (forced or txn.marked or txn.error or txn.event or flagged or self.loss_since_commit):
             sof_fold = txn.token == TOKEN_CODE["SOF"] and self.sof_run
             nak_fold = endpoint and txn.handshake == HANDSHAKE_CODE["NAK"] and state.nak_run
-            split_fold = endpoint and txn.split == 1 and txn.token == TOKEN_CODE["IN"] and state.nak_run
+            # A hub answers a start-split IN with ACK, NAK or nothing, so only those fold
+            split_fold = (endpoint and split_in and txn.data_pid is None and state.nak_run
+                          and txn.handshake in (0, HANDSHAKE_CODE["ACK"]))
 
         without_start = False
         if endpoint and txn.split == 1:
@@ -668,7 +671,8 @@ class Channel:
             self.remove(txn.records)
             if sof_fold:
                 self.sof_count = self.add_count(self.sof_count, 0, True, False)
-            if split_fold:
+            # A start-split IN folded under the NAK rule sets the flag as well
+            if split_fold or (nak_fold and split_in):
                 state.split_folded = True
             if nak_fold:
                 state.nak_count = self.add_count(state.nak_count, txn.index, False, state.split_folded)

@@ -116,6 +116,29 @@ class TrackerTest(unittest.TestCase):
         self.assertEqual(kinds(block), [1, 1, 1, 2])
         self.assertEqual(records(block)[-1].words[0] >> 16 & 0x1F, (1 << 3) | 1)
 
+    def test_start_split_in_folds_only_on_hub_answers(self):
+        # In a NAK run a start-split IN folds when it ends with ACK or no answer and holds no data
+        answers = {"ACK": [usb.handshake_bytes("ACK")], "none": [],
+                   "STALL": [usb.handshake_bytes("STALL")], "ERR": [usb.handshake_bytes("ERR")],
+                   "DATA0 and ACK": [usb.data_bytes("DATA0", [1]), usb.handshake_bytes("ACK")],
+                   "DATA1": [usb.data_bytes("DATA1", [2])]}
+        folded = {}
+        for name, answer in answers.items():
+            def build(lane):
+                for _ in range(2):
+                    lane.packet(usb.token_bytes("IN", 4, 1)).packet(usb.handshake_bytes("NAK"))
+                lane.packet(usb.split_bytes(3, 0, 1, 0, 0, 2)).packet(usb.token_bytes("IN", 4, 1), gap=400)
+                for packet in answer:
+                    lane.packet(packet)
+                lane.packet(usb.token_bytes("IN", 4, 1)).packet(usb.data_bytes("DATA0", [3]))
+                lane.packet(usb.handshake_bytes("ACK"))
+            block = self.run_case(build)
+            split_records = [r for r in records(block) if r.words[0] >> 28 == 2 and r.words[0] >> 19 & 3 == 1]
+            last = records(block)[-1]
+            folded[name] = (not split_records, last.words[0] >> 15 & 1)
+        self.assertEqual(folded, {"ACK": (True, 1), "none": (True, 1), "STALL": (False, 0), "ERR": (False, 0),
+                                  "DATA0 and ACK": (False, 0), "DATA1": (False, 0)})
+
     def test_complete_split_flag(self):
         # NYET and a complete-split with no answer keep the flag, a DATA0 clears it
         def build(lane):

@@ -327,9 +327,9 @@ module tarazona_usba_tb;
   realtime trigger_pending [$];
 
   // Sampling edges of the last words of packets that timed writes are planned against, by cycle,
-  // with the trigger pulses counted up to then
+  // and the rising edge of every trigger pulse
   longint watch_ps [int];
-  int watch_triggers [int];
+  longint trigger_rises [$];
   int trigger_seen = 0;
 
   initial begin
@@ -347,10 +347,8 @@ module tarazona_usba_tb;
     if (fe_fresh) begin
       fe_fresh = 1'b0;
       fe_sampled = fe_pins;
-      if (watch_ps.exists(fe_pins)) begin
+      if (watch_ps.exists(fe_pins))
         watch_ps[fe_pins] = now_ps();
-        watch_triggers[fe_pins] = trigger_seen;
-      end
       if (fe_pins < FE_CYCLES)
         fe_stamp[fe_pins] = core_since_release;
       while (trigger_next < trigger_cycles.size() && trigger_cycles[trigger_next] == fe_pins) begin
@@ -749,6 +747,7 @@ module tarazona_usba_tb;
         fail("trig_out is high for more than one cycle");
       if (trig_out && !trigger_was) begin
         trigger_seen++;
+        trigger_rises.push_back(longint'($floor(trigger_rise * 1000.0 + 0.5)));
         if (trigger_pending.size() == 0) begin
           fail("trig_out pulses with no trigger expected");
         end else begin
@@ -1165,6 +1164,7 @@ module tarazona_usba_tb;
     bit ok;
     longint taken_ps;
     longint seen_ps;
+    longint window_ps;
     int pulses;
     int kind = aligned_kind(address);
     string name = aligned_name(address);
@@ -1185,15 +1185,20 @@ module tarazona_usba_tb;
     if (ok && err)
       fail($sformatf("load check: write of %h to %s ended with csr_err", data, name));
 
-    // Count the trigger pulses of the packet within the latency bound after its last word
+    // Count the trigger pulses that rise within the latency bound after the packet's last word. The
+    // packets before and after it may pulse while the request finishes, so only rises in the window
+    // are counted.
     while (watch_ps[last_word] < 0)
       @(negedge core_clk);
     seen_ps = watch_ps[last_word];
-    while (now_ps() < seen_ps + longint'((TRIGGER_BOUND_NS + core_period) * 1000.0))
+    window_ps = seen_ps + longint'((TRIGGER_BOUND_NS + core_period) * 1000.0);
+    while (now_ps() < window_ps)
       @(negedge core_clk);
-    pulses = trigger_seen - watch_triggers[last_word];
+    pulses = 0;
+    foreach (trigger_rises[i])
+      if (trigger_rises[i] > seen_ps && trigger_rises[i] <= window_ps)
+        pulses++;
     watch_ps.delete(last_word);
-    watch_triggers.delete(last_word);
 
     if (taken_ps != request_ps || seen_ps != sample_ps)
       fail($sformatf("load check: %s planned with the request at %0d ps and the last word at %0d ps, seen at %0d and %0d ps",

@@ -193,6 +193,20 @@ def sequencer_load_times(case):
         timed_write(case, 0, tm.REG_SEQ_CTL, 1, offset)
         case.write(tm.REG_SEQ_CTL, 0)
 
+    # Re-arming as state 0 completes, with dec_end at r + 2 to r + 5: the completing packet still
+    # fires and is marked. The test packet sits among others about ten core cycles apart, so that
+    # the packets on either side meet the sequencer just before and just after the restart.
+    case.phase("load times re-arm")
+    case.write(tm.state_address(0, "count"), 1)
+    case.write(tm.REG_SEQ_CTL, 1)
+    for offset in (-4, -3, -2, -1):
+        lanes = case.lanes()
+        for _ in range(7):
+            lanes[0].packet(TEST_PACKET, sync=12, gap=8)
+        case.play_aligned(lanes, 0, tm.REG_SEQ_CTL, 1, offset, packet=3)
+    case.write(tm.REG_SEQ_CTL, 0)
+    case.write(tm.state_address(0, "count"), 0)
+
     # COUNT of state 1, written while state 0 waits: the packet's decision enters state 1, and its
     # second test packet fires with the new count of 2, its first with the old count of 1
     case.phase("load times count")

@@ -144,11 +144,12 @@ class Case:
         self.cycle += length
         self.ops.append({"op": OP_PLAY, "entries": count, "cycles": length})
 
-    def play_aligned(self, lanes, channel, address, data, offset):
-        # Play the lanes with a register write timed against the last packet of lanes[channel]: the
-        # bench places that packet's last word at core_clk edge c = r + offset
+    def play_aligned(self, lanes, channel, address, data, offset, packet=-1):
+        # Play the lanes with a register write timed against one packet of lanes[channel], the last
+        # unless packet names another: the bench places that packet's last word at core_clk edge
+        # c = r + offset
         start = self.cycle
-        _, last, _ = lanes[channel].spans[-1]
+        _, last, _ = lanes[channel].spans[packet]
         self.play(lanes)
         self.ops[-1].update({"op": OP_ALIGNED, "address": address, "data": data, "offset": offset,
                              "channel": channel, "lead": last, "target": start + last})

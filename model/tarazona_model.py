@@ -922,6 +922,12 @@ class Block:
                              % (write.address, len(packets), write.cycle, write.channel))
         if entry_word(write.address):
             return
+
+        # A re-arm must keep the pulse of a state that completes, so its packet must fire either way
+        if write.address == REG_SEQ_CTL and write.data & 1 and self.sequencer.armed:
+            if not (self.trial(ends, write) and self.trial(ends, None)):
+                raise ModelError("the re-arm in cycle %d meets a packet that does not fire" % write.cycle)
+            return
         if self.trial(ends, write) == self.trial(ends, None):
             raise ModelError("the timed write of 0x%04X does not change trig_out for its packet in cycle %d"
                              % (write.address, write.cycle))

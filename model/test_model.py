@@ -249,6 +249,23 @@ class TriggerTest(unittest.TestCase):
             results.append((op["new"], op["fires"]))
         self.assertEqual(results, [(False, True), (True, False)])
 
+    def test_rearm_keeps_a_completing_packet(self):
+        # Re-arming as state 0 completes keeps the pulse and the mark, with the old or the new start
+        results = []
+        for offset in (-3, -2):
+            case = self.armed_case([(0, "cond_lo", 1), (0, "count", 1), (0, "next", 0x100)])
+            op = self.timed(case, tm.REG_SEQ_CTL, 1, offset)
+            block = self.finish(case)[1]
+            marks = [r.words[0] >> 25 & 1 for r in records(block)]
+            results.append((op["new"], op["fires"], marks))
+        self.assertEqual(results, [(False, True, [1, 1]), (True, True, [1, 1])])
+
+    def test_rearm_refused_without_a_pulse(self):
+        case = self.armed_case([(0, "cond_lo", 0), (0, "next", 0x100)])
+        self.timed(case, tm.REG_SEQ_CTL, 1, -3)
+        with self.assertRaises(tm.ModelError):
+            self.finish(case)
+
     def test_count_loads_at_state_entry(self):
         # COUNT written while its state waits acts only from the next entry
         case = self.armed_case([(0, "cond_lo", 1), (0, "count", 3), (0, "next", 0x100)])

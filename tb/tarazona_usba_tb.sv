@@ -848,9 +848,14 @@ module tarazona_usba_tb;
     int quiet = 0;
     bit ran;
     bit bank_ran;
+    bit reset_fell = 1'b0;
 
     always @(posedge dut.g_channel[c].channel_clk) edges++;
     always @(posedge dut.g_channel[c].bank_clk) bank_edges++;
+
+    // A core_rst_n that falls between a falling and a rising edge may open the gate for that rising
+    // edge before the conditions can see it, so that edge is not judged as quiet
+    always @(negedge core_rst_n) reset_fell = 1'b1;
 
     always @(negedge core_clk) begin
       ran = edges != edges_before;
@@ -873,7 +878,7 @@ module tarazona_usba_tb;
                 fail($sformatf("channel %0d: clock stopped during %s", c, GATE_NAMES[k]));
                 break;
               end
-        end else if (quiet >= GATE_SETTLE) begin
+        end else if (quiet >= GATE_SETTLE && !reset_fell) begin
           gate_quiet_checked[c]++;
           if (ran)
             fail($sformatf("channel %0d: clock runs %0d cycles after the channel went quiet", c, quiet));
@@ -881,6 +886,7 @@ module tarazona_usba_tb;
         if (reasons == '0 && ran && quiet > gate_longest_run[c])
           gate_longest_run[c] = quiet;
       end
+      reset_fell = 1'b0;
 
       // Track the packet, its trip through the delay line and the open decision
       if (dut.g_channel[c].dec_sync === 1'b1)

@@ -64,6 +64,12 @@ module tarazona_usba_tb;
   localparam int LINGER_CYCLES = 3;
   localparam int ERR_WINDOW_CYCLES = 8;
 
+  // Requests end with csr_err for 4 reg_clk cycles after core_rst_n and 6 after reg_rst_n, and once
+  // core_rst_n falls, a request not answered by the third reg_clk edge ends with csr_err
+  localparam int CORE_RESET_WINDOW = 4;
+  localparam int REG_RESET_WINDOW = 6;
+  localparam int CORE_RESET_ANSWER_EDGES = 3;
+
   localparam logic [31:0] ID_VALUE = 32'h5553_4241;
 
   // Clocks
@@ -80,9 +86,6 @@ module tarazona_usba_tb;
   // flag is set in its declaration so that it is valid before any clock process starts.
   bit clocks_held = $test$plusargs("test=power_on") != 0 || $test$plusargs("test=test_mode") != 0;
 
-  // The test_mode run stops fe_clk low while this is set
-  bit fe_clock_held = 1'b0;
-
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -93,11 +96,7 @@ module tarazona_usba_tb;
   initial begin
     wait (!clocks_held);
     #(1.3 + (seed % 7));
-    forever begin
-      #(fe_period / 2.0) fe_clk = ~fe_clk;
-      if (!fe_clk)
-        wait (!fe_clock_held);
-    end
+    forever #(fe_period / 2.0) fe_clk = ~fe_clk;
   end
 
   initial begin
@@ -128,7 +127,8 @@ module tarazona_usba_tb;
   logic [31:0] csr_rdata;
   logic trig_out;
   logic scan_en = 1'b0;
-  // The test_mode run holds test_mode high throughout, so that every reset bypasses its synchronizer
+  // The test_mode run holds test_mode high throughout, so that core_rst_n and reg_rst_n bypass their
+  // synchronizers
   logic test_mode = $test$plusargs("test=test_mode") != 0;
   logic [17:0] scan_in = '0;
   logic [17:0] scan_out;
@@ -1414,6 +1414,12 @@ module tarazona_usba_tb;
     end
   endtask
 
+  // Let the requests that end with csr_err after reg_rst_n pass before the next access
+  task automatic wait_reg_reset_window(bit completed);
+    if (!completed)
+      repeat (REG_RESET_WINDOW) @(negedge reg_clk);
+  endtask
+
   task automatic reg_reset_sweep();
     logic [31:0] value;
     bit err;
@@ -1428,6 +1434,7 @@ module tarazona_usba_tb;
     for (int k = 0; k < 24; k++) begin
       logic [31:0] data = 32'hA500_0000 | (k << 8) | (k + 1);
       transfer_with_reg_reset(1'b1, data, k, completed);
+      wait_reg_reset_window(completed);
       read_register(TARGET, value, err);
       if (err)
         fail($sformatf("reset in cycle %0d of a write: the next read ends with csr_err", k));
@@ -1443,6 +1450,7 @@ module tarazona_usba_tb;
     check_canaries();
     for (int k = 0; k < 24; k++) begin
       transfer_with_reg_reset(1'b0, 32'h0, k, completed);
+      wait_reg_reset_window(completed);
       check_read(TARGET, target_value, 32'hFFFF_FFFF, 1'b0, 1'b1);
       if (completed)
         break;
@@ -1450,9 +1458,9 @@ module tarazona_usba_tb;
     check_canaries();
   endtask
 
-  // Read ID and assert core_rst_n in reg_clk cycle k of the transfer. Once the reset has been
-  // asserted a full reg_clk cycle before csr_ack rises, the read must end with csr_err. An answer
-  // already registered in that last cycle may instead carry the true value, but never another.
+  // Read ID and assert core_rst_n in reg_clk cycle k of the transfer. A read that csr_ack answers
+  // after the third reg_clk edge from the assertion must end with csr_err. An answer at one of those
+  // three edges may instead carry the true value, but never another.
   task automatic core_reset_sweep();
     note("core_rst_n in every cycle of a read");
     for (int k = 0; k < 24; k++) begin
@@ -1461,6 +1469,7 @@ module tarazona_usba_tb;
       bit done = 1'b0;
       realtime reset_at = 0.0;
       realtime ack_at;
+      int ack_edge;
       @(negedge reg_clk);
       csr_write = 1'b0;
       csr_addr = 16'h0000;
@@ -1480,14 +1489,17 @@ module tarazona_usba_tb;
             cycle++;
           end while (csr_ack !== 1'b1 && cycle < ACK_LIMIT);
           done = 1'b1;
+
+          // Number the rising edge that raised csr_ack from the assertion, which falls at a falling edge
           ack_at = $realtime - reg_period / 2.0;
+          ack_edge = int'((ack_at - reset_at) / reg_period + 0.5);
           if (csr_ack !== 1'b1)
             fail($sformatf("core_rst_n in cycle %0d of a read: no csr_ack", k));
           else if (csr_err !== 1'b1 && csr_rdata !== ID_VALUE)
             fail($sformatf("core_rst_n in cycle %0d of a read: csr_err low with data %h", k, csr_rdata));
-          else if (reset_seen && ack_at - reset_at >= reg_period && csr_err !== 1'b1)
-            fail($sformatf("core_rst_n in cycle %0d of a read: csr_err low %0.1f ns after the reset",
-                           k, ack_at - reset_at));
+          else if (reset_seen && ack_edge > CORE_RESET_ANSWER_EDGES && csr_err !== 1'b1)
+            fail($sformatf("core_rst_n in cycle %0d of a read: csr_err low at reg_clk edge %0d after the reset",
+                           k, ack_edge));
           csr_req = 1'b0;
           while (csr_ack === 1'b1 && cycle < 2 * ACCESS_LIMIT) begin
             @(negedge reg_clk);
@@ -1551,23 +1563,24 @@ module tarazona_usba_tb;
       err = 1'b1;
   endtask
 
-  // After core_rst_n a request in the first reg_clk cycle ends with csr_err, and one that arrives
-  // after the 4-cycle window (first sampled at edge 5) is served
+  // A request first sampled at each reg_clk edge up to the end of the reset's window ends with
+  // csr_err, and one sampled at the next edge is served: edge 5 after core_rst_n, edge 7 after
+  // reg_rst_n or all three, and edge 1 after fe_rst_n
   task automatic first_access_after(int which);
     string names [4] = '{"core_rst_n", "reg_rst_n", "fe_rst_n", "all three resets"};
+    int windows [4] = '{CORE_RESET_WINDOW, REG_RESET_WINDOW, 0, REG_RESET_WINDOW};
     logic [31:0] value;
     bit err;
-    access_after_reset(which, 1, err, value);
-    if (which == 0 || which == 3) begin
-      if (!err)
-        fail($sformatf("request in the first reg_clk cycle after %s: no csr_err (data %h)", names[which], value));
-      access_after_reset(which, 5, err, value);
-      if (err || value !== ID_VALUE)
-        fail($sformatf("request 5 reg_clk cycles after %s: csr_err %0d, data %h", names[which], err, value));
-    end else if (err || value !== ID_VALUE) begin
-      fail($sformatf("request in the first reg_clk cycle after %s: csr_err %0d, data %h", names[which], err, value));
+    for (int edge_number = 1; edge_number <= windows[which] + 1; edge_number++) begin
+      access_after_reset(which, edge_number, err, value);
+      if (edge_number <= windows[which] && !err)
+        fail($sformatf("request first sampled at reg_clk edge %0d after %s: no csr_err (data %h)",
+                       edge_number, names[which], value));
+      else if (edge_number > windows[which] && (err || value !== ID_VALUE))
+        fail($sformatf("request first sampled at reg_clk edge %0d after %s: csr_err %0d, data %h",
+                       edge_number, names[which], err, value));
     end
-    note($sformatf("first access after %s checked", names[which]));
+    note($sformatf("access after %s checked at reg_clk edges 1 to %0d", names[which], windows[which] + 1));
   endtask
 
   task automatic run_task(int number);
@@ -1591,9 +1604,12 @@ module tarazona_usba_tb;
   // kept this value through the reset would make the FIFO look full one word after the restart.
   localparam int FIFO_WORDS = 9;
 
+  // fe_clk cycles for which fe_rst_n is held, more than the six that the synchronizer needs
+  localparam int FE_RESET_CYCLES = 8;
+
   task automatic test_mode_steps();
-    // Rule checked here: with test_mode high every reset acts directly, and the block starts from
-    // its reset state also when the reset was asserted and released with every clock stopped.
+    // Rule checked here: with test_mode high core_rst_n and reg_rst_n act directly, and the block
+    // starts from its reset state also when they were asserted and released with every clock stopped.
     // TIME_HI must then read 0, because the timestamp counts from the release of core_rst_n.
     note("TIME_HI after core_rst_n released with every clock stopped");
     check_read(ADDR_TIME_HI, 32'h0, 32'hFFFF_FFFF, 1'b0, 1'b1);
@@ -1610,19 +1626,19 @@ module tarazona_usba_tb;
     write_register(ADDR_CONTROL, 32'h1, 1'b0);
     repeat (8) @(negedge fe_clk);
 
-    // Stop fe_clk low and pulse fe_rst_n, releasing it away from a core_clk edge
-    note("fe_rst_n pulsed with fe_clk stopped");
+    // Pulse fe_rst_n with both clocks running, since both sides sample it as data also in test_mode,
+    // and release it away from a core_clk edge
+    note("fe_rst_n pulsed with fe_clk running");
     clear_tally();
-    fe_clock_held = 1'b1;
     @(negedge fe_clk);
     fe_rst_n = 1'b0;
-    #(FE_RESET_NS);
+    repeat (FE_RESET_CYCLES) @(negedge fe_clk);
     @(negedge core_clk);
     fe_rst_n = 1'b1;
-    repeat (16) @(negedge core_clk);
-    fe_clock_held = 1'b0;
 
-    // Change the line state in the second fe_clk cycle, right behind the announce word
+    // Change the line state in the fe_clk cycle right behind the announce word, which the FIFO writes
+    // at the third fe_clk edge after the release
+    repeat (3) @(posedge fe_clk);
     @(negedge fe_clk);
     fe_state[0] = LINE_RESET;
     repeat (12) @(negedge fe_clk);

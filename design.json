@@ -50,7 +50,8 @@
       "+test=resets",
       "+test=mixed",
       "+test=power_on",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=line_events"
     ]
   },
   "spec": "doc/plan.rst",

@@ -661,10 +661,21 @@ module tarazona_usba_tb;
   int tally_events [CHANNELS][4];
   int tally_others [CHANNELS];
 
+  // Channel 0 records kept in order for the line event checks: first word, stamp and first byte
+  bit keep_on = 1'b0;
+  logic [31:0] kept_heads [$];
+  longint kept_stamps [$];
+  logic [7:0] kept_pids [$];
+
   function automatic void tally_record();
     int channel = int'(record[0][27:26]);
     if (verbose)
       $display("[%0.1f ns] channel %0d record%s", $realtime, channel, show(record, record_length));
+    if (keep_on && channel == 0) begin
+      kept_heads.push_back(record[0]);
+      kept_stamps.push_back(stamped(record[0]) ? longint'({record[2], record[1]}) : -1);
+      kept_pids.push_back(record[0][31:28] == 4'd1 ? record[3][7:0] : 8'h00);
+    end
     if (record[0][31:28] == 4'd4)
       tally_events[channel][record[0][17:16]]++;
     else
@@ -1656,6 +1667,161 @@ module tarazona_usba_tb;
         fail($sformatf("channel %0d sent records with no traffic", c));
   endtask
 
+  // Line events faster than they are stored
+
+  localparam logic [15:0] ADDR_LOST = 16'h0008;
+  localparam logic [1:0] LINE_ACTIVE = 2'd1;
+  localparam int BURST_CHANGES = 40;
+  localparam int SETTLE_NS = 3000;
+  localparam logic [7:0] PID_ACK = 8'hD2;
+
+  // Line bytes of IN to address 75 endpoint 1, of NAK and of ACK, first byte lowest, with a 32-bit
+  // SYNC and the EOP, as model/usb.py frames them
+  localparam logic [63:0] IN_LINE = 64'hFF12_EC72_2AAA_AAAA;
+  localparam logic [63:0] NAK_LINE = 64'h0000_FF63_2AAA_AAAA;
+  localparam logic [63:0] ACK_LINE = 64'h0000_FF1B_2AAA_AAAA;
+
+  task automatic send_line(logic [63:0] line, int length);
+    for (int i = 0; i < length; i++) begin
+      @(negedge fe_clk);
+      fe_valid[0] = 1'b1;
+      fe_state[0] = LINE_ACTIVE;
+      fe_data[0] = line[8 * i +: 8];
+    end
+    @(negedge fe_clk);
+    fe_valid[0] = 1'b0;
+    fe_data[0] = 8'h00;
+    fe_state[0] = LINE_IDLE;
+  endtask
+
+  // Index of the line change whose stamp window holds the stamp, or -1
+  function automatic int change_of(longint stamp, longint sampled [BURST_CHANGES]);
+    for (int i = 0; i < BURST_CHANGES; i++)
+      if (stamp >= sampled[i] + STAMP_LEAD && stamp <= sampled[i] + STAMP_LEAD_LATEST)
+        return i;
+    return -1;
+  endfunction
+
+  // Change channel 0's line between IDLE and RESET every spacing fe_clk cycles, then send an ACK so that
+  // a loss at the end of the burst also shows on a record. Which events find no room depends on the
+  // pipeline, so the stored events are matched to their changes by stamp and only the counts and flags
+  // are judged.
+  task automatic line_burst(string name, int spacing, bit after_packets, bit all_taken);
+    longint sampled [BURST_CHANGES];
+    logic [1:0] states [BURST_CHANGES];
+    logic [31:0] value;
+    bit err;
+    int lost_before;
+    int lost_added;
+    int previous = -1;
+    int stored = 0;
+    int gaps = 0;
+    int trailers = 0;
+    int packets = 0;
+    longint last_stamp_seen = -1;
+
+    note($sformatf("%0d line changes %s", BURST_CHANGES, name));
+    read_register(ADDR_LOST, value, err);
+    lost_before = int'(value[15:0]);
+    kept_heads.delete();
+    kept_stamps.delete();
+    kept_pids.delete();
+    keep_on = 1'b1;
+
+    // Drive the packets, the burst and the closing ACK
+    if (after_packets) begin
+      send_line(IN_LINE, 8);
+      send_line(NAK_LINE, 6);
+    end
+    for (int i = 0; i < BURST_CHANGES; i++) begin
+      @(negedge fe_clk);
+      fe_state[0] = i % 2 == 0 ? LINE_RESET : LINE_IDLE;
+      states[i] = fe_state[0];
+      @(posedge fe_clk);
+      sampled[i] = core_since_release;
+      repeat (spacing - 1) @(posedge fe_clk);
+    end
+    #(SETTLE_NS);
+    send_line(ACK_LINE, 6);
+    #(SETTLE_NS);
+    keep_on = 1'b0;
+    read_register(ADDR_LOST, value, err);
+    lost_added = int'(value[15:0]) - lost_before;
+
+    // Check each record against the changes: order, line state, loss flag and transaction record
+    for (int q = 0; q < kept_heads.size(); q++) begin
+      logic [31:0] head = kept_heads[q];
+      bit flag = head[24];
+      if (kept_stamps[q] >= 0) begin
+        if (kept_stamps[q] <= last_stamp_seen)
+          fail($sformatf("%s: stamp %0d does not follow %0d", name, kept_stamps[q], last_stamp_seen));
+        last_stamp_seen = kept_stamps[q];
+      end
+      if (head[31:28] == 4'd4) begin
+        int change = change_of(kept_stamps[q], sampled);
+        if (change < 0) begin
+          fail($sformatf("%s: line event stamped %0d belongs to no line change", name, kept_stamps[q]));
+        end else begin
+          events_windowed++;
+          if (change <= previous)
+            fail($sformatf("%s: line event of change %0d stored after change %0d", name, change, previous));
+          else if (head[17:16] != states[change])
+            fail($sformatf("%s: line event of change %0d has line state %0d, driven %0d", name, change,
+                           head[17:16], states[change]));
+          if (flag != (change > previous + 1))
+            fail($sformatf("%s: line event of change %0d has loss flag %0d after change %0d was stored", name,
+                           change, flag, previous));
+          gaps += change > previous + 1;
+          previous = change;
+        end
+        stored++;
+        if (q + 1 >= kept_heads.size() || kept_heads[q + 1][31:28] != 4'd2 || kept_heads[q + 1][23:16] != 8'd0
+            || kept_heads[q + 1][11:0] != 12'd0)
+          fail($sformatf("%s: line event %h is not followed by its transaction record", name, head));
+        else if (kept_heads[q + 1][24])
+          fail($sformatf("%s: loss flag on the transaction record of a stored line event", name));
+        else
+          q++;
+      end else if (head[31:28] == 4'd1 && kept_pids[q] == PID_ACK && trailers == 0) begin
+        trailers++;
+        if (flag != (previous < BURST_CHANGES - 1))
+          fail($sformatf("%s: ACK after the burst has loss flag %0d, last change stored %0d", name, flag, previous));
+        gaps += previous < BURST_CHANGES - 1;
+      end else begin
+        packets += head[31:28] == 4'd1;
+        if (flag)
+          fail($sformatf("%s: loss flag on record %h, which follows no dropped line event", name, head));
+      end
+    end
+
+    // Check the counts: every change is stored or counted twice in LOST
+    note($sformatf("%s: %0d line events stored, LOST grew by %0d, %0d gaps flagged", name, stored, lost_added, gaps));
+    if (err)
+      fail($sformatf("%s: LOST of channel 0 ends with csr_err", name));
+    if (trailers != 1)
+      fail($sformatf("%s: %0d ACK records after the burst, expected 1", name, trailers));
+    if (packets != (after_packets ? 2 : 0))
+      fail($sformatf("%s: %0d packet records before the burst, expected %0d", name, packets, after_packets ? 2 : 0));
+    if (2 * stored + lost_added != 2 * BURST_CHANGES)
+      fail($sformatf("%s: %0d line events stored and LOST grew by %0d, for %0d line changes", name, stored,
+                     lost_added, BURST_CHANGES));
+    if (all_taken && stored != BURST_CHANGES)
+      fail($sformatf("%s: %0d of %0d line events stored, expected all", name, stored, BURST_CHANGES));
+  endtask
+
+  task automatic line_event_steps();
+    poll_register(ADDR_STATUS, 32'h0, 32'h1, 20);
+    write_register(ADDR_CONTROL, 32'h1, 1'b0);
+    repeat (8) @(negedge fe_clk);
+    line_burst("in every fe_clk cycle", 1, 1'b0, 1'b0);
+    line_burst("two fe_clk cycles apart", 2, 1'b0, 1'b0);
+    line_burst("three fe_clk cycles apart", 3, 1'b0, 1'b1);
+    line_burst("right after IN and NAK", 1, 1'b1, 1'b0);
+    for (int c = 1; c < CHANNELS; c++)
+      if (tally_others[c] != 0 || tally_events[c][0] + tally_events[c][1] + tally_events[c][2] + tally_events[c][3] != 0)
+        fail($sformatf("channel %0d sent records with no traffic", c));
+  endtask
+
   // Figures of the workload
 
   task automatic figures(int offered);
@@ -1757,14 +1923,20 @@ module tarazona_usba_tb;
     note($sformatf("core_clk %0.3f ns, fe_clk %0.3f ns, reg_clk %0.3f ns, seed %0d",
                    core_period, fe_period, reg_period, seed));
 
-    // Play no case in the test_mode run, whose own steps count its records. Its resets fall after
-    // time 0, because with the synchronizers bypassed an edge at time 0 can pass unseen.
+    // Play no case in the test_mode and line_events runs, whose own steps count their records. The
+    // test_mode resets fall after time 0, because with the synchronizers bypassed an edge at time 0
+    // can pass unseen.
     if (test_name == "test_mode") begin
       op_mem[0] = {OP_END, 120'h0};
       tally_on = 1'b1;
       #(CLOCK_START_NS);
       reset_together();
       test_mode_steps();
+    end else if (test_name == "line_events") begin
+      op_mem[0] = {OP_END, 120'h0};
+      tally_on = 1'b1;
+      reset_together();
+      line_event_steps();
     end else begin
       load_case();
       reset_together();

@@ -16,6 +16,7 @@ module survivor_tracker_pending (
   input logic [3:0]  aligned_status,
   input logic        aligned_mark,
   input logic        event_pushed,
+  input logic        event_lost,
   input logic        stream_active,
   input logic        staging_busy,
   input logic        buffer_settled,
@@ -138,11 +139,11 @@ module survivor_tracker_pending (
       stream_drained <= 1'b0;
     end else begin
       stream_drained <= !unchanged.capture_allowed
-                     && (stream_drained || ((quiet >= 4'd12) && !stream_active && !event_pushed));
+                     && (stream_drained || ((quiet >= 4'd12) && !stream_active && !event_pushed && !event_lost));
     end
   end
 
-  survivor_assume u_drained (.enable(rst_n && stream_drained), .holds(!stream_active && !event_pushed));
+  survivor_assume u_drained (.enable(rst_n && stream_drained), .holds(!stream_active && !event_pushed && !event_lost));
 
   // The buffer holds an undecided transaction only after the tracker has classified its opening
   // packet, and until the decision is written (specification, Tracker to capture buffer and
@@ -177,7 +178,7 @@ module survivor_tracker_pending (
                       && `SAME(bank_mask_low) && `SAME(read_state[0]) && `SAME(read_state[1])
                       && `SAME(read_state[2]) && `SAME(read_state[3]);
 
-  assign control_equal = `SAME(open_valid) && `SAME(packet_active) && `SAME(pid_seen)
+  assign control_equal = `SAME(open_valid) && `SAME(open_detached) && `SAME(packet_active) && `SAME(pid_seen)
                       && `SAME(packet_classified) && `SAME(idle_cycles) && `SAME(close_valid)
                       && `SAME(queue_write) && `SAME(queue_read) && `SAME(queue_count) && `SAME(mode)
                       && `SAME(clear_busy) && `SAME(sweep_busy) && `SAME(capture_allowed)
@@ -229,7 +230,7 @@ module survivor_tracker_pending (
     .enable(!first_cycle),
     .holds (rst_n && !scan_en && !fe_reset && (channel_enable == !run_seen)
             && !aligned_sync && !aligned_byte_valid && !aligned_byte_first && !aligned_end
-            && !event_pushed && !stream_active && !staging_busy && buffer_settled
+            && !event_pushed && !event_lost && !stream_active && !staging_busy && buffer_settled
             && !transaction_pending && !lost_since_commit && room_for_record && room_after_fold
             && !decision_done)
   );

@@ -134,7 +134,9 @@ free after every close already made. Events at least three ``fe_clk`` cycles
 apart on an otherwise idle channel are always taken. An event that finds no
 room is dropped with its transaction record: LOST grows by two, and the
 channel's next packet or line event record carries the loss flag, so that the
-flag sits where the event was lost in bus order.
+flag sits where the event was lost in bus order. A dropped event still ends
+the open transaction, so no later packet continues it, and the next packet's
+PID or the turnaround timeout closes it.
 
 PIDs used here (8.3.1, table 8-1), as the byte on the bus:
 

@@ -422,6 +422,7 @@ module tarazona_usba #(
       .aligned_status      (aligned_status),
       .aligned_mark        (aligned_mark),
       .event_pushed        (event_pushed),
+      .event_lost          (event_lost),
       .event_room          (event_room),
       .stream_active       (stream_active),
       .staging_busy        (staging_busy),

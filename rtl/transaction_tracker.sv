@@ -16,6 +16,7 @@ module transaction_tracker (
   input  logic [3:0]  aligned_status,
   input  logic        aligned_mark,
   input  logic        event_pushed,
+  input  logic        event_lost,
   output logic        event_room,
   input  logic        stream_active,
   input  logic        staging_busy,
@@ -125,6 +126,7 @@ module transaction_tracker (
   // Open transaction and the packet in progress
   transaction_t open_transaction;
   logic         open_valid;
+  logic         open_detached;
   logic [2:0]   open_phase;
   logic         packet_active;
   logic         pid_seen;
@@ -279,7 +281,7 @@ module transaction_tracker (
 
   always_comb begin
     continues = 1'b0;
-    if (open_valid && pid_valid) begin
+    if (open_valid && !open_detached && pid_valid) begin
       case (open_phase)
         PHASE_SPLIT: continues = (code == PID_IN) || (code == PID_OUT) || (code == PID_SETUP);
         PHASE_OUT: continues = is_data;
@@ -433,12 +435,16 @@ module transaction_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_valid <= 1'b0;
+      open_detached <= 1'b0;
       packet_active <= 1'b0;
       pid_seen <= 1'b0;
       packet_classified <= 1'b0;
       idle_cycles <= 8'd0;
     end else begin
       open_valid <= open_valid_next;
+      // A line event dropped for want of room still ends the open transaction
+      // for continuation; the next packet or the timeout closes it
+      open_detached <= event_lost ? open_valid_next : (open_detached && open_valid_next && !classify);
       packet_active <= (packet_active || aligned_sync) && !aligned_end;
       if (aligned_sync) begin
         pid_seen <= 1'b0;

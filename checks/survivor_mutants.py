@@ -15,9 +15,9 @@ CHANGES = {
                             "(record_length == 10'd1)",
                             "(record_length == ((c == 2) ? 10'd3 : 10'd1))"),
     # mutant 27 and the term stuck at 0
-    "pending_one": ("rtl/transaction_tracker.sv", "transaction_tracker", 537,
+    "pending_one": ("rtl/transaction_tracker.sv", "transaction_tracker", 543,
                             "&& !transaction_pending", "&& 1'b1"),
-    "pending_zero": ("rtl/transaction_tracker.sv", "transaction_tracker", 537,
+    "pending_zero": ("rtl/transaction_tracker.sv", "transaction_tracker", 543,
                              "&& !transaction_pending", "&& 1'b0"),
 }
 

@@ -139,11 +139,25 @@ module survivor_tracker_pending (
       stream_drained <= 1'b0;
     end else begin
       stream_drained <= !unchanged.capture_allowed
-                     && (stream_drained || ((quiet >= 4'd12) && !stream_active && !event_pushed && !event_lost));
+                     && (stream_drained || ((quiet >= 4'd12) && !stream_active && !event_pushed));
     end
   end
 
   survivor_assume u_drained (.enable(rst_n && stream_drained), .holds(!stream_active && !event_pushed && !event_lost));
+
+  // The assembler drops a line event while the event is in its delay line, and reports the drop in
+  // the next cycle (specification, Line decoder)
+  logic stream_was_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_was_active <= 1'b0;
+    end else begin
+      stream_was_active <= stream_active;
+    end
+  end
+
+  survivor_assume u_lost_after_stream (.enable(rst_n), .holds(!event_lost || stream_was_active));
 
   // The buffer holds an undecided transaction only after the tracker has classified its opening
   // packet, and until the decision is written (specification, Tracker to capture buffer and

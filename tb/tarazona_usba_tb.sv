@@ -1809,6 +1809,116 @@ module tarazona_usba_tb;
       fail($sformatf("%s: %0d of %0d line events stored, expected all", name, stored, BURST_CHANGES));
   endtask
 
+  // Line event dropped behind an open IN
+
+  // DATA0 with no data bytes, framed like the lines above
+  localparam logic [63:0] DATA0_LINE = 64'hFF55_5514_2AAA_AAAA;
+  localparam logic [7:0] PID_IN = 8'h69;
+  localparam logic [7:0] PID_DATA0 = 8'hC3;
+  localparam logic [2:0] TOKEN_NONE = 3'd0;
+  localparam logic [2:0] TOKEN_IN = 3'd2;
+  localparam logic [2:0] HANDSHAKE_NONE = 3'd0;
+  localparam logic [2:0] HANDSHAKE_ACK = 3'd1;
+  localparam logic [11:0] IN_INDEX = 12'h963;
+  localparam int ROOM_HELD_CYCLES = 8;
+  localparam int DROP_TRANSACTIONS = 4;
+
+  function automatic string packet_name(logic [31:0] head, logic [7:0] pid);
+    string text;
+    case (head[31:28])
+      4'd1: text = pid == PID_IN ? "IN" : pid == PID_DATA0 ? "DATA0" : pid == PID_ACK ? "ACK" : $sformatf("PID %h", pid);
+      4'd4: text = head[17:16] == LINE_RESET ? "RESET" : head[17:16] == LINE_IDLE ? "IDLE" : "line event";
+      default: text = $sformatf("record %h", head);
+    endcase
+    return head[24] ? {text, "*"} : text;
+  endfunction
+
+  task automatic dropped_after_token();
+`ifdef GATE_CHECK
+    string name = "IN before a dropped RESET";
+    string expected_packets [DROP_TRANSACTIONS] = '{"IN", "DATA0*", "ACK", "IN DATA0 ACK"};
+    logic [2:0] expected_tokens [DROP_TRANSACTIONS] = '{TOKEN_IN, TOKEN_NONE, TOKEN_NONE, TOKEN_IN};
+    logic [2:0] expected_handshakes [DROP_TRANSACTIONS] = '{HANDSHAKE_NONE, HANDSHAKE_NONE, HANDSHAKE_ACK, HANDSHAKE_ACK};
+    logic [11:0] expected_indices [DROP_TRANSACTIONS] = '{IN_INDEX, 12'd0, 12'd0, IN_INDEX};
+    logic [31:0] value;
+    bit err;
+    int lost_before;
+    int lost_added;
+    int stored = 0;
+    int closed = 0;
+    string packets = "";
+
+    note($sformatf("%s: IN, RESET and IDLE with no room, then DATA0 and ACK", name));
+    read_register(ADDR_LOST, value, err);
+    lost_before = int'(value[15:0]);
+    kept_heads.delete();
+    kept_stamps.delete();
+    kept_pids.delete();
+    keep_on = 1'b1;
+
+    // Send the IN and drop both line changes behind it
+    send_line(IN_LINE, 8);
+
+    // Hold the tracker's room flag low while both changes pass the assembler, so that each is dropped as
+    // with a full close queue. No traffic fills the queue behind a token, because the first line event
+    // after one finds at most two closes pending and a drop needs three.
+    force dut.g_channel[0].event_room = 1'b0;
+    @(negedge fe_clk);
+    fe_state[0] = LINE_RESET;
+    @(negedge fe_clk);
+    fe_state[0] = LINE_IDLE;
+    repeat (ROOM_HELD_CYCLES) @(negedge fe_clk);
+    release dut.g_channel[0].event_room;
+
+    // Answer within the turnaround time
+    send_line(DATA0_LINE, 8);
+    send_line(ACK_LINE, 6);
+    #(SETTLE_NS);
+
+    // Repeat the transfer in full, whose retry bit shows whether the answer left a toggle
+    send_line(IN_LINE, 8);
+    send_line(DATA0_LINE, 8);
+    send_line(ACK_LINE, 6);
+    #(SETTLE_NS);
+    keep_on = 1'b0;
+    read_register(ADDR_LOST, value, err);
+    lost_added = int'(value[15:0]) - lost_before;
+
+    // Check the records of each transaction, with * for the loss flag, and its transaction record
+    foreach (kept_heads[q]) begin
+      logic [31:0] head = kept_heads[q];
+      if (head[31:28] != 4'd2) begin
+        stored += head[31:28] == 4'd4;
+        packets = packets == "" ? packet_name(head, kept_pids[q]) : {packets, " ", packet_name(head, kept_pids[q])};
+        continue;
+      end
+      if (closed < DROP_TRANSACTIONS
+          && (packets != expected_packets[closed] || head[24] || head[23:21] != expected_tokens[closed]
+              || head[18:16] != expected_handshakes[closed] || head[14] || head[11:0] != expected_indices[closed]))
+        fail($sformatf("%s: transaction %0d holds %s with token %0d, handshake %0d, retry %0d, index %h, loss flag %0d, expected %s with token %0d, handshake %0d, no retry, index %h",
+                       name, closed + 1, packets, head[23:21], head[18:16], head[14], head[11:0], head[24],
+                       expected_packets[closed], expected_tokens[closed], expected_handshakes[closed],
+                       expected_indices[closed]));
+      closed++;
+      packets = "";
+    end
+    note($sformatf("%s: %0d transactions, %0d line events stored, LOST grew by %0d", name, closed, stored, lost_added));
+    if (closed != DROP_TRANSACTIONS || packets != "")
+      fail($sformatf("%s: %0d transaction records%s, expected %0d", name, closed,
+                     packets == "" ? "" : {" and ", packets, " after the last"}, DROP_TRANSACTIONS));
+
+    // Check that both changes were dropped and counted twice in LOST
+    if (err)
+      fail($sformatf("%s: LOST of channel 0 ends with csr_err", name));
+    if (2 * stored + lost_added != 4)
+      fail($sformatf("%s: %0d line events stored and LOST grew by %0d, for 2 line changes", name, stored, lost_added));
+    if (stored != 0)
+      fail($sformatf("%s: %0d of the 2 line changes stored, expected both dropped", name, stored));
+`else
+    note("line event dropped behind an IN not checked: this build has no probes inside the design");
+`endif
+  endtask
+
   task automatic line_event_steps();
     poll_register(ADDR_STATUS, 32'h0, 32'h1, 20);
     write_register(ADDR_CONTROL, 32'h1, 1'b0);
@@ -1817,6 +1927,7 @@ module tarazona_usba_tb;
     line_burst("two fe_clk cycles apart", 2, 1'b0, 1'b0);
     line_burst("three fe_clk cycles apart", 3, 1'b0, 1'b1);
     line_burst("right after IN and NAK", 1, 1'b1, 1'b0);
+    dropped_after_token();
     for (int c = 1; c < CHANNELS; c++)
       if (tally_others[c] != 0 || tally_events[c][0] + tally_events[c][1] + tally_events[c][2] + tally_events[c][3] != 0)
         fail($sformatf("channel %0d sent records with no traffic", c));

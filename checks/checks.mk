@@ -64,7 +64,7 @@ define survivor_proof
 endef
 
 # The merger's outputs do not change when lane 2 compares the record length with 0 instead of 1 (the
-# sign-off command's mutant 30); the partner compares it with 3
+# sign-off command's mutant 31); the partner compares it with 3
 survivor-merger-proof: survivor-copies
 	$(call survivor_proof,survivor_merger,survivor_merger_length)
 

@@ -308,7 +308,7 @@ the verification plan.
      - the crossings and slack checks of both whole sign-off runs of releases 1.1 and 1.2 pass (runs bf and ch)
    * - DR-28
      - No test checked the clock gating that the specification states, so a
-       busy flag stuck at 1 (mutant 28) survived, and a gate that ignores the
+       busy flag stuck at 1 (mutant 28, now 29) survived, and a gate that ignores the
        held cycle would too.
      - low
      - The bench checks each channel's gated and bank clocks against the

@@ -199,16 +199,16 @@ difference at the ports:
    * - mutant
      - why the ports do not show it
      - what was done
-   * - 30, lane 2 of the merger compares the record length with 0
+   * - 31, lane 2 of the merger compares the record length with 0
      - the length is 1 only for a record type outside 1 to 4, which no committed record has
      - ``make survivor-merger-proof``, proved
    * - 27, the close-out's ``!transaction_pending`` stuck at 1
      - an empty queue, an idle tracker, no decision in flight, an empty staging FIFO and a settled buffer already imply that no transaction is pending
-     - ``make survivor-tracker-proof``, proved under three assumptions
-   * - 32, the capture buffer's ``!record_open`` stuck at 1
+     - ``make survivor-tracker-proof``, proved under four assumptions
+   * - 33, the capture buffer's ``!record_open`` stuck at 1
      - the tracker decides only after the last packet's end has been staged and written, and an opening head waits until the previous transaction is decided, so the open-record term never holds the decision back alone
      - argument and trace
-   * - 28, channel 3's busy flag stuck at 1
+   * - 29, channel 3's busy flag stuck at 1
      - the flag feeds only the channel's clock gate, and the registers that a stopped clock would leave stale are loaded again before they are read
      - argument and trace; the clock-gating check of ``make bench`` catches it
 
@@ -221,13 +221,14 @@ cycle after the reset cycle. Registers without reset start equal in both
 copies, and the equality of every register of the two copies is proved with
 the outputs as the induction's invariant. The SystemVerilog reader stops on
 ``$isunknown`` in the units' own assertions (``unsupported system task
-'$isunknown'`` at ``capture_merger.sv`` line 181, ``capture_buffer.sv`` line
-427 and ``transaction_tracker.sv`` line 977), so the units are read without
+'$isunknown'``, seen on the RTL of release 1.3 at ``capture_merger.sv`` line
+181, ``capture_buffer.sv`` line 427 and ``transaction_tracker.sv`` line
+977), so the units are read without
 their assertions and the harness's properties are read on their own
 (``checks/survivor_properties.sv``). The Yosys Verilog reader stops earlier,
 on the ``default`` and ``else`` of the same assertions.
 
-* Mutant 30. The proof closes at depth 4 in about 160 to 185 s. It assumes
+* Mutant 31. The proof closes at depth 4 in about 160 to 185 s. It assumes
   that lane 2's read data is a stream of whole records whose first words
   carry a type of 1 to 4, because the buffer holds only records that it wrote
   and the merger reads committed words only (Capture records, Capture buffer
@@ -237,34 +238,41 @@ on the ``default`` and ``else`` of the same assertions.
   clock enables for the proof. Seen to fail: with lane 2 comparing the length
   with 3, a bounded run finds ``cap_data`` different 3 cycles after reset.
 * Mutant 27. The proof closes at depth 4 in 14 to 18 s. The endpoint banks
-  give free read data, equal in both copies, which covers any contents. Three
+  give free read data, equal in both copies, which covers any contents. Four
   assumptions stand for the other units: the assembler's aligned strobes are
-  high only while its stream is active (Assembler to tracker); once capture
-  has been off for 12 cycles with the stream empty, the stream stays empty
-  until capture is allowed again (Line decoder; Clear, enable and disable);
-  and ``transaction_pending`` is high only while the tracker holds the
-  transaction, a decision is in flight or the buffer is not settled (Tracker
-  to capture buffer). The third is the buffer's half of the argument and is
-  not proved. Seen to fail: with the term stuck at 0, a bounded run of one
+  high only while its stream is active (Assembler to tracker); it reports a
+  dropped line event only in the cycle after its stream was active (Line
+  decoder); once capture has been off for 12 cycles with the stream empty,
+  the stream stays empty until capture is allowed again (Line decoder;
+  Clear, enable and disable); and ``transaction_pending`` is high only while
+  the tracker holds the transaction, a decision is in flight or the buffer is
+  not settled (Tracker to capture buffer). The last is the buffer's half of
+  the argument and is not proved. Seen to fail: with the term stuck at 0, a bounded run of one
   quiet close-out finds ``decision_valid`` different at step 21. That run
   starts from an idle state equal in both copies, because a bounded run
   through the 512-cycle bank clear did not end in 10 minutes.
-* Mutant 32 has no proof. Its term feeds ``buffer_settled``, an output port of
+* Mutant 33 has no proof. Its term feeds ``buffer_settled``, an output port of
   the capture buffer, so a proof on that unit cannot hold. A bounded run of a
   scratch two-copy harness of the buffer shows the port different 2 cycles
   after an opening head drains into an empty staging FIFO with a transaction
   pending. Only the tracker's use of the port hides the change, and a proof
   would need the assembler's staging FIFO, the tracker and the buffer
   together, which was not attempted.
-* Mutant 28 has no proof. The flag is itself an output port of the tracker
+* Mutant 29 has no proof. The flag is itself an output port of the tracker
   and differs in every quiet cycle. A proof would compare the channel's units
   on the gated clock with a copy on a free clock, which was not attempted.
   The sign-off command's runs cannot carry the clock-gating check, since its
   bench may not reach inside the design.
 
 The two survivors of the control draw, 101 (a FIFO's ``fifo_full`` stuck at 0
-in its push term) and 110 (bit 14 of a SOF count in the close-out), are within
+in its push term) and 109 (bit 14 of a SOF count in the close-out), are within
 the draw's allowance and were not analysed.
+
+The draw gave these changes the numbers 30, 32, 28 and 110 on the RTL of
+release 1.3. The trace of the runs for mutants 33 and 29 was made then, on
+the twelve runs of that release, and was not repeated on the present RTL and
+testbench; the mutant check shows that every present run still passes with
+either change.
 
 Timestamps
 ~~~~~~~~~~
@@ -552,8 +560,8 @@ Two bad copies of the RTL show that the check works:
 
    * - copy of the RTL
      - result with the check
-   * - ``channel_busy`` of channel 3 stuck at 1 (the sign-off command's mutant 28)
-     - all twelve runs fail (``channel 3: clock runs 4 cycles after the channel went quiet``), and without the check all twelve pass. Run again on the bench of commit e452fc4, with the flag held at 1 where it enters channel 3's gate, all twelve fail with the same first error
+   * - ``channel_busy`` of channel 3 stuck at 1 (the sign-off command's mutant 29, 28 on release 1.3)
+     - every run fails (``channel 3: clock runs 4 cycles after the channel went quiet``), and without the check all twelve runs of release 1.3 pass. Run again with the flag held at 1 where it enters channel 3's gates, on the bench of commit e452fc4 and on the present RTL and bench, every run fails with the same first error
    * - gate enable without the held cycle
      - ``enable`` and ``registers`` fail (``channel 0: clock stopped during held cycle``), and the other ten pass
    * - ``time_ch3`` one cycle behind the other channels

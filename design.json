@@ -50,8 +50,7 @@
       "+test=resets",
       "+test=mixed",
       "+test=power_on",
-      "+test=test_mode",
-      "+test=line_events"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

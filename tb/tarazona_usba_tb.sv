@@ -1920,14 +1920,22 @@ module tarazona_usba_tb;
   endtask
 
   task automatic line_event_steps();
-    poll_register(ADDR_STATUS, 32'h0, 32'h1, 20);
-    write_register(ADDR_CONTROL, 32'h1, 1'b0);
-    repeat (8) @(negedge fe_clk);
+    note("line events on channel 0, counted apart from the case");
+    tally_on = 1'b1;
+    clear_tally();
+
+    // Check that channel 0 is enabled and idle
+    check_read(ADDR_CONTROL, 32'h1, 32'h1, 1'b0, 1'b1);
+    check_read(ADDR_STATUS, 32'h0, 32'h11, 1'b0, 1'b1);
+
+    // Drive the bursts and the dropped pair
     line_burst("in every fe_clk cycle", 1, 1'b0, 1'b0);
     line_burst("two fe_clk cycles apart", 2, 1'b0, 1'b0);
     line_burst("three fe_clk cycles apart", 3, 1'b0, 1'b1);
     line_burst("right after IN and NAK", 1, 1'b1, 1'b0);
     dropped_after_token();
+
+    // Check that the other channels stayed silent
     for (int c = 1; c < CHANNELS; c++)
       if (tally_others[c] != 0 || tally_events[c][0] + tally_events[c][1] + tally_events[c][2] + tally_events[c][3] != 0)
         fail($sformatf("channel %0d sent records with no traffic", c));
@@ -1974,7 +1982,7 @@ module tarazona_usba_tb;
 
   // End of the run
 
-  task automatic finish_run();
+  task automatic close_case();
     realtime limit = $realtime + 100_000.0;
     while (!reached(0) && $realtime < limit)
       #100;
@@ -1983,6 +1991,9 @@ module tarazona_usba_tb;
     if (trigger_pending.size() > 0 || trigger_next < trigger_cycles.size())
       fail($sformatf("%0d expected trigger pulses did not come",
                      trigger_pending.size() + trigger_cycles.size() - trigger_next));
+  endtask
+
+  task automatic finish_run();
     note($sformatf("%0d records in %0d beats, %0d trigger pulses (latency at most %0.1f ns)",
                    records_seen, beats_seen, trigger_seen, trigger_worst));
     note($sformatf("outputs quiet in %0d core cycles of reset and bank clear", quiet_cycles));
@@ -2034,20 +2045,14 @@ module tarazona_usba_tb;
     note($sformatf("core_clk %0.3f ns, fe_clk %0.3f ns, reg_clk %0.3f ns, seed %0d",
                    core_period, fe_period, reg_period, seed));
 
-    // Play no case in the test_mode and line_events runs, whose own steps count their records. The
-    // test_mode resets fall after time 0, because with the synchronizers bypassed an edge at time 0
-    // can pass unseen.
+    // Play no case in the test_mode run, whose own steps count their records. Its resets fall after
+    // time 0, because with the synchronizers bypassed an edge at time 0 can pass unseen.
     if (test_name == "test_mode") begin
       op_mem[0] = {OP_END, 120'h0};
       tally_on = 1'b1;
       #(CLOCK_START_NS);
       reset_together();
       test_mode_steps();
-    end else if (test_name == "line_events") begin
-      op_mem[0] = {OP_END, 120'h0};
-      tally_on = 1'b1;
-      reset_together();
-      line_event_steps();
     end else begin
       load_case();
       reset_together();
@@ -2117,6 +2122,12 @@ module tarazona_usba_tb;
         end
       endcase
     end
+    close_case();
+
+    // Run the line event steps once the overflow case has drained and every expected record has
+    // come. No case step may follow them, because they change LOST and the loss flags of channel 0.
+    if (test_name == "overflow")
+      line_event_steps();
     finish_run();
   end
 

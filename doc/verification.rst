@@ -100,13 +100,13 @@ Runs
      - a control transfer, bulk toggles with a retry, PING, STALL, ERR and NYET, interleaved NAK runs of two endpoints, a SOF run with isochronous transfers and a turnaround timeout, a damaged SOF inside a SOF run, a Test_Packet-like stream of DATA0 packets, stray packets inside the NAK run of endpoint index 0
    * - ``split``
      - set-up, splits, split answers, drain
-     - bulk OUT and IN through hubs, interrupt IN in a NAK run with folded start-splits and the flag on the complete-split that ends the run, SETUP and OUT start-splits in a NAK run committed, a complete-split without its start-split, periodic start-splits, NYET, MDATA, a damaged answer and a missing answer keeping the start-split flag, bulk IN start-splits answered NAK, a start-split OUT answered NAK that folds without the flag, complete-split OUT NAK runs
+     - bulk OUT and IN through hubs, interrupt IN in a NAK run with folded start-splits and the flag on the complete-split that ends the run, start-split INs in a NAK run answered STALL, ERR, DATA0 with ACK and DATA1 alone and committed beside ones answered ACK or not at all that fold, SETUP and OUT start-splits in a NAK run committed, a complete-split without its start-split, periodic start-splits, NYET, MDATA, a damaged answer and a missing answer keeping the start-split flag, bulk IN start-splits answered NAK, a start-split OUT answered NAK that folds without the flag, complete-split OUT NAK runs
    * - ``trigger``
      - set-up, nak run mark, sof and data, timer, two channels, same cycle, re-arm, timeout to count 0, load times arming, load times count, load times timer, load times conditions, load times channel 0, load times channel 1, drain
-     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a timeout into a state whose count is 0, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming; writes timed against packets (Trigger word loads) to SEQ_CTL, COUNT and TIMER, to COND_LO, COND_HI and NEXT of all eight states and to every VALUE and MASK word of channels 0 and 1
+     - comparators with masks on four channels, eight states with counts, a timer timeout and fire flags, a timeout into a state whose count is 0, a mark inside a NAK run, matches on two channels, equal packets ending in the same cycle on two channels (one pulse, both marked), SEQ_STAT after each phase, re-arming, a re-arm of SEQ_CTL as state 0 completes with ``dec_end`` at r + 2 to r + 5 (every pulse and mark checked); writes timed against packets (Trigger word loads) to SEQ_CTL, COUNT and TIMER, to COND_LO, COND_HI and NEXT of all eight states and to every VALUE and MASK word of channels 0 and 1
    * - ``overflow``
-     - set-up, stalled, release, random ready, loss in a SOF run
-     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied, all four buffers full with records dropped at different steps
+     - set-up, stalled, release, random ready, loss in a SOF run, then line-event steps
+     - ``cap_ready`` low until the buffer is full, records dropped whole, LOST, the loss flag on the next stored record, no fold after a loss, random ``cap_ready``, a loss inside a SOF run with read-ahead words still counted as occupied, all four buffers full with records dropped at different steps. Once the case has drained, bursts of 40 IDLE and RESET changes on channel 0 in every ``fe_clk`` cycle, every second and every third, and right after an IN and NAK: each stored event matched to its change by stamp, order, line state, its transaction record, the loss flag after every gap and on no other record, stored events plus half of LOST's growth equal to 40, all 40 stored three cycles apart. In the builds with the clock-gating probes, the tracker's room flag is held low over a RESET right behind an IN, whose transaction must then end without the DATA0 and ACK that follow (no traffic fills the close queue behind a token)
    * - ``enable``
      - clear, quiet enable, runs and split, disable, after re-enable, disable stalled, sweep waits
      - enable written during the bank clear, enable on an idle line, sweep count records in the sweep order, a flag with a zero count, disable during a packet, re-enable with no stale count, disable with ``cap_ready`` low and the sweep waiting for room, STATUS during sweeps, and on each channel alone a disable on an idle line with counts pending (one in row 511), a re-enable during a packet and a disable in mid-packet, a sweep whose only record is a SOF count waiting for room
@@ -123,8 +123,8 @@ Runs
      - stopped clocks, transactions, drain
      - all three resets asserted at time zero and released while every clock is stopped, the clocks started 100 ns later, then the traffic and expected records of the ``transactions`` case
    * - ``test_mode``
-     - stopped clocks, TIME_HI, FIFO words, ``fe_rst_n`` with ``fe_clk`` stopped, line events
-     - ``test_mode`` high throughout, so that every reset acts directly; all three resets asserted and released with every clock stopped, then TIME_HI must read 0; nine words through the channel 0 FIFO, ``fe_clk`` stopped low while ``fe_rst_n`` is pulsed, a change to RESET in the second ``fe_clk`` cycle after the restart and back to IDLE, which must give two line events with their transaction records and no record on another channel
+     - stopped clocks, TIME_HI, FIFO words, ``fe_rst_n``, line events
+     - ``test_mode`` high throughout, so that ``core_rst_n`` and ``reg_rst_n`` act directly; all three resets asserted and released with every clock stopped, then TIME_HI must read 0; nine words through the channel 0 FIFO, ``fe_rst_n`` held for 8 ``fe_clk`` cycles with the clocks running, a change to RESET right after the announce word and back to IDLE, which must give two line events with their transaction records and no record on another channel
 
 The ``registers`` run checks bits 7:0 of COND_HI only, the bits that hold
 match bits at ``COMPARATORS`` = 10 (interface description, Register map).
@@ -335,6 +335,10 @@ run              cycles with packets   on all four         comparisons
 ``power_on``     as ``transactions``                       4
 ================ ===================== =================== =================
 
+The ``split`` row counts the case of release 1.3. Its phase of kept
+start-split answers plays on all four channels in step and adds 20
+comparisons, 37 in all.
+
 Every packet stamp of all twelve runs lies exactly c + 3 cycles after its
 sampling edge, and so does every line event stamp: the bench holds both to
 the same window of c + 3 to c + 4. The specification first stamped a line
@@ -343,7 +347,8 @@ event, 3 cycles after the pop, as it stamps a packet. The specification now
 states the RTL's cycle (Capture records, line event record), which keeps a
 line change and a SYNC from words popped in the same cycle on one stamp, and
 the old window of 16 cycles before to 32 after is gone. The ``errors`` run
-checks 24 line event stamps and ``overflow`` 2; the other runs have none. No
+checks 24 line event stamps and ``overflow`` 104, 2 in its case and the
+rest in its line-event steps; the other runs have none. No
 run puts line events of two channels in one ``fe_clk`` cycle, so the
 equal-stamp comparison, which now takes line events too, compares packets
 only.
@@ -609,7 +614,7 @@ Resets
 ~~~~~~
 
 Each reset is tested alone in mid-traffic, at its minimum length, and with
-an access to the register port in the first ``reg_clk`` cycle after it ends.
+an access to the register port at each ``reg_clk`` edge after it ends.
 The minimum lengths are 240 ns for ``core_rst_n``, 100 ns for ``fe_rst_n``
 and 240 ns for ``reg_rst_n``.
 
@@ -622,11 +627,11 @@ and 240 ns for ``reg_rst_n``.
    * - ``fe_rst_n`` alone at byte 200 of a 512-byte OUT, on each channel
      - the packet's record is truncated (status bit 23), its transaction is committed, and the next packet after an idle line is captured intact
    * - ``reg_rst_n`` alone in each ``reg_clk`` cycle of a register write and of a read
-     - a write takes effect at its own address or not at all, never at another, and the first request after release is served normally
+     - a write takes effect at its own address or not at all, never at another, and requests end with ``csr_err`` until 6 ``reg_clk`` cycles after release
    * - ``core_rst_n`` alone during a register read and in mid-traffic
-     - the read ends with ``csr_err`` set, never with data 0, requests end with ``csr_err`` until 4 ``reg_clk`` cycles after release, the banks are then cleared (STATUS bit 0 for 512 cycles) and every RW register reads 0
-   * - an access in the first ``reg_clk`` cycle after a reset ends
-     - ``csr_err`` after ``core_rst_n``, a normal answer after ``reg_rst_n`` or ``fe_rst_n``, and a normal answer to a request that starts more than 4 ``reg_clk`` cycles after ``core_rst_n`` is released
+     - a read still unanswered at the third ``reg_clk`` edge after assertion ends with ``csr_err`` set, never with data 0, requests end with ``csr_err`` until 4 ``reg_clk`` cycles after release, the banks are then cleared (STATUS bit 0 for 512 cycles) and every RW register reads 0
+   * - an access first sampled at each ``reg_clk`` edge after a reset ends
+     - ``csr_err`` at edges 1 to 4 after ``core_rst_n`` and a normal answer at edge 5, ``csr_err`` at edges 1 to 6 after ``reg_rst_n`` or all three and a normal answer at edge 7, a normal answer at edge 1 after ``fe_rst_n``
    * - ``fe_rst_n`` 0 to 5 ``fe_clk`` cycles after a token's last word, while the word crosses the FIFO, and while the words of a packet are held
      - the cut packet is truncated at the byte the model gives, nothing is duplicated, and the next packet is captured intact
    * - ``reg_rst_n`` while a transaction is open on the bus

@@ -526,9 +526,7 @@ clock gated by the channel's enable, held one cycle after the enable falls,
 and by the tracker's ``channel_busy``, which is high during a clear, a sweep,
 a close-out and while any packet, staged record or decision of the channel
 is still in progress. The gate is also open while ``core_rst_n`` is asserted,
-so that the gated logic is cleared from any start state. That term comes from
-a reset synchronizer of its own (``u_gate_reset``), which releases at the same
-edge as the core's, so that it stays off the core reset's buffer tree. The channel's four
+so that the gated logic is cleared from any start state. The channel's four
 endpoint banks take the same gated clock from a second gate with the same
 enable (``u_bank_gate``), so that the layout can clock the banks ahead of the
 registers without moving the channel gate out of the register tree (SRAM

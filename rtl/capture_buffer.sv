@@ -77,8 +77,6 @@ module capture_buffer (
   logic [9:0]  record_start_next;
   logic [9:0]  commit_pointer_next;
   logic [9:0]  read_pointer_next;
-  logic [9:0]  ready_now;
-  logic [9:0]  ready_after_read;
   logic        record_open_next;
   logic        record_dropped_next;
   logic        record_is_event_next;
@@ -403,11 +401,7 @@ module capture_buffer (
   // ---------------------------------------------------------------------
   // Read side
 
-  // The merger's read request comes from across the die, so both results are
-  // formed ahead of it and it only selects between them
-  assign ready_now = commit_pointer - read_pointer;
-  assign ready_after_read = ready_now - 10'd1;
-  assign read_pointer_next = read_request ? (read_pointer + 10'd1) : read_pointer;
+  assign read_pointer_next = read_pointer + 10'(read_request);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -421,7 +415,7 @@ module capture_buffer (
       if (release_valid) begin
         release_pointer <= release_pointer + 10'(release_words);
       end
-      words_ready <= read_request ? ready_after_read : ready_now;
+      words_ready <= commit_pointer - read_pointer_next;
       read_stage <= read_request;
       read_valid <= read_stage;
     end

@@ -49,7 +49,6 @@ module tarazona_usba #(
   localparam int MATCH_BITS = 4 * COMPARATORS;
 
   logic core_reset_n;
-  logic gate_reset_n;
   logic fifo_write_reset_n;
   logic fe_write_seen_n;
   logic fe_seen_n;
@@ -110,15 +109,6 @@ module tarazona_usba #(
     .rst_in_n (core_rst_n),
     .test_mode(test_mode),
     .rst_out_n(core_reset_n)
-  );
-
-  // A synchronizer of their own keeps the clock gates' reset term off the
-  // core reset's tree, whose leaves lie a tree's depth behind the SRAM clock
-  reset_sync u_gate_reset (
-    .clk      (core_clk),
-    .rst_in_n (core_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(gate_reset_n)
   );
 
   reset_sync u_fifo_write_core_reset (
@@ -302,7 +292,7 @@ module tarazona_usba #(
 
     // Run the channel clock during reset too, so that the gated logic is
     // cleared in a simulation that starts from a random state
-    assign channel_clock_enable = channel_enable[c] || channel_enable_delayed[c] || channel_busy[c] || !gate_reset_n;
+    assign channel_clock_enable = channel_enable[c] || channel_enable_delayed[c] || channel_busy[c] || !core_reset_n;
 
     clock_gate u_channel_gate (
       .clk      (core_clk),

@@ -173,6 +173,10 @@ TREE_NDR_SPACING = *2
 GROUTE_SETUP_MARGIN = 0.05
 GROUTE_SLEW_MARGIN = 10
 GROUTE_CAP_MARGIN = 10
+# The slack that the global routes' estimate leaves beyond the margin goes back to area (percent of the paths
+# with slack), since that estimate reads under the extracted slack. Without it run cn routed at 63.74%
+# (Routing runs, ninth round).
+GROUTE_RECOVER = 100
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 20
 
@@ -194,6 +198,9 @@ FAST_CAP_SCALE = 0.88
 # extracts them, and two last rounds size up the drivers of any net still over a limit on its routed
 # wire, so slew and load keep no margin. Setup keeps 0.1 ns (Routing runs, run v).
 ROUTE_SETUP_MARGIN = 0.1
+# The first round gives the extracted slack beyond the margin back to area and repairs setup again
+# (Routing runs, ninth round)
+ROUTE_RECOVER = 100
 ROUTE_SLEW_MARGIN = 0
 ROUTE_CAP_MARGIN = 0
 # A net whose driver can't be sized up is routed again on the layers above the SRAMs, through the router's

@@ -101,6 +101,10 @@ set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 restore_case_analysis $held
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
+if {$::env(GROUTE_RECOVER) > 0} {
+    repair_timing -recover_power $::env(GROUTE_RECOVER) -setup_margin $::env(GROUTE_SETUP_MARGIN)
+    report_design_area
+}
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -112,6 +116,11 @@ report_slack "repair"
 # Antennas
 # Diodes go on the long nets whose metal would charge a gate beyond the LEF's ratios.
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
+
+# Buffer a tree net that a diode took over the fanout limit
+set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
+repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
+restore_case_analysis $held
 detailed_placement
 check_placement -verbose
 connect_supplies

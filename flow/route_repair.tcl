@@ -48,6 +48,13 @@ proc repair_routed {stage} {
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     restore_case_analysis $held
     repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+
+    # Give the slack beyond the margin back to area once, then mend setup again
+    if {$stage eq "first repair" && $::env(ROUTE_RECOVER) > 0} {
+        repair_timing -recover_power $::env(ROUTE_RECOVER) -setup_margin $::env(ROUTE_SETUP_MARGIN)
+        report_design_area
+        repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    }
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -hold_missed_only
     report_slack $stage
     eco_legalize

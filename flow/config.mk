@@ -173,6 +173,8 @@ TREE_NDR_SPACING = *2
 GROUTE_SETUP_MARGIN = 0.05
 GROUTE_SLEW_MARGIN = 10
 GROUTE_CAP_MARGIN = 10
+# The slack beyond the margin goes back to area at the clock tree stage too (Routing runs, ninth round)
+CTS_RECOVER = 100
 # The slack that the global routes' estimate leaves beyond the margin goes back to area (percent of the paths
 # with slack), since that estimate reads under the extracted slack. Without it run cn routed at 63.74%
 # (Routing runs, ninth round).

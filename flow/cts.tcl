@@ -333,6 +333,10 @@ report_slack "clock tree"
 # Setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$::env(CTS_RECOVER) > 0} {
+    repair_timing -recover_power $::env(CTS_RECOVER) -setup_margin $::env(SETUP_MARGIN)
+    report_design_area
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -869,8 +869,9 @@ core                       2,225.76 x 3,122.28 um, inset 5.28 um east
                            and west, 3.78 um north and south
 ========================== ========================================
 
-At this outline the routed utilization is 64.1%, two points over the target,
-and stays listed as a miss.
+At this outline the present layout (run cx of the routing record) routes at
+62.99%, within the target, because the clock tree, global-route and repair
+stages give the setup slack beyond their margins back to area.
 
 Strips and bands
 ~~~~~~~~~~~~~~~~

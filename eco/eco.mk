@@ -11,11 +11,13 @@ ECO_HOLD_MARGIN ?= 0.02
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 ECO_SHARE_MAX ?= 0.03
+# Setup is repaired after the slew repair to this margin on the global routes
+ECO_SETUP_MARGIN ?= 0.05
 # Rerouted nets that run straight over SRAMs for this many microns are kept on the top layers (eco/eco.tcl)
 ECO_HOP_LENGTH ?= 150
 ECO_HOP_LAYERS ?= Metal5-TopMetal1
 ECO_LAYER_HOOK ?= tools/eco_layers.tcl
-export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOP_LENGTH ECO_HOP_LAYERS ECO_LAYER_HOOK
+export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOP_LENGTH ECO_HOP_LAYERS ECO_LAYER_HOOK
 
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
 ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE)/7_droute_slow.spef $(ECO_BASE)/7_droute_fast.spef
@@ -26,7 +28,7 @@ ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_BASE)/geometry.json $(ECO_SDC) $(CONSTRAIN
 # THREADS does not repeat the ECO.
 ECO_PNR = $(filter-out -threads $(THREADS),$(PNR))
 ECO_SETTINGS := ECO_PNR ROUTING_LAYERS GROUTE_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN FILL_CELLS \
-	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN TREE_STATIC_PORTS EXTRACT_COMMAND EXTRACT_RULES SLOW_CAP_SCALE \
+	ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN TREE_STATIC_PORTS EXTRACT_COMMAND EXTRACT_RULES SLOW_CAP_SCALE \
 	FAST_CAP_SCALE ECO_HOP_LENGTH ECO_HOP_LAYERS
 E := $(ECO_BUILD)
 

@@ -221,6 +221,10 @@ proc repair_round {round} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     restore_case_analysis $held
     step_done "$round round, slew and capacitance repair"
+
+    # Mend the setup that the slew buffers took, as on the reset tree ahead of the bank gates' enables
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_remap
+    step_done "$round round, setup repair"
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_pin_swap -skip_remap
     step_done "$round round, hold repair"
     report_slack "$round round, repaired on global routes"

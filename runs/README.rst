@@ -15,21 +15,21 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.01 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run bf   +0.01 / 0      -0.29 (1) --        --      2,400,143 60.8%
-clock tree                Routing runs, run bf   +0.38 / 0      +0.05     --        --      2,458,605 62.3%
-global route              Routing runs, run ch   -0.75 (2)      -0.48 (3) 0         --      2,471,229 62.6%
-detailed route, repaired, Routing runs, run ch   +0.20 / 0      +0.03     --        0       2,478,953 62.8%
+placement                 Routing runs, run cn   -0.13 (1)      -0.29 (1) --        --      2,408,179 61.0%
+clock tree                Routing runs, run cx   +0.22 / 0      +0.05     --        --      2,470,231 62.6%
+global route              Routing runs, run cx   -1.04 (2)      -0.15 (3) 0         --      2,500,178 63.4%
+detailed route, repaired, Routing runs, run cx   +0.10 / 0      +0.02     --        0       2,485,151 62.99%
 filled and checked
-ECO revision on run ch    ECO runs               see ECO runs   (4)       --        0       see ECO   --
+ECO revision on run cx    ECO runs               see ECO runs   (4)       --        0       see ECO   --
                                                                                             runs
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) The global routes' estimate, about 0.6 ns under the
 extracted figure (Routing runs, fifth round). (3) Hold is not repaired on the
 global routes, only after detailed routing (Routing runs, sixth round). (4) With
-the ECO revision's 60 ps of hold uncertainty. Run cl rebuilt every stage of run ch and its ECO
-revision with the scripts of release 1.3 and wrote the same layouts byte for
-byte (Routing runs, script clean-ups).
+the ECO revision's 60 ps of hold uncertainty. Run cx keeps the placement of
+run cn and was built from its clock tree stage on with the scripts of
+release 1.4 (Routing runs, ninth round).
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the

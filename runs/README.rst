@@ -33,5 +33,6 @@ release 1.4 (Routing runs, ninth round).
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run ch) and ``layout.png`` (the
-routed layout of run ch, each unit's cells in its own colour).
+reserve, drawn on the clock tree layout of run cx) and ``layout.png`` (the
+routed layout of run cx, each unit's cells in its own colour), both written
+by ``make congestion-picture route-picture``.

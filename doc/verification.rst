@@ -722,23 +722,25 @@ In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
 with their control. On a netlist ``scan_out`` is reported but not judged,
 because some chains end on flops without reset.
 
-These were run by ``make signoff`` of release 1.2, on run ch and on the ECO
-revision built on it (Sign-off runs, release run on run ch):
+These were run by ``make signoff`` of release 1.4, on run cx and on the ECO
+revision built on it (Sign-off runs, release run 1.4):
 
 ================================= ================================== ==================================
-check                             base (run ch)                      ECO revision
+check                             base (run cx)                      ECO revision
 ================================= ================================== ==================================
-scan shift simulation             18 chains pass: 16 of 1,486 or     the chains of the ECO's netlist
-                                  1,487 flops, 432 and 95            follow the base's stitch order;
+scan shift simulation             18 chains pass                     the chains of the ECO's netlist
+                                                                     follow the base's stitch order;
                                                                      18 chains pass
 four-state reset simulation       passes on the RTL; 18 register     passes on the ECO's netlist
                                   accesses, 3 with ``csr_err``
 outline, aspect                   6.9993 mm2, 1.3995, pass           same, pass
-utilization                       pass, 62.83% against 62% +/- 1     pass, 62.90%
-hold buffers                      pass, 0.33% (657 cells)            pass, 0.34% (689 cells)
+utilization                       pass, 62.99% against 62% +/- 1     **fail**, 63.14%
+hold buffers                      pass, 0.20% (426 cells)            pass, 0.21% (454 cells)
 TopMetal2, TopVia2, TM2.bR        pass, no shape                     pass, no shape
-ECO count                         --                                 pass, 435 of 117,379 instances
-                                                                     (0.37%), no flop, no clock cell
+reset crossings                   pass, 24,386 registers read,       --
+                                  11,042 without a reset not judged
+ECO count                         --                                 pass, 801 of 120,916 instances
+                                                                     (0.66%), no flop, no clock cell
 SRAM places and supply wires      --                                 pass, 20 SRAMs and 78,458 supply
                                                                      wires and vias equal to the base's
 ================================= ================================== ==================================

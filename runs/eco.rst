@@ -49,9 +49,9 @@ otherwise shift a register by a site to make room for a buffer, which moves a
 clock pin. The 1.0 ns limit is set on the whole design, clock nets included,
 because no clock pin of the base is over it at either corner.
 
-The first round repairs slew, capacitance and hold on global routes (buffers
-and sizing, a tenth of each limit in hand, hold to 0.02 ns past the new
-uncertainty), with the case analysis of ``scan_en`` and ``test_mode`` lifted
+The first round repairs slew, capacitance, setup and hold on global routes
+(buffers and sizing, a tenth of each limit in hand, setup to 0.05 ns, hold to
+0.02 ns past the new uncertainty), with the case analysis of ``scan_en`` and ``test_mode`` lifted
 for the slew repair, because the timer checks no slew behind a constant port
 and sign-off does. Every rerouted net whose straight line from driver to load
 runs 150 um or more over SRAMs is kept on Metal5 to TopMetal1
@@ -68,6 +68,51 @@ it, and the third only sizes up existing drivers, so the last round changes
 no topology. Both lists stay with the run. Antennas, fill and a DRC check
 close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
+
+ECO on run cx
+-------------
+
+Run cx (Routing runs, ninth round) is the base layout of release 1.4. Under
+the ECO's constraints it read +0.10 ns of setup and 338 pins over a slew or
+load limit at the slow corner. The script of release 1.3 gave an ECO that
+missed setup by 0.81 ns after its first routed round: the slew buffers that
+it put on the core reset's tree lengthened the path from ``u_core_reset`` to
+the bank gates' enables, which hang on the early SRAM clock branch. The
+first round now repairs setup after the slew repair, to 0.05 ns on the
+global routes (``ECO_SETUP_MARGIN``):
+
+================================ ================= =================
+figure                           release 1.3's     with setup repair
+                                 script            (release 1.4)
+================================ ================= =================
+setup after the first round,     -0.81 ns          +0.05 ns
+routed and extracted (flow)
+setup after the last round       -0.81 ns          +0.03 ns
+(flow)
+pins over a limit after the      --                2 at the slow
+last round (flow)                                  corner (1.05 ns)
+instances touched                798 (0.66%)       801 (0.66%)
+utilization                      63.13%            63.14%
+================================ ================= =================
+
+Sign-off reads the ECO revision of release 1.4 at +0.161 ns of setup and
++0.006 ns of hold with 60 ps, and finds 5 pins over 1.0 ns at the slow
+corner, the worst 1.346 ns at ``RESET_B`` of ``queue_entry[0][23]`` in channel
+0's tracker. The flow's timer reads that pin at 0.84 ns on the same layout
+and SPEF; its driver, ``load_slew11`` (a ``sg13g2_buf_4``), drives 0.52 pF of
+wire. The gap was not traced. Two further tries did not close the revision:
+
+* Giving setup slack back to area inside the first round
+  (``repair_timing -recover_power``, at 20% of the paths and at all of them
+  with no margin) changed no cell, because the base's repair had already
+  given back the slack beyond its margin.
+* Aiming the change rounds 35% under the 1.0 ns limit instead of 10% touched
+  4,931 instances (4.08%), over the 3% that the revision allows, and was not
+  taken to sign-off.
+
+The revision's utilization is 63.14% against the specification's 62% +/- 1,
+because the base sits at 62.99% and the ECO adds 5,764 um2. Both misses
+stand in the pending list.
 
 ECO on run ch
 -------------

@@ -1,6 +1,87 @@
 Sign-off runs
 =============
 
+Release run 1.4 on run cx
+-------------------------
+
+``make signoff`` ran in a clean clone of the repository at commit 97891b8
+(the defaults, ``THREADS=4``, ``CORES=0-3``) from 15:23; the clone was
+brought to acd0ae3, which changes the ECO script alone, before its ECO step
+began. The build folder was seeded with run cx's synthesis folder and layout
+stages, whose keys matched, so only the GDS, the views, the closure report,
+both whole sign-off runs, the ECO and its GDS, views, count and equivalence
+proof, and the project's own checks ran in the clone. It ended at 16:29 with
+exit 1, from the ECO revision's sign-off run and its utilization. Both whole
+runs wrote their rows to ``runs/signoff.csv``.
+
+Base revision::
+
+    SIGNOFF PASS tarazona_usba: 30 passed; not applicable: frozen, rebuilt, levels, record
+    figures: synth_cells=90554 die_area_um2=6.9993e+06 cell_area_um2=2.4852e+06 power_mw=106.6
+             setup_slack_ns=0.19023 hold_slack_ns=0.024896 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+mutants          PASS    26 of 30 over all modules, control draw 18 of 20;
+                         survivors 27, 29, 31 and 33 (control 101 and 109)
+gatesim          PASS    24 of 24: the twelve runs on the synthesis and routed
+                         netlists, from random starts and all ones
+electrical       PASS    19 of 19: slew, capacitance and fanout at every corner
+                         in both modes, and a buffer at every switching port
+slack            PASS    36 of 36: setup +0.190 ns, hold +0.025 ns (fast
+                         corner), in both modes at every corner
+ir               PASS    1.71 mV (0.14%) on the worse rail
+drc, lvs         PASS    the kit's decks, SRAMs as black boxes
+others           PASS    lock, design, bench, size, placement, coverage,
+                         structure, grid, antenna, macros, crossings, equiv,
+                         parasitics, corners, exceptions, constrained, clocks,
+                         power, sdc, rtl, routing, goals, faults
+================ ======= ==========================================================
+
+The project's own checks passed on the base: utilization 62.99%, hold
+buffers 0.20% (426 cells), aspect 1.3995, scan shift through all 18 chains,
+the four-state reset simulation, TopMetal2 and TM2.bR, and the reset-crossing
+check on the synthesized netlist.
+
+ECO revision, built on run cx (ECO runs)::
+
+    SIGNOFF FAIL tarazona_usba_eco (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, record
+    figures: synth_cells=90554 die_area_um2=6.9993e+06 cell_area_um2=2.4909e+06 power_mw=106.1
+             setup_slack_ns=0.1609 hold_slack_ns=0.006025 bench_offered_packets=2081 bench_lost_packets=0
+
+================ ======= ==========================================================
+check            verdict items
+================ ======= ==========================================================
+electrical       FAIL    15 of 19: 5 pins over 1.0 ns of transition at the slow
+                         corner and 3 at the typical one, in both modes, worst
+                         ``g_channel[0].u_transaction_tracker.queue_entry[0][23]``
+                         ``RESET_B`` at 1.346 ns
+slack            PASS    36 of 36: setup +0.161 ns, hold +0.006 ns with 60 ps
+                         of uncertainty, in both modes at every corner
+frozen           PASS    4 of 4: logic, pins, outline and clock tree as the base
+ir               PASS    1.65 mV (0.14%) on the worse rail
+others           PASS    lock, design, size, bench, placement, structure, grid,
+                         antenna, macros, crossings, coverage, equiv,
+                         parasitics, corners, gatesim, mutants, clocks,
+                         constrained, exceptions, sdc, power, rtl, routing, lvs,
+                         drc, goals, faults
+================ ======= ==========================================================
+
+In the same ``make signoff`` the ECO touched 801 of 120,916 instances
+(0.66%, 396 added and 402 resized), added no flop and left the clock tree as
+built, and the equivalence tool proved its netlist equal to the RTL
+(``Verdict: EQUIVALENT (exit 0)``). Its own checks passed except
+utilization, 63.14% against 62% +/- 1: hold buffers 0.21% (454 cells), scan
+shift through all 18 chains, the four-state reset simulation, and the 20
+SRAM places, 78,458 supply wires and vias and 11 via definitions equal to
+the base's.
+
+CI's command (``.ci/run``) ran from another clean clone at 97891b8 with an
+empty HOME beside the release run and passed in 27 minutes 40 seconds. It
+built every stage from synthesis, and its routed DEF is byte-identical to
+run cx's (sha256 82c0ab490f85...).
+
 Release run 1.3 on run ch
 -------------------------
 

@@ -90,10 +90,10 @@ runs/signoff.csv). Timing up to the clock tree is a placement estimate.
 | register port | 16 ns | met in sign-off | met in sign-off | |
 | trigger output | 3.1 ns | met in sign-off | met in sign-off | |
 | trigger latency | at most 8 core cycles | 7 cycles; RTL assertion, the fault entry fails at 9 | same RTL | tests/faults |
-| static IR drop | 3% per rail | 1.71 mV (0.14%) on the worse rail, fed at the chip grid's TopMetal2 crossings | see runs/signoff.rst | runs/signoff.rst |
+| static IR drop | 3% per rail | 1.71 mV (0.14%) on the worse rail, fed at the chip grid's TopMetal2 crossings | 1.65 mV (0.14%) | runs/signoff.rst |
 | outline | at most 7 mm2, height 1.4 x width | 2,236.32 x 3,129.84 um, 6.999 mm2, 1.3995 | same | own checks |
 | utilization | 62% routed (within 1%) | 62.99% routed | **missed**: 63.14% | own checks, runs/routing.rst |
-| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | see runs/signoff.rst | runs/signoff.rst |
+| routing | no overflow, no DRC marker | no overflow, 0 router markers, 0 antenna; kit DRC and LVS pass | 0 router markers; kit DRC and LVS pass | runs/signoff.rst |
 | mutants | 26 of 30 over all modules | 26 of 30 (control draw 18 of 20) | same RTL and bench | runs/signoff.rst |
 | throughput | four links of minimum packets, nothing lost | 2,081 offered, 0 lost | same RTL | bench run workload |
 | size | about 105,000 cells | 90,554 cells at COMPARATORS = 10, the top of its range | same | runs/synthesis.rst |

@@ -120,8 +120,10 @@ area by class, and the slack of each stage against `signoff/pending`.
 whole sign-off run with `--record`, runs the project's own checks, then
 builds the ECO revision on the base's database with its GDS, views, instance
 count, equivalence proof and own checks, and makes the ECO's whole sign-off
-run. It checks first that the disk has 60 GB free, and runs outside CI. For releases 1.2 and 1.3 it took about 2 hours on a build folder that held the
-layout and ECO stages already; for release 1.1 the layout stages took about 50 minutes more (runs/signoff.rst).
+run. It checks first that the disk has 60 GB free, and runs outside CI. For
+release 1.4 it took 66 minutes on a build folder that held the layout stages
+(the ECO included), and for releases 1.2 and 1.3 about 2 hours; the layout
+stages from synthesis take about 30 minutes more (runs/signoff.rst).
 
 Other targets:
 

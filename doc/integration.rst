@@ -66,9 +66,10 @@ relation to any clock.
 reset          minimum  what it does alone
 ============== ======== ================================================================
 ``core_rst_n`` 240 ns   Clears everything on ``core_clk`` and the FIFO write sides.
-                        Requests on the register port complete with ``csr_err`` set
-                        from the third ``reg_clk`` edge after assertion until 4
-                        ``reg_clk`` cycles after release. After release the endpoint
+                        Requests on the register port that arrive from assertion
+                        until 4 ``reg_clk`` cycles after release complete with
+                        ``csr_err`` set, and so does one still unanswered at the
+                        third ``reg_clk`` edge after assertion. After release the endpoint
                         banks are cleared in 512 ``core_clk`` cycles, during which no
                         channel can be enabled.
 ``fe_rst_n``   100 ns   Clears no register. The FIFO write sides write nothing while

@@ -457,9 +457,10 @@ because of a reset that does not clear it.
 reset         minimum   acts on
 ============= ========= ============================================================
 core_rst_n    240 ns    clears everything on ``core_clk`` and the FIFO write sides;
-                        the bridge's ``reg_clk`` side samples it (requests end with
-                        ``csr_err`` from the third ``reg_clk`` edge after assertion
-                        until 4 ``reg_clk`` cycles after release)
+                        the bridge's ``reg_clk`` side samples it (requests that arrive
+                        until 4 ``reg_clk`` cycles after release end with
+                        ``csr_err``, and so does one still unanswered at the third
+                        ``reg_clk`` edge after assertion)
 fe_rst_n      100 ns    sampled on ``fe_clk`` and ``core_clk`` and clears nothing: the
                         FIFO write sides stop and send the line state again after
                         it, and each channel ends its packet as truncated, commits

@@ -77,9 +77,11 @@ the verification plan.
        ``reg_rst_n`` takes effect or not, only at its own address. Each
        side of the bridge sees the other side's reset only through a
        two-flop synchronizer, so no register changes between two edges of
-       its clock. ``csr_err`` is returned from the third ``reg_clk`` edge
-       after ``core_rst_n`` assertion until 4 ``reg_clk`` cycles after
-       release, and until 6 cycles after ``reg_rst_n`` release.
+       its clock. ``csr_err`` is returned to requests that arrive from
+       ``core_rst_n`` assertion until 4 ``reg_clk`` cycles after its release
+       or until 6 cycles after ``reg_rst_n`` release, and to one still
+       unanswered at the third ``reg_clk`` edge after ``core_rst_n``
+       assertion.
      - bench run ``resets``
    * - DR-06
      - ``fe_rst_n`` alone in the middle of a 512-byte OUT loses FIFO words,

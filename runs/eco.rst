@@ -98,9 +98,13 @@ utilization                      63.13%            63.14%
 Sign-off reads the ECO revision of release 1.4 at +0.161 ns of setup and
 +0.006 ns of hold with 60 ps, and finds 5 pins over 1.0 ns at the slow
 corner, the worst 1.346 ns at ``RESET_B`` of ``queue_entry[0][23]`` in channel
-0's tracker. The flow's timer reads that pin at 0.84 ns on the same layout
-and SPEF; its driver, ``load_slew11`` (a ``sg13g2_buf_4``), drives 0.52 pF of
-wire. The gap was not traced. Two further tries did not close the revision:
+0's tracker. The flow's timer reads that pin at 0.84 ns on the same layout;
+its driver, ``load_slew11`` (a ``sg13g2_buf_4``), drives net190 and its
+0.46 pF of wire, and the flow's SPEF and sign-off's give that net the same
+total (0.464152 pF). The gap therefore lies in the slew that each timer
+computes for the driver (the two sets of cell views, or their tables' reach
+at that load), and was not traced further. The other two pins over the
+limit, on ``remap11640``'s net, read 1.05 ns in both. Two further tries did not close the revision:
 
 * Giving setup slack back to area inside the first round
   (``repair_timing -recover_power``, at 20% of the paths and at all of them

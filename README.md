@@ -171,10 +171,11 @@ misses, or here where work waits.
 - ECO revision, transition (`tarazona_usba_eco:electrical`): sign-off reads 5
   pins over 1.0 ns at the slow corner, worst 1.346 ns at `RESET_B` of
   `queue_entry[0][23]` in channel 0's tracker, on a reset branch whose
-  driver the flow's timer reads at 0.84 ns on the same layout. The ECO's
-  change rounds aim 10% under the limit on the flow's reading; aiming 35%
-  under it touched 4.08% of the instances, over the 3% allowed (runs/eco.rst).
-  The cause of the gap between the two readings on that net was not traced.
+  pin the flow's timer reads at 0.84 ns on the same layout, with both SPEFs
+  giving the net the same 0.464 pF, so the gap lies in the slew that each
+  timer computes for its driver (runs/eco.rst). The ECO's change rounds aim
+  10% under the limit on the flow's reading; aiming 35% under it touched
+  4.08% of the instances, over the 3% allowed.
 - ECO revision, utilization (`eco_utilization`): 63.14%, against 62% +/- 1.
   The base routes at 62.99%, and the ECO adds 5,800 um2 of slew buffers,
   sizes and hold buffers. Giving slack back to area inside the ECO changed

@@ -104,7 +104,7 @@ its driver, ``load_slew11`` (a ``sg13g2_buf_4``), drives net190 and its
 total (0.464152 pF). The gap therefore lies in the slew that each timer
 computes for the driver (the two sets of cell views, or their tables' reach
 at that load), and was not traced further. The other two pins over the
-limit, on ``remap11640``'s net, read 1.05 ns in both. Two further tries did not close the revision:
+limit, on ``remap11640``'s net, read 1.05 ns in both. Three further tries did not close the revision:
 
 * Giving setup slack back to area inside the first round
   (``repair_timing -recover_power``, at 20% of the paths and at all of them
@@ -113,6 +113,9 @@ limit, on ``remap11640``'s net, read 1.05 ns in both. Two further tries did not 
 * Aiming the change rounds 35% under the 1.0 ns limit instead of 10% touched
   4,931 instances (4.08%), over the 3% that the revision allows, and was not
   taken to sign-off.
+* Listing for the sizing-only round every net over 0.8 ns (1,308 pins at the
+  slow corner) and sizing 467 of them 30% under the limit left 1,121 router
+  markers and 2 antenna nets, and the script stopped.
 
 The revision's utilization is 63.14% against the specification's 62% +/- 1,
 because the base sits at 62.99% and the ECO adds 5,764 um2. Both misses

@@ -78,9 +78,10 @@ SRAM places, 78,458 supply wires and vias and 11 via definitions equal to
 the base's.
 
 CI's command (``.ci/run``) ran from another clean clone at 97891b8 with an
-empty HOME beside the release run and passed in 27 minutes 40 seconds. It
-built every stage from synthesis, and its routed DEF is byte-identical to
-run cx's (sha256 82c0ab490f85...).
+empty HOME beside the release run and passed in 27 minutes 40 seconds, and
+again at fc2c7cd in 25 minutes 14 seconds. Each built every stage from
+synthesis, and both routed DEFs are byte-identical to run cx's (sha256
+82c0ab490f85...).
 
 Release run 1.3 on run ch
 -------------------------

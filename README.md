@@ -41,8 +41,10 @@ in signoff/pending and under Open. `make signoff` therefore ended with exit 1.
   worst transition is 1.346 ns on a reset branch of channel 0's tracker.
 - The mutant score is 26 of 30 over all modules (85% needed) and 18 of 20 in
   control logic.
-- CI (`.ci/run`) passed in 28 minutes from a clean clone at 97891b8 with an
-  empty HOME; its routed DEF is byte-identical to run cx's.
+- CI (`.ci/run`) passed from clean clones at 97891b8 (28 minutes) and at
+  fc2c7cd (25 minutes) with an empty HOME; both routed DEFs are
+  byte-identical to run cx's. The commits after fc2c7cd change documents and
+  records only.
 
 What changed against release 1.3:
 

@@ -160,6 +160,9 @@ REGISTER_DELAY_MAX = 20
 # These read the clock tree's registers 0.95 ns apart against 0.68 ns once routed, and the hold buffers that
 # they asked for took 1.9% of the cell area (Routing runs, sixth round).
 HOLD_MARGIN = 0.03
+# The setup slack beyond the margin goes back to area (percent of the paths with slack), as on the
+# global routes and after routing (Routing runs, ninth round)
+CTS_RECOVER = 100
 
 # Global routing
 # Metal2 keeps 40% of its tracks for pin access and Metal3 30%. Heavier reserves left the block over
@@ -173,8 +176,6 @@ TREE_NDR_SPACING = *2
 GROUTE_SETUP_MARGIN = 0.05
 GROUTE_SLEW_MARGIN = 10
 GROUTE_CAP_MARGIN = 10
-# The slack beyond the margin goes back to area at the clock tree stage too (Routing runs, ninth round)
-CTS_RECOVER = 100
 # The slack that the global routes' estimate leaves beyond the margin goes back to area (percent of the paths
 # with slack), since that estimate reads under the extracted slack. Without it run cn routed at 63.74%
 # (Routing runs, ninth round).

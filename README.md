@@ -19,7 +19,8 @@ in a clean clone at commit acd0ae3, with a build folder seeded from run cx's
 synthesis and layout stages, and built the GDS and views of both revisions,
 the ECO revision by its script, a whole sign-off run of each and the
 project's own checks (runs/signoff.rst). Later commits change documents,
-records, the tools' notes and the pending list, and no stage input.
+records, the tools' notes, the pending list and the place of one line in
+flow/config.mk, and no stage key.
 
 **The base revision is signed off: SIGNOFF PASS** for `tarazona_usba`, and
 its own checks pass. **The ECO revision is not signed off:** its sign-off run

@@ -1387,4 +1387,9 @@ their wiring as built.
 
 Flops without a reset have their reset pin tied high. The placement stage
 gives each group of 8 neighbouring pins a tie cell of its own, since one tie
-buffered into a tree is a constant net that the flow never repairs.
+buffered into a tree is a constant net that the flow never repairs. The SRAMs'
+constant inputs (BIST, bit mask, A_DLY and B_DLY) are grouped the same way,
+8 neighbouring pins of one macro to a tie cell placed just outside the pin
+edge, and later repair leaves these groups alone. Left to repair, every such
+pin would get a tie cell of its own, about 2,900 cells or 0.5% of the free
+core.

@@ -94,6 +94,70 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Shared tie cells for the SRAMs' constant pins
+# The repair settings that keep the port buffers also give every pin of a block a tie cell of its own, which
+# was 2,964 tie cells on run cx, 0.85% of the free core. Neighbouring constant pins of one SRAM share a tie
+# cell instead, kept from repair.
+set block_ties 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(TIE_CELLS)} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+
+    # Collect the SRAM pins by macro, ordered along its edge
+    set by_macro [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        dict lappend by_macro [[$iterm getInst] getName] \
+            [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[dict size $by_macro] == 0} continue
+
+    # Move each run of neighbouring pins to a tie cell of its own, placed just outside the pins' edge
+    dict for {macro pins} $by_macro {
+        set macro_box [[$block findInst $macro] getBBox]
+        set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
+        for {set first 0} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+            set chunk [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]]
+            set tie [odb::dbInst_create $block [$inst getMaster] tie_block_$block_ties]
+            set tie_net [odb::dbNet_create $block tie_block_${block_ties}_net]
+            [lindex [lmap iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] \
+                connect $tie_net
+            set sum_x 0
+            set sum_y 0
+            foreach pin $chunk {
+                lassign $pin iterm x y
+                $iterm disconnect
+                $iterm connect $tie_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set y [expr {$sum_y / [llength $chunk]}]
+            set gap [expr {round($::env(SRAM_INPUT_GAP) * $dbu)}]
+            if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+                set y [expr {[$macro_box yMin] - $gap - [[$inst getMaster] getHeight]}]
+            } else {
+                set y [expr {[$macro_box yMax] + $gap}]
+            }
+            $tie setLocation [expr {$sum_x / [llength $chunk]}] $y
+            $tie setPlacementStatus PLACED
+            incr block_ties
+        }
+    }
+
+    # Remove a tie cell that has no load left
+    if {[llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+connect_supplies
+set_dont_touch [get_cells tie_block_*]
+set_dont_touch [get_nets tie_block_*]
+puts "place: SRAM constant pins served by $block_ties shared tie cells"
+
 # Buffer every switching port
 # Sign-off wants a buffer between each port and the logic behind it, and the repair settings keep these.
 buffer_ports

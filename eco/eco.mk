@@ -22,7 +22,7 @@ export ECO_BASE ECO_BUILD ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SET
 ECO_SDC := $(ECO_DIR)/func.sdc $(ECO_DIR)/shift.sdc
 ECO_BASE_FILES := $(ECO_BASE)/7_droute.def $(ECO_BASE)/7_droute_slow.spef $(ECO_BASE)/7_droute_fast.spef
 ECO_INPUTS := $(ECO_BASE_FILES) $(ECO_BASE)/geometry.json $(ECO_SDC) $(CONSTRAINTS) $(ECO_DIR)/eco.tcl \
-	$(FLOW_DIR)/changes.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(LAYER_RC) \
+	$(ECO_DIR)/time_routed.tcl $(FLOW_DIR)/changes.py $(FLOW_DIR)/load.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(LAYER_RC) \
 	$(PNR_SETTINGS) $(ECO_LAYER_HOOK)
 # The key takes the router's command without its thread count, so that a later target run with other
 # THREADS does not repeat the ECO.
@@ -51,7 +51,7 @@ $(E)/eco.def: $(E)/eco.key
 	@test -n "$(PNR)" || { echo "eco: PNR is empty; set it to the place-and-route command (tools/tools.mk)" >&2; exit 1; }
 	@echo "eco: repairing $(ECO_BASE)/7_droute.def into $(E)"
 	@rm -f $(E)/eco.spef $(E)/eco_slow.spef $(E)/eco_fast.spef
-	@{ FLOW_SDC=$(ECO_DIR)/func.sdc $(PIN_CORES) $(PNR) $(ECO_DIR)/eco.tcl 2>&1 && echo 0 > $(E)/logs/eco.status \
+	@{ FLOW_SDC=$(ECO_DIR)/func.sdc ECO_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN_CORES) $(PNR) $(ECO_DIR)/eco.tcl 2>&1 && echo 0 > $(E)/logs/eco.status \
 		|| echo $$? > $(E)/logs/eco.status; } | tee $(E)/logs/eco.log
 	@test "$$(cat $(E)/logs/eco.status)" = 0 && test -s $@ && test -s $(E)/eco_slow.spef \
 		|| { rm -f $@; echo "eco: failed, see $(E)/logs/eco.log" >&2; exit 1; }

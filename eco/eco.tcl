@@ -48,6 +48,17 @@ proc report_slew {stage tag} {
     }
 }
 
+# Time a routed round in the open timer that sign-off runs
+# The place-and-route tool's timer reads the far end of long resistive nets low. On run cx's ECO it read
+# RESET_B of a tracker queue register at 0.84 ns, behind a 0.53 pF branch that sign-off and the open timer
+# read at 1.35 ns, so no round repaired it. The rounds' change lists therefore come from the open timer.
+proc time_routed {stem stage tag} {
+    puts "eco: $stage"
+    set ::env(ECO_TIME_STEM) $stem
+    set ::env(ECO_TIME_TAG) $tag
+    exec {*}$::env(EXTRACT_COMMAND) $::env(ECO_DIR)/time_routed.tcl >@ stdout 2>@ stderr
+}
+
 # Read the routed base with the ECO constraints and its extracted wires of each corner
 load_design $base/7_droute.def
 foreach corner {slow fast} {
@@ -100,6 +111,10 @@ proc lock_tree {status} {
 }
 lock_tree LOCKED
 set sequential_before [count_sequential]
+
+# Keep the SRAMs' shared tie cells, which repair would split into one a pin
+set_dont_touch [get_cells tie_block_*]
+set_dont_touch [get_nets tie_block_*]
 puts "eco: clock tree of [dict size $tree_cells] cells and [dict size $tree_nets] nets into\
     [dict size $tree_sinks] sinks kept as built; $sequential_before flip-flops, latches and clock gates"
 
@@ -209,7 +224,7 @@ proc plan_hops {nets} {
 # Repair, legalize, route and extract once
 # Nets that repair changes are estimated from their global routes, so the global router is started first.
 # Hold gets buffers only where it misses the margin, which keeps the coupling padding of the repair off.
-proc repair_round {round} {
+proc repair_round {round slew} {
     eco_snapshot
     global_route -start_incremental
 
@@ -217,10 +232,12 @@ proc repair_round {round} {
     # The timer takes a port under case analysis as a constant and checks no slew behind it, while sign-off
     # does, and the scan-enable tree's leaves read up to 1.19 ns there. The case analysis is lifted for
     # this repair alone.
-    set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-    restore_case_analysis $held
-    step_done "$round round, slew and capacitance repair"
+    if {$slew} {
+        set held [lift_case_analysis $::env(TREE_STATIC_PORTS)]
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+        restore_case_analysis $held
+        step_done "$round round, slew and capacitance repair"
+    }
 
     # Mend the setup that the slew buffers took, as on the reset tree ahead of the bank gates' enables
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_remap
@@ -229,6 +246,11 @@ proc repair_round {round} {
     step_done "$round round, hold repair"
     report_slack "$round round, repaired on global routes"
     check_frozen "$round round, after repair"
+    if {[llength [eco_changed_insts]] == 0} {
+        global_route -end_incremental
+        puts "eco: $round round, nothing to change"
+        return
+    }
 
     eco_write_changes $::build/eco_changes_$round.tsv
     eco_legalize
@@ -244,8 +266,7 @@ proc repair_round {round} {
 
     write_def $::build/eco_$round.def
     extract_corners $::build/eco_$round.def $::build/eco_$round
-    report_slack "$round round, routed and extracted"
-    report_slew "$round round, routed and extracted" $round
+    time_routed $::build/eco_$round "$round round, routed and extracted" $round
     set ::routed_round $round
     step_done "$round round, extraction and timing"
 }
@@ -256,8 +277,12 @@ proc change_round {round sizing} {
     set nets_file $::build/eco_nets_$round.tsv
     set changes $::build/eco_changes_$round.tsv
     set last $::routed_round
-    eco_write_nets [eco_pins_over [list slow $::reports/eco_slew_${last}_slow.rpt fast $::reports/eco_slew_${last}_fast.rpt]] \
-        $nets_file
+    set over [eco_pins_over [list slow $::reports/eco_slew_${last}_slow.rpt fast $::reports/eco_slew_${last}_fast.rpt]]
+    if {[dict size $over] == 0} {
+        puts "eco: $round round, no pin over a limit"
+        return
+    }
+    eco_write_nets $over $nets_file
     set command [list $::env(PYTHON) -B $::env(FLOW_DIR)/changes.py --nets $nets_file --geometry $::base/geometry.json \
         --liberty $::env(PLATFORM_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         --margin $::env(ECO_SLEW_MARGIN) --out $changes]
@@ -297,21 +322,25 @@ proc change_round {round sizing} {
 
     write_def $::build/eco_$round.def
     extract_corners $::build/eco_$round.def $::build/eco_$round
-    report_slack "$round round, routed and extracted"
-    report_slew "$round round, routed and extracted" $round
+    time_routed $::build/eco_$round "$round round, routed and extracted" $round
     set ::routed_round $round
     step_done "$round round, extraction and timing"
 }
 
 # Repair once, then converge on change lists
-# The first round repairs on global routes and plans the hops over the SRAMs. The second applies buffers and
-# sizes to the nets still over the limit on their extracted wires, and the last only sizes their drivers.
+# The first round repairs on global routes and plans the hops over the SRAMs. The next two apply buffers and
+# sizes to the nets still over the limit on their extracted wires, since a net that detours round the SRAM
+# rows can need both. Setup is then repaired once more on the extracted wires, because the first round's
+# slew buffers on the reset tree ahead of the bank gates' enables came out 0.23 ns slower routed than on
+# their global routes (run cy). The last round only sizes the drivers of nets still over the limit.
 remove_fillers
 eco_snapshot
 array set base_inst [array get eco_inst]
-repair_round first
+repair_round first 1
 change_round second 0
-change_round third 1
+change_round third 0
+repair_round setup 0
+change_round fourth 1
 
 # Antennas
 # Rerouted nets can break the ratios again, so diodes go in and the router runs again, two rounds at most.
@@ -378,14 +407,10 @@ puts "eco: wrote $build/eco.def, $build/eco.odb and $build/eco.v"
 
 # Timing on extracted wires
 extract_corners $build/eco.def $build/eco
-report_slack "ECO, extracted"
-report_slew "ECO, extracted" eco
+time_routed $build/eco "ECO, extracted" eco
 step_done "extraction and timing"
 
 # Reports
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $reports/eco_setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
 report_design_area > $reports/eco_area.rpt
 report_cell_usage > $reports/eco_cells.rpt
 puts "eco: done in [expr {[clock seconds] - $started}] s"

@@ -59,14 +59,22 @@ runs 150 um or more over SRAMs is kept on Metal5 to TopMetal1
 detour round the banks. The round legalizes the new and resized cells alone,
 drops and routes their nets and extracts the block.
 
-The second and third rounds work from the extracted wires. The script writes
+Each routed round is timed afresh by the open timer that sign-off runs
+(``eco/time_routed.tcl``), from the round's DEF and SPEF files, with
+``scan_en`` and ``test_mode`` switching. The place-and-route tool's own timer
+reads the far end of long resistive nets low (``tools/``), and on run cx's
+ECO it missed the worst pin that sign-off found.
+
+The second and third rounds work from those readings. The script writes
 each net still over a limit, with its driver, loads, length and stretch over
 SRAMs, to ``eco_nets_<round>.tsv``, and ``flow/changes.py`` turns it into a
 change list, ``eco_changes_<round>.tsv`` (instance, change, master, place).
-The second round may add a buffer in the shelf channel where a hop crosses
-it, and the third only sizes up existing drivers, so the last round changes
-no topology. Both lists stay with the run. Antennas, fill and a DRC check
-close the run. The script stops if a flip-flop, latch or clock gate is added,
+Both rounds may size drivers and add buffers, and a buffer may go in the
+shelf channel where a hop crosses it. A setup round then repairs setup and
+hold once more on the extracted wires, and the fourth round only sizes up
+existing drivers, so the last round changes no topology. A round with no pin
+over a limit, or with nothing to change, is skipped. The lists stay with the
+run. Antennas, fill and a DRC check close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
 
 ECO on run cx

@@ -15,24 +15,23 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.01 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run cn   -0.13 (1)      -0.29 (1) --        --      2,408,179 61.0%
-clock tree                Routing runs, run cx   +0.22 / 0      +0.05     --        --      2,470,231 62.6%
-global route              Routing runs, run cx   -1.04 (2)      -0.15 (3) 0         --      2,500,178 63.4%
-detailed route, repaired, Routing runs, run cx   +0.10 / 0      +0.02     --        0       2,485,151 62.99%
+placement                 Routing runs, run cy   -0.10 (1)      -0.29 (1) --        --      2,387,458 60.5%
+clock tree                Routing runs, run cy   +0.15 / 0      +0.05     --        --      2,454,422 62.2%
+global route              Routing runs, run cy   -0.98 (2)      -0.32 (3) 0         --      2,480,916 62.9%
+detailed route, repaired, Routing runs, run cy   +0.11 / 0      +0.03     --        0       2,460,731 62.37%
 filled and checked
-ECO revision on run cx    ECO runs               see ECO runs   (4)       --        0       see ECO   --
-                                                                                            runs
+ECO revision on run cy    ECO runs               +0.06 / 0      +0.02 (4) --        0       2,466,031 62.51%
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) The global routes' estimate, about 0.6 ns under the
 extracted figure (Routing runs, fifth round). (3) Hold is not repaired on the
 global routes, only after detailed routing (Routing runs, sixth round). (4) With
-the ECO revision's 60 ps of hold uncertainty. Run cx keeps the placement of
-run cn and was built from its clock tree stage on with the scripts of
-release 1.4 (Routing runs, ninth round).
+the ECO revision's 60 ps of hold uncertainty, in the open timer's reading of
+the ECO's last round. Run cy is run cx's netlist and scripts with shared tie
+cells on the SRAMs' constant pins (Routing runs, tenth round).
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run cx) and ``layout.png`` (the
-routed layout of run cx, each unit's cells in its own colour), both written
+reserve, drawn on the clock tree layout of run cy) and ``layout.png`` (the
+routed layout of run cy, each unit's cells in its own colour), both written
 by ``make congestion-picture route-picture``.

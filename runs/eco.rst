@@ -77,6 +77,58 @@ over a limit, or with nothing to change, is skipped. The lists stay with the
 run. Antennas, fill and a DRC check close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
 
+ECO on run cy
+-------------
+
+Run cy (Routing runs, tenth round) is the base layout of release 1.5. Under
+the ECO's constraints it reads +0.11 ns of setup and 459 pins over a slew or
+load limit at the slow corner (8 at the fast corner). Three changes to the
+script came from the failures on run cx below:
+
+* Each routed round is timed by the open timer that sign-off runs, from the
+  round's DEF and SPEF files. On the first round of run cx's ECO that reading
+  found 53 pins over 1.0 ns at the slow corner where the place-and-route
+  tool's timer had found 50, and the 3 it added were the branch that sign-off
+  later failed at 1.346 ns. With the new readings and release 1.4's three
+  rounds on run cx's base, sign-off's electrical check and the script's last
+  report named the same 7 pins, worst 1.055 ns.
+* Two change rounds may add buffers, since a net that detours round the SRAM
+  rows can need a buffer and a larger driver both.
+* Setup is repaired once more on the extracted wires. On run cy the first
+  round's slew buffers on the core reset's tree put a bank gate's enable at
+  -0.18 ns once routed, against +0.05 ns on the global routes, and sign-off
+  read the ECO without the setup round at -0.011 ns
+  (``u_core_reset.second_stage`` to ``g_channel[2].u_bank_gate.u_cell/GATE``).
+
+============== ============================ ============= =========== ==========
+round          changes                      setup, open   pins over,  cells
+                                            timer (ns)    slow corner legalized
+============== ============================ ============= =========== ==========
+base           --                           +0.11         459         --
+first          slew, setup and hold repair  -0.18         14          729
+               on global routes
+second         10 resized, 1 added          -0.10         4           11
+third          2 resized                    -0.10         0           2
+setup          setup and hold repair on the +0.06         2           12
+               extracted wires
+fourth         1 resized                    +0.06         0           1
+============== ============================ ============= =========== ==========
+
+The revision touches 751 instances (0.64%: 374 added, 374 resized, 3
+moved), adds no flop and leaves the clock tree as built. Hold buffers are
+740 cells, 0.35% of the cell area, and utilization is 62.51%. The router left
+no marker and no antenna net. Sign-off's ``--only slack,electrical`` on this
+layout passed every slack item (setup +0.151 ns, hold +0.047 ns with 60 ps)
+and found no pin over a slew, load or fanout limit. Its one failing item was
+the pending row for the transition miss of run cx, under which nothing
+failed, and the row was removed. A second run of the script into another
+folder gave a byte-identical ``eco.def``.
+
+A try that repaired setup to 0.3 ns in the first round instead
+(``ECO_SETUP_MARGIN=0.3``) routed at +0.45 ns but legalized 2,625 cells in
+that round, against 729, and left 32 pins over the limit after it. It was not
+kept.
+
 ECO on run cx
 -------------
 

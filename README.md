@@ -164,8 +164,8 @@ waits.
   (`flow_setup_correlation`), because the flow times the cells with the
   kit's Liberty files (revision 0.1.4) and sign-off with the flow platform's
   (0.1.3); the target of 30 ps between the two is not met. Under the
-  platform's files (`make liberty-timing`) the flow's timer read +0.1896 ns
-  against sign-off's +0.1902 ns on run cx; it was not run on run cy.
+  platform's files (`make liberty-timing`) the flow's timer reads +0.1958 ns
+  against sign-off's +0.1961 ns on run cy.
 - The repair stage after routing still chooses the ports' reference register
   before it reads the extracted wires and with both corners loaded. Only the
   closure report reads port paths as sign-off does. The flow's reading of

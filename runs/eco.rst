@@ -19,8 +19,8 @@ key, and a second one can race it.
 make target                script                         written to ``build/eco/``
 ========================== ============================== =============================================
 ``eco``                    ``eco/eco.tcl``,               ``eco.def``, ``eco.odb``, ``eco.v``,
-                           ``flow/changes.py``            ``eco.spef`` with ``eco_slow.spef`` and
-                                                          ``eco_fast.spef``, ``eco_touched.tsv``,
+                           ``eco/time_routed.tcl``,       ``eco.spef`` with ``eco_slow.spef`` and
+                           ``flow/changes.py``            ``eco_fast.spef``, ``eco_touched.tsv``,
                                                           change lists, reports
 ``eco-count``              ``eco/count.py``               ``reports/eco_count.txt``
 ``eco-gds``                ``flow/gds.py``                ``eco.gds``

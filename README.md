@@ -40,7 +40,9 @@ an error. Later commits change documents and records only.
   0.35%.
 - The mutant score is 26 of 30 over all modules (85% needed) and 18 of 20 in
   control logic.
-- CI (`.ci/run`) is recorded in runs/signoff.rst.
+- CI (`.ci/run`) passed from a clean clone at cf8688e with an empty HOME in
+  33 minutes, beside the release run; its routed DEF is byte-identical to
+  run cy's.
 
 What changed against release 1.4:
 

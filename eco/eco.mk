@@ -51,7 +51,7 @@ $(E)/eco.def: $(E)/eco.key
 	@test -n "$(PNR)" || { echo "eco: PNR is empty; set it to the place-and-route command (tools/tools.mk)" >&2; exit 1; }
 	@echo "eco: repairing $(ECO_BASE)/7_droute.def into $(E)"
 	@rm -f $(E)/eco.spef $(E)/eco_slow.spef $(E)/eco_fast.spef
-	@{ FLOW_SDC=$(ECO_DIR)/func.sdc ECO_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(PIN_CORES) $(PNR) $(ECO_DIR)/eco.tcl 2>&1 && echo 0 > $(E)/logs/eco.status \
+	@{ FLOW_SDC=$(ECO_DIR)/func.sdc ECO_DIR=$(ECO_DIR) $(PIN_CORES) $(PNR) $(ECO_DIR)/eco.tcl 2>&1 && echo 0 > $(E)/logs/eco.status \
 		|| echo $$? > $(E)/logs/eco.status; } | tee $(E)/logs/eco.log
 	@test "$$(cat $(E)/logs/eco.status)" = 0 && test -s $@ && test -s $(E)/eco_slow.spef \
 		|| { rm -f $@; echo "eco: failed, see $(E)/logs/eco.log" >&2; exit 1; }

@@ -20,7 +20,9 @@ share tie cells, and the ECO revision was built on it by its script
 build folder seeded from run cy's synthesis, layout and ECO folders, whose
 keys matched, and built the GDS and views of both revisions, a whole sign-off
 run of each and the project's own checks (runs/signoff.rst). It ended without
-an error. Later commits change documents and records only.
+an error. Later commits change documents, records, the tools' notes, the
+pending list's reasons and one environment variable of the ECO's make rule,
+and no stage key or the ECO's key.
 
 **Both revisions are signed off: SIGNOFF PASS** for `tarazona_usba` and for
 `tarazona_usba_eco`, and the project's own checks pass on both.

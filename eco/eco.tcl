@@ -35,19 +35,6 @@ proc report_slack {stage} {
     }
 }
 
-# Report the worst slew and write the pins over the limit at each corner
-proc report_slew {stage tag} {
-    foreach corner {slow fast} {
-        set file $::reports/eco_slew_${tag}_$corner.rpt
-        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $file
-        set in [open $file]
-        set over [regexp -all -line {VIOLATED} [read $in]]
-        close $in
-        puts "eco: $stage, $over slew and capacitance violations at the $corner corner ($file)"
-        report_check_types -max_slew -scenes $corner
-    }
-}
-
 # Time a routed round in the open timer that sign-off runs
 # The place-and-route tool's timer reads the far end of long resistive nets low. On run cx's ECO it read
 # RESET_B of a tracker queue register at 0.84 ns, behind a 0.53 pF branch that sign-off and the open timer
@@ -69,8 +56,7 @@ set_routing_reserves
 puts "eco: [eco_find_srams] SRAMs"
 step_done "reading the base"
 
-report_slack "base under the ECO constraints"
-report_slew "base under the ECO constraints" base
+time_routed $base/7_droute "base under the ECO constraints" base
 step_done "timing the base"
 
 # Masters of the kit's flip-flops, latches and clock gates

@@ -59,8 +59,8 @@ runs 150 um or more over SRAMs is kept on Metal5 to TopMetal1
 detour round the banks. The round legalizes the new and resized cells alone,
 drops and routes their nets and extracts the block.
 
-Each routed round is timed afresh by the open timer that sign-off runs
-(``eco/time_routed.tcl``), from the round's DEF and SPEF files, with
+The base and each routed round are timed afresh by the open timer that
+sign-off runs (``eco/time_routed.tcl``), from their DEF and SPEF files, with
 ``scan_en`` and ``test_mode`` switching. The place-and-route tool's own timer
 reads the far end of long resistive nets low (``tools/``), and on run cx's
 ECO it missed the worst pin that sign-off found.
@@ -81,8 +81,9 @@ ECO on run cy
 -------------
 
 Run cy (Routing runs, tenth round) is the base layout of release 1.5. Under
-the ECO's constraints it reads +0.11 ns of setup and 459 pins over a slew or
-load limit at the slow corner (8 at the fast corner). Three changes to the
+the ECO's constraints the open timer reads +0.11 ns of setup and 486 pins
+over a slew or load limit at the slow corner with ``scan_en`` and
+``test_mode`` switching (8 at the fast corner). Three changes to the
 script came from the failures on run cx below:
 
 * Each routed round is timed by the open timer that sign-off runs, from the
@@ -122,7 +123,9 @@ layout passed every slack item (setup +0.151 ns, hold +0.047 ns with 60 ps)
 and found no pin over a slew, load or fanout limit. Its one failing item was
 the pending row for the transition miss of run cx, under which nothing
 failed, and the row was removed. A second run of the script into another
-folder gave a byte-identical ``eco.def``.
+folder gave a byte-identical ``eco.def``. So did a third, after the release
+run, with the base read by the open timer as the rounds are (commit after
+6510115): ``eco.def`` and ``eco.v`` came out byte for byte as signed off.
 
 A try that repaired setup to 0.3 ns in the first round instead
 (``ECO_SETUP_MARGIN=0.3``) routed at +0.45 ns but legalized 2,625 cells in

@@ -21,8 +21,10 @@ build folder seeded from run cy's synthesis, layout and ECO folders, whose
 keys matched, and built the GDS and views of both revisions, a whole sign-off
 run of each and the project's own checks (runs/signoff.rst). It ended without
 an error. Later commits change documents, records, the tools' notes, the
-pending list's reasons and one environment variable of the ECO's make rule,
-and no stage key or the ECO's key.
+pending list's reasons, one environment variable of the ECO's make rule and
+the ECO script's reading of the base, and no stage key. The ECO script's key
+changed with that reading, and a run of it after the release run gave an
+ECO layout and netlist byte-identical to the signed-off ones (runs/eco.rst).
 
 **Both revisions are signed off: SIGNOFF PASS** for `tarazona_usba` and for
 `tarazona_usba_eco`, and the project's own checks pass on both.

@@ -98,4 +98,4 @@ reason = "read data and the error flag are held before the acknowledge level, an
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "fe_rst_n", "reg_rst_n"]
-reason = "each reset asserts asynchronously and is released through reset_sync in each domain that sees it; fe_rst_n also reaches the channels as data through sync_2ff on core_clk"
+reason = "each reset asserts asynchronously and is released through reset_sync in each domain that it clears; every other domain that must know of it samples it as data through sync_2ff, and make reset-crossings checks that no register takes, within its clock, a register that another reset clears"

@@ -25,6 +25,9 @@ pending list's reasons, one environment variable of the ECO's make rule and
 the ECO script's reading of the base, and no stage key. The ECO script's key
 changed with that reading, and a run of it after the release run gave an
 ECO layout and netlist byte-identical to the signed-off ones (runs/eco.rst).
+A second `make signoff` at 3ad12c2, which rewords the reset crossing waiver
+of both sign-off configurations, passed for both revisions with the same
+figures.
 
 **Both revisions are signed off: SIGNOFF PASS** for `tarazona_usba` and for
 `tarazona_usba_eco`, and the project's own checks pass on both.

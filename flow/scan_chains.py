@@ -73,11 +73,17 @@ def main():
                 if not chain:
                     sys.exit(f"scan: chain {index} of {clock} has no flops")
 
-                # A chain never ends on a synchronizer's first stage
-                if first_stage(chain[-1]["flops"][-1]):
-                    closing = [unit for unit in chain if not first_stage(unit["flops"][-1])]
+                # End each chain on a flop outside any synchronizer
+                # A synchronizer's output is a reset or a crossing's control, and the scan-out wire to the
+                # port, static in function mode, would hang on it (run cy's fe_clk chain ran 820 um from
+                # its FIFO reset synchronizer to scan_out[16]).
+                def closes(unit):
+                    return len(unit["flops"]) == 1 and not first_stage(unit["flops"][0])
+
+                if not closes(chain[-1]):
+                    closing = [unit for unit in chain if closes(unit)]
                     if not closing:
-                        sys.exit(f"scan: chain {index} holds only first stages")
+                        sys.exit(f"scan: chain {index} holds only synchronizers")
                     chain.remove(closing[-1])
                     chain.append(closing[-1])
                 names = [name for unit in chain for name in unit["flops"]]

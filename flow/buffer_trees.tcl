@@ -85,17 +85,26 @@ proc build_buffer_trees {} {
             }
         }
         if {[llength $sinks] < $::env(TREE_MIN_SINKS) && ![info exists static($name)]} continue
-        # Plan the tree from the sinks' places
-        set sinks_file $build/reports/tree_${index}_sinks.tsv
-        set plan_file $build/reports/tree_${index}_plan.tsv
-        set out [open $sinks_file w]
-        set number 0
-        foreach iterm $sinks {
-            set box [[$iterm getInst] getBBox]
-            puts $out [join [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $number] "\t"]
-            incr number
+
+        # Give a reset's logic inputs a tree of their own
+        # A logic input at a leaf of the reset pins' tree sees its whole latency, over 4 ns across the die,
+        # and the bank gates' enable takes the core reset that way into a gate clocked 1.1 ns early. These
+        # few pins get a shallow tree from the same root. The static ports' trees are not timed and stay whole.
+        set groups [list $sinks]
+        if {![info exists static($name)]} {
+            set reset_pins {}
+            set logic_pins {}
+            foreach iterm $sinks {
+                if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                    lappend reset_pins $iterm
+                } else {
+                    lappend logic_pins $iterm
+                }
+            }
+            if {[llength $logic_pins] > 0} {
+                set groups [list $reset_pins $logic_pins]
+            }
         }
-        close $out
         set driver_xy {}
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -107,29 +116,44 @@ proc build_buffer_trees {} {
             set box [[lindex [$bterm getBPins] 0] getBBox]
             set driver_xy [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
         }
-        puts -nonewline "scan: [$root getName]: "
-        exec $::env(PYTHON) $::env(FLOW_DIR)/buffer_tree.py --sinks $sinks_file --out $plan_file --prefix tree_$index \
-            --root {*}$driver_xy --fanout $::env(TREE_FANOUT) --reach $::env(TREE_REACH) >@ stdout 2>@ stderr
 
-        # Build it: buffers from the top down, then the sinks onto their leaf buffers
-        set in [open $plan_file]
-        while {[gets $in line] >= 0} {
-            set fields [split $line "\t"]
-            if {[lindex $fields 0] eq "buffer"} {
-                lassign $fields record buffer parent kind x y
-                set master [expr {[info exists static($name)] ? $static_master($kind) : $tree_master($kind)}]
-                set inst [odb::dbInst_create $block $master $buffer]
-                $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-                $inst setPlacementStatus PLACED
-                set net_of($buffer) [odb::dbNet_create $block "${buffer}_net"]
-                [$inst findITerm X] connect $net_of($buffer)
-                [$inst findITerm A] connect [expr {$parent eq "-" ? $root : $net_of($parent)}]
-            } else {
-                lassign $fields record number buffer
-                [lindex $sinks $number] connect $net_of($buffer)
+        foreach group $groups {
+            # Plan the tree from the sinks' places
+            set sinks_file $build/reports/tree_${index}_sinks.tsv
+            set plan_file $build/reports/tree_${index}_plan.tsv
+            set out [open $sinks_file w]
+            set number 0
+            foreach iterm $group {
+                set box [[$iterm getInst] getBBox]
+                puts $out [join [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $number] "\t"]
+                incr number
             }
+            close $out
+            puts -nonewline "scan: [$root getName]: "
+            exec $::env(PYTHON) $::env(FLOW_DIR)/buffer_tree.py --sinks $sinks_file --out $plan_file --prefix tree_$index \
+                --root {*}$driver_xy --fanout $::env(TREE_FANOUT) --reach $::env(TREE_REACH) >@ stdout 2>@ stderr
+
+            # Build it: buffers from the top down, then the sinks onto their leaf buffers
+            set in [open $plan_file]
+            while {[gets $in line] >= 0} {
+                set fields [split $line "\t"]
+                if {[lindex $fields 0] eq "buffer"} {
+                    lassign $fields record buffer parent kind x y
+                    set master [expr {[info exists static($name)] ? $static_master($kind) : $tree_master($kind)}]
+                    set inst [odb::dbInst_create $block $master $buffer]
+                    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                    $inst setPlacementStatus PLACED
+                    set net_of($buffer) [odb::dbNet_create $block "${buffer}_net"]
+                    [$inst findITerm X] connect $net_of($buffer)
+                    [$inst findITerm A] connect [expr {$parent eq "-" ? $root : $net_of($parent)}]
+                } else {
+                    lassign $fields record number buffer
+                    [lindex $group $number] connect $net_of($buffer)
+                }
+            }
+            close $in
+            incr index
         }
-        close $in
 
         # Drop the buffers that the tree replaces, with their nets
         foreach inst $buffers {
@@ -139,9 +163,8 @@ proc build_buffer_trees {} {
                 odb::dbNet_destroy $output
             }
         }
-        incr index
     }
-    puts "scan: built [array size net_of] tree buffers for $index networks"
+    puts "scan: built [array size net_of] tree buffers for $index trees"
 }
 
 # Plan the trees again on the cells' new places

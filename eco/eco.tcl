@@ -98,9 +98,9 @@ proc lock_tree {status} {
 lock_tree LOCKED
 set sequential_before [count_sequential]
 
-# Keep the SRAMs' shared tie cells, which repair would split into one a pin
-set_dont_touch [get_cells tie_block_*]
-set_dont_touch [get_nets tie_block_*]
+# Keep the placed tie cells, which repair would otherwise split or merge
+set_dont_touch [get_cells tie_*]
+set_dont_touch [get_nets tie_*]
 puts "eco: clock tree of [dict size $tree_cells] cells and [dict size $tree_nets] nets into\
     [dict size $tree_sinks] sinks kept as built; $sequential_before flip-flops, latches and clock gates"
 

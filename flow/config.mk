@@ -112,10 +112,12 @@ ROUTING_LAYERS = Metal2-TopMetal1
 PLACE_DENSITY = 0.62
 SETUP_MARGIN = 0.05
 POWER_ACTIVITY = 0.2
-# Local tie cells for the wide constant nets, one per 8 loads (IHP's fanout limit) taken along 20 um stripes
+# Local tie cells for the wide constant nets, one per 8 loads (IHP's fanout limit) taken along 20 um stripes,
+# all within 80 um of the group's first load
 TIE_CELLS = sg13g2_tielo sg13g2_tiehi
 TIE_FANOUT = 8
 TIE_STRIPE = 20
+TIE_SPAN = 80
 # Buffers beside the capture SRAMs' write-port pins, 4 um out from the pin edge
 SRAM_INPUT_BUFFER = sg13g2_buf_2
 SRAM_INPUT_PINS = A_MEN A_ADDR A_DIN

@@ -66,9 +66,9 @@ dict for {gate banks} $banks_of {
 puts "cts: [llength $capture_sinks] capture buffer clock pins and [llength [concat {*}[dict values $banks_of]]]\
     bank clock pins behind [dict size $banks_of] bank gates taken off the tree"
 
-# Keep the reset and scan enable trees, the SRAM input buffers and the SRAMs' shared tie cells as built
-set_dont_touch [get_cells {tree_* sram_input_* tie_block_*}]
-set_dont_touch [get_nets {tree_* tie_block_*}]
+# Keep the reset and scan enable trees, the SRAM input buffers and the placed tie cells as built
+set_dont_touch [get_cells {tree_* sram_input_* tie_*}]
+set_dont_touch [get_nets {tree_* tie_*}]
 
 # Register tree
 # The tree builder takes every register and clock gate of the three clocks. IHP's fanout limit of

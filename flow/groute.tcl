@@ -22,8 +22,8 @@ proc report_slack {stage} {
 }
 
 # Keep the reset, scan enable and SRAM clock branches, the SRAM input buffers and tie cells as built
-set_dont_touch [get_cells {tree_* sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_* tie_block_*}]
-set_dont_touch [get_nets {tree_* tie_block_*}]
+set_dont_touch [get_cells {tree_* sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_* tie_*}]
+set_dont_touch [get_nets {tree_* tie_*}]
 
 # Capacity
 # Metal2 takes most of the pin access, so it keeps the largest share free for the detailed router.

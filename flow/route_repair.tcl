@@ -25,8 +25,8 @@ proc report_slack {stage} {
 
 # Keep the SRAM clock branches, the SRAM input buffers and tie cells as they are, and the trees' wiring
 # The trees' buffers may be sized up, since a leaf whose sinks spread wide can miss the slew limit once routed.
-set_dont_touch [get_cells {sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_* tie_block_*}]
-set_dont_touch [get_nets {tree_* tie_block_*}]
+set_dont_touch [get_cells {sram_input_* sram_clock_* bank_clock_* capture_tap_* capture_clock_* register_delay_* channel_delay_* tie_*}]
+set_dont_touch [get_nets {tree_* tie_*}]
 
 # Extract the routed wires and time them
 proc time_extracted {stem stage} {

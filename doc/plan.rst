@@ -1351,7 +1351,8 @@ Scan
 Every flop is a scan flop, swapped in after the floorplan. The chains are
 stitched by location after a first placement, and each stays inside one clock
 domain. The two flops of a synchronizer are kept next to each other in a
-chain, and no chain ends on the first stage of a synchronizer.
+chain, and every chain ends on a flop outside any synchronizer, so that the
+scan-out wire never loads a reset or a crossing's control.
 
 ================ ======= =============== ======== =====================
 domain           flops   chains          length   one load at 25 MHz
@@ -1380,6 +1381,13 @@ repairs none of its wires, while sign-off times them. ``scan_en`` and
 ``sg13g2_buf_8`` branches and ``sg13g2_buf_2`` leaves for their recovery
 paths.
 
+A reset that also feeds logic inputs gets a second, shallow tree from the
+same root for those pins. The core reset reaches 239 logic inputs, among them
+the bank gates' enable, whose gate is clocked 1.1 ns early with the SRAMs. At
+a leaf of the 13,000-pin reset tree such an input sees over 4 ns of tree
+delay and missed setup by up to 1.5 ns after global routing; its own tree
+has three levels.
+
 The scan stage builds these trees on its first placement. Timing-driven
 placement then moves the flops, so the placement stage builds them again on
 the placed flops, right after global placement. The tree builder then moves
@@ -1388,8 +1396,12 @@ builds them a third time. Later repair may size their buffers but leaves
 their wiring as built.
 
 Flops without a reset have their reset pin tied high. The placement stage
-gives each group of 8 neighbouring pins a tie cell of its own, since one tie
-buffered into a tree is a constant net that the flow never repairs. The SRAMs'
+gives each group of up to 8 neighbouring pins, all within 80 um of the
+group's first pin, a tie cell of its own, since one tie buffered into a tree
+is a constant net that the flow never repairs. The groups are cut before
+global placement and cut again where placement has moved their pins apart,
+because tie nets of up to 2 mm brought crosstalk near the reset pins' noise
+margin. The SRAMs'
 constant inputs (BIST, bit mask, A_DLY and B_DLY) are grouped the same way,
 8 neighbouring pins of one macro to a tie cell placed just outside the pin
 edge, and later repair leaves these groups alone. Left to repair, every such

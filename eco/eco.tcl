@@ -266,7 +266,7 @@ proc change_round {round sizing} {
     set over [eco_pins_over [list slow $::reports/eco_slew_${last}_slow.rpt fast $::reports/eco_slew_${last}_fast.rpt]]
     if {[dict size $over] == 0} {
         puts "eco: $round round, no pin over a limit"
-        return
+        return 0
     }
     eco_write_nets $over $nets_file
     set command [list $::env(PYTHON) -B $::env(FLOW_DIR)/changes.py --nets $nets_file --geometry $::base/geometry.json \
@@ -280,7 +280,7 @@ proc change_round {round sizing} {
     close $in
     if {$count == 0} {
         puts "eco: $round round, nothing to change"
-        return
+        return 0
     }
 
     eco_snapshot
@@ -311,6 +311,7 @@ proc change_round {round sizing} {
     time_routed $::build/eco_$round "$round round, routed and extracted" $round
     set ::routed_round $round
     step_done "$round round, extraction and timing"
+    return 1
 }
 
 # Repair once, then converge on change lists
@@ -318,7 +319,9 @@ proc change_round {round sizing} {
 # sizes to the nets still over the limit on their extracted wires, since a net that detours round the SRAM
 # rows can need both. Setup is then repaired once more on the extracted wires, because the first round's
 # slew buffers on the reset tree ahead of the bank gates' enables came out 0.23 ns slower routed than on
-# their global routes (run cy). The last round only sizes the drivers of nets still over the limit.
+# their global routes (run cy). The last rounds only size the drivers of nets still over the limit. They
+# repeat, three at most, because incremental global routing reroutes nets round congestion: on run cz a
+# 433 um hop over the east shelf that no round changed came back at 1,149 um and 1.34 ns.
 remove_fillers
 eco_snapshot
 array set base_inst [array get eco_inst]
@@ -326,7 +329,9 @@ repair_round first 1
 change_round second 0
 change_round third 0
 repair_round setup 0
-change_round fourth 1
+foreach round {fourth fifth sixth} {
+    if {![change_round $round 1]} break
+}
 
 # Antennas
 # Rerouted nets can break the ratios again, so diodes go in and the router runs again, two rounds at most.

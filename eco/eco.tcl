@@ -320,8 +320,9 @@ proc change_round {round sizing} {
 # rows can need both. Setup is then repaired once more on the extracted wires, because the first round's
 # slew buffers on the reset tree ahead of the bank gates' enables came out 0.23 ns slower routed than on
 # their global routes (run cy). The last rounds only size the drivers of nets still over the limit. They
-# repeat, three at most, because incremental global routing reroutes nets round congestion: on run cz a
-# 433 um hop over the east shelf that no round changed came back at 1,149 um and 1.34 ns.
+# repeat, three at most, because the detailed router's repair of shorts among the hops on Metal5 and
+# TopMetal1 reroutes neighbouring nets: on run cz a 433 um hop over the east shelf that no round changed
+# came back at 1,149 um and 1.34 ns.
 remove_fillers
 eco_snapshot
 array set base_inst [array get eco_inst]

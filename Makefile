@@ -9,7 +9,8 @@ TOP := tarazona_usba
 COMPARATORS ?= 10
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
-export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 # RTL sources in the order that design.json gives
 ifndef RTL_FILES

@@ -181,7 +181,7 @@ hierarchy the drops of the levels add, so the budget is shared between them.
 The drop of your grid from the supply pads to the crossings and the block's
 own drop must together stay within the chip's budget. The block's grid is
 derived for at most half of the 3% (18 mV). The sign-off analysis of the
-routed base layout (run ch) gives 1.65 mV (0.14%) on VDD and 1.38 mV (0.12%) on
+routed base layout (run cz) gives 1.94 mV (0.16%) on VDD and 1.48 mV (0.12%) on
 VSS, fed at the crossings. The ECO revision changes no strap, and its own figure is listed
 under Revisions.
 
@@ -299,21 +299,21 @@ output ``-min``  down    late
 The early and late arrivals are those of the timer at that corner, with the
 5% on-chip variation of the block, so each corner has its own file. For
 example, ``cap_ready`` has a budget of 3.8 ns, which becomes
-``-max 7.7309`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
+``-max 7.9330`` in ``tarazona_usba_func_slow.sdc``. Output minimum delays
 become negative.
 
 ============ ========================= =========================
 clock        slow, early / late (ns)   fast, early / late (ns)
 ============ ========================= =========================
-``core_clk`` 3.487 / 3.931             1.531 / 1.742
-``fe_clk``   1.054 / 1.197             0.505 / 0.583
-``reg_clk``  0.679 / 0.771             0.291 / 0.336
+``core_clk`` 3.668 / 4.133             1.645 / 1.871
+``fe_clk``   0.769 / 0.877             0.334 / 0.387
+``reg_clk``  0.642 / 0.736             0.296 / 0.346
 ============ ========================= =========================
 
-The table gives the arrivals of the base revision (run ch), which are the
-same in both modes. Timed on the routed netlist, the hand-off
-files give the same input slack as the block's own constraints, within
-0.1 ps. Output slack is lower by the reconvergence credit that the block's
+The table gives the arrivals of the base revision (run cz), which are the
+same in both modes. On run ch, timed on the routed netlist, the hand-off
+files gave the same input slack as the block's own constraints, within
+0.1 ps. Output slack was lower by the reconvergence credit that the block's
 timing gives between a launching register and the reference register, which
 was 17 to 290 ps on the ports compared. That credit does not exist at the
 chip, where your capturing register is on your own tree.
@@ -345,22 +345,23 @@ slow and fast
 ================================== ============= ===============
 
 Everything else in this document holds for both revisions. The figures are
-those of the release run's whole sign-off runs, on run ch and on the ECO
+those of the release run's whole sign-off runs, on run cz and on the ECO
 revision built on it. Each revision's hand-off SDC files carry its own
 arrivals.
 
 ====================================== ========================= =========================
-figure                                 base (run ch)             ECO
+figure                                 base (run cz)             ECO
 ====================================== ========================= =========================
-worst setup slack, slow corner         +0.423 ns                 +0.209 ns
-worst hold slack, every corner         +0.030 ns (40 ps)         +0.009 ns (60 ps)
-worst hold path                        output ``cap_data[79]``   output ``cap_data[79]``
+worst setup slack, slow corner         +0.235 ns                 +0.073 ns
+worst hold slack, every corner         +0.058 ns (40 ps)         +0.045 ns (60 ps)
+worst hold path                        into ``u_timestamp``      into ``u_timestamp``
+                                       (``time_ch1[30]``)        (``time_ch1[35]``)
 pins over the maximum transition       none over 1.5 ns          none over 1.0 ns
-instances added, resized or moved      reference                 213, 222, 0 (0.37%)
+instances added, resized or moved      reference                 305, 312, 2 (0.52%)
 flops added                            reference                 0
 equivalence                            proved against the RTL    proved against the RTL,
                                                                  frozen logic of the base
-static IR drop, typical corner         1.65 mV VDD, 1.38 mV VSS  1.64 mV VDD, 1.38 mV VSS
-``core_clk`` arrival at the reference  3.487 / 3.931 ns          the ECO's SDC files
+static IR drop, typical corner         1.94 mV VDD, 1.48 mV VSS  1.90 mV VDD, 1.48 mV VSS
+``core_clk`` arrival at the reference  3.668 / 4.133 ns          the ECO's SDC files
 register, slow, early / late
 ====================================== ========================= =========================

@@ -870,11 +870,11 @@ core                       2,225.76 x 3,122.28 um, inset 5.28 um east
                            and west, 3.78 um north and south
 ========================== ========================================
 
-At this outline the present layout (run cy of the routing record) routes at
-62.37%, within the target, because the clock tree, global-route and repair
+At this outline the present layout (run cz of the routing record) routes at
+62.64%, within the target, because the clock tree, global-route and repair
 stages give the setup slack beyond their margins back to area and the SRAMs'
-constant pins share tie cells. The ECO revision adds about 5,300 um2 and
-routes at 62.51%.
+constant pins share tie cells. The ECO revision adds about 4,100 um2 and
+routes at 62.74%.
 
 Strips and bands
 ~~~~~~~~~~~~~~~~

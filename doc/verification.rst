@@ -722,11 +722,11 @@ In the four-state reset simulation ``cap_data``, ``csr_rdata`` and
 with their control. On a netlist ``scan_out`` is reported but not judged,
 because some chains end on flops without reset.
 
-These were run by ``make signoff`` of release 1.5, on run cy and on the ECO
-revision built on it (Sign-off runs, release run 1.5):
+These were run by ``make signoff`` of release 1.6, on run cz and on the ECO
+revision built on it (Sign-off runs, release run 1.6):
 
 ================================= ================================== ==================================
-check                             base (run cy)                      ECO revision
+check                             base (run cz)                      ECO revision
 ================================= ================================== ==================================
 scan shift simulation             18 chains pass                     the chains of the ECO's netlist
                                                                      follow the base's stitch order;
@@ -734,12 +734,12 @@ scan shift simulation             18 chains pass                     the chains 
 four-state reset simulation       passes on the RTL; 18 register     passes on the ECO's netlist
                                   accesses, 3 with ``csr_err``
 outline, aspect                   6.9993 mm2, 1.3995, pass           same, pass
-utilization                       pass, 62.37% against 62% +/- 1     pass, 62.51%
-hold buffers                      pass, 0.33% (671 cells)            pass, 0.35% (740 cells)
+utilization                       pass, 62.64% against 62% +/- 1     pass, 62.74%
+hold buffers                      pass, 0.19% (445 cells)            pass, 0.20% (486 cells)
 TopMetal2, TopVia2, TM2.bR        pass, no shape                     pass, no shape
 reset crossings                   pass, 24,386 registers read,       --
                                   11,042 without a reset not judged
-ECO count                         --                                 pass, 751 instances (0.64%), no
+ECO count                         --                                 pass, 619 instances (0.52%), no
                                                                      flop, no clock cell
 SRAM places and supply wires      --                                 pass, 20 SRAMs and 78,458 supply
                                                                      wires and vias equal to the base's

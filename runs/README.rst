@@ -15,23 +15,26 @@ stage reached             record                 setup WNS/TNS  hold WNS  overfl
 ========================= ====================== ============== ========= ========= ======= ========= ======
 synthesis                 Synthesis at the slow  +0.01 / 0      not       --        --      --        --
                           corner                                judged
-placement                 Routing runs, run cy   -0.10 (1)      -0.29 (1) --        --      2,387,458 60.5%
-clock tree                Routing runs, run cy   +0.15 / 0      +0.05     --        --      2,454,422 62.2%
-global route              Routing runs, run cy   -0.98 (2)      -0.32 (3) 0         --      2,480,916 62.9%
-detailed route, repaired, Routing runs, run cy   +0.11 / 0      +0.03     --        0       2,460,731 62.37%
+placement                 Routing runs, run cz   -0.49 (1)      -0.29 (1) --        --      2,397,042 60.8%
+clock tree                Routing runs, run cz   +0.24 / 0      +0.05     --        --      2,454,522 62.2%
+global route              Routing runs, run cz   -0.27 (2)      -0.15 (3) 0         --      2,498,231 63.3%
+detailed route, repaired, Routing runs, run cz   +0.10 / 0      +0.03     --        0       2,471,135 62.64%
 filled and checked
-ECO revision on run cy    ECO runs               +0.06 / 0      +0.02 (4) --        0       2,466,031 62.51%
+ECO revision on run cz    ECO runs               -0.12 / -0.12  +0.02 (4) --        0       2,475,281 62.74%
 ========================= ====================== ============== ========= ========= ======= ========= ======
 
 (1) With ideal clocks. (2) The global routes' estimate, about 0.6 ns under the
 extracted figure (Routing runs, fifth round). (3) Hold is not repaired on the
 global routes, only after detailed routing (Routing runs, sixth round). (4) With
 the ECO revision's 60 ps of hold uncertainty, in the open timer's reading of
-the ECO's last round. Run cy is run cx's netlist and scripts with shared tie
-cells on the SRAMs' constant pins (Routing runs, tenth round).
+the ECO's last round, which reads setup 0.19 ns below sign-off's +0.073 ns
+(ECO runs). Run
+cz is run cy's netlist with bounded tie groups, scan chains that end outside
+synchronizers and a tree of its own for a reset's logic inputs (Routing
+runs, eleventh round).
 
 The pictures in this folder are ``placement.png`` (placed cell density, from
 the first floorplan), ``congestion.png`` (the global router's gcells over the
-reserve, drawn on the clock tree layout of run cy) and ``layout.png`` (the
-routed layout of run cy, each unit's cells in its own colour), both written
+reserve, drawn on the clock tree layout of run cz) and ``layout.png`` (the
+routed layout of run cz, each unit's cells in its own colour), both written
 by ``make congestion-picture route-picture``.

@@ -71,11 +71,64 @@ SRAMs, to ``eco_nets_<round>.tsv``, and ``flow/changes.py`` turns it into a
 change list, ``eco_changes_<round>.tsv`` (instance, change, master, place).
 Both rounds may size drivers and add buffers, and a buffer may go in the
 shelf channel where a hop crosses it. A setup round then repairs setup and
-hold once more on the extracted wires, and the fourth round only sizes up
-existing drivers, so the last round changes no topology. A round with no pin
-over a limit, or with nothing to change, is skipped. The lists stay with the
+hold once more on the extracted wires. The fourth round and up to two more
+only size up existing drivers, so the last rounds change no topology. They
+repeat while a pin stays over a limit, because the detailed router, when it
+repairs shorts among the rerouted hops on Metal5 and TopMetal1, also
+reroutes neighbouring nets that no round changed. A
+round with no pin over a limit, or with nothing to change, is skipped and
+ends the sizing. The lists stay with the
 run. Antennas, fill and a DRC check close the run. The script stops if a flip-flop, latch or clock gate is added,
 or if any cell, net or sink of the clock tree changes.
+
+ECO on run cz
+-------------
+
+Run cz (Routing runs, eleventh round) is the base layout of release 1.6.
+Under the ECO's constraints the open timer reads +0.10 ns of setup and 270
+pins over a slew or load limit at the slow corner with ``scan_en`` and
+``test_mode`` switching (none at the fast corner).
+
+The script of release 1.5 left one net over the limit. ``net27345`` (from
+``rebuffer27686``, a ``sg13g2_inv_1``, to ``rebuffer27687``) crosses the
+east shelf and runs 433 um in the base. No round changed the net or moved
+its cells, but the detailed router of the setup round met 259 shorts and
+spacing faults among the rerouted hops on Metal5 and TopMetal1, and its
+repair took the net to 723 um. The fourth round's repair took it to
+1,149 um, where it read 1.34 ns, and the fourth round was the last.
+Sign-off's electrical check failed on that pin alone (1.335 ns). The sizing
+round now repeats, three rounds at most, while a pin stays over:
+
+============== ============================ ============= =========== ==========
+round          changes                      setup, open   pins over,  cells
+                                            timer (ns)    slow corner legalized
+============== ============================ ============= =========== ==========
+base           --                           +0.10         270         --
+first          slew, setup and hold repair  -0.62         17          606
+               on global routes
+second         10 resized                   -0.10         6           10
+third          3 resized                    -0.11         2           3
+setup          setup and hold repair on the -0.03         3           3
+               extracted wires
+fourth         1 resized                    -0.08         2           1
+fifth          1 resized (``net27345``'s    -0.11         2           1
+               driver)
+sixth          1 resized                    -0.12         0           1
+============== ============================ ============= =========== ==========
+
+The fifth round mended ``net27345``, and the reroute moved another hop over
+the same shelf (``rebuffer159`` to ``rebuffer161``, 1.14 ns), which the sixth
+mended. The revision touches 619 instances (305 added, 312 resized, 2 moved),
+adds no flop and leaves the clock tree as built. The router left no marker
+and no antenna net. Hold buffers are 486 cells, 0.20% of the cell area, and
+utilization is 62.74%. Sign-off's ``--only slack,electrical`` on this layout
+passed both checks, and the release run's whole sign-off run gave the same:
+setup +0.073 ns and hold +0.045 ns with 60 ps, no pin over a slew, load or
+fanout limit. The open timer reads the same layout at
+-0.12 ns with the kit's cell views; the gap is the Liberty revisions'
+(``flow_setup_correlation``), and the worst path in both is channel 1's
+capture buffer path from ``u_capture_merger.read_request[1]`` to
+``words_ready[9]``.
 
 ECO on run cy
 -------------

@@ -130,6 +130,11 @@ fanout limit. The open timer reads the same layout at
 capture buffer path from ``u_capture_merger.read_request[1]`` to
 ``words_ready[9]``.
 
+Commit cefd96f, after the release run, changes a comment of the script and
+with it the ECO's key. The script run again at cefd96f on run cz's base gave
+an ``eco.def`` and ``eco.v`` byte-identical to the signed-off ones (sha256
+370b67e256fe... and c1a8237125a6...), in 2,739 s at ``THREADS=4``.
+
 ECO on run cy
 -------------
 

@@ -68,8 +68,8 @@ What changed against release 1.5:
 
 Layout figures come from run cz (runs/routing.rst) and ECO figures from the
 ECO revision built on it (runs/eco.rst). Sign-off figures come from release
-1.6's two whole sign-off runs (runs/signoff.rst, recorded in
-runs/signoff.csv). Timing up to the clock tree is a placement estimate.
+1.6's two whole sign-off runs at commit 8af6a7a (runs/signoff.rst, recorded
+in runs/signoff.csv). Timing up to the clock tree is a placement estimate.
 
 | target | specification (base / ECO) | base revision | ECO revision | source |
 |---|---|---|---|---|
